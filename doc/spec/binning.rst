@@ -438,7 +438,7 @@ Rate
 ~~~~
 
 The render bench of the binning units (``tb/unit/binning/run.sh``, on the
-working tree on top of commit 06c1714) ran each worst-density band of
+working tree on top of commit 22ff402) ran each worst-density band of
 ``d2db_model gen`` through bin fetch and the scheduler, with an SRAM latency
 of 20 cycles and no stalls. The table gives the tokens and cycles per unit
 of each group, the band's cycles from start to ``rend_idle`` and the pixel
@@ -453,29 +453,31 @@ dots45        17, 43  85.26        85.35        73.53        73.61        885,18
 dots45n       17, 43  84.49        84.58        70.42        70.49        866,229      865,696       8.51         9.46
 slant45-gap   17, 43  90.83        90.92        95.12        95.21        1,008,308    1,007,778     7.31         8.12
 slant45n-gap  17, 43  90.97        91.06        95.45        95.54        1,010,483    1,009,952     7.30         8.11
-squares       17, 43  43.27        43.47        30.62        30.77        417,367      415,730       17.67        19.63
+squares       17, 43  43.27        43.47        30.62        30.77        417,370      415,730       17.66        19.63
 squares-gap   17, 43  69.52        69.59        77.54        77.62        787,268      786,743       9.37         10.41
 contacts      17, 43  75.98        76.06        62.39        62.45        774,532      774,000       9.52         10.58
-slant45       17, 43  63.95        64.09        49.56        49.67        638,294      637,312       11.55        12.83
+slant45       17, 43  63.95        64.09        49.56        49.67        638,295      637,312       11.55        12.83
 contacts      0, 0    75.98        76.06        62.39        62.45        774,532      774,034       9.52         10.58
 squares       128, 0  45.36        45.60        30.52        30.69        428,681      426,686       17.20        19.11
 dots45        0, 128  84.45        84.53        75.43        75.50        887,934      887,400       8.30         9.23
 dots45n       128, 0  85.75        85.84        73.36        73.44        887,674      887,196       8.31         9.23
 squares-gap   128, 0  86.01        86.09        74.83        74.91        895,796      895,271       8.23         9.14
-slant45-gap   128, 0  104.10       104.19       95.72        95.80        1,105,779    1,099,608     6.67         7.41
-slant45n-gap  128, 0  105.32       105.41       96.88        96.97        1,119,043    1,104,564     6.59         7.32
+slant45-gap   128, 0  103.79       103.88       94.84        94.92        1,100,144    1,099,608     6.70         7.45
+slant45n-gap  128, 0  104.24       104.33       95.28        95.37        1,105,099    1,104,564     6.67         7.41
 ============  ======  ===========  ===========  ===========  ===========  ===========  ============  ===========  =========
 
 A unit costs its token count and about 0.1 cycles more, so neither the
 scan floor nor a switch of unit or bin shows. Loading limits no pattern.
-Every band is within 0.5% of the model except the two 45-degree patterns
-with gaps at offset (128, 0). There two vertices of the clip line
-``x = -448`` that do not pair fill the bucket of a coincident pair at
-(-193, 320) in every bin, so ``vertex_cancel`` misses that pair, while the
-model pairs every coincident vertex. This costs slant45n-gap 1.3% of its
-cycles, and its rate at the core clock of 112.5 MHz falls to 6.59 Mpx/s,
-0.2% short of the 6.6 Mpx/s of the rate gate. Every other band passes the
-gate at 112.5 MHz, and at 125 MHz every band passes with at least 11%.
+Every band ends within 0.5% of the model, and ``vertex_cancel`` pairs every
+band of the bench exactly as the model does. The worst band, slant45n-gap at
+offset (128, 0), runs at 6.67 Mpx/s at the core clock of 112.5 MHz, 1.1%
+above the 6.6 Mpx/s of the rate gate.
+
+An earlier canceller with two ways per bucket missed pairs there. Two
+vertices of the clip line ``x = -448`` that never pair filled the bucket of
+a coincident pair at (-193, 320) in every bin, and slant45n-gap fell to
+6.59 Mpx/s. Four ways, with the type and layer in the bucket index, remove
+those misses.
 
 Abort and reset
 ~~~~~~~~~~~~~~~

@@ -49,8 +49,8 @@ module vertex_cancel
   // out. Its y[8:0] part is a rotation, so y can be checked from the bucket
   // number and the stored rest of the key. Type and layer are folded in
   // because the two corners at the apex of a triangle share a point but not
-  // a type, and without them they take two ways of one bucket for the
-  // whole bin.
+  // a type, and would otherwise hold two ways of one bucket for the whole
+  // bin.
   function automatic logic [8:0] bucket_of(key_t key, logic [8:0] y_low);
     return rotate9(y_low, 4) ^ rotate9(key.x[8:0], 2) ^ 9'(key.x[11:6])
          ^ {1'b0, key.y_high, 5'd0} ^ {key.vtype, 7'd0} ^ {2'd0, key.layer, 6'd0};
@@ -214,6 +214,7 @@ module vertex_cancel
   logic [8:0]      write_addr;
   entry_t          write_entry;
   logic [WAYS-1:0] s3_match, s3_same, s3_open;
+  logic [WAYS-1:0] s3_older;   // the entry is of an earlier word
   logic [8:0]      s3_id [WAYS];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -257,6 +258,7 @@ module vertex_cancel
     logic   same;
     logic   match;
     logic   open;
+    logic   older;
     logic [8:0] id;
 
     always_ff @(posedge clk) begin
@@ -265,18 +267,20 @@ module vertex_cancel
       entry      <= read_entry;
     end
 
-    // the way holds the key in this epoch, with either sign
+    // compare, against the bypass for the way just written
     always_ff @(posedge clk) begin
       same  <= forward[w] ? bypass_same : entry.epoch == epoch && entry.key == s2_probe.key;
       match <= forward[w] ? bypass_match
              : entry.epoch == epoch && entry.key == s2_probe.key && entry.neg != s2_probe.neg;
       open  <= forward[w] ? bypass_open : entry.epoch != epoch;
+      older <= forward[w] ? bypass_entry.id[8:3] != s2_probe.id[8:3] : entry.id[8:3] != s2_probe.id[8:3];
       id    <= forward[w] ? bypass_entry.id : entry.id;
     end
 
     assign s3_same[w]  = same;
     assign s3_match[w] = match;
     assign s3_open[w]  = open;
+    assign s3_older[w] = older;
     assign s3_id[w]    = id;
   end
 
@@ -288,6 +292,7 @@ module vertex_cancel
   entry_t          fresh;
   logic            cancel;
   logic [8:0]      partner;
+  logic            partner_older;
   logic [WAYS-1:0] usable;
   logic [WAYS-1:0] pair_way, enter_way;
 
@@ -300,7 +305,8 @@ module vertex_cancel
     cancel    = s3_match != '0;
     pair_way  = lowest(s3_match);
     enter_way = cancel ? '0 : lowest(usable);
-    partner   = '0;
+    partner       = '0;
+    partner_older = |(pair_way & s3_older);
     for (int w = 0; w < WAYS; w++)
       if (pair_way[w]) partner |= s3_id[w];
 
@@ -337,6 +343,7 @@ module vertex_cancel
   logic       s4_cancel;
   logic [8:0] s4_id;
   logic [8:0] s4_partner;
+  logic       s4_partner_older;
   logic       s4_word_end;
   logic       s4_bin_end;
 
@@ -345,11 +352,12 @@ module vertex_cancel
     else        s4_valid <= s3_valid && !rend_abort;
 
   always_ff @(posedge clk) begin
-    s4_cancel   <= cancel;
-    s4_id       <= s3_probe.id;
-    s4_partner  <= partner;
-    s4_word_end <= s3_probe.word_end;
-    s4_bin_end  <= s3_probe.bin_end;
+    s4_cancel        <= cancel;
+    s4_id            <= s3_probe.id;
+    s4_partner       <= partner;
+    s4_partner_older <= partner_older;
+    s4_word_end      <= s3_probe.word_end;
+    s4_bin_end       <= s3_probe.bin_end;
   end
 
   logic [7:0] word_kill;
@@ -360,22 +368,20 @@ module vertex_cancel
   logic [2:0] s4_bit;
   logic [5:0] partner_word;
   logic [2:0] partner_bit;
-  logic       partner_old_word;
   logic [5:0] flush_word;
 
-  assign s4_word          = s4_id[8:3];
-  assign s4_bit           = s4_id[2:0];
-  assign partner_word     = s4_partner[8:3];
-  assign partner_bit      = s4_partner[2:0];
-  assign partner_old_word = partner_word != s4_word;
-  assign partner_old      = kill_mem[partner_word];
+  assign s4_word      = s4_id[8:3];
+  assign s4_bit       = s4_id[2:0];
+  assign partner_word = s4_partner[8:3];
+  assign partner_bit  = s4_partner[2:0];
+  assign partner_old  = kill_mem[partner_word];
 
   always_comb begin
     // the first vertex of a word starts its byte afresh
     word_kill_next = (s4_bit == 3'd0) ? '0 : word_kill;
     if (s4_valid && s4_cancel) begin
       word_kill_next[s4_bit] = 1'b1;
-      if (!partner_old_word) word_kill_next[partner_bit] = 1'b1;
+      if (!s4_partner_older) word_kill_next[partner_bit] = 1'b1;
     end
   end
 
@@ -406,7 +412,7 @@ module vertex_cancel
     write_bits = word_kill;
     if (flush) begin
       write_kill = 1'b1;
-    end else if (s4_valid && s4_cancel && partner_old_word) begin
+    end else if (s4_valid && s4_cancel && s4_partner_older) begin
       write_kill = 1'b1;
       write_word = partner_word;
       write_bits = partner_old | (8'd1 << partner_bit);

@@ -26,6 +26,10 @@ against the plan's 4,000 and 8, 31% over in LUTs. The six lane windows of
 four pieces per cycle (two per group), the claim state and the extra scan
 stage account for the growth over `pair_sched`.
 
+The `group_sched` row and the rest of this section are those of the
+two-way canceller. The four-way canceller of "Coincident-vertex pairing"
+below takes 10 EBRs and passes 167 MHz on all three seeds.
+
 ### What limited the clock
 
 The old `pair_sched` missed 167 MHz on every seed, on the scanner's
@@ -149,7 +153,8 @@ because neither of them ever pairs. The coincident pair at (-193, 320) maps
 to bucket 200 as well and found no room, and so did the pair at (-193, 832)
 behind the apex at (-448, 575). The band lost two pairs per bin and took
 1,119,043 cycles against the model's 1,104,564, 6.59 Mpx/s at 112.5 MHz.
-The same kind of miss cost six of the 28 bands below between 0.56% and 2.0%.
+The same kind of miss left seven of the 28 bands below 0.56% to 2.04%
+above the model.
 
 Type and layer in the bucket keep the two apex vertices apart, but that
 alone is not enough. The 45-degree patterns with gaps leave 150 to 240
@@ -191,10 +196,15 @@ another. The phase costs a bin at most one cycle of loading, which is now
 
 With four ways the reference pairs every one of the 72 gate bands exactly
 as the model, and the RTL matches the reference token for token on every
-bench run. The band cycles are below, before from the previous `bench.txt`
-(the working tree on top of commit 06c1714) and, for the bands that bench
-did not run, from the two-way RTL of commit 61be7fe on the same bench
-without the token check. After is `bench.txt` of this change.
+bench run. Beyond the gate, `check.py pairing MODEL_TOKENS --exact` on the
+bands of `d2db_model gen` for every pattern at all 64 offsets of a 32 q grid
+over the pattern period, and at the four worst offsets of the model's
+sweep, found no band paired otherwise (612 bands, reference only).
+
+The band cycles are below, before from the previous `bench.txt` (the
+working tree on top of commit 06c1714) and, for the bands that bench did
+not run, from the two-way RTL of commit 61be7fe on the same bench without
+the token check. After is `bench.txt` of this change.
 
 | pattern | offset | model | before | after | after / model | Mpx/s at 112.5 MHz |
 |---|---|---|---|---|---|---|
@@ -228,10 +238,10 @@ without the token check. After is `bench.txt` of this change.
 | contacts | 17, 43 | 774,000 | 774,532 (1.0007) | 774,532 | 1.0007 | 9.52 |
 
 Every band now ends within 0.5% of the model. The rest of the difference is
-the scheduler's, about 535 cycles a band for the pipeline and 0.1 to 0.2
-cycles per unit where units are short (squares at (128, 0), 0.47%). The
-worst band, slant45n-gap at (128, 0), runs at 6.67 Mpx/s at 112.5 MHz, 1.1%
-above the gate's 6.6 Mpx/s.
+the scheduler's own and did not change: about 500 cycles a band on most
+patterns, 0.15% on slant45 and slant45n, and 0.39% and 0.47% on squares.
+The worst band, slant45n-gap at (128, 0), runs at 6.67 Mpx/s at 112.5 MHz,
+1.1% above the gate's 6.6 Mpx/s.
 
 Each new check was seen to fail, as `bench.txt` shows. The two-way table
 fails the pairing check on slant45-gap at (128, 0), 1,024 bins not paired
@@ -245,42 +255,50 @@ come three cycles after another, stops the bench on the assertion.
 ### Timing and size
 
 `flow/ooc/binning/ooc.sh group_sched` before and after the change. Before
-is `rtl/bin` of the working tree on top of commit 61be7fe, after is the
-same tree with this canceller (its file then differed from the present one
-in two comments).
+is `rtl/bin` of the working tree on top of commit 61be7fe, after the working
+tree on top of commit 22ff402 with this canceller.
 
 | group_sched | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | DPR16X4 | LUT equivalent | TRELLIS_COMB | FF | EBR |
 |---|---|---|---|---|---|---|---|---|---|---|
 | two-way canceller, before | 172.44 MHz | 169.46 MHz | 173.04 MHz | 2733 | 790 | 181 | 5037 | 6143 | 4094 | 8 |
-| four-way canceller, after | 159.39 MHz | 149.01 MHz | 176.58 MHz | 2714 | 787 | 181 | 5012 | 6112 | 3993 | 10 |
+| four-way canceller, after | 171.38 MHz | 174.95 MHz | 176.30 MHz | 2736 | 787 | 181 | 5034 | 6134 | 3998 | 10 |
 
-The unit misses 167 MHz on seeds 1 and 2, so `ooc.sh` fails. The critical
-paths of both seeds lie in the scheduler's own logic, with the canceller
-nowhere on them:
+The unit takes two more EBRs, the four ways of 512 x 36 bits, and so 10
+against the plan's 8. Its logic stays the same size, because writing single
+ways drops the write-back mux and the 144-bit copies of the bucket in stage
+3 and in the bypass, which pays for the wider compare (96 fewer FF).
+Critical paths of the after row:
 
 ```
-seed 1  g_group[0] at_end -> claim[1] -> room[1]                      6.27 ns, 4.80 ns routing
-seed 2  g_group[1] r5_any -> queue_push -> word queue pointer enable  6.71 ns, 5.60 ns routing
+seed 1  g_group[0] buffer RAM output -> r1_word     5.83 ns, 4.44 ns of it the RAM's clock to output
+seed 2  u_cancel way 2 RAM output -> entry          5.71 ns, 4.44 ns of it the RAM's clock to output
+seed 3  g_group[0] at_end -> full_next (claims)     5.68 ns, 4.20 ns routing
 ```
 
-The logic did not grow (31 fewer TRELLIS_COMB and 101 fewer FF), and the
-two extra EBRs are the only added cells, so the loss is one of placement.
-A first version with one 144-bit RAM and a bypass of the whole bucket
-reached 166.31, 168.69 and 171.85 MHz, with the canceller's compare as the
-seed 2 path at 5.93 ns. Placement spreads the seeds widely. The same JSON
-files placed and routed with seeds 4 to 12 (`nextpnr-ecp5` with the options
-of `ooc.sh` and `--seed N`) give:
+The first version of the four-way table, with the same single-way writes,
+missed 167 MHz on seeds 1 and 2 (159.39, 149.01 and 176.58 MHz). Among
+seeds 1 to 12 it failed on the scheduler's claim and word-queue paths and,
+on seeds 9 and 11, on the canceller's read-modify-write of a partner's pair
+bits, 6.17 ns from the partner number through the compare of its word with
+the current one into the write data of the pair-bit RAM. That compare now
+happens per way in the compare stage, beside the key compare, and stage 4
+takes it from a register. Placement moves a seed by 10 MHz and more, so the
+same JSON files were also placed and routed with seeds 4 to 12
+(`nextpnr-ecp5` with the options of `ooc.sh` and `--seed N`):
 
 | seeds 1 to 12 | passing | median | lowest | highest |
 |---|---|---|---|---|
-| two-way canceller | 8 of 12 | 170.9 MHz | 151.63 MHz | 177.68 MHz |
-| four-way canceller | 6 of 12 | 167.4 MHz | 149.01 MHz | 177.18 MHz |
+| two-way canceller, before | 8 of 12 | 170.9 MHz | 151.63 MHz | 177.68 MHz |
+| four-way canceller, first version | 6 of 12 | 167.4 MHz | 149.01 MHz | 177.18 MHz |
+| four-way canceller, after | 11 of 12 | 174.6 MHz | 163.35 MHz | 180.02 MHz |
 
-The claim and word-queue paths of the scheduler already fail 4 of 12 seeds
-without the change, and the larger unit moves the median down by about
-3.5 MHz. A three-way table (9 EBRs) was no better, with seeds 1 to 9 at
-149.0 to 172.9 MHz and 2 of 9 passing. The unit then takes 10 EBRs
-against the plan's 8, which the four ways of 512 x 36 bits account for.
+The failing seeds of the two-way unit ran on the scheduler's own paths
+(seeds 7 and 9) and on the canceller's sweep flag into its piece queue
+(seeds 8 and 10). The one failing seed after the change, seed 10, runs from
+the scheduler's load index into its piece ready, 6.12 ns with 4.21 ns of
+routing. A three-way table (9 EBRs) of the first version's structure was
+no better than that version, with 2 of seeds 1 to 9 passing, from 150.17
+to 172.92 MHz.
 
 ## Figure path at 150 MHz
 
@@ -304,7 +322,14 @@ RAM. They were not run at 167 MHz.
 
 The units were not placed with their neighbours or in the full design, so
 the routed delays on a well-filled device are not known from these runs,
-and out of context the unit ports are ideal. Only three seeds were run. The
-token streams were compared with the reference and the model's
-`schedule_group`, not yet with pixels of the new render core, and
-`rend_idle` was checked only with `core_idle` held high.
+and out of context the unit ports are ideal. Only `group_sched` was run on
+more than three seeds. The token streams were compared with the reference
+and the model's `schedule_group`, not yet with pixels of the new render
+core, and `rend_idle` was checked only with `core_idle` held high.
+
+The canceller pairs as the model only where that was checked: the 72 bands
+of the rate gate and the 612 bands of the offset grid, the latter against
+the reference alone. On the random bands it still misses pairs (1 of 2,048
+bins of the random band, 59 of 2,048 of the pairing stress band), which
+costs cycles but no code. The whole chip has not been synthesized with the
+four-way canceller, whose two extra EBRs it has to find room for.
