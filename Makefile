@@ -80,10 +80,12 @@ pack: $(FLOW)/d2db.json
 	@echo "pack: ok"
 
 # full place and route, outside CI
+FLOORPLAN   := flow/floorplan.py
+
 pnr: $(FLOW)/d2db.json
-	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) --out $(FLOW)/seed$(SEED)/d2db.config -- \
+	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) --out $(FLOW)/seed$(SEED)/d2db.config -- \
 	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	    --seed $(SEED) --placer static --textcfg $(FLOW)/seed$(SEED)/d2db.config \
+	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --textcfg $(FLOW)/seed$(SEED)/d2db.config \
 	    --report $(FLOW)/seed$(SEED)/report.json --detailed-timing-report \
 	    --placed-svg $(FLOW)/seed$(SEED)/placement.svg \
 	    --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1'

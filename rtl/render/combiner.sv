@@ -1,23 +1,29 @@
-// Pixel combiner. A reader copies the pixels of finished units one by one
-// from the quad and pair FIFOs into a head register, taking the groups in
-// turn. The engine works on one kernel of a pixel in two cycles, real part
-// then imaginary part, so a pixel takes eight. Two multipliers form d s,
-// one squares the amplitude and one weights the power. A fifth recomputes
-// the background terms t_bg D_k in an endless loop of sixteen products, and
-// no pixel starts until the settings have been steady for longer than one
-// loop.
+// Pixel combiner. It takes the finished units of the quad and the pair in
+// turn, and the pixels of a unit one by one. A pixel's four kernels are
+// fetched from the lanes one per two cycles and worked on in those two
+// cycles, real products first, so a pixel takes eight. Two multipliers
+// form d s, one squares the amplitude and one weights the power. A fifth
+// recomputes the background terms t_bg D_k in an endless loop of sixteen
+// products, and no pixel starts until the settings have been steady for
+// longer than one loop.
 module combiner
   import d2db_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
 
-  // finished units, {px, line} and the saturated parts of each lane
+  // finished units and their places {px, line}
   input  logic [1:0]         unit_valid,
   output logic [1:0]         unit_pop,
   input  logic [1:0][15:0]   unit_place,
-  input  logic [3:0][143:0]  quad_parts,
-  input  logic [1:0][143:0]  pair_parts,
+
+  // kernel fetch: {s_im, s_re} is there for one cycle, FETCH_LATENCY
+  // edges after the request register
+  output logic               read_valid,
+  output logic               read_group,
+  output logic [1:0]         read_lane,
+  output logic [1:0]         read_kernel,
+  input  logic [35:0]        kernel_data,
 
   // settings
   input  logic signed [17:0] dc_re [4],
@@ -33,6 +39,8 @@ module combiner
   output logic [5:0]         px_line,
   output logic [15:0]        px_code
 );
+  localparam int FETCH_LATENCY = 6;
+
   // settings copy and settle count
   logic [15:0][17:0] settings_in;
   logic [15:0][17:0] settings;
@@ -88,102 +96,88 @@ module combiner
     d_im <= sat18(38'(set_tfig_im) - 38'(set_tbg_im));
   end
 
-  // reader: pick a unit, then copy its pixels into the head register
-  logic         picked;
-  logic         group;
-  logic [1:0]   lane;
-  logic         served;
-  logic         head_valid;
-  logic [143:0] head;
-  logic [9:0]   head_x;
-  logic [5:0]   head_line;
-  logic         take;
+  // Engine. Step s of a pixel asks for kernel s / 2 on even steps. The last
+  // request of a unit pops it, so at the unit's last step the queues already
+  // show what is left, and the next unit follows without a gap. The groups
+  // take turns when both have a unit.
+  logic       busy;
+  logic [2:0] step;
+  logic       group;
+  logic [1:0] lane;
+  logic [9:0] unit_x;
+  logic [5:0] unit_line;
 
   wire last_lane = group ? lane == 2'd1 : lane == 2'd3;
-  wire copy      = picked && (!head_valid || take);
+  wire unit_end  = busy && step == 3'd7 && last_lane;
+  wire choice    = unit_valid[1] && (!unit_valid[0] || !group);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      picked     <= 1'b0;
-      group      <= 1'b0;
-      lane       <= '0;
-      served     <= 1'b0;
-      head_valid <= 1'b0;
+      busy  <= 1'b0;
+      step  <= '0;
+      group <= 1'b1;
+      lane  <= '0;
+    end else if (!busy || unit_end) begin
+      busy  <= settled && unit_valid != 2'b00;
+      step  <= '0;
+      lane  <= '0;
+      if (settled && unit_valid != 2'b00) group <= choice;
     end else begin
-      if (!picked) begin
-        picked <= unit_valid != 2'b00;
-        group  <= unit_valid[1] && (!unit_valid[0] || !served);
-        lane   <= '0;
-      end else if (copy) begin
-        lane <= lane + 2'd1;
-        if (last_lane) begin
-          picked <= 1'b0;
-          served <= group;
-        end
-      end
-      head_valid <= copy || (head_valid && !take);
+      step <= step + 3'd1;
+      if (step == 3'd7) lane <= lane + 2'd1;
     end
-
-  assign unit_pop[0] = copy && last_lane && !group;
-  assign unit_pop[1] = copy && last_lane && group;
 
   always_ff @(posedge clk)
-    if (copy) begin
-      head      <= group ? pair_parts[lane[0]] : quad_parts[lane];
-      head_x    <= unit_place[group][15:6] + 10'(lane);
-      head_line <= unit_place[group][5:0];
-    end
+    if (!busy || unit_end) {unit_x, unit_line} <= unit_place[choice];
 
-  // Engine. A pixel is copied from the head in the last step of the pixel
-  // before it, so pixels follow back to back. The copy is decided a cycle
-  // ahead, because its enable loads the whole pixel register.
-  logic         busy;
-  logic [2:0]   step;
-  logic         load;
-  logic [143:0] pixel;
-
-  assign take = load;
+  assign unit_pop[0] = busy && step == 3'd6 && last_lane && !group;
+  assign unit_pop[1] = busy && step == 3'd6 && last_lane && group;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      busy <= 1'b0;
-      step <= '0;
-      load <= 1'b0;
-    end else begin
-      busy <= load || (busy && step != 3'd7);
-      step <= load ? 3'd0 : step + 3'd1;
-      load <= settled && head_valid && (busy ? step == 3'd6 : !load);
-    end
+    if (!rst_n) read_valid <= 1'b0;
+    else        read_valid <= busy && !step[0];
 
-  always_ff @(posedge clk)
-    if (load) pixel <= head;
+  always_ff @(posedge clk) begin
+    read_group  <= group;
+    read_lane   <= lane;
+    read_kernel <= step[2:1];
+  end
 
   // pixel places wait in order for their codes
-  logic [15:0] place [4];
-  logic [2:0]  place_write;
-  logic [2:0]  place_read;
+  logic [15:0] place [8];
+  logic [3:0]  place_write;
+  logic [3:0]  place_read;
+  wire         starting = busy && step == 3'd0;
 
   always_ff @(posedge clk)
-    if (load) place[place_write[1:0]] <= {head_x, head_line};
+    if (starting) place[place_write[2:0]] <= {unit_x + 10'(lane), unit_line};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       place_write <= '0;
       place_read  <= '0;
     end else begin
-      if (load)     place_write <= place_write + 3'd1;
-      if (px_valid) place_read  <= place_read + 3'd1;
+      if (starting) place_write <= place_write + 4'd1;
+      if (px_valid) place_read  <= place_read + 4'd1;
     end
 
   // synthesis translate_off
   always @(posedge clk or negedge rst_n)
     if (rst_n)
-      place_room: assert (!load || place_write - place_read != 3'd4)
-        else $error("combiner: more than four pixels in flight");
+      place_room: assert (!starting || place_write - place_read != 4'd8)
+        else $error("combiner: more than eight pixels in flight");
   // synthesis translate_on
 
+  // the step whose kernel is in kernel_data
+  logic       fetch_valid;
+  logic [2:0] fetch_step;
+
+  render_delay #(.WIDTH(4), .DEPTH(FETCH_LATENCY + 1)) u_fetch_delay (
+    .clk, .rst_n, .d({busy, step}), .q({fetch_valid, fetch_step})
+  );
+
   // Controls travel with the data: valid and step. stage[i] belongs to the
-  // data registers written at the i-th edge after the step.
+  // data registers written at the i-th edge after the kernel data.
   localparam int DEPTH = 19;
 
   logic       valid_pipe [1:DEPTH];
@@ -193,26 +187,32 @@ module combiner
     if (!rst_n) begin
       for (int i = 1; i <= DEPTH; i++) valid_pipe[i] <= 1'b0;
     end else begin
-      valid_pipe[1] <= busy;
+      valid_pipe[1] <= fetch_valid;
       for (int i = 2; i <= DEPTH; i++) valid_pipe[i] <= valid_pipe[i-1];
     end
 
   always_ff @(posedge clk) begin
-    step_pipe[1] <= step;
+    step_pipe[1] <= fetch_step;
     for (int i = 2; i <= DEPTH; i++) step_pipe[i] <= step_pipe[i-1];
   end
 
   // operands: d_re s_re and d_im s_im on even steps, d_re s_im and d_im s_re
-  // on odd steps
-  wire [17:0] s_re = pixel[36*step[2:1] +: 18];
-  wire [17:0] s_im = pixel[36*step[2:1] + 18 +: 18];
+  // on odd steps, the odd steps from a copy of the kernel a cycle old, since
+  // the parts answer for one cycle only
+  logic [35:0] held;
+
+  always_ff @(posedge clk)
+    held <= kernel_data;
+
+  wire [17:0] s_re = fetch_step[0] ? held[17:0] : kernel_data[17:0];
+  wire [17:0] s_im = fetch_step[0] ? held[35:18] : kernel_data[35:18];
 
   logic [17:0] operand_0;
   logic [17:0] operand_1;
 
   always_ff @(posedge clk) begin
-    operand_0 <= step[0] ? s_im : s_re;
-    operand_1 <= step[0] ? s_re : s_im;
+    operand_0 <= fetch_step[0] ? s_im : s_re;
+    operand_1 <= fetch_step[0] ? s_re : s_im;
   end
 
   logic [35:0] product_0;
@@ -310,6 +310,6 @@ module combiner
 
   always_ff @(posedge clk) begin
     px_code         <= rounded_19 > 25'd65535 ? 16'hffff : rounded_19[15:0];
-    {px_x, px_line} <= place[place_read[1:0]];
+    {px_x, px_line} <= place[place_read[2:0]];
   end
 endmodule

@@ -4,14 +4,15 @@
 // every memory with the address of the lane whose colour that memory is for
 // the slot. Two lanes may only ask one memory for the same word, and then
 // share the read. Two different addresses on one memory are asserted
-// against in simulation and raise conflict. The sums of a pixel unit are
-// valid while done is high, the cycle after its last token was added.
+// against in simulation and raise conflict. done is high for one cycle when
+// the sums of a unit are complete, and the lanes then queue them for the
+// combiner.
 module lane_group
   import d2db_pkg::*;
 #(
   parameter int LANES       = 4,
   parameter int LAYERS      = 1,
-  parameter int RAM_LATENCY = 3     // request register to words
+  parameter int RAM_LATENCY = 4     // request register to words
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -32,11 +33,19 @@ module lane_group
   output logic               conflict,
 
   output logic               done,
-  output logic [LANES-1:0][LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] sum
+
+  // results of finished units
+  input  logic               read_valid,
+  input  logic [1:0]         read_lane,
+  input  logic [1:0]         read_kernel,
+  input  logic               read_layer,
+  input  logic               read_pop,
+  output logic [LANES-1:0][TABLE_PARTS-1:0][PART_BITS-1:0] result
 );
   localparam int LOOKUP_LATENCY = 5;
   localparam int WORD_DELAY     = 1 + RAM_LATENCY;          // lookup outputs to words
   localparam int ADD_DELAY      = LOOKUP_LATENCY + WORD_DELAY + 7;
+  localparam int COPIES         = 2;                        // part copies of the controls
 
   // token register
   logic               token_valid;
@@ -155,73 +164,93 @@ module lane_group
         else $error("lane_group %m: two addresses on one memory, clash %b", clash);
   // synthesis translate_on
 
-  // Lane controls. Each lane copies them once more per part, so the
-  // selects come a cycle ahead of the words, the weights and the sign two
-  // cycles ahead (the lane forms its weights in two more), and the
-  // accumulator controls a cycle ahead of the add.
+  // Lane controls. Each lane copies them twice more per part, so the
+  // selects come two cycles ahead of the words, the weights three cycles
+  // ahead (the lane forms its weights in two more), and the accumulator
+  // controls with the sign two cycles ahead of the add.
   logic [LANES-1:0][3:0]      select_en;
   logic [LANES-1:0][3:0][1:0] select_colour;
   logic [LANES-1:0][9:0]      select_weight;
-  logic                       select_neg;
 
   for (genvar j = 0; j < LANES; j++) begin : g_control
-    logic [7:0] colour [WORD_DELAY - 1];
-    logic [9:0] weight [WORD_DELAY - 2];
+    logic [7:0] colour [WORD_DELAY - COPIES];
+    logic [9:0] weight [WORD_DELAY - COPIES - 1];
 
-    render_delay #(.WIDTH(4), .DEPTH(WORD_DELAY - 1)) u_en_delay (
+    render_delay #(.WIDTH(4), .DEPTH(WORD_DELAY - COPIES)) u_en_delay (
       .clk, .rst_n, .d(slot_en[j]), .q(select_en[j])
     );
 
     always_ff @(posedge clk) begin
       colour[0] <= slot_colour[j];
       weight[0] <= {weight_u[j], weight_w[j]};
-      for (int i = 1; i < WORD_DELAY - 1; i++) colour[i] <= colour[i-1];
-      for (int i = 1; i < WORD_DELAY - 2; i++) weight[i] <= weight[i-1];
+      for (int i = 1; i < WORD_DELAY - COPIES; i++) colour[i] <= colour[i-1];
+      for (int i = 1; i < WORD_DELAY - COPIES - 1; i++) weight[i] <= weight[i-1];
     end
 
-    assign select_colour[j] = colour[WORD_DELAY-2];
-    assign select_weight[j] = weight[WORD_DELAY-3];
+    assign select_colour[j] = colour[WORD_DELAY-COPIES-1];
+    assign select_weight[j] = weight[WORD_DELAY-COPIES-2];
   end
 
-  render_delay #(.WIDTH(1), .DEPTH(LOOKUP_LATENCY + WORD_DELAY - 2)) u_neg_delay (
-    .clk, .rst_n, .d(token_neg), .q(select_neg)
-  );
-
-  // Accumulator control. The sums of a unit stay in sum for exactly the
-  // cycle that done is high, because the next token starts a new unit.
+  // accumulator control
   logic add_valid;
   logic add_last;
   logic add_layer;
+  logic add_neg;
 
-  render_delay #(.WIDTH(3), .DEPTH(ADD_DELAY - 1)) u_add_delay (
+  render_delay #(.WIDTH(4), .DEPTH(ADD_DELAY - COPIES)) u_add_delay (
     .clk, .rst_n,
-    .d({token_valid, token_last, token_layer}),
-    .q({add_valid, add_last, add_layer})
+    .d({token_valid, token_last, token_layer, token_neg}),
+    .q({add_valid, add_last, add_layer, add_neg})
   );
 
-  logic closing;
+  // done follows the parts, which see add_valid after their two copies
+  logic [1:0] closing;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      closing <= 1'b0;
+      closing <= '0;
       done    <= 1'b0;
     end else begin
-      closing <= add_valid && add_last;
-      done    <= closing;
+      closing <= {closing[0], add_valid && add_last};
+      done    <= closing[1];
     end
 
-  // lanes
+  // The lanes clear their queues and start flags with a synchronous copy of
+  // the reset, which reaches the parts within four cycles of its release,
+  // long before a unit can finish.
+  logic clear;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) clear <= 1'b1;
+    else        clear <= 1'b0;
+
+  // lanes, each with its own copy of the read request
   for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic       lane_clear;
+    logic       lane_read;
+    logic [1:0] lane_kernel;
+    logic       lane_layer;
+    logic       lane_pop;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_clear  <= clear;
+      lane_read   <= read_valid && read_lane == 2'(j);
+      lane_kernel <= read_kernel;
+      lane_layer  <= read_layer;
+      lane_pop    <= read_pop;
+    end
+
     lane_interp #(.LAYERS(LAYERS)) u_lane (
-      .clk, .rst_n,
+      .clk, .clear(lane_clear),
       .words(port_data),
       .select_en(select_en[j]),
       .select_colour(select_colour[j]),
       .weight_u(select_weight[j][9:5]),
       .weight_w(select_weight[j][4:0]),
-      .neg(select_neg),
-      .add_valid, .add_last, .add_layer,
-      .sum(sum[j])
+      .add_valid, .add_last, .add_layer, .add_neg,
+      .read_valid(lane_read), .read_kernel(lane_kernel), .read_layer(lane_layer), .read_pop(lane_pop),
+      .result(result[j])
     );
   end
 endmodule

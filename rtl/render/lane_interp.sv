@@ -7,92 +7,120 @@
 //   R = 256 E + g (16 - h) (O - E) + 16 h (E' - E) + g h (O' - E')
 //
 // (O the odd column of the even row, E' and O' the points of the odd row),
-// which equals the row-then-column lerps of the format exactly. The three
-// products of a part run side by side in registered MULT18X18D, the sign of
-// the vertex rides in their weights, and a lane that reads nothing adds
-// zero.
+// which equals the row-then-column lerps of the format exactly. The two
+// products with 9-bit weights run in registered MULT18X18D, and h (E' - E)
+// is built from shifted adds beside them, since h has five bits and the
+// multiplier rows are the most crowded part of the device. The sign of
+// the vertex is applied as R is added, and a lane that reads nothing adds
+// zero. Each part keeps the saturated sums of finished units in a small
+// queue of its own and puts one out when the combiner asks for its kernel
+// and layer.
 module lane_interp
   import d2db_pkg::*;
 #(
   parameter int LAYERS = 1
 ) (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic               clear,           // synchronous, from the group
 
   input  logic [15:0][143:0] words,
-  input  logic [3:0]         select_en,       // a cycle ahead of the words
+  input  logic [3:0]         select_en,       // two cycles ahead of the words
   input  logic [3:0][1:0]    select_colour,
-  input  logic [4:0]         weight_u,        // two cycles ahead of the words
+  input  logic [4:0]         weight_u,        // three cycles ahead of the words
   input  logic [4:0]         weight_w,
-  input  logic               neg,
 
-  input  logic               add_valid,       // a cycle ahead of the sum
+  input  logic               add_valid,       // two cycles ahead of the add
   input  logic               add_last,
   input  logic               add_layer,
+  input  logic               add_neg,
 
-  output logic [LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] sum
+  // results of finished units, read a kernel of a layer at a time
+  input  logic               read_valid,
+  input  logic [1:0]         read_kernel,
+  input  logic               read_layer,
+  input  logic               read_pop,
+  output logic [TABLE_PARTS-1:0][PART_BITS-1:0] result
 );
-  // Weights: g h in two steps, then g (16 - h), 16 h and g h with the sign
-  // applied. Only h = 16 sets h[4], and then h[3:0] is zero. The shifted
-  // adds stand for a 5 by 5-bit product that synthesis would otherwise give
-  // a DSP.
-  logic [7:0]         low_a;
-  logic [7:0]         high_a;
-  logic [4:0]         g_a;
-  logic [4:0]         h_a;
-  logic               neg_a;
-  logic [8:0]         gh_b;
-  logic [4:0]         g_b;
-  logic [4:0]         h_b;
-  logic               neg_b;
-  logic signed [9:0]  weight_1 [3];
-  logic               neg_1;
+  logic [LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] sum;
+
+  // Weights g (16 - h) and g h, 0 to 256, with g h in two steps, and h. Only
+  // h = 16 sets h[4], and then h[3:0] is zero. The shifted adds stand for a
+  // 5 by 5-bit product that synthesis would otherwise give a DSP.
+  logic [7:0] low_a;
+  logic [7:0] high_a;
+  logic [4:0] g_a;
+  logic [4:0] h_a;
+  logic [8:0] gh_b;
+  logic [4:0] g_b;
+  logic [4:0] h_b;
+  logic [8:0] weight_1 [2];
+  logic [4:0] h_1;
 
   always_ff @(posedge clk) begin
     low_a       <= (weight_w[0] ? 8'(weight_u) : 8'd0) + (weight_w[1] ? 8'(weight_u) << 1 : 8'd0);
     high_a      <= (weight_w[2] ? 8'(weight_u) << 2 : 8'd0) + (weight_w[3] ? 8'(weight_u) << 3 : 8'd0);
     g_a         <= weight_u;
     h_a         <= weight_w;
-    neg_a       <= neg;
     gh_b        <= h_a[4] ? {g_a, 4'b0000} : 9'(low_a) + 9'(high_a);
     g_b         <= g_a;
     h_b         <= h_a;
-    neg_b       <= neg_a;
-    weight_1[0] <= neg_b ? 10'(gh_b) - 10'({g_b, 4'b0000}) : 10'({g_b, 4'b0000}) - 10'(gh_b);
-    weight_1[1] <= neg_b ? -10'({h_b, 4'b0000}) : 10'({h_b, 4'b0000});
-    weight_1[2] <= neg_b ? -10'(gh_b) : 10'(gh_b);
-    neg_1       <= neg_b;
+    weight_1[0] <= {g_b, 4'b0000} - gh_b;
+    weight_1[1] <= gh_b;
+    h_1         <= h_b;
   end
 
+  // sat18(S >>> 8)
+  function automatic logic [17:0] scale_part(input logic [23:0] value);
+    if (value[23:17] == {7{value[17]}}) return value[17:0];
+    return value[23] ? 18'h20000 : 18'h1ffff;
+  endfunction
+
   // Every part keeps its own copy of the lane controls, so no register
-  // drives more than one part. Synthesis would merge the copies, hence
-  // keep.
+  // drives more than one part. The parts of a lane sit in eight places over
+  // the device, so the controls that follow the words pass two copies, and
+  // the first can be placed on the way. Synthesis would merge the copies,
+  // hence keep.
   for (genvar n = 0; n < TABLE_PARTS; n++) begin : g_part
+    logic               clear_near;
+    logic [3:0]         select_en_near;
+    logic [3:0][1:0]    select_colour_near;
+    logic [8:0]         weight_near [2];
+    logic [4:0]         h_near;
+    logic [3:0]         add_near;
+    logic               clear_0;
     logic [3:0]         select_en_0;
     logic [3:0][1:0]    select_colour_0;
-    logic signed [9:0]  weight_2 [3];
-    logic               neg_2;
+    logic [8:0]         weight_2 [2];
+    logic [4:0]         h_2;
     logic               add_valid_7;
     logic               add_last_7;
     logic               add_layer_7;
-    logic               starting_7;
+    logic               add_neg_7;
+    logic               read_valid_0;
+    logic               read_layer_0;
+    logic               read_pop_0;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select_en_0     <= select_en;
-      select_colour_0 <= select_colour;
-      weight_2        <= weight_1;
-      neg_2           <= neg_1;
-      add_valid_7     <= add_valid;
-      add_last_7      <= add_last;
-      add_layer_7     <= add_layer;
+      clear_near         <= clear;
+      select_en_near     <= select_en;
+      select_colour_near <= select_colour;
+      weight_near        <= weight_1;
+      h_near             <= h_1;
+      add_near           <= {add_valid, add_last, add_layer, add_neg};
     end
 
-    // A token after a last token starts a new unit.
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)           starting_7 <= 1'b1;
-      else if (add_valid_7) starting_7 <= add_last_7;
+    always_ff @(posedge clk) begin
+      clear_0         <= clear_near;
+      select_en_0     <= select_en_near;
+      select_colour_0 <= select_colour_near;
+      weight_2        <= weight_near;
+      h_2             <= h_near;
+      {add_valid_7, add_last_7, add_layer_7, add_neg_7} <= add_near;
+      read_valid_0    <= read_valid && read_kernel == 2'(n / 2);
+      read_pop_0      <= read_pop;
+    end
 
     // point select, slot q = {Iw[0], Iu[0]}
     logic signed [17:0] point [4];
@@ -113,22 +141,35 @@ module lane_interp
       even_2    <= point[0];
     end
 
-    logic [35:0] product [3];
+    logic [35:0] product [2];
 
-    for (genvar k = 0; k < 3; k++) begin : g_product
-      render_mult u_mult (
-        .clk, .a(diff_2[k][18:1]), .b(18'(weight_2[k])), .p(product[k])
+    for (genvar k = 0; k < 2; k++) begin : g_product
+      render_mult #(.B_SIGNED(1'b0)) u_mult (
+        .clk, .a(diff_2[2*k][18:1]), .b(18'(weight_2[k])), .p(product[k])
       );
     end
 
-    // 256 E with the sign and the low products d[0] w, beside the multipliers
+    // h (E' - E) in as many steps as a multiplier. For h = 16 the upper
+    // pair adds 4 d, which its shift makes 16 d.
+    logic signed [20:0] row_low_3;
+    logic signed [20:0] row_high_3;
+    logic signed [22:0] row_4;
+    logic signed [22:0] row_5;
+
+    always_ff @(posedge clk) begin
+      row_low_3  <= (h_2[0] ? 21'(diff_2[1]) : 21'sd0) + (h_2[1] ? 21'(diff_2[1]) <<< 1 : 21'sd0);
+      row_high_3 <= (h_2[4] ? 21'(diff_2[1]) <<< 2 : h_2[2] ? 21'(diff_2[1]) : 21'sd0)
+                  + (h_2[3] ? 21'(diff_2[1]) <<< 1 : 21'sd0);
+      row_4      <= 23'(row_low_3) + (23'(row_high_3) <<< 2);
+      row_5      <= row_4;
+    end
+
+    // 256 E and the low products d[0] w, beside the multipliers
     logic signed [17:0] even_3;
-    logic               neg_3;
-    logic               neg_4;
-    logic signed [10:0] low_3;
-    logic signed [10:0] odd_3;
+    logic [9:0]         low_3;
+    logic [8:0]         odd_3;
     logic signed [17:0] even_4;
-    logic signed [11:0] small_4;
+    logic [10:0]        small_4;
     logic signed [26:0] base_5;
     logic [25:0]        pair_6;
     logic [26:0]        single_6;
@@ -136,23 +177,23 @@ module lane_interp
 
     always_ff @(posedge clk) begin
       even_3   <= even_2;
-      low_3    <= (diff_2[0][0] ? 11'(weight_2[0]) : 11'sd0) + (diff_2[1][0] ? 11'(weight_2[1]) : 11'sd0);
-      odd_3    <= (diff_2[2][0] ? 11'(weight_2[2]) : 11'sd0) + (neg_2 ? 11'sd256 : 11'sd0);
-      neg_3    <= neg_2;
-      neg_4    <= neg_3;
+      low_3    <= diff_2[0][0] ? 10'(weight_2[0]) : 10'd0;
+      odd_3    <= diff_2[2][0] ? weight_2[1] : 9'd0;
       even_4   <= even_3;
-      small_4  <= 12'(low_3) + 12'(odd_3);
-      base_5   <= 27'(signed'({even_4 ^ {18{neg_4}}, 8'b0000_0000})) + 27'(small_4);
-      pair_6   <= product[0][25:0] + product[1][25:0];
-      single_6 <= {product[2][25:0], 1'b0} + 27'(base_5);
+      small_4  <= 11'(low_3) + 11'(odd_3);
+      base_5   <= 27'(signed'({even_4, 8'b0000_0000})) + 27'(small_4);
+      pair_6   <= product[0][25:0] + {row_5, 3'b000};
+      single_6 <= {product[1][25:0], 1'b0} + 27'(base_5);
       value_7  <= {pair_6, 1'b0} + single_6;
     end
 
-    // R fits 27 bits with its sign, so the 27-bit sums are exact. The
-    // layers share one adder, since a token adds to one of them, and a
-    // start clears the other.
+    // R and -R fit 27 bits with their sign, so the 27-bit sums are exact,
+    // and -R goes in as ~R with a carry. The layers share one adder, since
+    // a token adds to one of them, and a start clears the other.
+    logic                starting_7;
     logic [SUM_BITS-1:0] current;
-    wire  [SUM_BITS-1:0] total = (starting_7 ? '0 : current) + 32'(signed'(value_7));
+    wire  [SUM_BITS-1:0] total = (starting_7 ? '0 : current)
+                               + (32'(signed'(value_7)) ^ {SUM_BITS{add_neg_7}}) + 32'(add_neg_7);
 
     if (LAYERS == 1) begin : g_single
       assign current = sum[0][n];
@@ -165,5 +206,43 @@ module lane_interp
         if (add_valid_7 && (LAYERS == 1 || 32'(add_layer_7) == l)) sum[l][n] <= total;
         else if (add_valid_7 && starting_7)                         sum[l][n] <= '0;
     end
+
+    // Finished units, sat18(S >>> 8) of every layer, in the order they
+    // finish. The credits of render_core keep the queue from overflowing,
+    // and reads and pops come in order behind the writes. A token after a
+    // last token starts a new unit.
+    logic [LAYERS*PART_BITS-1:0] queue [16];
+    logic [LAYERS*PART_BITS-1:0] scaled;
+    logic [3:0]                  write_ptr;
+    logic [3:0]                  read_ptr;
+    logic                        finished;
+
+    always_comb
+      for (int l = 0; l < LAYERS; l++)
+        scaled[PART_BITS*l +: PART_BITS] = scale_part(sum[l][n][31:8]);
+
+    always_ff @(posedge clk)
+      if (finished) queue[write_ptr] <= scaled;
+
+    always_ff @(posedge clk)
+      if (clear_0) begin
+        starting_7 <= 1'b1;
+        finished   <= 1'b0;
+        write_ptr  <= '0;
+        read_ptr   <= '0;
+      end else begin
+        if (add_valid_7) starting_7 <= add_last_7;
+        finished <= add_valid_7 && add_last_7;
+        if (finished)   write_ptr <= write_ptr + 4'd1;
+        if (read_pop_0) read_ptr  <= read_ptr + 4'd1;
+      end
+
+    wire [LAYERS*PART_BITS-1:0] head = queue[read_ptr];
+
+    always_ff @(posedge clk)
+      read_layer_0 <= LAYERS > 1 && read_layer;
+
+    always_ff @(posedge clk)
+      result[n] <= read_valid_0 ? head[PART_BITS*32'(read_layer_0) +: PART_BITS] : '0;
   end
 endmodule

@@ -2,9 +2,9 @@
 // lane groups and the pixel combiner. Each group takes one token per cycle
 // from its own stream and owns one port of every memory (the quad port A,
 // the pair port B), and table writes share port A with the quad while
-// nothing renders. Finished units wait in a FIFO per group, and a group is
-// only held off when its FIFO, counting the units still in its pipeline, is
-// full.
+// nothing renders. Finished units wait in queues of sixteen in the lanes,
+// and a group is only held off when its queue, counting the units still in
+// its pipeline, is full.
 module render_core
   import d2db_pkg::*;
 (
@@ -41,9 +41,9 @@ module render_core
   output logic               memory_conflict,
   output logic               idle
 );
-  localparam int LAYERS    = 1;
-  localparam int FIFO_ADDR = 4;
-  localparam int FIFO_SIZE = 1 << FIFO_ADDR;
+  localparam int LAYERS     = 1;
+  localparam int QUEUE_ADDR = 4;
+  localparam int QUEUE_SIZE = 1 << QUEUE_ADDR;
 
   // Table write mapping, the memory map term by term and independent of
   // the slot arithmetic of the lanes, so a fault in either shows as wrong
@@ -115,25 +115,41 @@ module render_core
   logic [15:0][143:0]       group_data [2];
   logic [1:0]               group_conflict;
   logic [1:0]               group_done;
-  logic [3:0][LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] quad_sum;
-  logic [1:0][LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] pair_sum;
+  logic [1:0]               group_read;
+  logic [1:0]               group_lane;
+  logic [1:0]               group_kernel;
+  logic [1:0]               group_pop;
+  logic [3:0][TABLE_PARTS-1:0][PART_BITS-1:0] quad_result;
+  logic [1:0][TABLE_PARTS-1:0][PART_BITS-1:0] pair_result;
+
+  // Reset leaves of the groups and the combiner, which sit apart. They
+  // release a cycle after rst_n.
+  logic [2:0] leaf_n;
+
+  for (genvar i = 0; i < 3; i++) begin : g_leaf
+    reset_leaf u_leaf (.clk, .arst_n(rst_n), .rst_n, .leaf_n(leaf_n[i]));
+  end
 
   lane_group #(.LANES(4), .LAYERS(LAYERS)) u_quad (
-    .clk, .rst_n,
+    .clk, .rst_n(leaf_n[0]),
     .in_valid(accept[0]), .in_last(vx_data[0].last), .in_empty(vx_data[0].empty),
     .in_mask(vx_data[0].mask), .in_layer(vx_data[0].layer), .in_neg(vx_data[0].neg),
     .in_vtype(vx_data[0].vtype), .in_dy(vx_data[0].dy), .in_dx(vx_data[0].dx),
     .port_en(group_en[0]), .port_addr(group_addr[0]), .port_data(group_data[0]),
-    .conflict(group_conflict[0]), .done(group_done[0]), .sum(quad_sum)
+    .conflict(group_conflict[0]), .done(group_done[0]),
+    .read_valid(group_read[0]), .read_lane(group_lane), .read_kernel(group_kernel),
+    .read_layer(1'b0), .read_pop(group_pop[0]), .result(quad_result)
   );
 
   lane_group #(.LANES(2), .LAYERS(LAYERS)) u_pair (
-    .clk, .rst_n,
+    .clk, .rst_n(leaf_n[1]),
     .in_valid(accept[1]), .in_last(vx_data[1].last), .in_empty(vx_data[1].empty),
     .in_mask(vx_data[1].mask[1:0]), .in_layer(vx_data[1].layer), .in_neg(vx_data[1].neg),
     .in_vtype(vx_data[1].vtype), .in_dy(vx_data[1].dy), .in_dx(vx_data[1].dx),
     .port_en(group_en[1]), .port_addr(group_addr[1]), .port_data(group_data[1]),
-    .conflict(group_conflict[1]), .done(group_done[1]), .sum(pair_sum)
+    .conflict(group_conflict[1]), .done(group_done[1]),
+    .read_valid(group_read[1]), .read_lane(group_lane), .read_kernel(group_kernel),
+    .read_layer(1'b0), .read_pop(group_pop[1]), .result(pair_result)
   );
 
   // Memory port registers. A table write takes port A of its memory and
@@ -185,52 +201,65 @@ module render_core
     );
   end
 
-  // sat18(S >>> 8) of every part of layer 0
-  function automatic logic [17:0] scale_part(input logic [23:0] value);
-    if (value[23:17] == {7{value[17]}}) return value[17:0];
-    return value[23] ? 18'h20000 : 18'h1ffff;
-  endfunction
-
-  logic [3:0][143:0] quad_parts;
-  logic [1:0][143:0] pair_parts;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++)
-      for (int n = 0; n < TABLE_PARTS; n++)
-        quad_parts[j][18*n +: 18] = scale_part(quad_sum[j][0][n][31:8]);
-    for (int j = 0; j < 2; j++)
-      for (int n = 0; n < TABLE_PARTS; n++)
-        pair_parts[j][18*n +: 18] = scale_part(pair_sum[j][0][n][31:8]);
-  end
-
-  // unit FIFOs and credits
-  logic [1:0]             unit_valid;
-  logic [1:0]             unit_pop;
-  logic [1:0][15:0]       unit_place;
-  logic [3:0][143:0]      quad_head;
-  logic [1:0][143:0]      pair_head;
-  logic [FIFO_ADDR:0]     credit [2];
-  logic                   running;
+  // Finished units. Their sums wait in the lanes, each part in a queue of
+  // its own, so only the request goes out to the parts and one kernel comes
+  // back: the parts answer in their own register, the six lanes of a part
+  // are merged next, then the even and the odd parts. Only the selected
+  // part answers, so the merge is an OR. This combiner reads layer 0 only.
+  logic [1:0]               unit_valid;
+  logic [1:0]               unit_pop;
+  logic [1:0][15:0]         unit_place;
+  logic [QUEUE_ADDR:0]      credit [2];
+  logic                     running;
+  logic                     read_valid;
+  logic                     read_group;
+  logic [1:0]               read_lane;
+  logic [1:0]               read_kernel;
+  logic [TABLE_PARTS-1:0][PART_BITS-1:0] merged;
+  logic [2*PART_BITS-1:0]   kernel_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) running <= 1'b0;
     else        running <= 1'b1;
 
-  unit_fifo #(.WIDTH(4 * 144), .ADDR(FIFO_ADDR)) u_quad_fifo (
+  unit_queue #(.ADDR(QUEUE_ADDR)) u_quad_queue (
     .clk, .rst_n,
-    .close(closing[0]), .close_place({vx_data[0].px, vx_data[0].line}),
-    .push(group_done[0]), .push_data(quad_parts),
-    .valid(unit_valid[0]), .pop(unit_pop[0]), .place(unit_place[0]), .data(quad_head)
+    .close(closing[0]), .close_place({vx_data[0].px, vx_data[0].line}), .done(group_done[0]),
+    .valid(unit_valid[0]), .pop(unit_pop[0]), .place(unit_place[0])
   );
 
-  unit_fifo #(.WIDTH(2 * 144), .ADDR(FIFO_ADDR)) u_pair_fifo (
+  unit_queue #(.ADDR(QUEUE_ADDR)) u_pair_queue (
     .clk, .rst_n,
-    .close(closing[1]), .close_place({vx_data[1].px, vx_data[1].line}),
-    .push(group_done[1]), .push_data(pair_parts),
-    .valid(unit_valid[1]), .pop(unit_pop[1]), .place(unit_place[1]), .data(pair_head)
+    .close(closing[1]), .close_place({vx_data[1].px, vx_data[1].line}), .done(group_done[1]),
+    .valid(unit_valid[1]), .pop(unit_pop[1]), .place(unit_place[1])
   );
 
-  // A token is only taken while the FIFO has room for every unit still in
+  // The pop travels behind the request registers, so the parts move on only
+  // after the unit's last read.
+  logic [1:0] pop_request;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      group_read  <= '0;
+      pop_request <= '0;
+      group_pop   <= '0;
+    end else begin
+      group_read  <= {read_valid && read_group, read_valid && !read_group};
+      pop_request <= unit_pop;
+      group_pop   <= pop_request;
+    end
+
+  always_ff @(posedge clk) begin
+    group_lane   <= read_lane;
+    group_kernel <= read_kernel;
+    for (int n = 0; n < TABLE_PARTS; n++)
+      merged[n] <= quad_result[0][n] | quad_result[1][n] | quad_result[2][n] | quad_result[3][n]
+                 | pair_result[0][n] | pair_result[1][n];
+    kernel_data <= {merged[1] | merged[3] | merged[5] | merged[7],
+                    merged[0] | merged[2] | merged[4] | merged[6]};
+  end
+
+  // A token is only taken while the queue has room for every unit still in
   // flight. The credit count is that room, kept in a register so that
   // vx_ready is one gate from it.
   for (genvar g = 0; g < 2; g++) begin : g_credit
@@ -239,7 +268,7 @@ module render_core
     assign closing[g]  = accept[g] && vx_data[g].last;
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) credit[g] <= (FIFO_ADDR + 1)'(FIFO_SIZE);
+      if (!rst_n) credit[g] <= (QUEUE_ADDR + 1)'(QUEUE_SIZE);
       else
         case ({closing[g], unit_pop[g]})
           2'b10:   credit[g] <= credit[g] - 1'b1;
@@ -249,9 +278,9 @@ module render_core
   end
 
   combiner u_combiner (
-    .clk, .rst_n,
+    .clk, .rst_n(leaf_n[2]),
     .unit_valid, .unit_pop, .unit_place,
-    .quad_parts(quad_head), .pair_parts(pair_head),
+    .read_valid, .read_group, .read_lane, .read_kernel, .kernel_data,
     .dc_re, .dc_im, .tbg_re, .tbg_im, .tfig0_re, .tfig0_im, .weight,
     .px_valid, .px_x, .px_line, .px_code
   );
