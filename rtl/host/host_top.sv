@@ -14,6 +14,7 @@ module host_top
 ) (
   // clocks and resets, each reset released in its own clock
   input  logic          clk_core,
+  input  logic          arst_core_n,    // request, for the leaves of the core reset
   input  logic          rst_core_n,
   input  logic          rgmii_rxc,
   input  logic          rst_rx_n,
@@ -103,13 +104,29 @@ module host_top
   input  logic          cnt_lines_faulted,
   input  logic          cnt_memory_conflicts
 );
+  // Core reset leaves, one for each part of the host. The core reset of the
+  // whole chip reaches thousands of registers, which one net cannot do in
+  // a cycle of the core clock.
+  localparam int LEAF_RX     = 0;
+  localparam int LEAF_PARSE  = 1;
+  localparam int LEAF_LOADER = 2;
+  localparam int LEAF_REGS   = 3;
+  localparam int LEAF_TX     = 4;
+  localparam int LEAF_MDIO   = 5;
+  localparam int LEAF_FLASH  = 6;
+  logic [6:0] leaf_n;
+
+  for (genvar i = 0; i < 7; i++) begin : g_leaf
+    reset_leaf u_leaf (.clk(clk_core), .arst_n(arst_core_n), .rst_n(rst_core_n), .leaf_n(leaf_n[i]));
+  end
+
   // core reset as seen in rx and tx
   logic core_rst_rx_n;
   logic core_rst_tx_n;
   logic mac_rx_rst_n;
 
-  reset_sync u_core_rst_rx (.clk(rgmii_rxc), .arst_n(rst_core_n), .rst_n(core_rst_rx_n));
-  reset_sync u_core_rst_tx (.clk(clk_tx), .arst_n(rst_core_n), .rst_n(core_rst_tx_n));
+  reset_sync u_core_rst_rx (.clk(rgmii_rxc), .arst_n(leaf_n[LEAF_RX]), .rst_n(core_rst_rx_n));
+  reset_sync u_core_rst_tx (.clk(clk_tx), .arst_n(leaf_n[LEAF_TX]), .rst_n(core_rst_tx_n));
 
   assign mac_rx_rst_n = rst_rx_n & core_rst_rx_n;
 
@@ -117,7 +134,7 @@ module host_top
   logic rx_link;
 
   rx_clock_monitor u_rx_monitor (
-    .rx_clk(rgmii_rxc), .clk(clk_core), .rst_n(rst_core_n),
+    .rx_clk(rgmii_rxc), .clk(clk_core), .rst_n(leaf_n[LEAF_RX]),
     .rx_reset_req(rx_reset_req), .rx_link(rx_link)
   );
 
@@ -135,14 +152,14 @@ module host_top
   logic        mac_dirty;
 
   cdc_handshake #(.WIDTH(48)) u_mac_cross (
-    .src_clk(clk_core), .src_rst_n(rst_core_n), .src_valid(mac_dirty),
+    .src_clk(clk_core), .src_rst_n(leaf_n[LEAF_RX]), .src_valid(mac_dirty),
     .src_ready(mac_ready), .src_data(board_mac),
     .dst_clk(rgmii_rxc), .dst_rst_n(core_rst_rx_n), .dst_valid(mac_moved), .dst_data(board_mac_rx)
   );
 
   // a change is seen a cycle late, which the handshake does not mind
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge leaf_n[LEAF_RX])
+    if (!leaf_n[LEAF_RX]) begin
       mac_sent  <= '0;
       mac_dirty <= 1'b0;
     end else begin
@@ -198,7 +215,7 @@ module host_top
     .rx_clk(rgmii_rxc), .rx_rst_n(core_rst_rx_n),
     .store_en(store_en), .store_offset(store_offset), .store_data(store_data),
     .commit(commit), .commit_length(commit_length), .commit_hfn(commit_hfn), .slot_free(slot_free),
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_RX]),
     .frame_valid(frame_valid), .frame_length(frame_length), .frame_release(frame_release),
     .byte_valid(byte_valid), .byte_ready(byte_ready), .byte_data(byte_data),
     .used_slots(used_slots), .last_hfn(last_hfn), .fresh(fresh)
@@ -214,15 +231,15 @@ module host_top
   for (genvar i = 0; i < 5; i++) begin : g_rx_event
     cdc_pulse u_event (
       .src_clk(rgmii_rxc), .src_rst_n(core_rst_rx_n), .src_pulse(rx_events[i]),
-      .dst_clk(clk_core), .dst_rst_n(rst_core_n), .dst_pulse(rx_counted[i])
+      .dst_clk(clk_core), .dst_rst_n(leaf_n[LEAF_RX]), .dst_pulse(rx_counted[i])
     );
   end
 
   // band_ctrl sits across the die, so its rendering flag is registered here
   logic rendering_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) rendering_q <= 1'b0;
+  always_ff @(posedge clk_core or negedge leaf_n[LEAF_LOADER])
+    if (!leaf_n[LEAF_LOADER]) rendering_q <= 1'b0;
     else             rendering_q <= rendering;
 
   // parser, loader and registers
@@ -271,7 +288,7 @@ module host_top
   logic         ev_load_failure;
 
   msg_parse u_parse (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_PARSE]),
     .frame_valid(frame_valid), .frame_length(frame_length), .frame_release(frame_release),
     .byte_valid(byte_valid), .byte_ready(byte_ready), .byte_data(byte_data),
     .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
@@ -290,7 +307,7 @@ module host_top
   );
 
   table_loader u_loader (
-    .clk(clk_core), .rst_n(rst_core_n), .rendering(rendering_q),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_LOADER]), .rendering(rendering_q),
     .tables_valid(tables_valid), .load_open(load_open),
     .begin_req(begin_req), .end_req(end_req), .end_count(end_count), .end_crc(end_crc),
     .table_req(table_req), .table_type(table_type), .table_iw(table_iw), .table_iu(table_iu),
@@ -355,7 +372,7 @@ module host_top
   logic [31:0] status_period;
 
   host_regs u_regs (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_REGS]),
     .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
     .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
     .count_add(count_add),
@@ -385,12 +402,12 @@ module host_top
 
   // registered, because the subtraction would otherwise sit in front of the
   // builder's field multiplexer
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) free_slots <= 8'(SLOTS);
+  always_ff @(posedge clk_core or negedge leaf_n[LEAF_TX])
+    if (!leaf_n[LEAF_TX]) free_slots <= 8'(SLOTS);
     else             free_slots <= 8'(SLOTS) - {4'd0, used_slots};
 
   tx_build #(.CLK_KHZ(CLK_KHZ)) u_build (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_TX]),
     .board_mac(board_mac), .host_mac(host_mac), .status_period(status_period),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep_addr(rep_addr), .rep_last(rep_last),
     .ref_valid(ref_valid), .ref_ready(ref_ready), .ref_type(ref_type), .ref_reason(ref_reason),
@@ -414,7 +431,7 @@ module host_top
   logic       tx_done;
 
   tx_fifo u_tx_fifo (
-    .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_live(fifo_live),
+    .wr_clk(clk_core), .wr_rst_n(leaf_n[LEAF_TX]), .wr_live(fifo_live),
     .wr_valid(fifo_valid), .wr_ready(fifo_ready), .wr_data(fifo_data), .wr_last(fifo_last),
     .rd_clk(clk_tx), .rd_rst_n(rst_tx_n),
     .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(tx_byte), .rd_last(tx_last)
@@ -434,12 +451,12 @@ module host_top
 
   cdc_pulse u_tx_event (
     .src_clk(clk_tx), .src_rst_n(core_rst_tx_n), .src_pulse(tx_done),
-    .dst_clk(clk_core), .dst_rst_n(rst_core_n), .dst_pulse(tx_sent)
+    .dst_clk(clk_core), .dst_rst_n(leaf_n[LEAF_TX]), .dst_pulse(tx_sent)
   );
 
   // management
   mdio_master #(.MDC_HALF(MDC_HALF), .RESET_CYCLES(PHY_RESET_CYCLES)) u_mdio (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_MDIO]),
     .reg_wr(mdio_wr), .reg_offset(sub_wr_offset), .reg_data(sub_wr_data[26:0]),
     .rd_offset(sub_rd_offset), .rd_data(mdio_rd_data),
     .mdc(mdc), .mdio_i(mdio_i), .mdio_o(mdio_o), .mdio_oe(mdio_oe),
@@ -447,7 +464,7 @@ module host_top
   );
 
   flash_ctrl #(.SCK_HALF(SCK_HALF)) u_flash (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(leaf_n[LEAF_FLASH]),
     .reg_wr(flash_wr), .reg_offset(sub_wr_offset), .reg_data(sub_wr_data),
     .rd_offset(sub_rd_offset), .rd_data(flash_rd_data),
     .flash_cs_n(flash_cs_n), .flash_sck(flash_sck), .flash_mosi(flash_mosi), .flash_miso(flash_miso),

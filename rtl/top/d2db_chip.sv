@@ -73,6 +73,24 @@ module d2db_chip
   reset_sync u_rst_link (.clk(clk_link),  .arst_n(arst_link_n), .rst_n(rst_link_n));
   reset_sync u_rst_rx   (.clk(rgmii_rxc), .arst_n(arst_rx_n && !rx_reset_req), .rst_n(rst_rx_n));
 
+  // Core reset tree: a leaf for each unit, every leaf released a cycle
+  // after rst_core_n. The host makes its own leaves.
+  localparam int LEAF_DECODE  = 0;
+  localparam int LEAF_CLIPPER = 1;
+  localparam int LEAF_BINNER  = 2;
+  localparam int LEAF_SRAM    = 3;
+  localparam int LEAF_FETCH   = 4;
+  localparam int LEAF_SCHED   = 5;
+  localparam int LEAF_RENDER  = 6;
+  localparam int LEAF_BUFFER  = 7;
+  localparam int LEAF_LINK    = 8;
+  localparam int LEAF_BAND    = 9;
+  logic [9:0] core_leaf_n;
+
+  for (genvar i = 0; i < 10; i++) begin : g_core_leaf
+    reset_leaf u_leaf (.clk(clk_core), .arst_n(arst_core_n), .rst_n(rst_core_n), .leaf_n(core_leaf_n[i]));
+  end
+
   // band messages
   logic          bm_valid;
   logic          bm_ready;
@@ -136,7 +154,7 @@ module d2db_chip
   logic memory_conflict;
 
   host_top #(.CLK_KHZ(112500)) u_host (
-    .clk_core, .rst_core_n, .rgmii_rxc, .rst_rx_n, .clk_tx, .clk_tx90, .rst_tx_n, .rx_reset_req,
+    .clk_core, .arst_core_n, .rst_core_n, .rgmii_rxc, .rst_rx_n, .clk_tx, .clk_tx90, .rst_tx_n, .rx_reset_req,
     .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .mdc, .mdio_i, .mdio_o, .mdio_oe, .phy_rst_n, .phy_int_n,
     .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .programn_drive,
@@ -177,7 +195,7 @@ module d2db_chip
   logic               dec_layer;
 
   fig_decode u_decode (
-    .clk(clk_core), .rst_n(rst_core_n), .tritone_en(tritone_enable),
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_DECODE]), .tritone_en(tritone_enable),
     .fs_valid, .fs_ready, .fs_kind, .fs_half, .fs_record,
     .dec_valid, .dec_ready, .dec_kind, .dec_half, .dec_xl, .dec_xr, .dec_y0, .dec_y1,
     .dec_xl1, .dec_xr1, .dec_al, .dec_ar, .dec_layer,
@@ -195,7 +213,7 @@ module d2db_chip
   // the idle flags of the clipper and binner serve their unit tests only
   /* verilator lint_off PINCONNECTEMPTY */
   clipper u_clipper (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_CLIPPER]),
     .dec_valid, .dec_ready, .dec_kind, .dec_half, .dec_xl, .dec_xr, .dec_y0, .dec_y1,
     .dec_xl1, .dec_xr1, .dec_al, .dec_ar, .dec_layer,
     .clip_valid, .clip_ready, .clip_kind, .clip_half, .clip_row, .clip_col, .clip_piece,
@@ -211,7 +229,7 @@ module d2db_chip
   logic [7:0]           fill_count;
 
   binner u_binner (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_BINNER]),
     .clip_valid, .clip_ready, .clip_kind, .clip_half, .clip_row, .clip_col, .clip_piece,
     .wr_valid, .wr_ready, .wr_addr, .wr_data,
     .fill_half, .fill_bin, .fill_count,
@@ -230,7 +248,7 @@ module d2db_chip
   logic                 sram_up;
 
   sram_ctrl u_sram (
-    .clk_core, .rst_core_n, .clk_sram, .clk_sram_cap, .rst_sram_n, .arst_core_n, .arst_sram_n,
+    .clk_core, .rst_core_n(core_leaf_n[LEAF_SRAM]), .clk_sram, .clk_sram_cap, .rst_sram_n, .arst_core_n, .arst_sram_n,
     .wr_valid, .wr_ready, .wr_addr, .wr_data,
     .rd_valid, .rd_ready, .rd_addr, .rsp_valid, .rsp_ready, .rsp_data, .sram_up,
     .sram_clk, .sram_a, .sram_dq_i, .sram_dq_o, .sram_dq_oe_n,
@@ -265,7 +283,7 @@ module d2db_chip
   piece_t      pc_piece;
 
   bin_fetch u_fetch (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_FETCH]),
     .rend_start, .rend_half, .rend_band, .rend_abort, .rend_fetched, .rend_idle,
     .sched_idle, .core_idle, .sram_up,
     .fill_half, .fill_bin, .fill_count,
@@ -279,7 +297,7 @@ module d2db_chip
   vertex_t    vx_data [2];
 
   group_sched u_sched (
-    .clk(clk_core), .rst_n(rst_core_n), .rend_abort,
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_SCHED]), .rend_abort,
     .pc_valid, .pc_ready, .pc_head, .pc_row, .pc_col, .pc_count, .pc_piece,
     .vx_valid, .vx_ready, .vx_data, .idle(sched_idle)
   );
@@ -299,7 +317,7 @@ module d2db_chip
   end
 
   render_core u_render (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_RENDER]),
     .vx_valid, .vx_ready, .vx_data,
     .tw_valid, .tw_type, .tw_iu, .tw_iw, .tw_data,
     .dc_re, .dc_im, .tbg_re($signed(tbg_re)), .tbg_im($signed(tbg_im)),
@@ -327,7 +345,7 @@ module d2db_chip
   logic        link_reset;
 
   band_buffer u_band_buffer (
-    .clk_core, .rst_core_n, .clk_link,
+    .clk_core, .rst_core_n(core_leaf_n[LEAF_BUFFER]), .clk_link,
     .px_valid, .px_x, .px_line, .px_code,
     .bb_claim, .bb_row, .bb_band, .bb_free, .bb_full, .bb_slot_band, .bb_slot_row, .bb_flush,
     .line_sent, .line_sent_slot,
@@ -335,7 +353,7 @@ module d2db_chip
   );
 
   link_tx u_link (
-    .clk_core, .rst_core_n, .clk_link, .clk_link90, .rst_link_n,
+    .clk_core, .rst_core_n(core_leaf_n[LEAF_LINK]), .clk_link, .clk_link90, .rst_link_n,
     .lreq_valid, .lreq_ready, .lreq_band, .lreq_line, .lrsp_valid, .lrsp_fault, .lrsp_slot,
     .line_sent, .line_sent_slot, .line_faulted(cnt_lines_faulted), .sync_lost, .pause_timeout, .link_up,
     .link_reset,
@@ -350,7 +368,7 @@ module d2db_chip
 
   // band control
   band_ctrl u_band_ctrl (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_BAND]),
     .render_enable, .tables_valid, .load_open, .band_next_write, .band_next_value, .sram_up,
     .rendering, .band_expected, .half0_state, .half1_state,
     .bm_valid, .bm_ready, .bm_kind, .bm_band, .bm_seq, .bm_hfn, .bm_data,

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 # the I/O cell models stand in for IDDRX1F and ODDRX1F, which need pads
 common="$src/rtl/common/d2db_pkg.sv $src/rtl/common/cdc_sync.sv $src/rtl/common/cdc_pulse.sv
-  $src/rtl/common/cdc_handshake.sv $src/rtl/common/reset_sync.sv"
+  $src/rtl/common/cdc_handshake.sv $src/rtl/common/reset_sync.sv $src/rtl/common/reset_leaf.sv"
 case $top in
   host_top)
     files="$common $src/rtl/host/host_pkg.sv $src/tb/prims/ecp5_prims.sv

@@ -9,7 +9,7 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module smoke_tb \
   -Mdir "$out/obj" -o smoke \
   $src/rtl/common/d2db_pkg.sv $src/rtl/host/host_pkg.sv $src/rtl/common/cdc_sync.sv $src/rtl/common/cdc_pulse.sv \
-  $src/rtl/common/cdc_handshake.sv $src/rtl/common/reset_sync.sv tb/prims/ecp5_prims.sv \
+  $src/rtl/common/cdc_handshake.sv $src/rtl/common/reset_sync.sv $src/rtl/common/reset_leaf.sv tb/prims/ecp5_prims.sv \
   $(ls $src/rtl/host/*.sv | grep -v host_pkg) tb/unit/host/smoke_tb.sv > "$out/build.log"
 "$out/obj/smoke" "$@" | tee "$out/smoke.log"
 grep -q "^PASS" "$out/smoke.log"

@@ -76,7 +76,7 @@ module smoke_tb;
   logic         cnt_memory = 0;
 
   host_top #(.CLK_KHZ(112500), .PHY_RESET_CYCLES(64), .MDC_HALF(4), .SCK_HALF(2)) dut (
-    .clk_core, .rst_core_n, .rgmii_rxc, .rst_rx_n, .clk_tx, .clk_tx90, .rst_tx_n, .rx_reset_req,
+    .clk_core, .arst_core_n(rst_core_n), .rst_core_n, .rgmii_rxc, .rst_rx_n, .clk_tx, .clk_tx90, .rst_tx_n, .rx_reset_req,
     .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .mdc, .mdio_i, .mdio_o, .mdio_oe, .phy_rst_n, .phy_int_n(1'b1),
     .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .programn_drive,

@@ -15,7 +15,7 @@ module xcheck_tb;
   wire [3:0] txd;
   wire [2:0] bm_kind;
   host_top #(.PHY_RESET_CYCLES(64)) dut (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .rgmii_rxc(rxc), .rst_rx_n(rst_rx_n),
+    .clk_core(clk_core), .arst_core_n(rst_core_n), .rst_core_n(rst_core_n), .rgmii_rxc(rxc), .rst_rx_n(rst_rx_n),
     .clk_tx(clk_tx), .clk_tx90(clk_tx90), .rst_tx_n(rst_tx_n), .rx_reset_req(rx_reset_req),
     .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0), .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd),
     .mdc(mdc), .mdio_i(1'b1), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .phy_rst_n(phy_rst_n), .phy_int_n(1'b1),
