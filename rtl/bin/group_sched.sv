@@ -767,6 +767,9 @@ module group_sched
 
     // Tokens leave through a two-entry output queue whose room is a
     // register, so vx_ready reaches no further than the queue itself.
+    // In flip-flops: a distributed RAM here is placed beside the render
+    // core, which leaves its write enable and data crossing the device.
+    (* ram_style = "logic" *)
     vertex_t    out_mem [2];
     logic [1:0] out_wptr, out_rptr;
     logic       out_room;
