@@ -84,11 +84,13 @@ FLOORPLAN   := flow/floorplan.py
 
 pnr: $(FLOW)/d2db.json
 	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) --out $(FLOW)/seed$(SEED)/d2db.config -- \
-	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --textcfg $(FLOW)/seed$(SEED)/d2db.config \
+	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
+	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --pre-route flow/placement_cells.py \
+	    --textcfg $(FLOW)/seed$(SEED)/d2db.config \
 	    --report $(FLOW)/seed$(SEED)/report.json --detailed-timing-report \
 	    --placed-svg $(FLOW)/seed$(SEED)/placement.svg \
 	    --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1'
+	$(PYTHON) scripts/placement_units_png.py $(FLOW)/seed$(SEED)/placed_cells.json $(FLOW)/seed$(SEED)/placement_units.png
 	$(PYTHON) scripts/report_timing.py $(FLOW)/seed$(SEED)
 
 pnr-seeds:

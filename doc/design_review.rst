@@ -9,8 +9,10 @@ built. The render core was then redesigned with six lanes in two groups and
 sixteen table memories, because two lane pairs cannot reach the rate on
 45-degree figures. That plan had one more review by reading and arithmetic,
 which added rows R19 to R23. Rows R5, R6 and R15 belong to the earlier
-sub-bank layout and are superseded by them. Each row gives the failing case, its severity, the fix and the test
-or run that covers it.
+sub-bank layout and are superseded by them. Rows R24 to R26 are faults of
+the six-lane plan that its first place and route runs showed. Each row
+gives the failing case, its severity, the fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +242,40 @@ or run that covers it.
        (model/cpp/tests/test_memory_map.cpp); the memory conflict assertion
        in the render core and the MEMORY_CONFLICTS counter, checked by every
        top-level test.
+   * - R24
+     - Six lanes with three lerp products each put 149 of the 156
+       multipliers in use. The three multiplier rows of the device became
+       the most congested routing, and neither the render core alone nor the
+       chip routed (router2 still had 16,000 to 34,000 overused wires after
+       80 minutes).
+     - high
+     - The middle product of each part, whose weight h has five bits, is
+       built from shifted adds in the fabric. The core uses 101 multipliers
+       and about 7,200 more LUTs.
+     - Place and route of the render core alone and of the chip
+       (runs/render, runs/pnr); the render core's unit bench, bit-exact
+       against the model, with a planted fault in the new adds.
+   * - R25
+     - Each lane part reads one block of every memory and owns two
+       multipliers per lane, but the placer spread a part's multipliers over
+       the whole device, so every word, product and sum of a part crossed
+       it.
+     - high
+     - A floorplan places the 16 block RAMs and 12 multipliers of each part
+       in one of eight regions, and the other units' block RAMs beside their
+       neighbours.
+     - Place and route of the render core alone and of the chip with the
+       floorplan (runs/render, runs/pnr).
+   * - R26
+     - Signals that every part needs (memory port registers, lane controls)
+       and the core reset each left one register for the whole device. Their
+       nets took 8 to 13 ns of routing against a core clock period of
+       8.89 ns.
+     - high
+     - The memory ports pass a copy per block, the lane controls two copies
+       per part, and the core reset a leaf per unit.
+       A copy is one more register stage, which the groups' delay lines
+       absorb, so the arithmetic and the rate are unchanged.
+     - The render core's unit bench (bit-exact, nine planted faults) and the
+       top-level testbench on every change; place and route of the chip
+       (runs/pnr).

@@ -150,6 +150,18 @@ flop, serving several units, is placed far from all of them. Inside a FIFO
 only pointers and flags take the reset, and the read side's fetch does not
 wait for its synchronizer, because the cleared pointers already hold it off.
 
+The core reset reaches about 4,800 registers all over the device, more than
+one net can reach within a core clock cycle (9.7 ns of routing in the first
+full run of the six-lane core). It therefore leaves its synchronizer through
+a tree of leaves (``reset_leaf``), one for each unit and one for each part
+of the host. A leaf is asserted directly by the domain's reset request and
+released one cycle after the synchronizer, so every leaf releases in the
+same cycle, and it drives only the registers of its unit. The render core
+adds one more level of leaves for its two lane groups and its combiner,
+which therefore leave reset one cycle after the render core's own
+registers. That cycle is the one in which ``vx_ready`` is still low after
+the reset, so the first token reaches groups that are already running.
+
 Crossing bounds
 ~~~~~~~~~~~~~~~
 

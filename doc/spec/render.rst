@@ -14,16 +14,17 @@ the asynchronous, active-low ``rst_n``.
 ============  =====  ===========================================================
 module        count  contents
 ============  =====  ===========================================================
-render_core   1      table write mapping, memory port registers, credits, unit
-                     FIFOs, idle
+render_core   1      table write mapping, memory port registers, credits, result
+                     fetch, idle
 lane_group    2      token register, memory requests, conflict check, lane
                      controls
 lane_lookup   6      clamp, cell, slot addresses and colours
-lane_interp   6      word select, differences, products, accumulators
+lane_interp   6      word select, differences, products, accumulators, result
+                     queues
 table_memory  16     one memory, 1024 x 144 bits on eight DP16KD
-unit_fifo     2      finished units of a group, place and saturated sums
-combiner      1      pixel reader, amplitude, power, weighted sum
-render_mult   149    MULT18X18D with input, pipeline and output registers
+unit_queue    2      places and counts of the finished units of a group
+combiner      1      unit order, amplitude, power, weighted sum
+render_mult   101    MULT18X18D with input, pipeline and output registers
 render_delay  many   delay lines for controls
 ============  =====  ===========================================================
 
@@ -139,18 +140,32 @@ identical to the format's result for every input. Working from parity
 slots saves reordering four 144-bit words per lane, and the three products
 of a part run side by side instead of one after the other.
 
-The weights ``g (16 - h)``, ``16 h`` and ``g h`` run from 0 to 256 and are
-formed once per lane and token. Each difference has 19 bits and is split for
-the 18-bit multiplier input:
+The weights ``g (16 - h)`` and ``g h`` run from 0 to 256 and are formed once
+per lane and token. Each difference has 19 bits and is split for the 18-bit
+multiplier input:
 
 .. code-block:: text
 
    w d = 2 [w (d >>> 1)] + w d[0]
 
 The bracketed products go to a MULT18X18D, signed 18 bits by unsigned 9
-bits, and only their low 26 bits are used. The three small terms ``w d[0]``
-and ``256 E`` are added beside the multipliers. ``R`` fits 27 bits with its
-sign, and so does ``-R``, so the sums are taken in 27 bits and extended.
+bits, and only their low 26 bits are used. The two small terms ``w d[0]``
+and ``256 E`` are added beside the multipliers.
+
+The middle product needs only ``h``, which has five bits, so it is built
+from shifted adds in the fabric, in as many stages as a multiplier:
+
+.. code-block:: text
+
+   h d = (h[0] d + 2 h[1] d) + 4 (h[2] d + 2 h[3] d + 4 h[4] d)
+
+Only ``h = 16`` sets ``h[4]``, and then ``h[3:0]`` is zero, so the second
+bracket is a select of ``4 d`` or ``h[2] d`` plus ``2 h[3] d``. This costs
+about 150 LUTs per part, 7,200 in the core, and it takes 48 multipliers out
+of the three multiplier rows of the device, which were the most congested
+part of the routing with 149 of 156 in use (see the out-of-context runs of
+the render core). ``R`` fits 27 bits with its sign, and so does ``-R``, so
+the sums are taken in 27 bits and extended.
 
 The lane then adds ``R``, or ``~R`` with a carry for a vertex with ``neg``
 set, into its eight 32-bit accumulators, wrapping. The first token after a
@@ -181,20 +196,31 @@ edge   register
 6      memory requests, address comparison (``lane_group``)
 7      memory port registers with the table-write multiplexer
        (``render_core``), conflict flag
-8      DP16KD address register
-9      DP16KD output register, part copies of the selects
-10     slot words at the lane
-11     differences and ``E``, part copies of the weights
-12-14  MULT18X18D input, pipeline and output registers; beside them the
-       low products and ``256 E``
-15     two partial sums
-16     ``R``, part copies of the accumulator controls
-17     accumulators
-18     unit FIFO of the group, ``sat18(S >>> 8)`` of every part
+8      port registers of each block (``table_memory``)
+9      DP16KD address register, first part copies of the selects
+10     DP16KD output register, second part copies of the selects
+11     slot words at the lane
+12     differences and ``E``, part copies of the weights
+13-15  MULT18X18D input, pipeline and output registers; beside them the
+       low products, ``256 E`` and the three stages of ``h d``
+16     two partial sums
+17     ``R``, part copies of the accumulator controls
+18     accumulators
+19     result queues of the parts, ``sat18(S >>> 8)``
 =====  ===================================================================
 
-With an idle combiner the pixels of a unit leave eight cycles apart, lane 0
-first.
+With an idle combiner, ``px_valid`` of lane 0 is high in the cycle after
+edge 54, and the other lanes of the unit follow eight cycles apart. A table
+word is written into its memory at the sixth edge after the one that
+samples ``tw_valid``.
+
+The eight blocks of a memory and the six lanes' copies of a part sit
+together in one of eight regions of the device (see "Floorplan"), so the
+signals that every part needs cross the device. Each of them passes two
+registers on the way, the memory port register and the block's own copy
+for the memory ports, and two part copies for the lane controls, so that
+the placer can put the first of the two between the source and the
+region.
 
 Table memories
 --------------
@@ -203,7 +229,8 @@ A memory is 1,024 words of 144 bits, built from eight DP16KD in 1024 x 18
 true dual-port mode (``DATA_WIDTH_A`` and ``DATA_WIDTH_B`` 18) with
 ``REGMODE`` ``OUTREG`` on both ports, 128 blocks for the core. Port A serves
 the quad and the table writes, port B the pair and never writes. A read
-returns its word after the second edge following its address. In this mode
+returns its word after the third edge following its address, the first
+being the block's own copy of the port registers. In this mode
 ``ADA1`` and ``ADA0`` are the byte enables of a write and are tied high.
 ``WRITEMODE`` is ``NORMAL``. The core relies on no read-during-write
 behaviour: a port A write never meets a quad read, because writes only come
@@ -219,16 +246,30 @@ is one 144-bit register for all sixteen memories.
 Results and flow control
 ------------------------
 
-When a unit's sums are done, every part of every lane of the group is
-saturated to ``sat18(S >>> 8)`` and the unit goes into its group's FIFO of
-16 entries in distributed RAM (``unit_fifo``), 576 bits wide for the quad
-and 288 for the pair. The unit's place ``{px, line}`` is written when its
-last token is accepted and its sums when they are done. Units finish in the
-order they close, so both share the read pointer.
+A finished unit stays in the lanes. Each part of a lane writes its
+saturated sum ``sat18(S >>> 8)`` into a queue of 16 entries in distributed
+RAM in the cycle after the unit's last add, so a unit's sums occupy one
+entry in each of the 48 part queues. The unit's place ``{px, line}`` goes
+into a small queue per group (``unit_queue``) when its last token is
+accepted, and that queue also counts the units that are done and not yet
+popped. Units finish in the order they close, so all of these move in step.
 
-A unit is never refused, and a simulation assertion (``fifo_room`` in
-``unit_fifo``) fails on a unit that closes with every entry in use.
-Instead a group only takes a token while its FIFO has room for every unit
+The combiner asks for one kernel of one pixel at a time, naming the group,
+the lane and the kernel. The request reaches the parts through three
+registers (render core, group, part), the two parts of that kernel answer
+from the head of their queues, and the answers of the six lanes of a part
+and then of the even and the odd parts are merged in two more registers.
+Only the parts that were asked put out anything but zero, so the merge is
+an OR. The 36 bits ``{s_i, s_r}`` reach the combiner six edges after its
+request register and stay for one cycle. The pop of a unit follows its last
+request through the same registers, so the parts move on only after that
+read. We pay these cycles because the parts of a lane sit far apart, each
+beside the block RAMs and multipliers that serve it, and this way only a
+request of six bits and an answer of 36 cross the device.
+
+A unit is never refused, and a simulation assertion (``queue_room`` in
+``unit_queue``) fails on a unit that closes with every entry in use.
+Instead a group only takes a token while its queues have room for every unit
 that it has closed and not yet popped:
 
 .. code-block:: text
@@ -246,10 +287,12 @@ Combiner
 
 The combiner works on one kernel of one pixel in two cycles, real products
 ``d_r s_r`` and ``d_i s_i`` in the first and cross products ``d_r s_i`` and
-``d_i s_r`` in the second, so a pixel takes eight cycles. A reader takes the
-finished units of the two FIFOs in turn when both have one and copies their
-pixels, lane 0 first, into a head register. A pixel is copied from the head
-in the last step of the pixel before it, so pixels follow back to back.
+``d_i s_r`` in the second, so a pixel takes eight cycles. It takes the
+finished units of the two groups in turn when both have one, and the pixels
+of a unit from lane 0 up. A pixel's kernels are requested on its even steps
+and arrive in that rhythm, the odd step working from a copy of the kernel a
+cycle old. The last request of a unit pops it, so the next unit follows
+without a gap.
 
 The combiner therefore takes one pixel every eight cycles, 14.1 Mpx/s at
 the core clock of 112.5 MHz. At the worst density the lanes render 6.68
@@ -289,8 +332,10 @@ Reset
 -----
 
 A reset of the core domain drops every token and pixel in flight, empties
-both unit FIFOs and sets the accumulators' start flags, so the next token
-starts a new unit. ``vx_ready`` is low while ``rst_n``
+the result queues and sets the accumulators' start flags, so the next token
+starts a new unit. The parts clear their queues and flags with a
+synchronous copy of the reset, which reaches them within three cycles of its
+release, long before a unit can finish. ``vx_ready`` is low while ``rst_n``
 is low and in the first cycle after it rises, and table writes during reset
 are ignored. The block RAMs keep their contents, so the tables survive the
 reset, and the combiner recomputes its background terms before it starts the
@@ -302,9 +347,9 @@ Multipliers
 ===============  ======  ==================================================
 where            count   products
 ===============  ======  ==================================================
-each lane        24      8 parts x 3 (18 by 9 bits)
+each lane        16      8 parts x 2 (18 by 9 bits)
 combiner         5       2 ``d s``, 1 square, 1 weight, 1 background loop
-total            149     of 156 MULT18X18D
+total            101     of 156 MULT18X18D
 ===============  ======  ==================================================
 
 Every multiplier is a ``render_mult``, a MULT18X18D with ``REG_INPUTA_CLK``,
@@ -315,6 +360,34 @@ presented before edge ``k`` is on its output after edge ``k + 2``. Yosys
 would turn the 5 by 5-bit ``g h`` into a DSP too, so it is written as shifted
 adds.
 
+Floorplan
+---------
+
+Each lane part ``n`` (kernel ``n / 2``, real or imaginary part) reads only
+block ``n`` of every memory and owns two multipliers in every lane. The 16
+blocks and 12 multipliers of a part therefore form a natural cluster, but
+the placer does not find it: left alone, it spreads the multipliers of one
+part over the whole width of the device, and every word select, product and
+sum then crosses it. ``flow/floorplan.py`` places them before the placer
+starts (nextpnr ``--pre-place``), and the logic of each part follows.
+
+The device has multipliers in rows y = 10, 34 and 58 and block RAMs in rows
+y = 22, 46, 70 and 82, 52 sites to a row. The parts sit in four columns of
+the device, two to a column, so that each part has 12 to 15 multipliers and
+24 to 28 block RAMs within reach.
+
+=======  ============  ==================  ========================
+parts    columns, x    multiplier row      block RAM rows
+=======  ============  ==================  ========================
+0, 1     0 to 31       34 (0), 58 (1)      22 and 46 (0), 70 and 82 (1)
+2, 3     32 to 63      the same            the same
+4, 5     64 to 94      the same            the same
+6, 7     95 to 125     the same            the same
+=======  ============  ==================  ========================
+
+The combiner's five multipliers and all other logic of the core are left
+to the placer.
+
 Layers
 ------
 
@@ -323,26 +396,41 @@ This release keeps the sums of layer 0 only (``LAYERS = 1`` in
 which matches an amplitude without the layer-1 term. The decoder refuses
 such figures while tri-tone is disabled, so none should arrive.
 
-For tri-tone, ``LAYERS = 2`` gives every lane a second set of eight
-accumulators selected by the layer bit. The adders are shared, so only the
-registers double. The unit FIFOs double in width, and the combiner needs
-``d1 s1`` for each kernel, four more products, which two more time-shared
-multipliers form in the same two cycles as ``d s``, with one more register
-for ``d1``. The growth, from yosys statistics of ``lane_group`` and
-``unit_fifo`` alone with ``LAYERS`` 1 and 2 (the combiner's growth is
-estimated):
+For tri-tone, ``LAYERS = 2`` in ``render_core`` builds the lanes' part of
+the upgrade, and the rest is left to the change that enables it:
 
-==============  ======================  ======================  ===========
-block           LUT4 + 2 CCU2C          flip-flops, 1 -> 2      multipliers
-                + 4 DPR16X4, 1 -> 2                             1 -> 2
-==============  ======================  ======================  ===========
-quad lanes      18,583 -> 18,606        12,210 -> 13,250        96
-pair lanes      9,190 -> 9,191          6,288 -> 6,816          48
-unit FIFOs      942 -> 1,806            28 -> 28                0
-combiner        1,929 -> about 2,100    1,134 -> about 1,250    5 -> 7
-total           30,644 -> 31,703        19,660 -> 21,344        149 -> 151
-==============  ======================  ======================  ===========
+* Every lane part gets a second 32-bit accumulator, selected by the layer
+  bit. A token adds to one layer only, so both share the part's adder behind
+  a 2:1 select, and a start clears the layer that the token does not add
+  to. Each part queue holds both layers (36 bits per entry) and answers one
+  layer per request, so the fetch stays 36 bits wide.
+* The combiner asks for layer 0 on the even step of a kernel and for layer 1
+  on the odd step, keeps a copy of each, and forms the four more products
+  per kernel, ``d1_r s1_r``, ``d1_i s1_i``, ``d1_r s1_i`` and ``d1_i s1_r``,
+  in two more MULT18X18D over the kernel's two cycles, beside ``d s``. It
+  needs ``d1 = sat18(t_fig1 - t_bg)`` in a register and one more adder in
+  the amplitude. The core then uses 103 multipliers, two of the 55 this
+  release leaves free, and the chip 103 of 156.
 
-Lanes and combiner therefore grow by 3.5% in logic and 8.6% in
-flip-flops, within the tenth that the upgrade may take, and the render core
-uses 151 of the 156 multipliers, two of the seven left by this release.
+The lanes' growth comes from yosys statistics of ``lane_group`` alone with
+``LAYERS`` 1 and 2 (``synth_ecp5 -abc9 -nowidelut``, commit 994d6d4), the
+combiner's is counted from the registers and adders above. LUTs are LUT4
+plus two per CCU2C. A 16 x 4 distributed RAM (``TRELLIS_DPR16X4``) takes six
+LUT positions of the device.
+
+==============  ======================  ======================  ===================
+block           LUTs, 1 -> 2            flip-flops, 1 -> 2      distributed RAMs,
+                                                                1 -> 2
+==============  ======================  ======================  ===================
+quad lanes      22,590 -> 24,139        18,871 -> 20,063        160 -> 288
+pair lanes      11,213 -> 11,982        9,619 -> 10,215         80 -> 144
+combiner        1,162 -> about 1,350    938 -> about 1,120      24 -> 24
+total           34,965 -> 37,471        29,428 -> 31,398        264 -> 456
+==============  ======================  ======================  ===================
+
+Lanes and combiner grow by 7.2% in LUTs and 6.7% in flip-flops. The part
+queues need 192 more distributed RAMs, though, and counted at six LUT
+positions each they bring the growth of the logic to 3,658 of 36,549 LUT
+positions, 10.01%, just over the tenth that the upgrade may take. Halving
+the queue depth would not help, since a distributed RAM holds 16 words
+whatever the depth used.

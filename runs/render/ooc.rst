@@ -137,40 +137,238 @@ models for the testbenches, and then the three fabric paths listed for E5.
 Six-lane core
 -------------
 
-The render core of commit 803d135 (quad and pair lane groups, sixteen
-memories of eight DP16KD each with ``OUTREG``, every lerp product in a
-MULT18X18D with input, pipeline and output registers) was synthesized alone
-with ``synth_ecp5 -abc9 -nowidelut`` and placed out of context with
-``--placer static`` at 167 MHz on seeds 1 to 3 side by side, with router2.
+The six-lane core (quad and pair lane groups, sixteen memories of eight
+DP16KD with ``OUTREG``, every lerp product in a MULT18X18D with input,
+pipeline and output registers) was synthesized alone as in the chip flow and
+placed and routed out of context at 167 MHz, three seeds side by side.
 
-=================  ==========================================================
-resource           render_core alone
-=================  ==========================================================
-LUT4               18,694
-CCU2C              5,893
-TRELLIS_DPR16X4    248
-TRELLIS_FF         23,818
-DP16KD             128
-MULT18X18D         149 (144 in the lanes, 5 in the combiner)
-=================  ==========================================================
+.. code-block:: text
 
-======================================  ======  ======  ======
-Fmax, MHz                               seed 1  seed 2  seed 3
-======================================  ======  ======  ======
-six-lane core 803d135, after placement  77.9    59.5    96.8
-======================================  ======  ======  ======
+   BUILD=build/r flow/ooc/render/ooc.sh 1 2 3
+   # synth_ecp5 -abc9 -nowidelut -top render_core, then per seed N
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+     --router router2 --freq 167 --seed N --json render_core.json
 
-The old core with two lane pairs reached 111 MHz routed (run 2 above) with
-inferred DSPs and block RAMs.
+It does not route. No run of the core, at any of the eight stages below,
+finished routing within 40 minutes to two and a half hours per seed, with
+router2 or with router1. The figures that exist are those after placement,
+which nextpnr estimates from the placed distances, and they stand at 107 to
+115 MHz for the final RTL. So the core has no routed Fmax and no critical path report.
+What follows is what the runs showed, what was changed for each, and where
+the core stands.
 
-Routing did not finish within this record. Router2 still had 24,000 to
-25,000 overused wires after five to seven iterations (about an hour each
-seed). The first iteration starts with about 60,000. The cause is the
-memory-to-lane crossbar. Every memory's 144-bit word goes on port A to all
-four lanes of the quad and on port B to both lanes of the pair, and each
-lane picks its four slot words by colour, so 2,304 output bits of 128 block
-RAMs spread over the die fan out to 13,824 mux inputs in lanes that sit by
-their own DSPs. The two-lane-pair core had a third of that fan-out. The
-next step is to select each lane's slot word beside the four memories of
-that slot, so that one 144-bit word per lane and slot crosses the die
-(3,456 connections), and to keep the memories of one slot together.
+The runs used the render files as they stood at each step (run 8 is the
+final RTL of this record) in a working tree on top of commits 75294d2 to
+549b9cd, with yosys 0.69 and nextpnr-ecp5 0.11.1.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The before column is the four-lane core of this record above (run 6 with
+inferred blocks, and experiment E5 with registered primitives). LUT4 in
+total counts logic LUTs, two per CCU2C and four per distributed RAM, as
+above. The packer of run 8 reports 34,043 ``TRELLIS_COMB`` (40%).
+
+===================  =====================  ==================  ==================
+                     four-lane, run 6       four-lane, E5       six-lane, run 8
+===================  =====================  ==================  ==================
+lanes                4 (two pairs)          4                   6 (quad and pair)
+LUT4 in logic        7,797                  7,781               18,531
+CCU2C                4,451                  4,473               5,691
+TRELLIS_DPR16X4      172                    172                 272
+LUT4 in total        17,731                 not recorded        31,001 (37%)
+TRELLIS_FF           36,242 (43%)           29,696              24,583 (29%)
+DP16KD               128                    128                 128 (61%)
+MULT18X18D           104 (66%)              104                 149 (95%)
+target               150 MHz                150 MHz             167 MHz
+Fmax, routed         111 MHz (seed 1)       136.4 MHz (seed 1)  not routed
+Fmax placed, seeds   not recorded           not recorded        114.7, 107.1,
+                                                                114.0
+===================  =====================  ==================  ==================
+
+Runs of the six-lane core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row is one netlist. "Placed" is nextpnr's estimate after placement for
+seeds 1, 2 and 3, and "routing" the state when the runs were stopped.
+
+=====  =========================================  ================  ===========================
+run    change                                     placed, MHz       routing
+=====  =========================================  ================  ===========================
+1      first complete core                        92.5, 93.7, 80.6  router1: 128,000 of
+                                                                    145,000 arcs left after
+                                                                    11 minutes of routing;
+                                                                    router2: cannot reach the
+                                                                    tied cascade inputs
+                                                                    ``SRIA``/``SRIB``
+2      cascade inputs and port C left open        85.4, 82.8, 84.9  router2: 13,300 wires
+                                                                    overused after 10
+                                                                    iterations (seed 2)
+3      conflict check over two cycles, weight     91.1, 96.0        29,000 overused after 3
+       and low-product sums split, rounding of                      iterations
+       ``Pq`` split
+4      part copies of the lane controls           77.9, 59.5, 96.8  24,000 to 25,000 after 5
+                                                                    to 7 iterations
+5      result queues in the parts and a kernel    110.8, 104.7,     22,500 to 25,700 after 4
+       fetch instead of the unit FIFOs            113.3             or 5 iterations
+6      unsigned weights (9-bit multiplier         105.7, 111.7,     15,900 after 10
+       input), sign at the accumulator,           116.4             iterations (seed 1), no
+       synchronous clear of the parts                               longer falling
+7      the combiner's kernel copy without an      113.3, 101.7,     router1: 116,600 and
+       enable                                     108.2             108,500 arcs left after 41
+                                                                    minutes (seeds 1, 2)
+8      the queues answer one layer at a time      114.7, 107.1,     router2: 18,300, 15,900
+       (final RTL)                                114.0             and 22,900 overused after
+                                                                    6, 7 and 6 iterations
+                                                                    (80 minutes)
+=====  =========================================  ================  ===========================
+
+Cause of the congestion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We wrote the placement of runs 4 and 5 (seed 1) and run 6 (seed 2) out of
+nextpnr before routing and summed the distance from every driver to each of
+its loads:
+
+.. code-block:: text
+
+   nextpnr-ecp5 ... --seed N --pre-route flow/ooc/render/placement_dump.py
+   python3 flow/ooc/render/wirelength.py placement.json 58
+
+In run 4 the total was 1.54 million tiles. The largest shares were the
+block RAM outputs to the lanes' word selects (13,824 connections,
+170,000), the unit FIFOs and the combiner's pixel reader
+(370,000 together: the FIFOs' distributed RAM was spread beside the lanes,
+so their read addresses and the reader's enables crossed the device), the
+multiplier inputs and outputs (about 330,000) and the memories' port
+addresses (123,000, each register driving eight block RAMs that sit in
+eight places). Run 5 removed the FIFOs, keeping each part's sums in a queue
+beside the part and fetching one kernel at a time over 36 bits, and the
+total fell to 1.16 million (1.09 million in run 6).
+
+The routing stayed congested, and the congestion sits in the rows of the
+multipliers. Spreading the demand of each connection over its bounding box
+gives, for run 6, a mean of 223 at the multiplier row y = 58 and 108 at
+y = 34, against 44 to 58 in the rows between. Of the 27,900 crossing row
+58, 14,200 is multiplier outputs, 6,900 multiplier inputs from the
+differences and 3,100 the weights. The lanes use 144 of the 156 multipliers and the
+combiner 5, so placement has to put nearly every multiplier on a fixed site
+and cannot keep it beside its part's logic, and every lane multiplier has
+53 data pins in use (18 + 9 + 26). The four-lane core used 104 multipliers
+with about 45 each. Run 6 cut the weight input from 18 to 9 bits, and the
+overuse at the fifth iteration fell from 22,500 to 17,800 (seed 1), then
+stopped falling near 16,000.
+
+The figures after placement carry no routing detours, so the routed ones
+would be lower still.
+
+Fabric flip-flops
+~~~~~~~~~~~~~~~~~
+
+The final core uses 24,583 flip-flops (29% of the device), against 36,242
+in the four-lane core, because the registers at the multipliers and the
+block RAMs are now inside those blocks. From yosys statistics of each
+module alone (``lane_group`` with four and with two lanes, ``combiner``),
+they go as follows.
+
+=========================================================  ======
+where                                                      FFs
+=========================================================  ======
+quad, four lanes with their lookups and requests           14,823
+pair, two lanes with their lookups and requests            7,587
+combiner                                                   938
+render core: table writes, port registers, credits, fetch  1,235
+=========================================================  ======
+
+Within a lane, each of the eight parts holds 426 flip-flops: 46 for its
+copies of the lane controls, 72 for the slot words, 75 for the differences
+and ``E``, 66 beside the multipliers, 107 for the partial sums and ``R``, 32
+for the accumulators and 28 for the queue pointers, flags and its answer to
+the combiner. The copies of the controls (2,208 flip-flops in all) are the
+price of keeping every control register within one part.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No run routed, so there is no routed Fmax, no critical path report and
+  no hold check for the six-lane core. The 167 MHz target is not met, and
+  the placement figures (107 to 115 MHz) suggest that, once routed, the core
+  would not reach the core clock of 112.5 MHz by a useful margin either.
+* The whole chip was synthesized with this core (149 MULT18X18D, 164
+  DP16KD) but not placed and routed here. A full run can be expected to
+  meet the same congestion.
+* A floorplan that keeps each part's block RAMs, multipliers and logic
+  together was tried with a region constraint, and the static placer did
+  not finish placing within 15 minutes on a 3,000-cell test.
+* Two remedies were not tried: adding the products of a part in the
+  multipliers' ALU54B (it halves the multiplier outputs that reach the
+  fabric, and the ALU54B is unused), and moving the word select beside the
+  four memories of each slot, so that one 144-bit word per lane and slot
+  crosses the device instead of four.
+
+Routing the six-lane core
+-------------------------
+
+Three changes made the core route, each aimed at what the runs above
+showed. They were run on the working tree that followed commit 549b9cd,
+one change after the other, with ``flow/ooc/render/ooc.sh`` (placement
+figures at 167 MHz for the first two rows, at 150 MHz for the third).
+
+* Products: the middle product ``16 h (E' - E)`` of every part has a 5-bit
+  weight and is now built from shifted adds in the fabric (about 150 LUTs a
+  part). This takes 48 of the 149 multipliers out of the three multiplier
+  rows, where the congestion was.
+* Floorplan: ``flow/floorplan.py`` places the 16 block RAMs and 12
+  multipliers of each lane part in one of eight regions (see "Floorplan" in
+  the render core's specification). Without it a part's multipliers were
+  spread from x = 4 to x = 119 (placement of run 6, seed 2).
+* Copies: the memory port registers get a copy per block, and the lane
+  controls pass two copies per part, so that a signal that every part needs
+  crosses the device over two registers.
+
+====================================  ======================  ======================  =============
+render core                           placed, MHz             routed, MHz             router2
+====================================  ======================  ======================  =============
+run 8 of the record above             114.7, 107.1, 114.0     not routed              15,900 to
+                                                                                      22,900
+                                                                                      overused after
+                                                                                      80 min
+products in the fabric                103.8, 109.8            73.4, 87.8              450 s, 1,604 s
+and the floorplan                     111.6, 111.5            96.4, 104.2             188 s, 196 s
+and the copies                        118.3, 114.9, 128.7     112.3, 118.6, 102.1     188 s, 224 s,
+                                                                                      171 s
+====================================  ======================  ======================  =============
+
+With the products in the fabric the core has 101 MULT18X18D, 21,799 LUT4,
+6,942 CCU2C, 272 distributed RAMs and 35,911 flip-flops (yosys, last row).
+The copies cost 7,200 flip-flops, most of them the per-block write data,
+which could be shared by the 16 blocks of a part.
+
+The core still misses 150 MHz alone. The critical paths of the last row
+are the distribution that the copies were meant to shorten, because the
+placer puts the first copy next to its loads rather than half way:
+
+.. code-block:: text
+
+   seed 1  a_we[12] (95,50) -> block copy (16,49)          8.51 ns routing
+   seed 2  a_en[1] (58,73) -> block copy (17,26)           8.04 ns routing
+   seed 3  h_1 (54,59) -> part 0 first copy (12,40)        9.40 ns routing
+
+Inside the regions, the word select (block RAM to the slot registers,
+up to 6.3 ns of routing), the accumulators and the ``h d`` adders come
+next.
+
+Hubs for the first copies were tried and dropped. A copy of the memory
+port registers per column of the floorplan, with the lane controls' first
+copies, was pinned to flip-flop sites in a hub between the two regions of
+each column (3,392 flip-flops). Pinning flip-flops that have a LUT in front
+made nextpnr 0.11.1 abort in its annealing refinement (``Assertion failure:
+slot == nullptr``, arch.h:585) on all three seeds, so the column copies
+were made plain copies one stage later. With those, packed two slices to a
+tile, the core alone placed at 127.1, 118.7 and 123.1 MHz, no better than
+without hubs, and router2 still had 5,000 to 5,900 overused wires after
+nine or ten iterations (about 30 minutes) where the core without hubs
+routes in 3 to 4 minutes, so the runs were stopped. In the whole chip the
+hubs gave 69 to 79 MHz after placement against 76 to 85 MHz without them,
+with 21,000 to 35,000 overused wires after three to five iterations. The
+RTL of these trials is not in the repository.

@@ -107,10 +107,10 @@ reset4: $(RTL_SRC) $(PRIMS) $(HERE)/tb_reset.sv
 	else \
 	  echo "reset4: Icarus cannot read the RTL as written:"; grep -i "error\|sorry" $(BUILD)/reset4/build.log | head -10; \
 	  echo "reset4: using the yosys rendition of the RTL"; \
-	  cd $(ROOT) && yosys -q -l $(BUILD)/reset4/yosys.log -p "read_verilog -sv -lib $(PRIMS); \
-	    read_slang $(RTL_SRC) --top d2db_chip; hierarchy -top d2db_chip; proc; opt_clean; \
+	  cd $(ROOT) && yosys -q -l $(BUILD)/reset4/yosys.log -p "read_slang $(RTL_SRC) $(PRIMS) --top d2db_chip; \
+	    hierarchy -top d2db_chip; proc; opt_clean; \
 	    write_verilog -noattr $(BUILD)/reset4/d2db_chip_rtl.v" > /dev/null || exit 1; \
-	  iverilog -g2012 -o $(BUILD)/reset4/tb_reset.vvp -s tb_reset $(BUILD)/reset4/d2db_chip_rtl.v $(PRIMS) \
+	  iverilog -g2012 -o $(BUILD)/reset4/tb_reset.vvp -s tb_reset $(BUILD)/reset4/d2db_chip_rtl.v \
 	    $(HERE)/tb_reset.sv > $(BUILD)/reset4/build.log 2>&1 || { tail -20 $(BUILD)/reset4/build.log; exit 1; }; \
 	fi
 	vvp -n $(BUILD)/reset4/tb_reset.vvp | tee $(BUILD)/reset4/run.log

@@ -59,12 +59,16 @@ holds the details, it is named.
 | every memory within 1,024 words | exactly 980 words in each of the 16 memories | 242653e, same test |
 | a pixel's code does not depend on the quad and pair schedule | identical codes under all-quad, all-pair, the claim order and random tilings; culling per group differs | 242653e, `model/cpp/tests/test_schedule.cpp` |
 | worst-density frames at 6 Mpx/s with 10% margin (model gate, quad and pair schedule, bin tails, eight offsets) | 6.675 Mpx/s worst (slant45n-gap) at 112.5 MHz | b21bb6e, `runs/model` |
-| DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 149 MULT18X18D | 803d135, `runs/pnr` |
+| DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 101 MULT18X18D; placed 59,107 TRELLIS_COMB (70%), 49,239 TRELLIS_FF (58%) | 994d6d4, `runs/pnr`, fourth run |
+| the whole chip routes | seeds 1 to 3 routed in 14 to 21 minutes of router2 | 994d6d4, `runs/pnr`, fourth run |
+| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz | 157.4 to 207.2, 170.9 to 179.3, 171.1 to 176.3 and 113.3 to 123.7 MHz on seeds 1 to 3 | 994d6d4, `runs/pnr`, fourth run |
+| hold and crossings in the routed chip | no hold violation reported or bounded, every crossing of the 39 rows within its bound, on seeds 1 to 3 | 994d6d4, `runs/pnr`, fourth run |
+| worst-density rate of the RTL scheduler at 10% margin, measured on the bench | 6.67 Mpx/s worst (slant45n-gap at (128, 0)) at 112.5 MHz, every band within 0.5% of the model | 5ffee38, `runs/binning` |
 | every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors | 22ff402 |
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | 2e4e688, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | 22ff402, `make faults` in `.ci/run` |
-| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz, `.ci/run` on a clean clone | 22ff402, `runs/tb` |
-| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | a working tree between 2a5f07d and 803d135, `runs/tb`, long set; not repeated on 803d135 |
+| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 994d6d4 (and `.ci/run` on a clean clone at 22ff402), `runs/tb` |
+| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | a working tree between 2a5f07d and 803d135, `runs/tb`, long set; not repeated since |
 | tri-tone enable refused and counted while a band renders | `tritone_refused` passes | 22ff402 |
 | a link reset between two bands costs nothing | `reset_link_between` passes | 22ff402 |
 | flash image with golden fallback, built and checked | `scripts/flash_image.py`, `scripts/check_flash_image.py`; 13 bad images fail the check | f65c031 |
@@ -77,26 +81,31 @@ holds the details, it is named.
 
 | target | best figure | cause |
 |---|---|---|
-| clk_core 112.5 MHz | 78.8 MHz estimated after placement (seed 1 of 803d135); routing had not converged when this was written | the render core's memory-to-lane crossbar: 13,824 sink pins from 128 block RAMs to 149 DSPs across the die; the core alone reaches 78 to 96 MHz before routing out of context (`runs/render`, `runs/pnr`) |
-| clk_sram 150 MHz | 123.2 MHz estimated after placement (seed 2 of 803d135) | the SRAM controller is placed among render-core cells in this run; out of context it reaches 235 to 246 MHz at 200 MHz (`runs/io`) |
-| every clock met with hold on the committed seed and on one of three others, all four reported with crossings | placement on all four seeds; routing unfinished at this record (router2, 18,000 to 36,000 overused wires after four to six iterations) | routing congestion of the render core (`runs/pnr`) |
+| clk_core 112.5 MHz | 87.5 MHz routed (seed 2; 74.6 and 83.1 MHz on seeds 1 and 3) | distance: nets that fan out from the render core's groups to the eight regions of the lane parts take 8 to 13 ns of routing, and the other units are spread through the gaps between the regions (`runs/pnr`, fourth run) |
+| every clock met with hold on the committed seed and on one of three others, all four reported with crossings | clk_core fails on seeds 1 to 3; seed 4 not run | as above |
+| render core out of context at 150 MHz | 102.1 to 118.6 MHz routed on three seeds | the same distribution nets, 8 to 9.4 ns (`runs/render`, last section) |
 | the render core's own paths not the limit of the chip | they are the limit | as above |
-| worst-density rate of the RTL scheduler at 10% margin, measured on the bench | not measured on the canceller of 803d135; the two-way canceller of 61be7fe gave 6.59 Mpx/s on slant45n-gap at (128, 0), 0.2% under 6.6 Mpx/s | its hash missed one coincident pair per bin on that pattern; 803d135 has four ways (`runs/binning`) |
+| tri-tone upgrade: lanes and combiner grow by a tenth at most | 7.2% in LUTs and 6.7% in flip-flops, but 10.01% of LUT positions once the 192 more distributed RAMs of the part queues count six positions each | 994d6d4, `doc/spec/render.rst` "Layers"; the part queues hold both layers' sums, so each needs 9 distributed RAMs instead of 5 |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
 ## Known issues
 
-- The core clock misses 112.5 MHz. The six-lane render core's crossbar from
-  the sixteen memories to the lanes congests routing, the core alone
-  reaches 78 to 97 MHz before routing out of context, and the whole chip
-  60 to 79 MHz (`runs/render`, `runs/pnr`). The place and route of the
-  whole chip on four seeds had not finished routing when this was written,
-  so no routed figure, hold or crossing result exists for this design yet.
-  The fix that follows is to select each lane's slot word beside the
-  memories of that slot.
-- clk_sram misses 150 MHz in the placement of the whole chip (101 to
-  123 MHz estimated), because the SRAM controller lands among render-core
-  cells. The SRAM side alone reaches 235 to 246 MHz at 200 MHz.
+- The core clock misses 112.5 MHz: 74.6, 87.5 and 83.1 MHz routed on seeds
+  1 to 3 of 994d6d4, and the render core alone reaches 102 to 119 MHz out of
+  context against 150 MHz (`runs/pnr`, `runs/render`). Three changes made
+  the six-lane chip route at all (the middle lerp product in the fabric, a
+  floorplan of the lane parts, two-hop copies and a reset tree). What limits
+  it now is distance: the nets from the groups to the eight part regions,
+  which the placer does not split half way, and the other units, spread
+  through the gaps between the regions. Three further attempts are not in
+  the design, because none was better on every seed: hubs of pinned
+  flip-flops between the regions (placement estimate 69 to 79 MHz, routing
+  congested), the other units' block RAMs pinned beside their neighbours
+  (96.0 and 83.4 MHz on seeds 1 and 2, with clk_sram failing on seed 1),
+  and nextpnr's HeAP placer (89.4 MHz estimated after placement on seed 1,
+  but still 8,550 overused wires after 15 router2 iterations and about
+  100 minutes). `runs/pnr` has the figures.
+- Seed 4 was not run for the fourth full run; `make pnr-seeds` runs all four.
 - The core clock is 112.5 MHz by the plan's rule (at least 10% margin over
   6 Mpx/s on every worst-density pattern in the model's gate). The margin is
   thin: the worst pattern is 1.1% above 6.6 Mpx/s at the gate's eight
@@ -104,9 +113,8 @@ holds the details, it is named.
   (`d2db_model sweep`, `runs/model`). The rate model leaves out the SRAM,
   the band buffer, the link and the gaps between bands.
 - The RTL scheduler pairs coincident vertices in a four-way hash table. A
-  miss only costs a skip. Its band cycles were measured on the bench for a
-  later revision of the canceller, not for the one in 803d135
-  (`runs/binning`).
+  miss only costs a skip. It pairs every band of the rate gate as the model
+  does, but no proof covers other inputs (`runs/binning`).
 - With per-lane culling, the side and edge skips of the schedule never
   remove a token (`doc/model.rst`), so the scheduler implements neither.
 - The CI set of the top-level testbench takes about 2.5 times as long as

@@ -177,3 +177,84 @@ one slot together.
 
 The placement of seed 1 is in `placement_run3_seed1.png`
 (`scripts/placement_png.py build/flow/r2_seed1/placement.svg`).
+
+## Fourth run: products in the fabric, floorplan, copies and a reset tree
+
+The third run's cause was only half right. Dumping its placement showed
+that the render core's block RAMs did gather by lane part, but each part's
+multipliers were spread over the whole width of the device (x = 4 to 119),
+and the routing congested in the three multiplier rows, which held 149 of
+156 multipliers. The fixes, in the order they were run, each on the
+working tree after commit 549b9cd (`runs/render` has the render core alone):
+
+1. The middle lerp product of each part, `16 h (E' - E)`, has a 5-bit
+   weight and is built from shifted adds, so the core uses 101 multipliers.
+2. `flow/floorplan.py` places the 16 block RAMs and 12 multipliers of each
+   lane part in one of eight regions (nextpnr `--pre-place`).
+3. Signals that every part needs pass two registers: the memory port
+   registers have a copy per block and the lane controls two copies per
+   part. The core reset, which reached about 4,800 registers over one net
+   (9.7 ns of routing), leaves its synchronizer through a leaf per unit. The
+   scheduler's two-entry output queues are flip-flops instead of
+   distributed RAM, which had been placed beside the render core.
+
+All runs used `--placer static --router router2`, no allow-fail option,
+and `scripts/report_timing.py` on the routed result. Routed Fmax, MHz:
+
+| netlist | seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|---|
+| 1, no floorplan | 1 | 70.8 | 167.1 | 160.3 | 218.3 | 109.0 | 1,772 s |
+| 1 and 2 | 1 | 87.1 | 149.7 | 150.2 | 131.3 | 101.9 | 330 s |
+| 1 and 2 | 2 | 64.9 | 157.5 | 175.7 | 131.4 | 103.7 | 304 s |
+| 1, 2 and 3 | 1 | 74.6 | 207.2 | 175.8 | 171.1 | 113.3 | 830 s |
+| 1, 2 and 3 | 2 | 87.5 | 193.0 | 179.3 | 174.4 | 123.7 | 1,237 s |
+| 1, 2 and 3 | 3 | 83.1 | 157.4 | 170.9 | 176.3 | 120.9 | 1,118 s |
+
+Every run routed. This is the first routed result of the six-lane chip.
+With all three fixes, every clock but clk_core passes on all three seeds,
+and `report_timing.py` finds every crossing within its bound and no hold
+violation, so its only failure is clk_core. The chip uses 59,107
+TRELLIS_COMB (70%), 49,239 TRELLIS_FF (58%), 164 DP16KD and 101
+MULT18X18D.
+
+clk_core is limited by distance. The worst paths of the last three rows
+are single nets of 8 to 13 ns that cross the device:
+
+```
+seed 1  select_colour delay line -> part 5 first copy      13.0 ns routing
+        memory port address -> block copies (763 ends)     up to 12.3 ns
+        reset leaf -> 699 scheduler registers              up to 8.0 ns
+        scheduler piece queue write enable                 up to 9.4 ns
+```
+
+The first copies of the port registers and lane controls are placed beside
+their loads instead of half way, so the second hop is short and the first
+still crosses the device. The other units are smeared across the gaps
+between the render regions: in seed 1 the middle 80% of the scheduler's
+cells span x = 47 to 121 and those of band control y = 14 to 91, because
+their block RAMs were placed wherever a site was free (the band buffer's
+16 from x = 33 to 98, the scheduler's 10 from x = 60 to 120).
+
+The placement picture of seed 2, by unit, is `placement_run4_seed2.png`
+(`scripts/placement_units_png.py` on the cells that
+`flow/placement_cells.py` writes before routing): quad lanes red, pair lanes
+orange, table memories brown, the rest of the render core pink, bin fetch
+and scheduler blue, decoder, clipper and binner cyan, host green, SRAM
+controller purple, link and band buffer olive, band control black.
+
+### Attempts that did not land
+
+Each was run on the netlist of 994d6d4 unless said otherwise, and none
+beat the fourth run on every seed, so the committed flow has none of them.
+
+| attempt | seeds | clk_core, MHz | other clocks | routing |
+|---|---|---|---|---|
+| flip-flop hubs between the regions (RTL with a column copy of the port registers, not committed) | 1 to 3 | 69.3 to 78.8 after placement | | 21,000 to 35,000 overused after 3 to 5 iterations, stopped |
+| HeAP placer instead of static | 1 | 89.4 after placement | | 8,550 overused after 15 iterations (about 100 minutes), stopped |
+| other units' block RAMs pinned beside their neighbours | 1, 2 | 96.0, 83.4 routed | clk_sram 133.9 (fails) and 186.1 | 14 and 20 minutes |
+| the same with HeAP | 1, 2 | 84.4, 67.0 after placement | | 2,300 and 1,000 overused after 18 and 21 iterations, stopped |
+
+Pinning the other units' block RAMs (the host's next to the PHY, the
+scheduler's in the middle, the band buffer's and binner's in the lower
+right) gave the best clk_core so far on seed 1, but clk_sram then failed,
+and seed 2 was worse than without it.
