@@ -60,9 +60,9 @@ holds the details, it is named.
 | a pixel's code does not depend on the quad and pair schedule | identical codes under all-quad, all-pair, the claim order and random tilings; culling per group differs | 242653e, `model/cpp/tests/test_schedule.cpp` |
 | worst-density frames at 6 Mpx/s with 10% margin (model gate, quad and pair schedule, bin tails, eight offsets) | 6.675 Mpx/s worst (slant45n-gap) at 112.5 MHz | b21bb6e, `runs/model` |
 | DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 101 MULT18X18D; placed 59,107 TRELLIS_COMB (70%), 49,239 TRELLIS_FF (58%) | 994d6d4, `runs/pnr`, fourth run |
-| the whole chip routes | seeds 1 to 3 routed in 14 to 21 minutes of router2 | 994d6d4, `runs/pnr`, fourth run |
-| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz | 157.4 to 207.2, 170.9 to 179.3, 171.1 to 176.3 and 113.3 to 123.7 MHz on seeds 1 to 3 | 994d6d4, `runs/pnr`, fourth run |
-| hold and crossings in the routed chip | no hold violation reported or bounded, every crossing of the 39 rows within its bound, on seeds 1 to 3 | 994d6d4, `runs/pnr`, fourth run |
+| the whole chip routes | seeds 1 to 4 routed in 14 to 21 minutes of router2 | 994d6d4, `runs/pnr`, fourth run |
+| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz | 157.4 to 207.2, 170.9 to 179.3, 168.1 to 176.3 and 113.3 to 123.7 MHz on seeds 1 to 4 | 994d6d4, `runs/pnr`, fourth run |
+| hold and crossings in the routed chip | no hold violation reported or bounded, every crossing of the 39 rows within its bound, on seeds 1 to 4 | 994d6d4, `runs/pnr`, fourth run |
 | worst-density rate of the RTL scheduler at 10% margin, measured on the bench | 6.67 Mpx/s worst (slant45n-gap at (128, 0)) at 112.5 MHz, every band within 0.5% of the model | 5ffee38, `runs/binning` |
 | every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors | 22ff402 |
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | 2e4e688, `doc/spec/bands.rst` |
@@ -81,8 +81,8 @@ holds the details, it is named.
 
 | target | best figure | cause |
 |---|---|---|
-| clk_core 112.5 MHz | 87.5 MHz routed (seed 2; 74.6 and 83.1 MHz on seeds 1 and 3) | distance: nets that fan out from the render core's groups to the eight regions of the lane parts take 8 to 13 ns of routing, and the other units are spread through the gaps between the regions (`runs/pnr`, fourth run) |
-| every clock met with hold on the committed seed and on one of three others, all four reported with crossings | clk_core fails on seeds 1 to 3; seed 4 not run | as above |
+| clk_core 112.5 MHz | 87.5 MHz routed (seed 2; 74.6, 83.1 and 83.4 MHz on seeds 1, 3 and 4) | distance: nets that fan out from the render core's groups to the eight regions of the lane parts take 8 to 13 ns of routing, and the other units are spread through the gaps between the regions (`runs/pnr`, fourth run) |
+| every clock met with hold on the committed seed and on one of three others, all four reported with crossings | all four reported; clk_core fails on every seed, every other clock, hold and crossing passes | as above |
 | render core out of context at 150 MHz | 102.1 to 118.6 MHz routed on three seeds | the same distribution nets, 8 to 9.4 ns (`runs/render`, last section) |
 | the render core's own paths not the limit of the chip | they are the limit | as above |
 | tri-tone upgrade: lanes and combiner grow by a tenth at most | 7.2% in LUTs and 6.7% in flip-flops, but 10.01% of LUT positions once the 192 more distributed RAMs of the part queues count six positions each | 994d6d4, `doc/spec/render.rst` "Layers"; the part queues hold both layers' sums, so each needs 9 distributed RAMs instead of 5 |
@@ -90,8 +90,8 @@ holds the details, it is named.
 
 ## Known issues
 
-- The core clock misses 112.5 MHz: 74.6, 87.5 and 83.1 MHz routed on seeds
-  1 to 3 of 994d6d4, and the render core alone reaches 102 to 119 MHz out of
+- The core clock misses 112.5 MHz: 74.6, 87.5, 83.1 and 83.4 MHz routed on
+  seeds 1 to 4 of 994d6d4, and the render core alone reaches 102 to 119 MHz out of
   context against 150 MHz (`runs/pnr`, `runs/render`). Three changes made
   the six-lane chip route at all (the middle lerp product in the fabric, a
   floorplan of the lane parts, two-hop copies and a reset tree). What limits
@@ -105,7 +105,6 @@ holds the details, it is named.
   and nextpnr's HeAP placer (89.4 MHz estimated after placement on seed 1,
   but still 8,550 overused wires after 15 router2 iterations and about
   100 minutes). `runs/pnr` has the figures.
-- Seed 4 was not run for the fourth full run; `make pnr-seeds` runs all four.
 - The core clock is 112.5 MHz by the plan's rule (at least 10% margin over
   6 Mpx/s on every worst-density pattern in the model's gate). The margin is
   thin: the worst pattern is 1.1% above 6.6 Mpx/s at the gate's eight
@@ -141,4 +140,9 @@ holds the details, it is named.
   board cannot know the comparator's band then.
 - Coverage, the netlist smoke test and the four-state run were not repeated
   for the six-lane core; their last figures (94.4%, pass, pass) are for the
-  four-lane core of b58f9bf.
+  four-lane core of b58f9bf. On 994d6d4 the coverage run was stopped a
+  quarter of the way through on a loaded machine, and the four-state run
+  was stopped in yosys, whose plain-Verilog rendition of the chip (Icarus
+  cannot read `band_ctrl.sv` as written) had grown past 30 GB with the
+  block RAM models of the six-lane core. The long set of the top-level
+  testbench was not run on 994d6d4 either.

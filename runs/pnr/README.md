@@ -209,9 +209,11 @@ and `scripts/report_timing.py` on the routed result. Routed Fmax, MHz:
 | 1, 2 and 3 | 1 | 74.6 | 207.2 | 175.8 | 171.1 | 113.3 | 830 s |
 | 1, 2 and 3 | 2 | 87.5 | 193.0 | 179.3 | 174.4 | 123.7 | 1,237 s |
 | 1, 2 and 3 | 3 | 83.1 | 157.4 | 170.9 | 176.3 | 120.9 | 1,118 s |
+| 1, 2 and 3 | 4 | 83.4 | 185.6 | 178.9 | 168.1 | 122.0 | 1,010 s |
 
 Every run routed. This is the first routed result of the six-lane chip.
-With all three fixes, every clock but clk_core passes on all three seeds,
+With all three fixes (commit 994d6d4), every clock but clk_core passes on
+all four seeds,
 and `report_timing.py` finds every crossing within its bound and no hold
 violation, so its only failure is clk_core. The chip uses 59,107
 TRELLIS_COMB (70%), 49,239 TRELLIS_FF (58%), 164 DP16KD and 101
