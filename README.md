@@ -75,7 +75,7 @@ holds the details, it is named.
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts; no hold violation on the eight routed seeds of the first two runs | 06c1714, `runs/io/hold.md` |
 | every crossing listed with its synchronizer and bound | 39 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | 182e839 |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
-| units out of context at a third above their clock | band control 178 to 187 MHz, host 173 to 178 MHz, group scheduler 169 to 173 MHz, bin fetch 169 to 178 MHz, SRAM queue 235 to 246 MHz at 200 MHz | 2e4e688, 06c1714 and 803d135, `runs/host`, `runs/binning`, `runs/io` |
+| units out of context at a third above their clock (all at 167 MHz but the SRAM queue) | band control 178 to 187 MHz, bin fetch 169 to 178 MHz, SRAM queue 235 to 246 MHz at 200 MHz; after the reset leaves and the scheduler's queue change, host 170.3 to 177.3 MHz and group scheduler 167.8 to 174.0 MHz (seeds 1 to 3) | 2e4e688, 06c1714 and 803d135; host and scheduler 295c7ba; `runs/host`, `runs/binning`, `runs/io` |
 
 ### Open
 

@@ -262,6 +262,7 @@ tree on top of commit 22ff402 with this canceller.
 |---|---|---|---|---|---|---|---|---|---|---|
 | two-way canceller, before | 172.44 MHz | 169.46 MHz | 173.04 MHz | 2733 | 790 | 181 | 5037 | 6143 | 4094 | 8 |
 | four-way canceller, after | 171.38 MHz | 174.95 MHz | 176.30 MHz | 2736 | 787 | 181 | 5034 | 6134 | 3998 | 10 |
+| output queues in flip-flops, 295c7ba | 167.84 MHz | 174.00 MHz | 169.95 MHz | 2845 | 792 | 155 | 5049 | 6109 | 4198 | 10 |
 
 The unit takes two more EBRs, the four ways of 512 x 36 bits, and so 10
 against the plan's 8. Its logic stays the same size, because writing single

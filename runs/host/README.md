@@ -123,3 +123,17 @@ bench has no link watchdog and no SRAM reset. The whole chip was not
 linted or placed in this round, because the render core and bin fetch were
 being rewritten in the same working tree (`make lint` stops at the renamed
 pair scheduler).
+
+## Reset leaves
+
+Commit 47adc1c gives the host a core reset leaf per part (`reset_leaf`).
+`OUT=<dir> flow/ooc/host/ooc.sh host_top 1 2 3` on an export of 295c7ba,
+post-route, MHz:
+
+| unit | clock | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| host_top | clk_core | 177.3 | 171.8 | 170.3 |
+| host_top | clk_tx | 193.8 | 200.1 | 196.9 |
+| host_top | rgmii_rxc | 258.6 | 245.9 | 267.7 |
+
+Every clock still passes 167 MHz on all three seeds.
