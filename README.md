@@ -68,7 +68,7 @@ holds the details, it is named.
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | 2e4e688, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | 22ff402, `make faults` in `.ci/run` |
 | top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 994d6d4 (and `.ci/run` on a clean clone at 22ff402), `runs/tb` |
-| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | a working tree between 2a5f07d and 803d135, `runs/tb`, long set; not repeated since |
+| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | d40dd51 (RTL of 994d6d4), `runs/tb`, long set |
 | tri-tone enable refused and counted while a band renders | `tritone_refused` passes | 22ff402 |
 | a link reset between two bands costs nothing | `reset_link_between` passes | 22ff402 |
 | flash image with golden fallback, built and checked | `scripts/flash_image.py`, `scripts/check_flash_image.py`; 13 bad images fail the check | f65c031 |
@@ -101,7 +101,8 @@ holds the details, it is named.
   the design, because none was better on every seed: hubs of pinned
   flip-flops between the regions (placement estimate 69 to 79 MHz, routing
   congested), the other units' block RAMs pinned beside their neighbours
-  (96.0 and 83.4 MHz on seeds 1 and 2, with clk_sram failing on seed 1),
+  (96.0, 83.4, 85.8 and 81.5 MHz on seeds 1 to 4, with clk_sram failing
+  on seed 1),
   and nextpnr's HeAP placer (89.4 MHz estimated after placement on seed 1,
   but still 8,550 overused wires after 15 router2 iterations and about
   100 minutes). `runs/pnr` has the figures.
@@ -144,5 +145,4 @@ holds the details, it is named.
   quarter of the way through on a loaded machine, and the four-state run
   was stopped in yosys, whose plain-Verilog rendition of the chip (Icarus
   cannot read `band_ctrl.sv` as written) had grown past 30 GB with the
-  block RAM models of the six-lane core. The long set of the top-level
-  testbench was not run on 994d6d4 either.
+  block RAM models of the six-lane core.

@@ -253,10 +253,11 @@ beat the fourth run on every seed, so the committed flow has none of them.
 |---|---|---|---|---|
 | flip-flop hubs between the regions (RTL with a column copy of the port registers, not committed) | 1 to 3 | 69.3 to 78.8 after placement | | 21,000 to 35,000 overused after 3 to 5 iterations, stopped |
 | HeAP placer instead of static | 1 | 89.4 after placement | | 8,550 overused after 15 iterations (about 100 minutes), stopped |
-| other units' block RAMs pinned beside their neighbours | 1, 2 | 96.0, 83.4 routed | clk_sram 133.9 (fails) and 186.1 | 14 and 20 minutes |
+| other units' block RAMs pinned beside their neighbours | 1 to 4 | 96.0, 83.4, 85.8, 81.5 routed | clk_sram 133.9 (fails), 186.1, 165.9, 156.9 | 10 to 20 minutes |
 | the same with HeAP | 1, 2 | 84.4, 67.0 after placement | | 2,300 and 1,000 overused after 18 and 21 iterations, stopped |
 
 Pinning the other units' block RAMs (the host's next to the PHY, the
 scheduler's in the middle, the band buffer's and binner's in the lower
-right) gave the best clk_core so far on seed 1, but clk_sram then failed,
-and seed 2 was worse than without it.
+right) gave the best clk_core so far on seed 1 and 86.7 MHz on average
+against 82.2 MHz without it, but clk_sram then failed on seed 1, seed 2
+was worse, and no seed came near 112.5 MHz, so it was left out.

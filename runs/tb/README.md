@@ -263,3 +263,22 @@ one vertex is below the windows, `h` taken modulo 2 and a type -1 base of
 587.
 
 Not run on these trees: coverage, the netlist run and the four-state run.
+
+## Six-lane core that routes
+
+On the RTL of 994d6d4 (render core with per-part result queues, the
+middle lerp product in the fabric, per-block and two-hop copies, reset
+leaves):
+
+- `make -C tb/top ci`: 46 passed, 0 failed, on a snapshot of the working
+  tree with the same RTL, and again inside `.ci/run` on a clean clone of
+  68209ee with an empty HOME, which took 30 minutes 5 seconds on a loaded
+  machine (the set itself 407 s on 15 jobs).
+- `make -C tb/top long` on an export of d40dd51: 19 passed, 0 failed, in
+  372 s on 12 jobs. Each `worst_density` run sends three bands of its
+  pattern back to back at the line period, at offsets (0, 0), (17, 43) and
+  (96, 160) q, and every one of the 64 frames of each band was exact with
+  no fault (slant45n-gap: 346,112 SRAM reads and as many writes).
+
+Coverage, the netlist smoke test and the four-state run were not repeated
+(see the README's known issues).
