@@ -354,6 +354,17 @@ placer puts the first copy next to its loads rather than half way:
    seed 2  a_en[1] (58,73) -> block copy (17,26)           8.04 ns routing
    seed 3  h_1 (54,59) -> part 0 first copy (12,40)        9.40 ns routing
 
+The committed core (export of d40dd51, the RTL of 994d6d4, which adds the
+reset leaves of the groups and the combiner) gave 126.4, 111.6 and
+103.3 MHz routed on seeds 1 to 3, with router2 taking 235 to 262 s. Its
+critical paths are again lane controls into the parts' first copies:
+
+.. code-block:: text
+
+   seed 1  h_1 (61,48) -> part 3 first copy (35,63)              7.52 ns routing
+   seed 2  select_en (65,72) -> part 0 first copy (37,19)        8.57 ns routing
+   seed 3  h_1 (84,45) -> part 4 first copy (70,16)              9.29 ns routing
+
 Inside the regions, the word select (block RAM to the slot registers,
 up to 6.3 ns of routing), the accumulators and the ``h d`` adders come
 next.

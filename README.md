@@ -66,8 +66,8 @@ holds the details, it is named.
 | worst-density rate of the RTL scheduler at 10% margin, measured on the bench | 6.67 Mpx/s worst (slant45n-gap at (128, 0)) at 112.5 MHz, every band within 0.5% of the model | 5ffee38, `runs/binning` |
 | every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors | 22ff402 |
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | 2e4e688, `doc/spec/bands.rst` |
-| planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | 22ff402, `make faults` in `.ci/run` |
-| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 994d6d4 (and `.ci/run` on a clean clone at 22ff402), `runs/tb` |
+| planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | 68209ee, `make faults` in `.ci/run` |
+| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 994d6d4, and `.ci/run` on a clean clone of 68209ee, `runs/tb` |
 | worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | d40dd51 (RTL of 994d6d4), `runs/tb`, long set |
 | tri-tone enable refused and counted while a band renders | `tritone_refused` passes | 22ff402 |
 | a link reset between two bands costs nothing | `reset_link_between` passes | 22ff402 |
@@ -83,7 +83,7 @@ holds the details, it is named.
 |---|---|---|
 | clk_core 112.5 MHz | 87.5 MHz routed (seed 2; 74.6, 83.1 and 83.4 MHz on seeds 1, 3 and 4) | distance: nets that fan out from the render core's groups to the eight regions of the lane parts take 8 to 13 ns of routing, and the other units are spread through the gaps between the regions (`runs/pnr`, fourth run) |
 | every clock met with hold on the committed seed and on one of three others, all four reported with crossings | all four reported; clk_core fails on every seed, every other clock, hold and crossing passes | as above |
-| render core out of context at 150 MHz | 102.1 to 118.6 MHz routed on three seeds | the same distribution nets, 8 to 9.4 ns (`runs/render`, last section) |
+| render core out of context at 150 MHz | 126.4, 111.6 and 103.3 MHz routed on seeds 1 to 3 (d40dd51, RTL of 994d6d4) | the same distribution nets, 7.5 to 9.3 ns of routing from the lane controls to the parts' first copies (`runs/render`, last section) |
 | the render core's own paths not the limit of the chip | they are the limit | as above |
 | tri-tone upgrade: lanes and combiner grow by a tenth at most | 7.2% in LUTs and 6.7% in flip-flops, but 10.01% of LUT positions once the 192 more distributed RAMs of the part queues count six positions each | 994d6d4, `doc/spec/render.rst` "Layers"; the part queues hold both layers' sums, so each needs 9 distributed RAMs instead of 5 |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
@@ -91,8 +91,8 @@ holds the details, it is named.
 ## Known issues
 
 - The core clock misses 112.5 MHz: 74.6, 87.5, 83.1 and 83.4 MHz routed on
-  seeds 1 to 4 of 994d6d4, and the render core alone reaches 102 to 119 MHz out of
-  context against 150 MHz (`runs/pnr`, `runs/render`). Three changes made
+  seeds 1 to 4 of 994d6d4, and the render core alone reaches 103 to
+  126 MHz out of context against 150 MHz (`runs/pnr`, `runs/render`). Three changes made
   the six-lane chip route at all (the middle lerp product in the fabric, a
   floorplan of the lane parts, two-hop copies and a reset tree). What limits
   it now is distance: the nets from the groups to the eight part regions,
@@ -119,7 +119,7 @@ holds the details, it is named.
   remove a token (`doc/model.rst`), so the scheduler implements neither.
 - The CI set of the top-level testbench takes about 2.5 times as long as
   with the four-lane core, because the simulated core is larger. `.ci/run`
-  took 30.5 minutes on a loaded machine at 22ff402, over the 20-minute aim.
+  took 30 minutes on a loaded machine at 68209ee, over the 20-minute aim.
 - Group scheduler and bin fetch take about 5,250 LUTs against an estimate
   of 4,000, and the host side takes 8 EBRs against 6.
 - The flash layout assumes a W25Q128JV-class part with top block
