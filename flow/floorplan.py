@@ -17,8 +17,10 @@ for bel in ctx.getBels():
 # Four columns of the device, each with 12 to 15 multipliers and 12 to 14
 # block RAMs per row. Even parts take the multiplier row y = 34 and the
 # block RAM rows on either side, odd parts the row y = 58 and the two rows
-# below it. The combiner's multipliers and the other units' block RAMs are
-# left to the placer.
+# below it. The memories of slots 0 and 1 take the first block RAM row of a
+# part and those of slots 2 and 3 the second, so each lane's word select
+# for a slot reads from one row. The combiner's multipliers and the other
+# units' block RAMs are left to the placer.
 columns = [(0, 31), (32, 63), (64, 94), (95, 125)]
 rows = [{"MULT18X18D": [34], "DP16KD": [22, 46]},
         {"MULT18X18D": [58], "DP16KD": [70, 82]}]
@@ -43,7 +45,8 @@ for name, cell in ctx.cells:
         continue
     match = table_ram.search(name)
     if match:
-        cells[(int(match.group(2)), "DP16KD")].append((int(match.group(1)), name))
+        memory = int(match.group(1))
+        cells[(int(match.group(2)), "DP16KD")].append((memory % 4 // 2, memory, name))
 
 placed = 0
 for (part, kind), members in sorted(cells.items()):

@@ -39,7 +39,7 @@ module combiner
   output logic [5:0]         px_line,
   output logic [15:0]        px_code
 );
-  localparam int FETCH_LATENCY = 6;
+  localparam int FETCH_LATENCY = 9;
 
   // settings copy and settle count
   logic [15:0][17:0] settings_in;

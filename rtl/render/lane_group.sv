@@ -12,7 +12,7 @@ module lane_group
 #(
   parameter int LANES       = 4,
   parameter int LAYERS      = 1,
-  parameter int RAM_LATENCY = 4     // request register to words
+  parameter int RAM_LATENCY = 6     // request register to words
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -45,7 +45,7 @@ module lane_group
   localparam int LOOKUP_LATENCY = 5;
   localparam int WORD_DELAY     = 1 + RAM_LATENCY;          // lookup outputs to words
   localparam int ADD_DELAY      = LOOKUP_LATENCY + WORD_DELAY + 7;
-  localparam int COPIES         = 2;                        // part copies of the controls
+  localparam int COPIES         = 3;                        // half, column and part copies
 
   // token register
   logic               token_valid;
@@ -164,10 +164,11 @@ module lane_group
         else $error("lane_group %m: two addresses on one memory, clash %b", clash);
   // synthesis translate_on
 
-  // Lane controls. Each lane copies them twice more per part, so the
-  // selects come two cycles ahead of the words, the weights three cycles
-  // ahead (the lane forms its weights in two more), and the accumulator
-  // controls with the sign two cycles ahead of the add.
+  // Lane controls. They pass three more copies on their way to the parts
+  // (half, column and part), so the selects come three cycles ahead of the
+  // words, the weights four cycles ahead (the lane forms its weights in two
+  // more), and the accumulator controls with the sign three cycles ahead
+  // of the add.
   logic [LANES-1:0][3:0]      select_en;
   logic [LANES-1:0][3:0][1:0] select_colour;
   logic [LANES-1:0][9:0]      select_weight;
@@ -203,16 +204,16 @@ module lane_group
     .q({add_valid, add_last, add_layer, add_neg})
   );
 
-  // done follows the parts, which see add_valid after their two copies
-  logic [1:0] closing;
+  // done follows the parts, which see add_valid after their copies
+  logic [COPIES-1:0] closing;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       closing <= '0;
       done    <= 1'b0;
     end else begin
-      closing <= {closing[0], add_valid && add_last};
-      done    <= closing[1];
+      closing <= {closing[COPIES-2:0], add_valid && add_last};
+      done    <= closing[COPIES-1];
     end
 
   // The lanes clear their queues and start flags with a synchronous copy of
@@ -224,32 +225,44 @@ module lane_group
     if (!rst_n) clear <= 1'b1;
     else        clear <= 1'b0;
 
-  // lanes, each with its own copy of the read request
+  // group controls for the four columns
+  logic [3:0]      column_clear;
+  logic [3:0]      column_add_valid;
+  logic [3:0]      column_add_last;
+  logic [3:0]      column_add_layer;
+  logic [3:0]      column_add_neg;
+  logic [3:0]      column_read;
+  logic [3:0][1:0] column_lane;
+  logic [3:0][1:0] column_kernel;
+  logic [3:0]      column_layer;
+  logic [3:0]      column_pop;
+  logic [3:0][11:0] column_control;
+
+  render_spread #(.WIDTH(12)) u_control_spread (
+    .clk,
+    .d({clear, add_valid, add_last, add_layer, add_neg, read_valid, read_lane, read_kernel, read_layer, read_pop}),
+    .q(column_control)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    assign {column_clear[c], column_add_valid[c], column_add_last[c], column_add_layer[c], column_add_neg[c],
+            column_read[c], column_lane[c], column_kernel[c], column_layer[c], column_pop[c]} = column_control[c];
+  end
+
+  // lanes
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic       lane_clear;
-    logic       lane_read;
-    logic [1:0] lane_kernel;
-    logic       lane_layer;
-    logic       lane_pop;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      lane_clear  <= clear;
-      lane_read   <= read_valid && read_lane == 2'(j);
-      lane_kernel <= read_kernel;
-      lane_layer  <= read_layer;
-      lane_pop    <= read_pop;
-    end
-
-    lane_interp #(.LAYERS(LAYERS)) u_lane (
-      .clk, .clear(lane_clear),
+    lane_interp #(.LANE(j), .LAYERS(LAYERS)) u_lane (
+      .clk,
       .words(port_data),
       .select_en(select_en[j]),
       .select_colour(select_colour[j]),
       .weight_u(select_weight[j][9:5]),
       .weight_w(select_weight[j][4:0]),
-      .add_valid, .add_last, .add_layer, .add_neg,
-      .read_valid(lane_read), .read_kernel(lane_kernel), .read_layer(lane_layer), .read_pop(lane_pop),
+      .clear(column_clear),
+      .add_valid(column_add_valid), .add_last(column_add_last), .add_layer(column_add_layer),
+      .add_neg(column_add_neg),
+      .read_valid(column_read), .read_lane(column_lane), .read_kernel(column_kernel),
+      .read_layer(column_layer), .read_pop(column_pop),
       .result(result[j])
     );
   end

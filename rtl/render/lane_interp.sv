@@ -18,27 +18,30 @@
 module lane_interp
   import d2db_pkg::*;
 #(
+  parameter int LANE   = 0,
   parameter int LAYERS = 1
 ) (
   input  logic               clk,
-  input  logic               clear,           // synchronous, from the group
 
   input  logic [15:0][143:0] words,
-  input  logic [3:0]         select_en,       // two cycles ahead of the words
+  input  logic [3:0]         select_en,       // three cycles ahead of the words
   input  logic [3:0][1:0]    select_colour,
-  input  logic [4:0]         weight_u,        // three cycles ahead of the words
+  input  logic [4:0]         weight_u,        // four cycles ahead of the words
   input  logic [4:0]         weight_w,
 
-  input  logic               add_valid,       // two cycles ahead of the add
-  input  logic               add_last,
-  input  logic               add_layer,
-  input  logic               add_neg,
+  // group controls, a copy per column of the floorplan
+  input  logic [3:0]         clear,           // synchronous
+  input  logic [3:0]         add_valid,       // a cycle ahead of the add
+  input  logic [3:0]         add_last,
+  input  logic [3:0]         add_layer,
+  input  logic [3:0]         add_neg,
 
   // results of finished units, read a kernel of a layer at a time
-  input  logic               read_valid,
-  input  logic [1:0]         read_kernel,
-  input  logic               read_layer,
-  input  logic               read_pop,
+  input  logic [3:0]         read_valid,
+  input  logic [3:0][1:0]    read_lane,
+  input  logic [3:0][1:0]    read_kernel,
+  input  logic [3:0]         read_layer,
+  input  logic [3:0]         read_pop,
   output logic [TABLE_PARTS-1:0][PART_BITS-1:0] result
 );
   logic [LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] sum;
@@ -77,16 +80,17 @@ module lane_interp
 
   // Every part keeps its own copy of the lane controls, so no register
   // drives more than one part. The parts of a lane sit in eight places over
-  // the device, so the controls that follow the words pass two copies, and
-  // the first can be placed on the way. Synthesis would merge the copies,
-  // hence keep.
+  // the device, so the controls reach them over a copy per half and per
+  // column first, as the memory ports do.
+  logic [3:0][34:0] column_select;
+
+  render_spread #(.WIDTH(35)) u_select_spread (
+    .clk, .d({select_en, select_colour, weight_1[0], weight_1[1], h_1}), .q(column_select)
+  );
+
   for (genvar n = 0; n < TABLE_PARTS; n++) begin : g_part
-    logic               clear_near;
-    logic [3:0]         select_en_near;
-    logic [3:0][1:0]    select_colour_near;
-    logic [8:0]         weight_near [2];
-    logic [4:0]         h_near;
-    logic [3:0]         add_near;
+    localparam int C = n / 2;
+
     logic               clear_0;
     logic [3:0]         select_en_0;
     logic [3:0][1:0]    select_colour_0;
@@ -102,24 +106,11 @@ module lane_interp
 
     (* keep *)
     always_ff @(posedge clk) begin
-      clear_near         <= clear;
-      select_en_near     <= select_en;
-      select_colour_near <= select_colour;
-      weight_near        <= weight_1;
-      h_near             <= h_1;
-      add_near           <= {add_valid, add_last, add_layer, add_neg};
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      clear_0         <= clear_near;
-      select_en_0     <= select_en_near;
-      select_colour_0 <= select_colour_near;
-      weight_2        <= weight_near;
-      h_2             <= h_near;
-      {add_valid_7, add_last_7, add_layer_7, add_neg_7} <= add_near;
-      read_valid_0    <= read_valid && read_kernel == 2'(n / 2);
-      read_pop_0      <= read_pop;
+      clear_0 <= clear[C];
+      {select_en_0, select_colour_0, weight_2[0], weight_2[1], h_2} <= column_select[C];
+      {add_valid_7, add_last_7, add_layer_7, add_neg_7} <= {add_valid[C], add_last[C], add_layer[C], add_neg[C]};
+      read_valid_0    <= read_valid[C] && read_lane[C] == 2'(LANE) && read_kernel[C] == 2'(n / 2);
+      read_pop_0      <= read_pop[C];
     end
 
     // point select, slot q = {Iw[0], Iu[0]}
@@ -240,7 +231,7 @@ module lane_interp
     wire [LAYERS*PART_BITS-1:0] head = queue[read_ptr];
 
     always_ff @(posedge clk)
-      read_layer_0 <= LAYERS > 1 && read_layer;
+      read_layer_0 <= LAYERS > 1 && read_layer[C];
 
     always_ff @(posedge clk)
       result[n] <= read_valid_0 ? head[PART_BITS*32'(read_layer_0) +: PART_BITS] : '0;

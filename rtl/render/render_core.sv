@@ -192,20 +192,54 @@ module render_core
         else $error("render_core: table write met a read of the quad");
   // synthesis translate_on
 
+  // Copies of the ports for the four columns of the floorplan. The write
+  // data of column c is that of its parts 2c and 2c + 1 only.
+  logic [15:0][22:0]      port;
+  logic [3:0][15:0][22:0] column_port;
+  logic [1:0][71:0]       half_wdata;
+  logic [3:0][35:0]       column_wdata;
+
+  always_comb
+    for (int m = 0; m < 16; m++)
+      port[m] = {a_en[m], a_we[m], a_addr[m], b_en[m], b_addr[m]};
+
+  render_spread #(.WIDTH(16 * 23)) u_port_spread (
+    .clk, .d(port), .q(column_port)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) half_wdata[h] <= a_wdata[72*h +: 72];
+    for (int c = 0; c < 4; c++) column_wdata[c] <= half_wdata[c/2][36*(c%2) +: 36];
+  end
+
   // memories
   for (genvar m = 0; m < 16; m++) begin : g_memory
+    logic [3:0]      column_a_en;
+    logic [3:0]      column_a_we;
+    logic [3:0][9:0] column_a_addr;
+    logic [3:0]      column_b_en;
+    logic [3:0][9:0] column_b_addr;
+
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      assign {column_a_en[c], column_a_we[c], column_a_addr[c], column_b_en[c], column_b_addr[c]}
+        = column_port[c][m];
+    end
+
     table_memory u_memory (
       .clk,
-      .a_en(a_en[m]), .a_we(a_we[m]), .a_addr(a_addr[m]), .a_wdata, .a_data(group_data[0][m]),
-      .b_en(b_en[m]), .b_addr(b_addr[m]), .b_data(group_data[1][m])
+      .a_en(column_a_en), .a_we(column_a_we), .a_addr(column_a_addr), .a_wdata(column_wdata),
+      .a_data(group_data[0][m]),
+      .b_en(column_b_en), .b_addr(column_b_addr), .b_data(group_data[1][m])
     );
   end
 
   // Finished units. Their sums wait in the lanes, each part in a queue of
   // its own, so only the request goes out to the parts and one kernel comes
   // back: the parts answer in their own register, the six lanes of a part
-  // are merged next, then the even and the odd parts. Only the selected
-  // part answers, so the merge is an OR. This combiner reads layer 0 only.
+  // are merged beside them, then the two parts of a column, the two
+  // columns of a half and the halves, the reverse of the port copies. Only
+  // the selected part answers, so the merge is an OR. This combiner reads
+  // layer 0 only.
   logic [1:0]               unit_valid;
   logic [1:0]               unit_pop;
   logic [1:0][15:0]         unit_place;
@@ -216,6 +250,8 @@ module render_core
   logic [1:0]               read_lane;
   logic [1:0]               read_kernel;
   logic [TABLE_PARTS-1:0][PART_BITS-1:0] merged;
+  logic [3:0][2*PART_BITS-1:0] column_data;
+  logic [1:0][2*PART_BITS-1:0] half_data;
   logic [2*PART_BITS-1:0]   kernel_data;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -255,8 +291,11 @@ module render_core
     for (int n = 0; n < TABLE_PARTS; n++)
       merged[n] <= quad_result[0][n] | quad_result[1][n] | quad_result[2][n] | quad_result[3][n]
                  | pair_result[0][n] | pair_result[1][n];
-    kernel_data <= {merged[1] | merged[3] | merged[5] | merged[7],
-                    merged[0] | merged[2] | merged[4] | merged[6]};
+    for (int c = 0; c < 4; c++)
+      column_data[c] <= {merged[2*c+1], merged[2*c]};
+    for (int h = 0; h < 2; h++)
+      half_data[h] <= column_data[2*h] | column_data[2*h+1];
+    kernel_data <= half_data[0] | half_data[1];
   end
 
   // A token is only taken while the queue has room for every unit still in

@@ -1,23 +1,25 @@
 // One corner-table memory: 1024 words of 144 bits on eight DP16KD in
 // 1024 x 18 true dual-port mode with the output register. Port A reads and
-// writes, port B only reads. A read returns its word after the third edge
-// following its address.
+// writes, port B only reads. The ports come as copies per column of the
+// floorplan, and block i takes those of column i / 2. A read returns its
+// word after the third edge following its address.
 module table_memory (
-  input  logic         clk,
+  input  logic              clk,
 
-  input  logic         a_en,
-  input  logic         a_we,
-  input  logic [9:0]   a_addr,
-  input  logic [143:0] a_wdata,
-  output logic [143:0] a_data,
+  input  logic [3:0]        a_en,
+  input  logic [3:0]        a_we,
+  input  logic [3:0][9:0]   a_addr,
+  input  logic [3:0][35:0]  a_wdata,
+  output logic [143:0]      a_data,
 
-  input  logic         b_en,
-  input  logic [9:0]   b_addr,
-  output logic [143:0] b_data
+  input  logic [3:0]        b_en,
+  input  logic [3:0][9:0]   b_addr,
+  output logic [143:0]      b_data
 );
   // The eight blocks of a memory are placed apart, each beside the lane
   // parts that read it, so each block has its own copy of the port
-  // registers. Synthesis would merge the copies, hence keep.
+  // registers. Synthesis would merge the copies, hence keep. The write data
+  // of block i is the same in every memory, and those copies may merge.
   for (genvar i = 0; i < 8; i++) begin : g_block
     logic        block_a_en;
     logic        block_a_we;
@@ -27,16 +29,18 @@ module table_memory (
     logic [9:0]  block_b_addr;
 
     // No reset here: the port registers feeding these copies are reset, so
-    // the copies are clear a cycle later and no write can start.
+    // the copies are clear a few cycles later and no write can start.
     (* keep *)
     always_ff @(posedge clk) begin
-      block_a_en   <= a_en;
-      block_a_we   <= a_we;
-      block_b_en   <= b_en;
-      block_a_addr <= a_addr;
-      wdata        <= a_wdata[18*i +: 18];
-      block_b_addr <= b_addr;
+      block_a_en   <= a_en[i/2];
+      block_a_we   <= a_we[i/2];
+      block_b_en   <= b_en[i/2];
+      block_a_addr <= a_addr[i/2];
+      block_b_addr <= b_addr[i/2];
     end
+
+    always_ff @(posedge clk)
+      wdata <= a_wdata[i/2][18*(i%2) +: 18];
 
     // ADA1..0 are the byte enables of a write in this mode
     DP16KD #(
