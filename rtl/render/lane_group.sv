@@ -100,7 +100,8 @@ module lane_group
   logic [15:0]            wanted;
   logic [LANES-1:0][15:0] asked;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
-  logic [PAIRS-1:0][3:0]  differ;
+  logic [PAIRS-1:0][3:0]  differ_low;
+  logic [PAIRS-1:0][3:0]  differ_high;
   logic [15:0]            clash;
 
   always_comb begin
@@ -126,8 +127,10 @@ module lane_group
     pair = 0;
     for (int i = 0; i < LANES; i++)
       for (int j = i + 1; j < LANES; j++) begin
-        for (int q = 0; q < 4; q++)
-          differ[pair][q] <= slot_addr[i][q] != slot_addr[j][q];
+        for (int q = 0; q < 4; q++) begin
+          differ_low[pair][q]  <= slot_addr[i][q][4:0] != slot_addr[j][q][4:0];
+          differ_high[pair][q] <= slot_addr[i][q][9:5] != slot_addr[j][q][9:5];
+        end
         pair++;
       end
   end
@@ -139,7 +142,7 @@ module lane_group
     for (int i = 0; i < LANES; i++)
       for (int j = i + 1; j < LANES; j++) begin
         for (int m = 0; m < 16; m++)
-          if (asked[i][m] && asked[j][m] && differ[pair][m%4])
+          if (asked[i][m] && asked[j][m] && (differ_low[pair][m%4] || differ_high[pair][m%4]))
             clash[m] = 1'b1;
         pair++;
       end

@@ -207,24 +207,27 @@ module lane_interp
     logic [3:0]                  write_ptr;
     logic [3:0]                  read_ptr;
     logic                        finished;
-
-    always_comb
-      for (int l = 0; l < LAYERS; l++)
-        scaled[PART_BITS*l +: PART_BITS] = scale_part(sum[l][n][31:8]);
+    logic                        stored;
 
     always_ff @(posedge clk)
-      if (finished) queue[write_ptr] <= scaled;
+      for (int l = 0; l < LAYERS; l++)
+        scaled[PART_BITS*l +: PART_BITS] <= scale_part(sum[l][n][31:8]);
+
+    always_ff @(posedge clk)
+      if (stored) queue[write_ptr] <= scaled;
 
     always_ff @(posedge clk)
       if (clear_0) begin
         starting_7 <= 1'b1;
         finished   <= 1'b0;
+        stored     <= 1'b0;
         write_ptr  <= '0;
         read_ptr   <= '0;
       end else begin
         if (add_valid_7) starting_7 <= add_last_7;
         finished <= add_valid_7 && add_last_7;
-        if (finished)   write_ptr <= write_ptr + 4'd1;
+        stored   <= finished;
+        if (stored)     write_ptr <= write_ptr + 4'd1;
         if (read_pop_0) read_ptr  <= read_ptr + 4'd1;
       end
 

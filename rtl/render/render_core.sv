@@ -244,7 +244,6 @@ module render_core
   logic [1:0]               unit_pop;
   logic [1:0][15:0]         unit_place;
   logic [QUEUE_ADDR:0]      credit [2];
-  logic                     running;
   logic                     read_valid;
   logic                     read_group;
   logic [1:0]               read_lane;
@@ -253,10 +252,6 @@ module render_core
   logic [3:0][2*PART_BITS-1:0] column_data;
   logic [1:0][2*PART_BITS-1:0] half_data;
   logic [2*PART_BITS-1:0]   kernel_data;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
 
   unit_queue #(.ADDR(QUEUE_ADDR)) u_quad_queue (
     .clk, .rst_n,
@@ -299,21 +294,31 @@ module render_core
   end
 
   // A token is only taken while the queue has room for every unit still in
-  // flight. The credit count is that room, kept in a register so that
-  // vx_ready is one gate from it.
+  // flight. The credit count is that room, and vx_ready is a register of its
+  // own that says the count is not zero. It stays low in reset and in the
+  // first cycle after it.
+  logic [1:0] has_credit;
+
   for (genvar g = 0; g < 2; g++) begin : g_credit
-    assign vx_ready[g] = running && credit[g] != '0;
+    assign vx_ready[g] = has_credit[g];
     assign accept[g]   = vx_valid[g] && vx_ready[g];
     assign closing[g]  = accept[g] && vx_data[g].last;
 
+    wire is_one  = credit[g] == (QUEUE_ADDR + 1)'(1);
+    wire is_zero = credit[g] == '0;
+
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) credit[g] <= (QUEUE_ADDR + 1)'(QUEUE_SIZE);
-      else
+      if (!rst_n) begin
+        credit[g]     <= (QUEUE_ADDR + 1)'(QUEUE_SIZE);
+        has_credit[g] <= 1'b0;
+      end else begin
         case ({closing[g], unit_pop[g]})
           2'b10:   credit[g] <= credit[g] - 1'b1;
           2'b01:   credit[g] <= credit[g] + 1'b1;
           default: ;
         endcase
+        has_credit[g] <= !((is_one && closing[g] && !unit_pop[g]) || (is_zero && !unit_pop[g]));
+      end
   end
 
   combiner u_combiner (
