@@ -19,8 +19,10 @@ for bel in ctx.getBels():
 # block RAM rows on either side, odd parts the row y = 58 and the two rows
 # below it. The memories of slots 0 and 1 take the first block RAM row of a
 # part and those of slots 2 and 3 the second, so each lane's word select
-# for a slot reads from one row. The combiner's multipliers and the other
-# units' block RAMs are left to the placer.
+# for a slot reads from one row. The combiner's five multipliers go next to
+# each other in the middle of row y = 10, which the parts leave free, so
+# that its adders sit beside them. The other units' block RAMs are left to
+# the placer.
 columns = [(0, 31), (32, 63), (64, 94), (95, 125)]
 rows = [{"MULT18X18D": [34], "DP16KD": [22, 46]},
         {"MULT18X18D": [58], "DP16KD": [70, 82]}]
@@ -34,10 +36,16 @@ def middle(kind, row, x0, x1, count):
     return [s[2] for s in row_sites[start:start + count]]
 
 
+combiner_mult = re.compile(r"u_combiner\.u_mult_(background|re|im|square|weight)\.u_dsp$")
 lane_mult = re.compile(r"u_(quad|pair)\.g_lane\[(\d)\]\.u_lane\.g_part\[(\d)\]\.g_product\[(\d)\]\.u_mult\.u_dsp$")
 table_ram = re.compile(r"g_memory\[(\d+)\]\.u_memory\.g_block\[(\d)\]\.u_ram$")
 cells = {(part, kind): [] for part in range(8) for kind in sites}
+combiner = {}
 for name, cell in ctx.cells:
+    match = combiner_mult.search(name)
+    if match:
+        combiner[match.group(1)] = name
+        continue
     match = lane_mult.search(name)
     if match:
         lane = int(match.group(2)) + (4 if match.group(1) == "pair" else 0)
@@ -61,6 +69,13 @@ for (part, kind), members in sorted(cells.items()):
         ctx.cells[member[-1]].setAttr("BEL", bel)
         placed += 1
 
-if placed != 8 * (16 + 12):
-    raise RuntimeError("floorplan: %d cells placed, 224 expected" % placed)
+order = ["background", "re", "im", "square", "weight"]
+if sorted(combiner) != sorted(order):
+    raise RuntimeError("floorplan: combiner multipliers %s" % sorted(combiner))
+for member, bel in zip(order, middle("MULT18X18D", 10, 0, 125, len(order))):
+    ctx.cells[combiner[member]].setAttr("BEL", bel)
+    placed += 1
+
+if placed != 8 * (16 + 12) + 5:
+    raise RuntimeError("floorplan: %d cells placed, 229 expected" % placed)
 print("floorplan: %d block RAMs and multipliers placed" % placed)
