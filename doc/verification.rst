@@ -474,7 +474,8 @@ after the last release checks for 30 us that no control output of
 reset, the SRAM clock, strobes and DQ enables, the link clock, the flash
 select and clock, PROGRAMN and the LEDs. Data buses are not checked. Where
 Icarus cannot parse the RTL as written, the run uses the RTL as yosys writes
-it after ``proc``, with the primitive models of ``tb/prims/ecp5_prims.sv``.
+it after ``proc``, with the primitives left as black boxes there and taken
+from the models of ``tb/prims/ecp5_prims.sv``.
 
 Netlist run
 -----------

@@ -99,18 +99,23 @@ netlist: $(SIM_NET)
 # Four-state reset run. Icarus reads the RTL directly where it can; where it
 # cannot parse a construct, yosys first writes the elaborated RTL (after proc,
 # no optimisation) as plain Verilog, and the build log says which path ran.
+# The rendition keeps the primitives as black boxes and Icarus takes their
+# models, because yosys would otherwise elaborate every block RAM's array.
+PRIM_NAMES := $(shell sed -n 's/^module \([A-Z0-9_]*\).*/\1/p' $(PRIMS))
+
 reset4: $(RTL_SRC) $(PRIMS) $(HERE)/tb_reset.sv
 	@mkdir -p $(BUILD)/reset4
 	@if iverilog -g2012 -o $(BUILD)/reset4/tb_reset.vvp -s tb_reset $(RTL_SRC) $(PRIMS) $(HERE)/tb_reset.sv \
 	    > $(BUILD)/reset4/build.log 2>&1; then \
 	  echo "reset4: Icarus compiled the RTL directly"; \
 	else \
-	  echo "reset4: Icarus cannot read the RTL as written:"; grep -i "error\|sorry" $(BUILD)/reset4/build.log | head -10; \
+	  echo "reset4: Icarus cannot read the RTL as written:"; grep -i "error\|assert" $(BUILD)/reset4/build.log | head -10; \
 	  echo "reset4: using the yosys rendition of the RTL"; \
-	  cd $(ROOT) && yosys -q -l $(BUILD)/reset4/yosys.log -p "read_slang $(RTL_SRC) $(PRIMS) --top d2db_chip; \
-	    hierarchy -top d2db_chip; proc; opt_clean; \
+	  test -n "$(PRIM_NAMES)" || { echo "reset4: no primitive models found in $(PRIMS)"; exit 1; }; \
+	  cd $(ROOT) && yosys -q -l $(BUILD)/reset4/yosys.log -p "read_slang $(addprefix --blackboxed-module ,$(PRIM_NAMES)) \
+	    $(RTL_SRC) $(PRIMS) --top d2db_chip; hierarchy -top d2db_chip; proc; opt_clean; \
 	    write_verilog -noattr $(BUILD)/reset4/d2db_chip_rtl.v" > /dev/null || exit 1; \
-	  iverilog -g2012 -o $(BUILD)/reset4/tb_reset.vvp -s tb_reset $(BUILD)/reset4/d2db_chip_rtl.v \
+	  iverilog -g2012 -o $(BUILD)/reset4/tb_reset.vvp -s tb_reset $(BUILD)/reset4/d2db_chip_rtl.v $(PRIMS) \
 	    $(HERE)/tb_reset.sv > $(BUILD)/reset4/build.log 2>&1 || { tail -20 $(BUILD)/reset4/build.log; exit 1; }; \
 	fi
 	vvp -n $(BUILD)/reset4/tb_reset.vvp | tee $(BUILD)/reset4/run.log
