@@ -30,6 +30,19 @@ module group_sched
   localparam int PIECE_BITS = $bits(piece_t);
   localparam int WORD_BITS  = 2 * PIECE_BITS;
 
+  // The abort comes from band control on the far side of the device and
+  // clears registers all over this unit, so we take it a cycle late from a
+  // register of our own. Band control waits three cycles after the abort
+  // before it trusts rend_idle, which bin fetch registers and holds low
+  // while it drains until we are idle, so what band control sees is our
+  // state after the abort. A piece or token passed in the extra cycle
+  // belongs to the dropped band and is cleared or closed like the others.
+  logic abort;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) abort <= 1'b0;
+    else        abort <= rend_abort;
+
   // ------------------------------------------------------------------
   // Loading: bin n goes to buffer n mod 2 and is tagged with bit 1 of n
 
@@ -80,7 +93,7 @@ module group_sched
   vertex_cancel u_cancel (
     .clk         (clk),
     .rst_n       (rst_n),
-    .rend_abort  (rend_abort),
+    .rend_abort  (abort),
     .start       (take_head && pc_count != '0),
     .piece_valid (pc_valid && loading),
     .piece_ready (cancel_ready),
@@ -98,12 +111,12 @@ module group_sched
   // writer can make it busy again, so the registered flag is never stale.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) header_ok <= 1'b0;
-    else header_ok <= !rend_abort && !loading && !finishing && !full[write_buf] && cancel_idle
+    else header_ok <= !abort && !loading && !finishing && !full[write_buf] && cancel_idle
                    && !take_head && !empty_done;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) empty_done <= 1'b0;
-    else empty_done <= take_head && pc_count == '0 && !rend_abort;
+    else empty_done <= take_head && pc_count == '0 && !abort;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -111,7 +124,7 @@ module group_sched
       finishing  <= 1'b0;
       load_seq   <= '0;
       load_index <= '0;
-    end else if (rend_abort) begin
+    end else if (abort) begin
       loading    <= 1'b0;
       finishing  <= 1'b0;
       load_seq   <= '0;
@@ -238,7 +251,7 @@ module group_sched
     // a pointer may trail by one cycle, which the look at the next bin covers
     for (int g = 0; g < 2; g++)
       seq_next[g] = seq[g] + 2'(here_spent[g]);
-    if (rend_abort) begin
+    if (abort) begin
       full_next   = '0;
       seq_next[0] = '0;
       seq_next[1] = '0;
@@ -337,7 +350,7 @@ module group_sched
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) scanning <= 1'b0;
-      else if (rend_abort) scanning <= 1'b0;
+      else if (abort) scanning <= 1'b0;
       else if (claim[s]) scanning <= 1'b1;
       else if (issue && at_end) scanning <= 1'b0;
 
@@ -403,7 +416,7 @@ module group_sched
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         {r0_valid, r1_valid, p2_valid, p3_valid, p4_valid, r5_valid} <= '0;
-      end else if (rend_abort) begin
+      end else if (abort) begin
         {r0_valid, r1_valid, p2_valid, p3_valid, p4_valid, r5_valid} <= '0;
       end else begin
         r0_valid <= issue;
@@ -658,7 +671,7 @@ module group_sched
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) held_valid <= 1'b0;
-      else if (rend_abort) held_valid <= 1'b0;
+      else if (abort) held_valid <= 1'b0;
       else if (hold_incoming) held_valid <= 1'b1;
       else if (queue_push) held_valid <= 1'b0;
 
@@ -686,7 +699,7 @@ module group_sched
         queue_level <= '0;
         queue_empty <= 1'b1;
         queue_one   <= 1'b0;
-      end else if (rend_abort) begin
+      end else if (abort) begin
         queue_wptr  <= '0;
         queue_rptr  <= '0;
         queue_level <= '0;
@@ -714,7 +727,7 @@ module group_sched
         credits     <= (QUEUE_ADDR+1)'(QUEUE_DEPTH);
         has_credit  <= 1'b1;
         credit_back <= '0;
-      end else if (rend_abort) begin
+      end else if (abort) begin
         credits     <= (QUEUE_ADDR+1)'(QUEUE_DEPTH);
         has_credit  <= 1'b1;
         credit_back <= '0;
@@ -795,11 +808,11 @@ module group_sched
     vertex_t last_sent;
 
     assign send_close = closing && out_room;
-    assign out_push   = (send && !rend_abort) || send_close;
+    assign out_push   = (send && !abort) || send_close;
 
     always_comb begin
       out_in = token;
-      if (!send || rend_abort) begin
+      if (!send || abort) begin
         out_in       = last_sent;
         out_in.last  = 1'b1;
         out_in.empty = 1'b1;
@@ -830,7 +843,7 @@ module group_sched
         out_rptr <= rptr_next;
         out_room <= wptr_next - rptr_next != 2'd2;
 
-        if (rend_abort) begin
+        if (abort) begin
           head_valid <= 1'b0;
           closing    <= unit_open;
         end else begin

@@ -63,16 +63,13 @@ module sram_phy
   // place of a reset
   /* verilator lint_off PROCASSINIT */
   logic                 write_1      = 1'b0;
-  logic                 write_2      = 1'b0;
   logic [SRAM_DATA-1:0] data_1       = '0;
   logic [SRAM_DATA-1:0] data_2       = '0;
-  logic                 drive_n_fall = 1'b1;
   logic [SRAM_DATA-1:0] data_fall    = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_sram) begin
     write_1 <= cmd_valid && cmd_write;
-    write_2 <= write_1;
     data_1  <= cmd_data;
     data_2  <= data_1;
   end
@@ -80,15 +77,42 @@ module sram_phy
   // The falling edge gives the clk_sram to clk_sram_cap transfer half a
   // cycle plus the capture phase for setup and half a cycle less that phase
   // for hold, whatever phase within the first half cycle is chosen.
-  always_ff @(negedge clk_sram) begin
-    drive_n_fall <= !write_2;
-    data_fall    <= data_2;
+  always_ff @(negedge clk_sram)
+    data_fall <= data_2;
+
+  // The output enable has a register per nine DQ pins on the rising edge
+  // and one per pin on the falling edge, so that each sits beside its pins.
+  // A single falling-edge register for all 36 reached the far pins 0.3 ns
+  // too late for the capture clock. Synthesis would merge the copies, hence
+  // keep.
+  localparam int GROUP = 9;
+
+  logic [SRAM_DATA/GROUP-1:0] drive_n_2;
+
+  for (genvar g = 0; g < SRAM_DATA / GROUP; g++) begin : g_drive
+    /* verilator lint_off PROCASSINIT */
+    logic drive_n = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_sram)
+      drive_n <= !write_1;
+
+    assign drive_n_2[g] = drive_n;
   end
 
   // DQ cells, all on clk_sram_cap
   logic [SRAM_DATA-1:0] captured;
 
   for (genvar i = 0; i < SRAM_DATA; i++) begin : g_dq
+    /* verilator lint_off PROCASSINIT */
+    logic drive_n_fall = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(negedge clk_sram)
+      drive_n_fall <= drive_n_2[i / GROUP];
+
     OFS1P3DX u_o (.CD(1'b0), .D(data_fall[i]), .SP(1'b1), .SCLK(clk_sram_cap), .Q(sram_dq_o[i]));
     OFS1P3BX u_t (.PD(1'b0), .D(drive_n_fall), .SP(1'b1), .SCLK(clk_sram_cap), .Q(sram_dq_oe_n[i]));
     IFS1P3DX u_i (.CD(1'b0), .D(sram_dq_i[i]), .SP(1'b1), .SCLK(clk_sram_cap), .Q(captured[i]));
