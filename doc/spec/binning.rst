@@ -482,7 +482,15 @@ those misses.
 Abort and reset
 ~~~~~~~~~~~~~~~
 
-On ``rend_abort`` everything is cleared except the two output queues. Tokens
+The scheduler acts on ``rend_abort`` one cycle late, from a register of its
+own, because the pulse comes from band control across the device and
+clears registers all over the unit. Band control waits three cycles after
+the abort before it trusts ``rend_idle``, which bin fetch registers and
+holds low while it drains until the scheduler is idle, so this costs
+nothing. A piece taken from bin fetch or a token pushed in that cycle
+belongs to the dropped band and is cleared or closed like the others.
+
+On the abort everything is cleared except the two output queues. Tokens
 in them are still delivered, because the lanes have no abort of their own.
 A unit that has sent vertices without its ``last`` token is then closed with
 one token with ``empty`` and ``last`` and a zero mask, so that the next band

@@ -196,31 +196,50 @@ edge   register
 6      memory requests, address comparison (``lane_group``)
 7      memory port registers with the table-write multiplexer
        (``render_core``), conflict flag
-8      port registers of each block (``table_memory``)
-9      DP16KD address register, first part copies of the selects
-10     DP16KD output register, second part copies of the selects
-11     slot words at the lane
-12     differences and ``E``, part copies of the weights
-13-15  MULT18X18D input, pipeline and output registers; beside them the
+8      half copies of the ports
+9      column copies of the ports
+10     port registers of each block (``table_memory``), half copies of
+       the selects
+11     DP16KD address register, column copies of the selects
+12     DP16KD output register, part copies of the selects
+13     slot words at the lane
+14     differences and ``E``, part copies of the weights
+15-17  MULT18X18D input, pipeline and output registers; beside them the
        low products, ``256 E`` and the three stages of ``h d``
-16     two partial sums
-17     ``R``, part copies of the accumulator controls
-18     accumulators
-19     result queues of the parts, ``sat18(S >>> 8)``
+18     two partial sums
+19     ``R``, part copies of the accumulator controls
+20     accumulators
+21     ``sat18(S >>> 8)`` of the finished unit
+22     result queues of the parts
 =====  ===================================================================
 
 With an idle combiner, ``px_valid`` of lane 0 is high in the cycle after
-edge 54, and the other lanes of the unit follow eight cycles apart. A table
-word is written into its memory at the sixth edge after the one that
-samples ``tw_valid``.
+edge 59, and the other lanes of the unit follow eight cycles apart (the
+unit bench's ``latency`` mode prints these figures). A table word is
+written into its memory at the eighth edge after the one that samples
+``tw_valid``.
+
+Distribution over the device
+----------------------------
 
 The eight blocks of a memory and the six lanes' copies of a part sit
-together in one of eight regions of the device (see "Floorplan"), so the
-signals that every part needs cross the device. Each of them passes two
-registers on the way, the memory port register and the block's own copy
-for the memory ports, and two part copies for the lane controls, so that
-the placer can put the first of the two between the source and the
-region.
+together in one of eight regions of the device (see "Floorplan"), in four
+columns of two parts. The signals that every part needs, the memory ports,
+the lane controls and the group controls, therefore cross the device, and
+each of them passes a register tree on the way (``render_spread``): one
+copy for each half of the device, then one for each column, then the
+block's or the part's own copy. A copy whose loads lie on two sides is
+placed between them by the placer, so no hop is longer than about a
+quarter of the device. A chain of single copies does not work this way,
+because the placer puts every copy of a chain next to its last load and
+leaves the whole distance to the first hop. The table write data takes
+the same path, each copy carrying only the parts of its half or column,
+and the sixteen blocks of a part share one register of it.
+
+The answers of the parts come back the same way in reverse. The six lanes
+of a part are merged beside the part, then the two parts of a column (the
+real and imaginary parts of one kernel), the two columns of a half and the
+two halves, each in a register of its own.
 
 Table memories
 --------------
@@ -241,27 +260,28 @@ same reason.
 The write path maps ``(tw_type, tw_iu, tw_iw)`` with the formula of "Table
 word and memories" as written, independently of the slot arithmetic of the
 read path, so a mistake in either shows up as wrong data. The word to write
-is one 144-bit register for all sixteen memories.
+is one 144-bit register for all sixteen memories, copied on to the parts as
+described in "Distribution over the device".
 
 Results and flow control
 ------------------------
 
-A finished unit stays in the lanes. Each part of a lane writes its
-saturated sum ``sat18(S >>> 8)`` into a queue of 16 entries in distributed
-RAM in the cycle after the unit's last add, so a unit's sums occupy one
+A finished unit stays in the lanes. Each part of a lane saturates its sum
+to ``sat18(S >>> 8)`` in a register and writes it into a queue of 16
+entries in distributed RAM in the cycle after, so a unit's sums occupy one
 entry in each of the 48 part queues. The unit's place ``{px, line}`` goes
 into a small queue per group (``unit_queue``) when its last token is
 accepted, and that queue also counts the units that are done and not yet
 popped. Units finish in the order they close, so all of these move in step.
 
 The combiner asks for one kernel of one pixel at a time, naming the group,
-the lane and the kernel. The request reaches the parts through three
-registers (render core, group, part), the two parts of that kernel answer
-from the head of their queues, and the answers of the six lanes of a part
-and then of the even and the odd parts are merged in two more registers.
-Only the parts that were asked put out anything but zero, so the merge is
-an OR. The 36 bits ``{s_i, s_r}`` reach the combiner six edges after its
-request register and stay for one cycle. The pop of a unit follows its last
+the lane and the kernel. The request reaches the parts through four
+registers (render core, half, column, part), the two parts of that kernel
+answer from the head of their queues, and the answers are merged in four
+more registers (part, column, half, core). Only the parts that were asked
+put out anything but zero, so the merge is an OR. The 36 bits
+``{s_i, s_r}`` reach the combiner nine edges after its request register
+and stay for one cycle. The pop of a unit follows its last
 request through the same registers, so the parts move on only after that
 read. We pay these cycles because the parts of a lane sit far apart, each
 beside the block RAMs and multipliers that serve it, and this way only a
@@ -277,7 +297,9 @@ that it has closed and not yet popped:
    vx_ready[g] = out of reset and (units waiting + units in flight) < 16
 
 The right-hand side is kept as a credit register per group, which a
-``last`` token takes and a pop returns. Only ``last`` tokens are counted, so
+``last`` token takes and a pop returns. ``vx_ready`` itself is a register
+that is set when the next count is not zero, so it leaves the core straight
+from a flip-flop. Only ``last`` tokens are counted, so
 a group running long units never sees ``vx_ready`` fall as long as the
 combiner keeps up. ``idle`` is high when no group has an open unit and every
 pixel owed for a closed unit has left.
@@ -334,7 +356,7 @@ Reset
 A reset of the core domain drops every token and pixel in flight, empties
 the result queues and sets the accumulators' start flags, so the next token
 starts a new unit. The parts clear their queues and flags with a
-synchronous copy of the reset, which reaches them within three cycles of its
+synchronous copy of the reset, which reaches them within four cycles of its
 release, long before a unit can finish. ``vx_ready`` is low while ``rst_n``
 is low and in the first cycle after it rises, and table writes during reset
 are ignored. The block RAMs keep their contents, so the tables survive the
@@ -374,7 +396,9 @@ starts (nextpnr ``--pre-place``), and the logic of each part follows.
 The device has multipliers in rows y = 10, 34 and 58 and block RAMs in rows
 y = 22, 46, 70 and 82, 52 sites to a row. The parts sit in four columns of
 the device, two to a column, so that each part has 12 to 15 multipliers and
-24 to 28 block RAMs within reach.
+24 to 28 block RAMs within reach. Of a part's 16 blocks, those of the
+memories of slots 0 and 1 take its first block RAM row and those of slots 2
+and 3 the second, so each word select of a lane reads from one row.
 
 =======  ============  ==================  ========================
 parts    columns, x    multiplier row      block RAM rows
@@ -385,8 +409,9 @@ parts    columns, x    multiplier row      block RAM rows
 6, 7     95 to 125     the same            the same
 =======  ============  ==================  ========================
 
-The combiner's five multipliers and all other logic of the core are left
-to the placer.
+The combiner's five multipliers sit side by side in the middle of row
+y = 10, which no part uses (x = 54 to 63), so that the combiner's adders
+gather beside them. All other logic of the core is left to the placer.
 
 Layers
 ------
@@ -413,7 +438,7 @@ the upgrade, and the rest is left to the change that enables it:
   release leaves free, and the chip 103 of 156.
 
 The lanes' growth comes from yosys statistics of ``lane_group`` alone with
-``LAYERS`` 1 and 2 (``synth_ecp5 -abc9 -nowidelut``, commit 994d6d4), the
+``LAYERS`` 1 and 2 (``synth_ecp5 -abc9 -nowidelut``, commit 0ea0ac8), the
 combiner's is counted from the registers and adders above. LUTs are LUT4
 plus two per CCU2C. A 16 x 4 distributed RAM (``TRELLIS_DPR16X4``) takes six
 LUT positions of the device.
@@ -422,15 +447,18 @@ LUT positions of the device.
 block           LUTs, 1 -> 2            flip-flops, 1 -> 2      distributed RAMs,
                                                                 1 -> 2
 ==============  ======================  ======================  ===================
-quad lanes      22,590 -> 24,139        18,871 -> 20,063        160 -> 288
-pair lanes      11,213 -> 11,982        9,619 -> 10,215         80 -> 144
+quad lanes      22,606 -> 24,148        19,193 -> 20,957        160 -> 288
+pair lanes      11,205 -> 11,977        9,813 -> 10,697         80 -> 144
 combiner        1,162 -> about 1,350    938 -> about 1,120      24 -> 24
-total           34,965 -> 37,471        29,428 -> 31,398        264 -> 456
+total           34,973 -> 37,475        29,944 -> 32,774        264 -> 456
 ==============  ======================  ======================  ===================
 
-Lanes and combiner grow by 7.2% in LUTs and 6.7% in flip-flops. The part
-queues need 192 more distributed RAMs, though, and counted at six LUT
-positions each they bring the growth of the logic to 3,658 of 36,549 LUT
-positions, 10.01%, just over the tenth that the upgrade may take. Halving
-the queue depth would not help, since a distributed RAM holds 16 words
-whatever the depth used.
+Lanes and combiner grow by 7.2% in LUTs and 9.5% in flip-flops, the latter
+mostly the second accumulator and the layer-1 half of each part's
+saturation register. The part queues need 192 more distributed RAMs, and
+counted at six LUT positions each they bring the growth of the logic to
+3,654 of 36,557 LUT positions, 9.995%. That is within the tenth that the
+upgrade may take by two LUT positions, less than the uncertainty of the
+combiner's estimate, so the upgrade is at the limit rather than shown to
+fit. Halving the queue depth would not help, since a distributed RAM holds
+16 words whatever the depth used.

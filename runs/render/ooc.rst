@@ -383,3 +383,79 @@ routes in 3 to 4 minutes, so the runs were stopped. In the whole chip the
 hubs gave 69 to 79 MHz after placement against 76 to 85 MHz without them,
 with 21,000 to 35,000 overused wires after three to five iterations. The
 RTL of these trials is not in the repository.
+
+Copies per half and per column
+------------------------------
+
+The per-part chain of two copies did not split the crossing, because a
+register whose only load is the next register of the chain may sit
+anywhere on the line between its source and that load, and the placer put
+both copies beside the part. The memory ports, the lane controls and the
+group controls now pass a register tree instead (``render_spread``): a
+copy per half of the device, then a copy per column of the floorplan, then
+the block's or the part's own copy. A copy with loads in two directions
+has a definite place between them, so each hop is about a quarter of the
+device. The answers of the parts come back through registers per part,
+column and half. The table write data is split the same way and shared by
+the 16 blocks of a part, which saves 2,160 of the 2,304 per-block write
+data registers. The memories of slots 0 and 1 now take the first block RAM
+row of a part and those of slots 2 and 3 the second, so a word select reads
+one row. Latency grows by two edges on the token path (``px_valid`` of lane
+0 after edge 59, from the unit bench's ``latency`` mode) and by three on
+the fetch.
+
+The three commits below were each run with ``flow/ooc/render/ooc.sh`` on
+seeds 1 to 3, side by side.
+
+=======  ===========================================  ======================  ======================
+commit   change                                       placed, MHz             routed, MHz
+=======  ===========================================  ======================  ======================
+c6490bf  before (RTL of 994d6d4)                      (not kept)              126.4, 111.6, 103.3
+e7a9896  copies per half and column                   152.0, 141.6, 137.8     162.2, 149.3, 159.0
+0ea0ac8  vx_ready register, registered sat18,         116.1, 119.6, 136.8     156.6, 133.5, 152.9
+         split address comparison
+4f7f935  combiner multipliers pinned in row 10        144.1, 155.2, 144.1     151.8, 155.9, 158.4
+=======  ===========================================  ======================  ======================
+
+With the tree, no distribution net is critical any more. The worst paths
+of e7a9896 were local: the address comparison for the conflict check
+(seed 1, 6.17 ns, four LUT levels behind a register with a large fanout),
+the saturation of a part's sum on its way into the result queue (seed 2,
+6.70 ns) and the credit check between the scheduler's valid and the
+credit update (seed 3, 6.29 ns):
+
+.. code-block:: text
+
+   seed 1  slot_addr -> differ                 0.40 + 4 LUTs + 5.05 ns routing   6.17 ns
+   seed 2  sum -> scale_part -> queue write    0.40 + 3 LUTs + 5.76 ns routing   6.70 ns
+   seed 3  credit -> vx_ready -> accept
+           -> closing -> credit enable         0.40 + 5 LUTs + 5.0 ns routing    6.29 ns
+
+Commit 0ea0ac8 takes each of these off the edge: ``vx_ready`` is a
+register that is set when the next count is not zero, the sum is saturated
+into a register and written a cycle later, and the comparison is split
+into two 5-bit halves. On the routed seeds of 0ea0ac8 these endpoints
+arrive at 6.02 ns at most (the low half of the comparison, seed 1) and the
+saturation registers at 5.74 ns. Seed 2 then failed on a path that the
+change did not touch: a combiner multiplier that the placer had put in row 10, 33 rows
+from the 37-bit adder that takes its product (4.93 ns of routing, 7.49 ns
+in all). Commit 4f7f935 pins the combiner's five multipliers side by side
+in the middle of row 10, which the lane parts leave free, so the adders
+follow them.
+
+With 4f7f935 every seed meets 150 MHz, a third above the core clock:
+151.8, 155.9 and 158.4 MHz routed, router2 taking about 200 s a seed.
+The spread between seeds is still large over the four commits (133.5 to
+162.2 MHz routed), and the placement estimate does not predict the routed
+figure well: on 0ea0ac8, seed 1 placed at 116.1 MHz and routed at
+156.6 MHz. The critical paths of 4f7f935 are local to a unit:
+
+.. code-block:: text
+
+   seed 1  h_2 -> h d, row_high_3            6.59 ns, 5.22 ns routing, 7 logic steps
+   seed 2  starting_7 -> accumulator sum     6.42 ns, 4.63 ns routing, carry chain
+   seed 3  lookup u_1 -> weight wu_3         6.31 ns, 4.84 ns routing, 6 logic steps
+
+Each starts at a register with a large fanout and has several LUT levels
+or a 32-bit carry chain behind it, and most of the delay is routing within
+a part's region or the lookup. Hold was not checked out of context.

@@ -59,16 +59,20 @@ holds the details, it is named.
 | every memory within 1,024 words | exactly 980 words in each of the 16 memories | 242653e, same test |
 | a pixel's code does not depend on the quad and pair schedule | identical codes under all-quad, all-pair, the claim order and random tilings; culling per group differs | 242653e, `model/cpp/tests/test_schedule.cpp` |
 | worst-density frames at 6 Mpx/s with 10% margin (model gate, quad and pair schedule, bin tails, eight offsets) | 6.675 Mpx/s worst (slant45n-gap) at 112.5 MHz | b21bb6e, `runs/model` |
-| DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 101 MULT18X18D; placed 59,107 TRELLIS_COMB (70%), 49,239 TRELLIS_FF (58%) | 994d6d4, `runs/pnr`, fourth run |
-| the whole chip routes | seeds 1 to 4 routed in 14 to 21 minutes of router2 | 994d6d4, `runs/pnr`, fourth run |
-| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz | 157.4 to 207.2, 170.9 to 179.3, 168.1 to 176.3 and 113.3 to 123.7 MHz on seeds 1 to 4 | 994d6d4, `runs/pnr`, fourth run |
-| hold and crossings in the routed chip | no hold violation reported or bounded, every crossing of the 39 rows within its bound, on seeds 1 to 4 | 994d6d4, `runs/pnr`, fourth run |
+| DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 101 MULT18X18D; placed 59,180 TRELLIS_COMB (70%), 50,347 TRELLIS_FF (60%) | a99b20c, `runs/pnr`, seventh run |
+| the whole chip routes | seeds 1 to 4 routed, router2 385 to 454 s a seed (on a99b20c seeds 1, 3 and 4 routed in 6 to 12 minutes, and seed 2 was stopped unrouted after 35) | 4f7f935 and a99b20c, `runs/pnr`, sixth and seventh runs |
+| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz, with the SRAM's phase transfers | 160.8 to 186.6, 161.4 to 184.8, 159.7 to 177.7 and 98.5 to 102.8 MHz on the routed seeds 1, 3 and 4, the SRAM write transfer at 1.7 to 2.0 ns against 4.17 ns (also met on all four seeds of e7a9896) | a99b20c, `runs/pnr`, seventh run |
+| hold and crossings in the routed chip | no hold violation reported or bounded, every crossing of the 39 rows within its bound, on every routed seed | e7a9896, 4f7f935 and a99b20c, `runs/pnr`, fifth to seventh runs |
+| render core out of context at 150 MHz, a third above the core clock | 151.8, 155.9 and 158.4 MHz routed on seeds 1 to 3 | 4f7f935, `runs/render`, last section |
+| the render core's own paths not the limit of the chip | on every routed seed of the last three runs the critical path lies in band control, the scheduler or bin fetch; the core's own endpoints arrive by 9.7 ns against 10.0 to 13.7 ns for the critical paths | e7a9896, 4f7f935 and a99b20c, `runs/pnr`, fifth to seventh runs |
 | worst-density rate of the RTL scheduler at 10% margin, measured on the bench | 6.67 Mpx/s worst (slant45n-gap at (128, 0)) at 112.5 MHz, every band within 0.5% of the model | 5ffee38, `runs/binning` |
 | every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors | 22ff402 |
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | 2e4e688, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | 68209ee, `make faults` in `.ci/run` |
-| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 994d6d4, and `.ci/run` on a clean clone of 68209ee, `runs/tb` |
-| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | d40dd51 (RTL of 994d6d4), `runs/tb`, long set |
+| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 0ea0ac8, and `.ci/run` on a clean clone of 4f7f935, `runs/tb` |
+| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | RTL of 0ea0ac8, `runs/tb`, long set |
+| line coverage of the RTL by the testbench at least 90% | 94.5% (1,738 of 1,839 lines) over the CI set | RTL of 0ea0ac8, `runs/tb` |
+| four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us; a copy without one reset fails | 44be8f0 (RTL of 0ea0ac8), `runs/tb` |
 | tri-tone enable refused and counted while a band renders | `tritone_refused` passes | 22ff402 |
 | a link reset between two bands costs nothing | `reset_link_between` passes | 22ff402 |
 | flash image with golden fallback, built and checked | `scripts/flash_image.py`, `scripts/check_flash_image.py`; 13 bad images fail the check | f65c031 |
@@ -81,31 +85,29 @@ holds the details, it is named.
 
 | target | best figure | cause |
 |---|---|---|
-| clk_core 112.5 MHz | 87.5 MHz routed (seed 2; 74.6, 83.1 and 83.4 MHz on seeds 1, 3 and 4) | distance: nets that fan out from the render core's groups to the eight regions of the lane parts take 8 to 13 ns of routing, and the other units are spread through the gaps between the regions (`runs/pnr`, fourth run) |
-| every clock met with hold on the committed seed and on one of three others, all four reported with crossings | all four reported; clk_core fails on every seed, every other clock, hold and crossing passes | as above |
-| render core out of context at 150 MHz | 126.4, 111.6 and 103.3 MHz routed on seeds 1 to 3 (d40dd51, RTL of 994d6d4) | the same distribution nets, 7.5 to 9.3 ns of routing from the lane controls to the parts' first copies (`runs/render`, last section) |
-| the render core's own paths not the limit of the chip | they are the limit | as above |
-| tri-tone upgrade: lanes and combiner grow by a tenth at most | 7.2% in LUTs and 6.7% in flip-flops, but 10.01% of LUT positions once the 192 more distributed RAMs of the part queues count six positions each | 994d6d4, `doc/spec/render.rst` "Layers"; the part queues hold both layers' sums, so each needs 9 distributed RAMs instead of 5 |
+| clk_core 112.5 MHz | 100.1 MHz routed (a99b20c, seed 1; 98.0 and 81.4 MHz on seeds 3 and 4, and seed 2 did not route in 35 minutes of router2) | band control's decision to act on a message and bin fetch's band buffer claim, 5 or 6 gates with 3 to 4.5 ns hops: band control is placed in two clusters around the render core (`runs/pnr`, seventh run) |
+| every clock met with hold on the committed seed and on one of three others, all four reported with crossings | clk_core fails on every seed; every other clock, transfer, hold check and crossing passes on the routed seeds | as above |
+| tri-tone upgrade: lanes and combiner grow by a tenth at most | 7.2% in LUTs and 9.5% in flip-flops; 9.995% of LUT positions once the 192 more distributed RAMs of the part queues count six positions each, within the tenth by two positions, less than the uncertainty of the combiner's estimate | 0ea0ac8, `doc/spec/render.rst` "Layers"; the part queues hold both layers' sums, so each needs 9 distributed RAMs instead of 5 |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
 ## Known issues
 
-- The core clock misses 112.5 MHz: 74.6, 87.5, 83.1 and 83.4 MHz routed on
-  seeds 1 to 4 of 994d6d4, and the render core alone reaches 103 to
-  126 MHz out of context against 150 MHz (`runs/pnr`, `runs/render`). Three changes made
-  the six-lane chip route at all (the middle lerp product in the fabric, a
-  floorplan of the lane parts, two-hop copies and a reset tree). What limits
-  it now is distance: the nets from the groups to the eight part regions,
-  which the placer does not split half way, and the other units, spread
-  through the gaps between the regions. Three further attempts are not in
-  the design, because none was better on every seed: hubs of pinned
-  flip-flops between the regions (placement estimate 69 to 79 MHz, routing
-  congested), the other units' block RAMs pinned beside their neighbours
-  (96.0, 83.4, 85.8 and 81.5 MHz on seeds 1 to 4, with clk_sram failing
-  on seed 1),
-  and nextpnr's HeAP placer (89.4 MHz estimated after placement on seed 1,
-  but still 8,550 overused wires after 15 router2 iterations and about
-  100 minutes). `runs/pnr` has the figures.
+- The core clock misses 112.5 MHz: 100.1, 98.0 and 81.4 MHz routed on
+  seeds 1, 3 and 4 of a99b20c (`runs/pnr`, seventh run), and seed 2 did
+  not route: router2 got down to 128 overused wires, then oscillated and
+  was stopped after 35 minutes. The
+  render core itself meets 150 MHz out of context, since its ports and
+  controls reach the eight part regions over a copy per half and per
+  column of the device (`runs/render`). What limits the chip is the other
+  units, spread around the render core: band control, which is placed in
+  two clusters, and bin fetch. Earlier attempts that did not land are in
+  `runs/pnr`: hubs of pinned flip-flops between the regions, the other
+  units' block RAMs pinned beside their neighbours, and nextpnr's HeAP
+  placer.
+- The tri-tone upgrade's growth of lanes and combiner is 9.995% of LUT
+  positions by the arithmetic in `doc/spec/render.rst`, inside the tenth by
+  two positions, which is less than the uncertainty of the combiner's share
+  (counted, not built). It is therefore not shown to fit.
 - The core clock is 112.5 MHz by the plan's rule (at least 10% margin over
   6 Mpx/s on every worst-density pattern in the model's gate). The margin is
   thin: the worst pattern is 1.1% above 6.6 Mpx/s at the gate's eight
@@ -119,7 +121,7 @@ holds the details, it is named.
   remove a token (`doc/model.rst`), so the scheduler implements neither.
 - The CI set of the top-level testbench takes about 2.5 times as long as
   with the four-lane core, because the simulated core is larger. `.ci/run`
-  took 30 minutes on a loaded machine at 68209ee, over the 20-minute aim.
+  took 32 minutes on a loaded machine at 4f7f935, over the 20-minute aim.
 - Group scheduler and bin fetch take about 5,250 LUTs against an estimate
   of 4,000, and the host side takes 8 EBRs against 6.
 - The flash layout assumes a W25Q128JV-class part with top block
@@ -139,10 +141,5 @@ holds the details, it is named.
 - Lines requested while no band is open are answered faulted with the band
   number after the last one, or the last one after a link reset, since the
   board cannot know the comparator's band then.
-- Coverage, the netlist smoke test and the four-state run were not repeated
-  for the six-lane core; their last figures (94.4%, pass, pass) are for the
-  four-lane core of b58f9bf. On 994d6d4 the coverage run was stopped a
-  quarter of the way through on a loaded machine, and the four-state run
-  was stopped in yosys, whose plain-Verilog rendition of the chip (Icarus
-  cannot read `band_ctrl.sv` as written) had grown past 30 GB with the
-  block RAM models of the six-lane core.
+- The netlist smoke test was not repeated for the six-lane core; its last
+  figure (pass) is for the four-lane core of b58f9bf.

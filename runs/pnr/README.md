@@ -95,8 +95,8 @@ read-data FIFO, whose output fans out over the FIFO's write side.
 
 Utilization on seed 4: 37,539 TRELLIS_COMB, 48,795 TRELLIS_FF, 162 DP16KD,
 104 MULT18X18D. The largest crossing delay is clk_core to clk_tx at 6.45 ns
-against 8 ns. The placement of seed 4 is in `placement_seed4.png`
-(`scripts/placement_png.py`).
+against 8 ns. A picture of the placement of seed 4 was kept here until
+the seventh run.
 
 ## Units out of context
 
@@ -175,8 +175,7 @@ of that slot, so that one 144-bit word travels to each lane per slot (3,456
 long connections instead of 13,824 pins), and to floorplan the memories of
 one slot together.
 
-The placement of seed 1 is in `placement_run3_seed1.png`
-(`scripts/placement_png.py build/flow/r2_seed1/placement.svg`).
+A picture of the placement of seed 1 was kept here until the seventh run.
 
 ## Fourth run: products in the fabric, floorplan, copies and a reset tree
 
@@ -237,8 +236,8 @@ cells span x = 47 to 121 and those of band control y = 14 to 91, because
 their block RAMs were placed wherever a site was free (the band buffer's
 16 from x = 33 to 98, the scheduler's 10 from x = 60 to 120).
 
-The placement picture of seed 2, by unit, is `placement_run4_seed2.png`
-(`scripts/placement_units_png.py` on the cells that
+The placement picture of seed 2, by unit, was kept here until the seventh
+run (`scripts/placement_units_png.py` on the cells that
 `flow/placement_cells.py` writes before routing): quad lanes red, pair lanes
 orange, table memories brown, the rest of the render core pink, bin fetch
 and scheduler blue, decoder, clipper and binner cyan, host green, SRAM
@@ -261,3 +260,130 @@ scheduler's in the middle, the band buffer's and binner's in the lower
 right) gave the best clk_core so far on seed 1 and 86.7 MHz on average
 against 82.2 MHz without it, but clk_sram then failed on seed 1, seed 2
 was worse, and no seed came near 112.5 MHz, so it was left out.
+
+## Fifth run: copies per half and per column
+
+The fourth run's distribution nets were fixed at their cause in commit
+e7a9896 (`runs/render` has the render core alone): the memory ports, the
+lane controls and the group controls now pass a copy per half of the
+device and a copy per column of the floorplan before the block's or part's
+own copy, and the answers of the parts return the same way. A copy with
+loads on two sides is placed between them, so no hop crosses more than
+about a quarter of the device. The same flow as the fourth run, seeds 1 to
+4 side by side, routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) |
+|---|---|---|---|---|---|
+| 1 | 85.8 | 180.9 | 180.1 | 230.3 | 116.2 |
+| 2 | 81.9 | 168.6 | 180.0 | 231.8 | 115.2 |
+| 3 | 86.5 | 179.3 | 183.4 | 158.6 | 102.3 |
+| 4 | 91.5 | 170.6 | 175.9 | 205.2 | 112.8 |
+
+Every seed routed, with no hold violation and every crossing within its
+bound (`scripts/report_timing.py`), so clk_core is again the only failure.
+Synthesis gives 53,201 LUT equivalents, 49,498 flip-flops, 164 DP16KD and
+101 MULT18X18D.
+
+The render core no longer sets clk_core. On seed 4 its slowest internal
+endpoints are the pair's unit queue pop (8.9 ns), the table write mapping
+(8.0 ns) and a word select (7.9 ns), against 10.9 ns for the critical path.
+Later ones carry the core's names but belong to the scheduler's output
+queues, whose logic synthesis names after the core's `in_valid` (the source attribute of the registers points into `group_sched.sv`). The
+critical paths of all four seeds lie in band control and the scheduler:
+
+```
+seed 1  inside band control, plan -> emit decision    11.66 ns, 10.19 ns routing, 6 LUTs
+seed 2  band control rend_abort (98,20) -> scheduler
+        output queue (25,86) -> register at (57,88)    12.21 ns, 10.91 ns routing, 5 LUTs
+seed 3  rend_abort (93,18) -> output queue write
+        enable (23,81)                                 11.56 ns, 10.62 ns routing, 3 LUTs
+seed 4  rend_abort (98,8) -> output queue write
+        enable (13,78)                                 10.93 ns, 10.00 ns routing, 3 LUTs
+```
+
+Band control sits near the host at the top right, and the scheduler next
+to the render core, so the abort that band control sends to the scheduler,
+bin fetch and the group queues crosses the device (5.6 to 7.0 ns on its
+first hop) and then passes three to five more gates. Among the late endpoints of seed 4 come next the parser's and
+decoder's registers behind a reset leaf (10.4 ns), bin fetch (10.4 ns) and
+the scheduler's queues (10.2 ns). The reset leaves' own asynchronous
+paths from the reset pin arrive later still (up to 13.1 ns), but nextpnr
+reports those as paths from `<async>` and they do not set the Fmax.
+
+## Sixth run: the local fixes and the combiner's multipliers
+
+Commit 4f7f935 adds the render core's three local fixes and the pinned
+combiner multipliers (`runs/render`). Same flow, routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 94.0 | 166.2 | 178.7 | 177.6 | 103.7 | 454 s |
+| 2 | 85.8 | 227.3 | 183.7 | 166.2 | 98.2 | 417 s |
+| 3 | 83.5 | 167.4 | 186.8 | 182.1 | 110.2 | 385 s |
+| 4 | 73.1 | 200.8 | 186.2 | 166.8 | 107.8 | 403 s |
+
+Seed 1 gives the best clk_core so far. The chip places 59,189
+TRELLIS_COMB (70%) and 50,308 TRELLIS_FF (60%). No hold violation is
+reported or bounded and every crossing is within its bound, but on seeds 3
+and 4 `report_timing.py` finds a second failure, the SRAM write path from
+the falling edge of clk_sram to the capture clock:
+
+```
+transfer  clk_sram fall -> clk_sram_cap rise    72 ends  max  4.48 ns  setup limit  4.17   (seed 4)
+          u_sram.u_phy.drive_n_fall (one register, 36 loads) -> g_sram_dq[15] output enable
+```
+
+One falling-edge register drove the output enables of all 36 DQ pins,
+which lie along two sides of the device, and the far pins were 0.1 to
+0.3 ns late. The fifth run met this transfer with 0.3 to 0.9 ns to spare
+on the same RTL of the SRAM controller, so it had been placement luck.
+
+On every seed the clk_core critical path is now the abort from band
+control into the scheduler: 10.63, 11.66, 11.97 and 13.68 ns, with 5.8 to
+6.9 ns of routing on the first hop from band control (x = 87 to 98, y = 6
+to 14) to the scheduler (x = 27 to 63, y = 71 to 85), then three to five
+gates into the write enables and pointers of the scheduler's output
+queues. The render core's own endpoints on seed 1 arrive by 7.9 ns (a
+lookup register), against 10.6 ns.
+
+## Seventh run: the scheduler's own abort register
+
+Commit a99b20c fixes both causes of the sixth run. The scheduler acts on
+a registered copy of the abort, a cycle late, which band control's
+three-cycle settle before it trusts `rend_idle` already covers, and each
+SRAM DQ pin has its own falling-edge output-enable register, fed by one
+rising-edge register per nine pins. Same flow, routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 100.1 | 160.8 | 161.4 | 159.7 | 102.8 | 396 s |
+| 2 | 83.2 after placement, not routed | | | | | stopped after 35 min |
+| 3 | 98.0 | 166.5 | 176.6 | 177.7 | 98.5 | 358 s |
+| 4 | 81.4 | 186.6 | 184.8 | 165.6 | 102.7 | 730 s |
+
+Seed 2 did not route: router2 brought the overused wires down from 75,602
+to 128 in about 40 iterations, then oscillated and climbed again to 1,969
+by iteration 248, and the run was stopped after 35 minutes of routing.
+The other seeds routed in 6 to 12 minutes.
+
+Synthesis gives 53,184 LUT equivalents and 50,478 flip-flops, and the
+chip places 59,180 TRELLIS_COMB (70%) and 50,347 TRELLIS_FF (60%). The
+SRAM write transfer now takes 1.7 to 2.0 ns against its limit of 4.17 ns,
+no hold violation is reported or bounded, and every crossing is within its
+bound, so clk_core is the only failure. The abort no longer appears among
+the critical paths. They are now inside band control and bin fetch:
+
+```
+seed 1  band control, free_found (97,36) -> act -> load registers (100,44)    9.99 ns, 8.51 ns routing, 6 LUTs
+seed 3  bin fetch, count_valid (85,74) -> band buffer claim bb_band (107,5)   10.20 ns, 8.91 ns routing, 5 LUTs
+seed 4  band control, the same path from (87,40) to (90,53)                  12.28 ns, 10.80 ns routing, 6 LUTs
+```
+
+Band control is placed in two clusters, one beside the link at the top
+right and one at x = 85 to 100, y = 35 to 55 between the lane parts
+(`placement_run7_seed1.png`). Its decision to act on a message reaches
+the registers of the band being loaded over hops of 3 to 4.5 ns within the
+lower cluster, which is about 20 rows tall. The render core's own endpoints arrive by 8.5 ns on seeds 1, 3 and
+4. The placement picture of seed 1, by unit, is `placement_run7_seed1.png`,
+with the colours of the fourth run; it replaces the pictures of the
+earlier runs.

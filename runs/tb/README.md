@@ -282,3 +282,32 @@ leaves):
 
 Coverage, the netlist smoke test and the four-state run were not repeated
 (see the README's known issues).
+
+## Copies per half and per column
+
+On the RTL of 0ea0ac8 (the render core's register trees, the registered
+`vx_ready`, saturation and comparison), which 4f7f935 and 44be8f0 leave
+unchanged:
+
+- `make -C tb/top ci`: 46 passed, 0 failed, in 967 s on 6 jobs, and again
+  inside `.ci/run` on a clean clone of 4f7f935 with an empty HOME, which
+  took 32 minutes 13 seconds on a loaded machine (the set itself 610 s on
+  15 jobs).
+- `make -C tb/top long`: 19 passed, 0 failed, in 790 s on 6 jobs. Every
+  `worst_density` band was exact in all 64 frames with no fault
+  (slant45n-gap again 346,112 SRAM reads and as many writes).
+- `make -C tb/top reset4`: passes in 3 minutes 54 seconds, all 19 control
+  outputs known for 30 us. Icarus still cannot read `band_ctrl.sv` as
+  written, and yosys now keeps the primitives as black boxes in its
+  rendition, which took seconds and 6 MB where the full elaboration had
+  grown past 30 GB. A copy of the RTL without the reset of `tables_valid`
+  fails the run (`led[0] is unknown after reset`).
+- `make -C tb/top coverage`: 46 passed, 0 failed, line coverage 94.5%
+  (1,738 of 1,839 lines) against the release target of 90%. The lowest
+  files are `lane_lookup` (0 of 3: the three returns of its `row_start`
+  function, which every lookup goes through, are counted as never run),
+  `fig_decode` (76.9%), `clipper` (77.8%) and `lane_interp` (5 of 6).
+- Render core unit bench (`tb/unit/render/run.sh`): `quick` is bit-exact
+  on its four random sets, and `faults` catches 9 of 9 on e7a9896.
+  `latency` shows lane 0's pixel after edge 59, two edges later than
+  before.
