@@ -230,9 +230,10 @@ each of them passes a register tree on the way (``render_spread``): one
 copy for each half of the device, then one for each column, then the
 block's or the part's own copy. A copy whose loads lie on two sides is
 placed between them by the placer, so no hop is longer than about a
-quarter of the device. A chain of single copies does not work this way,
-because the placer puts every copy of a chain next to its last load and
-leaves the whole distance to the first hop. The table write data takes
+quarter of the device. A chain of single copies does not work this way:
+a register whose only load is the next register of the chain may sit
+anywhere between its source and that load, and the placer put the copies
+next to the part, leaving the whole distance to the first hop. The table write data takes
 the same path, each copy carrying only the parts of its half or column,
 and the sixteen blocks of a part share one register of it.
 

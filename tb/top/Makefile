@@ -72,10 +72,12 @@ coverage: $(SIM_COV) $(SELFTEST)
 	$(PYTHON) $(HERE)/coverage.py --data $(BUILD)/cov/data --root $(ROOT) --out $(BUILD)/cov/annotated
 
 # smoke test on the synthesized netlist
-$(BUILD)/netlist/d2db_chip_netlist.v: $(RTL_SRC) $(HERE)/netlist.ys
+# The cells that the RTL instantiates with parameters are declared for
+# synthesis in ecp5_cells.sv, as in the chip's synthesis.
+$(BUILD)/netlist/d2db_chip_netlist.v: $(RTL_SRC) $(ROOT)/rtl/top/ecp5_cells.sv $(HERE)/netlist.ys
 	@mkdir -p $(BUILD)/netlist
-	cd $(ROOT) && yosys -q -l $(BUILD)/netlist/yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v +/ecp5/cells_sim.v; \
-	  read_slang $(RTL_SRC) --top d2db_chip; \
+	cd $(ROOT) && yosys -q -l $(BUILD)/netlist/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	  read_slang $(RTL_SRC) $(ROOT)/rtl/top/ecp5_cells.sv --top d2db_chip; \
 	  script $(HERE)/netlist.ys; write_verilog -noattr $@" > /dev/null
 
 YOSYS_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5

@@ -72,6 +72,7 @@ holds the details, it is named.
 | top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 0ea0ac8, and `.ci/run` on a clean clone of 4f7f935, `runs/tb` |
 | worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | RTL of 0ea0ac8, `runs/tb`, long set |
 | line coverage of the RTL by the testbench at least 90% | 94.5% (1,738 of 1,839 lines) over the CI set | RTL of 0ea0ac8, `runs/tb` |
+| smoke test on the synthesized netlist | `id` and `smoke` pass, both bands of `smoke` exact | RTL of a99b20c, `runs/tb` |
 | four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us; a copy without one reset fails | 44be8f0 (RTL of 0ea0ac8), `runs/tb` |
 | tri-tone enable refused and counted while a band renders | `tritone_refused` passes | 22ff402 |
 | a link reset between two bands costs nothing | `reset_link_between` passes | 22ff402 |
@@ -141,5 +142,8 @@ holds the details, it is named.
 - Lines requested while no band is open are answered faulted with the band
   number after the last one, or the last one after a link reset, since the
   board cannot know the comparator's band then.
-- The netlist smoke test was not repeated for the six-lane core; its last
-  figure (pass) is for the four-lane core of b58f9bf.
+- The netlist smoke test takes about 47 minutes on a loaded machine
+  (synthesis, a Verilator build of the netlist and 25 minutes of `smoke`),
+  and line coverage counts the three returns of `lane_lookup`'s
+  `row_start` function as never run, although every lookup goes through
+  them (`runs/tb`).

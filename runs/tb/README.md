@@ -307,6 +307,14 @@ unchanged:
   files are `lane_lookup` (0 of 3: the three returns of its `row_start`
   function, which every lookup goes through, are counted as never run),
   `fig_decode` (76.9%), `clipper` (77.8%) and `lane_interp` (5 of 6).
+- `make -C tb/top netlist` on the RTL of a99b20c: 2 passed, 0 failed, in
+  47.5 minutes on a loaded machine. The target had not run since the
+  render core instantiates DP16KD and MULT18X18D with parameters: it now
+  reads `rtl/top/ecp5_cells.sv` and the yosys cell library in the order of
+  the chip's synthesis. The netlist has 50,478 TRELLIS_FF, 32,104 LUT4,
+  9,208 CCU2C, 164 DP16KD and 101 MULT18X18D. `id` passed in 41.7 s and
+  `smoke` in 1,484 s, 13.23 ms simulated: both bands, all 128 frames
+  exact, 6,604 SRAM reads and as many writes, no contention.
 - Render core unit bench (`tb/unit/render/run.sh`): `quick` is bit-exact
   on its four random sets, and `faults` catches 9 of 9 on e7a9896.
   `latency` shows lane 0's pixel after edge 59, two edges later than
