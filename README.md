@@ -68,9 +68,9 @@ holds the details, it is named.
 | worst-density rate of the RTL scheduler at 10% margin, measured on the bench | 6.67 Mpx/s worst (slant45n-gap at (128, 0)) at 112.5 MHz, every band within 0.5% of the model | 5ffee38, `runs/binning` |
 | every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors | 22ff402 |
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | 2e4e688, `doc/spec/bands.rst` |
-| planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | 68209ee, `make faults` in `.ci/run` |
-| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 0ea0ac8, and `.ci/run` on a clean clone of 4f7f935, `runs/tb` |
-| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | RTL of 0ea0ac8, `runs/tb`, long set |
+| planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | a530281, `make faults` in `.ci/run` |
+| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | 0ea0ac8 and a99b20c, and `.ci/run` on a clean clone of a530281, `runs/tb` |
+| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | RTL of 0ea0ac8 and of a99b20c, `runs/tb`, long set |
 | line coverage of the RTL by the testbench at least 90% | 94.5% (1,738 of 1,839 lines) over the CI set | RTL of 0ea0ac8, `runs/tb` |
 | smoke test on the synthesized netlist | `id` and `smoke` pass, both bands of `smoke` exact | RTL of a99b20c, `runs/tb` |
 | four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us; a copy without one reset fails | 44be8f0 (RTL of 0ea0ac8), `runs/tb` |
@@ -96,15 +96,14 @@ holds the details, it is named.
 - The core clock misses 112.5 MHz: 100.1, 98.0 and 81.4 MHz routed on
   seeds 1, 3 and 4 of a99b20c (`runs/pnr`, seventh run), and seed 2 did
   not route: router2 got down to 128 overused wires, then oscillated and
-  was stopped after 35 minutes. The
-  render core itself meets 150 MHz out of context, since its ports and
-  controls reach the eight part regions over a copy per half and per
-  column of the device (`runs/render`). What limits the chip is the other
-  units, spread around the render core: band control, which is placed in
-  two clusters, and bin fetch. Earlier attempts that did not land are in
-  `runs/pnr`: hubs of pinned flip-flops between the regions, the other
-  units' block RAMs pinned beside their neighbours, and nextpnr's HeAP
-  placer.
+  was stopped after 35 minutes. The render core itself meets 150 MHz out
+  of context, since its ports and controls reach the eight part regions
+  over a copy per half and per column of the device (`runs/render`). What
+  limits the chip is the other units, spread around the render core: band
+  control, which is placed in two clusters, and bin fetch. Earlier
+  attempts that did not land are in `runs/pnr`: hubs of pinned flip-flops
+  between the regions, the other units' block RAMs pinned beside their
+  neighbours, and nextpnr's HeAP placer.
 - The tri-tone upgrade's growth of lanes and combiner is 9.995% of LUT
   positions by the arithmetic in `doc/spec/render.rst`, inside the tenth by
   two positions, which is less than the uncertainty of the combiner's share
@@ -122,7 +121,8 @@ holds the details, it is named.
   remove a token (`doc/model.rst`), so the scheduler implements neither.
 - The CI set of the top-level testbench takes about 2.5 times as long as
   with the four-lane core, because the simulated core is larger. `.ci/run`
-  took 32 minutes on a loaded machine at 4f7f935, over the 20-minute aim.
+  took 26 minutes on a clean clone of a530281 on a machine running other
+  jobs, over the 20-minute aim.
 - Group scheduler and bin fetch take about 5,250 LUTs against an estimate
   of 4,000, and the host side takes 8 EBRs against 6.
 - The flash layout assumes a W25Q128JV-class part with top block

@@ -288,7 +288,8 @@ The render core no longer sets clk_core. On seed 4 its slowest internal
 endpoints are the pair's unit queue pop (8.9 ns), the table write mapping
 (8.0 ns) and a word select (7.9 ns), against 10.9 ns for the critical path.
 Later ones carry the core's names but belong to the scheduler's output
-queues, whose logic synthesis names after the core's `in_valid` (the source attribute of the registers points into `group_sched.sv`). The
+queues, whose logic synthesis names after the core's `in_valid` (the
+source attribute of the registers points into `group_sched.sv`). The
 critical paths of all four seeds lie in band control and the scheduler:
 
 ```

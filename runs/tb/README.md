@@ -307,6 +307,11 @@ unchanged:
   files are `lane_lookup` (0 of 3: the three returns of its `row_start`
   function, which every lookup goes through, are counted as never run),
   `fig_decode` (76.9%), `clipper` (77.8%) and `lane_interp` (5 of 6).
+- On the RTL of a99b20c (the scheduler's own abort register and the SRAM
+  output-enable registers), `make -C tb/top ci` passed 46 of 46 in 6 jobs
+  and `make -C tb/top long` 19 of 19 in 559 s on 8 jobs, every
+  `worst_density` band again exact in all 64 frames. `.ci/run` passed on a
+  clean clone of a530281 with an empty HOME in 26 minutes 3 seconds.
 - `make -C tb/top netlist` on the RTL of a99b20c: 2 passed, 0 failed, in
   47.5 minutes on a loaded machine. The target had not run since the
   render core instantiates DP16KD and MULT18X18D with parameters: it now
