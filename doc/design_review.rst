@@ -262,8 +262,8 @@ covers it.
        it.
      - high
      - A floorplan places the 16 block RAMs and 12 multipliers of each part
-       in one of eight regions, and the other units' block RAMs beside their
-       neighbours.
+       in one of eight regions, and the combiner's five multipliers side by
+       side in the free multiplier row.
      - Place and route of the render core alone and of the chip with the
        floorplan (runs/render, runs/pnr).
    * - R26
@@ -272,10 +272,14 @@ covers it.
        nets took 8 to 13 ns of routing against a core clock period of
        8.89 ns.
      - high
-     - The memory ports pass a copy per block, the lane controls two copies
-       per part, and the core reset a leaf per unit.
-       A copy is one more register stage, which the groups' delay lines
-       absorb, so the arithmetic and the rate are unchanged.
+     - The memory ports, the lane controls and the group controls pass a
+       copy per half and per column of the device, then the block's or the
+       part's own copy, and the parts' answers return the same way. A first
+       version with two copies per part did not split the distance, because
+       the placer put both beside the part. The core reset leaves through a
+       leaf per unit. Each copy is one more register stage, which the
+       groups' delay lines absorb, so the arithmetic and the rate are
+       unchanged.
      - The render core's unit bench (bit-exact, nine planted faults) and the
        top-level testbench on every change; place and route of the chip
        (runs/pnr).
