@@ -12,16 +12,18 @@ input and four LEDs.
 
 This document says what each of these sees at the pins and in the register
 map of ``d2db_top`` as built. The bit layouts of the figure record and the
-line frame are in "Coordinates and data formats" (``doc/spec/formats.rst``)
-and the host messages in "Host messages and registers"
-(``doc/spec/host.rst``). Where the design and those documents disagree, the
-last section says so.
+line frame are in "Coordinates and data formats" of the specification, and
+the host messages in "Host messages and registers". The banks and the
+reasons for each pin are in the pin and bank plan, and the PLL settings and
+resets in the specification, "Clocks and resets". Where the design and
+those documents disagree, the last section says so.
 
 Clocks
 ------
 
 Every clock comes from the 25 MHz oscillator through one of three PLLs,
-except RXC, which the PHY drives.
+except RXC, which the PHY drives. The dividers and phase settings of the
+PLLs are in the specification, "Clocks and resets".
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +35,11 @@ except RXC, which the PHY drives.
      - Drives
    * - ``clk_core``
      - 112.5 MHz
-     - PLL A, VCO 450 MHz, divided by 4
+     - PLL A
      - host logic, band control, binning, rendering, MDIO, flash
    * - ``clk_sram``
      - 150 MHz
-     - PLL A, divided by 3
+     - PLL A
      - SRAM address and control, SRAM clock
    * - ``clk_sram_cap``
      - 150 MHz
@@ -45,11 +47,11 @@ except RXC, which the PHY drives.
      - SRAM DQ cells
    * - ``clk_tx``, ``clk_tx90``
      - 125 MHz
-     - PLL B, VCO 625 MHz, the second 1.8 ns (81 degrees) later
+     - PLL B, the second 1.8 ns (81 degrees) later
      - RGMII transmit data, TXC
    * - ``clk_link``, ``clk_link90``
      - 60 MHz
-     - PLL C, VCO 480 MHz, the second 90 degrees later
+     - PLL C, the second 4.17 ns (90 degrees) later
      - link data, forwarded link clock, return pairs
    * - RXC
      - 125 MHz
@@ -311,9 +313,13 @@ bit 0 up.
      - mixed
      - status lights, see "Reset, oscillator and LEDs"
 
-The pin file sets ``CONFIG_IOVOLTAGE=3.3``, ``MASTER_SPI_PORT=ENABLE`` and a
-boot clock of 62 MHz. ``scripts/check_pins.py`` checks every port against
-the package, the banks of the pin plan and the bank voltages.
+The pin file sets ``CONFIG_IOVOLTAGE=3.3``, a boot clock of 62 MHz
+(``MCCLK_FREQ=62``) with compressed configuration, and
+``MASTER_SPI_PORT=DISABLE`` with both slave ports disabled. The master SPI
+pins therefore pass to user logic after configuration, and the flash
+controller drives the flash clock through USRMCLK. ``scripts/check_pins.py``
+(``make pins``) checks every port against the package, the banks of the pin
+plan and the bank voltages.
 
 RGMII and management
 --------------------
@@ -323,10 +329,10 @@ Frames
 
 Host messages are Ethernet II frames with EtherType 0x88B5. Their header,
 types and bodies are those of "Host messages and registers", and the length
-rules and refusals are those of "Host interface implementation"
-(``doc/spec/host_impl.rst``). The receive MAC takes a preamble of any number
-of 0x55 bytes ending in 0xD5 and checks each frame in this order, the first
-failure deciding its one counter.
+rules and refusals are those of "Host interface implementation" in the
+specification. The receive MAC takes a preamble of any number of 0x55
+bytes ending in 0xD5 and checks each frame in this order, the first failure
+deciding its one counter.
 
 1. FCS wrong, or RX_ER seen in the frame (RX_FCS_ERRORS).
 2. Frame, from destination to FCS, shorter than 64 or longer than 1,518
@@ -490,7 +496,7 @@ read data captured in the DQ cells         3T + phi (``clk_sram_cap`` edge
 
 The slacks at these edges, with the part's figures marked as assumed, are
 worked out in "Pin timing budget" and "Capture phase" of the SRAM controller
-specification (``doc/spec/sram.rst``).
+specification.
 
 Turnaround
 ~~~~~~~~~~
@@ -544,7 +550,7 @@ in the middle of the second, 4.17 ns after each data change. The comparator
 samples both pairs on both edges. A frame of 1,028 words and its idle word
 take 4,116 link clocks (68.6 us), 40% of the line period of 10,240 link
 clocks. The budget for these pins is in "Link timing budget" of the link
-specification (``doc/spec/link.rst``).
+specification ("Band buffer and link").
 
 Return pairs
 ~~~~~~~~~~~~
@@ -559,13 +565,16 @@ synchronizers, so every width below is counted in link clocks to within one.
   significant bit first, each bit held for 4 clocks. We sample bit 15 six
   clocks after the fall and each further bit 4 clocks later. The band is
   then open and line 0 is requested, 67 clocks after the fall.
-* A pulse of any other width is ignored, and so are the band number bits.
+* A pulse of any other width is ignored, and so are the band number bits
+  that follow a wide sync the decoder has seen. Bits whose wide sync it
+  missed are measured as pulses (see "Resets", link).
 * A narrow sync with no band open gets a faulted frame that the link sends
   by itself. That is before the first wide sync after a link reset, and
-  after line 63 of a band. The first such sync after a wide sync counts one
-  lost sync, because the comparator has then moved into a band whose wide
-  sync was lost, and band control drops that band so that the band after it
-  can render in time.
+  after line 63 of a band. The frame carries the band number after the
+  last one, or 0 before the first wide sync after a link reset. The first
+  such sync after a wide sync counts one lost sync, because the comparator
+  has then moved into a band whose wide sync was lost, and band control
+  drops that band so that the band after it can render in time.
 
 Pause is a level. No frame starts while it is high, and a frame that has
 started always runs to its CRC word. Line syncs go on being decoded during a
@@ -721,9 +730,11 @@ Reset, oscillator and LEDs
 --------------------------
 
 ``reset_n`` is asserted low and resets every domain asynchronously. Each
-domain leaves reset two cycles of its own clock after ``reset_n`` is high
-and its PLL has locked. The domains follow the PLLs as below, so a lost
-lock resets only the domains of that PLL.
+domain's synchronizer releases two cycles of its own clock after ``reset_n``
+is high and its PLL has locked, and the core units follow one cycle later
+through their reset leaves (specification, "Clocks and resets", "Resets").
+The domains follow the PLLs as below, so a lost lock resets only the
+domains of that PLL.
 
 =========  ====================  ============================================
 PLL        domains               also held in reset by
@@ -1104,7 +1115,8 @@ after, except where the table says otherwise.
        is loading, the band that is rendering and a band in a ready half.
        Rows of the rendering band that were already complete in the band
        buffer are still sent with pixels, and its later lines are faulted.
-       See also the last section.
+       Bin fetch gives up the reads it was owed, so the render ends and the
+       next band starts when it is ready.
    * - link
      - The frame being sent is cut, and the pairs send idle words from the
        next link clock. A cut frame counts in neither LINES_SENT nor
@@ -1115,9 +1127,10 @@ after, except where the table says otherwise.
        off, until they have crossed again a few cycles after the release.
        What the reset costs depends on where it falls in the sync stream.
 
-       * After the frame of line 63 of band n has ended and before the wide
-         sync of band n + 1: nothing. Band n + 1 is served whole if it is
-         rendered in time, and no counter but SYNC_LOST changes.
+       * Within the gap after the frame of line 63 of band n has ended and
+         before the wide sync of band n + 1 begins: nothing. Band n + 1 is
+         served whole if it is rendered in time, and no counter but
+         SYNC_LOST changes.
        * After the line sync of line 63 of band n and before its frame has
          ended: that frame is cut or never sent, and band n loses only line
          63. Band n + 1 is served as above.
@@ -1130,6 +1143,20 @@ after, except where the table says otherwise.
          these lines. Band n + 1 and later bands keep their numbers and are
          served whole if rendered in time, also when the comparator skips
          the rest of band n and goes on with the wide sync of band n + 1.
+       * Still asserted when the wide sync of band n + 1 begins, or
+         released inside that sync or its band number: the wide sync is
+         lost, and band n + 1 with it.
+         The next pulse that reads as a narrow sync finds no band open and
+         counts one more in SYNC_LOST. Band control then drops band n + 1,
+         and the link answers the lines of that band with faulted frames by
+         itself. Band n + 2 is served whole if it is rendered in time. The
+         decoder measures every pulse from the release on, so the band
+         number bits after the release are taken as pulses too. A lone high
+         bit can read as that narrow sync, and a run of four to six high
+         bits as a wide sync whose band number is read from the bits after
+         it and the quiet line that follows. Lines requested under such a
+         number are answered by the rules of "What a line carries", which
+         can fault or abandon a band other than n + 1.
 
        Rendered rows of other bands stay in the band buffer.
 
@@ -1162,22 +1189,27 @@ resource, with the outcome or a note that the order is free.
        from its start until its last pixel has left the combiner, not until
        the link has sent it. A refused CONTROL write counts in
        CONTROL_REFUSED and changes none of the three bits, and later entries
-       of its message are still carried out.
+       of its message are still carried out. Table and settings writes are
+       taken only inside a load, and no band starts while a load is open, so
+       a write that is let through never meets a render.
    * - CONTROL write that changes bit 1, and a band start, in the same cycle
-     - Band control starts a band in the cycle after it decided to, and the
-       register file checks a CONTROL write against band control's rendering
-       flag of the cycle before the write takes effect. A write that takes
-       effect in the start cycle or earlier is carried out, and the band
-       renders wholly with the new value. A write that would take effect one
-       cycle after the start or later is refused. Tri-tone enable therefore
-       never changes between the rend_start of a band and the end of its
-       render. At the host the order is free: the write is either carried out
-       before the band or refused.
+     - The register file compares the write with band control's rendering
+       flag as it was two cycles before the write would take effect.
+       Band control raises that flag in the cycle after it decides to start
+       a band, and gives ``rend_start`` a cycle later. A write that takes
+       effect no later than the cycle in which ``rend_start`` is high is
+       carried out, and the band renders wholly with the new value. A write
+       that would take effect one cycle later or after is refused. Tri-tone
+       enable therefore never changes between the ``rend_start`` of a band
+       and the end of its render. At the host the order is free: the write
+       is either carried out before the band or refused.
    * - LOAD_BEGIN in the cycles where a ready band could start
      - The order is free and one of two things happens. Either the band
        starts and LOAD_BEGIN is refused (reason 1), or the load opens and the
-       band waits for a LOAD_END that matches. The load is raised at once and
-       checked against rendering three cycles later, so the two never overlap.
+       band waits for a LOAD_END that matches. The load is raised in the
+       cycle after the parser asks, and band control decides no start from
+       then on. The answer looks at rendering four cycles later, when a
+       start decided before has raised it, so the two never overlap.
    * - A band ready while a load is open, or tables invalid, or CONTROL bit 0
        clear
      - It waits in its half. Bands keep loading meanwhile. If the comparator
@@ -1189,16 +1221,27 @@ resource, with the outcome or a note that the order is free.
        messages may still be in the decoder, so their order against the write
        is free. Change it between bands, when no band is loading either.
    * - LOAD_BEGIN while a load is open
-     - The load starts again with the count and CRC cleared.
+     - The load starts again with the count and CRC cleared, and tables
+       valid stays low.
    * - BAND_NEXT written while band control is not idle
      - Ignored, with no refusal. Idle means both halves free, no band loading
        or rendering, no band token in flight, both band buffer slots free,
        no answered line waiting to be sent and no line request being
-       answered. Read BAND_NEXT back to check.
+       answered. Read BAND_NEXT back to check. A line request taken in the
+       cycle in which a BAND_NEXT write is carried out is compared with the
+       new value.
    * - BAND_NEXT write and band messages
-     - In message order.
-   * - REG_WRITE and REG_READ of one register
-     - In message order, and entries of one message in their order.
+     - In message order. A BAND_NEXT after a BAND_BEGIN that opened a band is
+       ignored, because that band is loading. One after a BAND_BEGIN that
+       made a placeholder, with band control otherwise idle, replaces the
+       expected band that the placeholder set.
+   * - Two writes, or a write and a read, of one register, from one host
+       frame or from several
+     - In the order the frames entered the buffer, and entries of one
+       message in their order. Of two writes the later one stays. A read
+       returns every write of an earlier message and none of a later one,
+       because the parser takes more cycles between two messages than a
+       write needs to take effect or a read to sample its register.
    * - The same frame received twice
      - Carried out twice, because the hfn serves only the credits. A repeated
        FIGURES faults its band by its sequence number, a repeated BAND_BEGIN
@@ -1216,7 +1259,11 @@ resource, with the outcome or a note that the order is free.
      - The next periodic STATUS goes out when the running count reaches the
        new period, at the next microsecond when it is already past.
    * - Counter clear and counter events
-     - Events up to the cycle of the clear are lost, later ones counted.
+     - Events before the cycle of the clear are lost, and events in that
+       cycle and later are counted (see "Counters").
+   * - Counter clear while a STATUS is built
+     - The counter words are read one at a time, so those read before the
+       clear show the old counts and the later ones the cleared counts.
    * - REG_READ of a counter and its event
      - The event shows in reads 32 core cycles later or more.
    * - STATUS, REFUSED and REG_REPLY due together
@@ -1225,12 +1272,22 @@ resource, with the outcome or a note that the order is free.
        goes out before the STATUS it causes.
    * - A frame arrives with all 8 slots used
      - Dropped and counted in RX_OVERFLOWS. A slot frees when the parser has
-       finished its message.
+       finished its message, and the receiver sees it free a few RXC cycles
+       later, so a frame whose start delimiter comes in between is dropped
+       too.
    * - BAND_BEGIN while no half is free
      - The parser waits, and every later message waits behind it, register
        reads and writes and table loads too. STATUS frames go on with the
        free slots falling, so the host is held back by its credits. It goes
        on when a half frees.
+   * - BAND_BEGIN while no half is free and no band can start (a load open,
+       tables invalid or CONTROL bit 0 clear)
+     - The parser waits as above, so the LOAD_END or CONTROL write that would
+       let a band start waits behind the BAND_BEGIN. A ready band then
+       leaves its half only when it dies, which the comparator's first line
+       sync for it brings about (the line is faulted and the half freed).
+       Without line syncs the parser waits until a core reset. The host must
+       not send a third band while the renderer cannot start one.
    * - BAND_BEGIN while another band is loading
      - The loading band faults (BAND_MISSING_END) and the new band begins.
    * - BAND_BEGIN repeated
@@ -1270,18 +1327,44 @@ resource, with the outcome or a note that the order is free.
    * - Lost-sync report and a late sync
      - The band is faulted, and the late sync is still answered with a
        faulted line.
+   * - Link reset and the start of a band, at the link or in the renderer
+     - A link reset faults the band being served if it has lines answered
+       and lines left, and the band after it if the reset falls over that
+       band's wide sync. Band number bits read as a wide sync after the
+       release can cost other bands ("Resets", link). The reset does not
+       touch a band that is loading or starting to render in any other way,
+       and its render goes on.
    * - Flash register writes while a command runs
-     - Ignored, FLASH_BUFFER_DATA included. Reads return the live values.
+     - Ignored, FLASH_BUFFER_DATA included. Reads return the live values. A
+       REBOOT written then neither drives PROGRAMN nor sets reboot refused.
    * - PROGRAM or ERASE followed by READ or CRC
      - The command reads what the flash holds after the write, because busy
        clears only when the flash status says the write has finished. ERASE
        and PROGRAM clear verified.
+   * - FLASH_CRC_EXPECTED written after a CRC
+     - Verified compares FLASH_CRC with the register as it stands, so it
+       follows the new value at once, and a REBOOT then goes by it. Writes
+       of FLASH_ADDRESS and FLASH_LENGTH, READ and READ_ID leave verified as
+       it is.
    * - REBOOT after a CRC that matched
-     - PROGRAMN is driven and nothing more is answered.
+     - ``programn_out`` is driven low a few core cycles after the REBOOT
+       write and stays low until the device reconfigures or a core reset.
+       The controller is not busy meanwhile, so later messages are carried
+       out as usual until the device starts to reconfigure.
+   * - REBOOT without a matching CRC
+     - PROGRAMN is not driven and reboot refused is set. The next command
+       write clears it.
    * - MDIO_COMMAND while a frame runs
      - Ignored.
+   * - REG_READ of MDIO_COMMAND while a read frame runs
+     - Bits 15:0 take the new data one bit per MDC period over the last 16
+       periods of the frame, so they hold a mix of old and new bits until
+       busy clears.
    * - PHY reset during an MDIO frame
      - Both go on, and the PHY may miss the frame.
+   * - PHY_CONTROL bit 0 written while the PHY is held in reset
+     - The hold starts again, so ``phy_rst_n`` stays low for 18.6 ms after
+       the last such write.
    * - Table write and lane reads on one table port
      - They cannot meet, because table writes come only while no band
        renders.
@@ -1300,26 +1383,14 @@ or where the specification leaves a point open.
   to 0, but reads are served from a RAM copy that has no reset, so after a
   core reset they return the values written before it. The specification
   gives a reset value of 0.
-* **SRAM reset alone during a render.** The SRAM specification has the chip
-  fault both bands and go on. In ``d2db_chip`` the reads that bin fetch has
-  outstanding are dropped by the SRAM controller but never given up by bin
-  fetch, so the render path never goes idle, the render never ends and
-  every later load and band is refused or waits until a core reset. At the
-  pins the sram and core domains share PLL A and ``reset_n``, so this shows
-  only when the sram domain is reset alone.
-* **Command after an SRAM reset.** The SRAM specification lets the command
-  already in the I/O registers reach the part after the assertion. The
-  top-level testbench fails any command while the reset is asserted.
-* **Capture phase steps.** The SRAM specification derives the 45-degree
-  capture phase as five 9-degree steps of a 750 MHz VCO. ``d2db_top`` runs
-  PLL A at 450 MHz and uses three steps of 15 degrees, which gives the same
-  0.833 ns, and a board trim moves in 15-degree steps.
-* **RGMII, MDIO and flash pin timing.** The SRAM and link pins have a timing
-  budget with their assumed figures marked. RGMII, MDIO and the flash do
-  not yet.
-* **Flash layout.** The address of the golden image, the protected range and
-  the script that builds the flash image are not fixed yet. The testbench
-  assumes a 16 MB part with the golden image in the upper half.
+* **Band number bits after a missed wide sync.** The link specification has
+  the decoder ignore the band number bits. ``link_return`` ignores them only
+  after a wide sync it has seen, so after a link reset that ends inside a
+  wide sync or its band number they are measured as pulses (see "Resets").
+* **Band number of local frames after a link reset.** The link
+  specification numbers a local band after a link reset with the last
+  number kept. The band register of ``link_return`` resets with the link
+  domain, so those frames carry band number 0.
 * **Tri-tone.** CONTROL bit 1 lets layer-1 figures through the decoder, but
   this release keeps only the layer-0 sums, so such figures add nothing to
   the image.

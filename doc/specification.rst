@@ -118,20 +118,39 @@ Clocks and resets
 
 A 25 MHz oscillator feeds three PLLs, and the PHY supplies the receive clock.
 Each clock domain has its own reset, asserted asynchronously and released in
-its own clock.
+its own clock. The pins of the two clock inputs, and why they were chosen,
+are in the pin and bank plan.
 
-============  =========  ==========================================  ==============================
-clock         frequency  source                                      contents
-============  =========  ==========================================  ==============================
-rgmii_rxc     125 MHz    PHY receive clock on a PCLK pin             RGMII input, MAC receive
-clk_tx        125 MHz    PLL B, VCO 625 MHz                          MAC transmit, RGMII output
-clk_tx90      125 MHz    PLL B, 1.8 ns (81 degrees) after clk_tx     RGMII TXC
-clk_core      112.5 MHz  PLL A, VCO 450 MHz                          parser to band buffer write
-clk_sram      150 MHz    PLL A                                       SRAM controller and pins
-clk_sram_cap  150 MHz    PLL A, 45 degrees after clk_sram            SRAM DQ cells
-clk_link      60 MHz     PLL C, VCO 480 MHz                          framer, DDR outputs, returns
-clk_link90    60 MHz     PLL C, 90 degrees after clk_link            LVDS clock output
-============  =========  ==========================================  ==============================
+============  =========  ===================================  ================================================
+clock         frequency  source                               units
+============  =========  ===================================  ================================================
+rgmii_rxc     125 MHz    PHY receive clock, ball A12          ``u_host``: rgmii_rx (IDDRX1F), mac_rx, write
+                         (PCLKT0_0)                           side of rx_buffer, end of the MAC address
+                                                              handshake, divider of the RXC watchdog
+clk_tx        125 MHz    PLL B, CLKOP                         ``u_host``: read side of tx_fifo, mac_tx,
+                                                              rgmii_tx data and TX_CTL (ODDRX1F)
+clk_tx90      125 MHz    PLL B, CLKOS, 1.8 ns after clk_tx    rgmii_tx, the ODDRX1F of TXC only
+clk_core      112.5 MHz  PLL A, CLKOP                         ``u_host`` (parser, read side of rx_buffer,
+                                                              table loader, registers and counters, reply
+                                                              builder, write side of tx_fifo, MDIO, flash,
+                                                              RXC watchdog), ``u_decode``, ``u_clipper``,
+                                                              ``u_binner``, core side of ``u_sram``,
+                                                              ``u_fetch``, ``u_sched``, ``u_render``, write
+                                                              side and slots of ``u_band_buffer``, core side
+                                                              of ``u_link``, ``u_band_ctrl``
+clk_sram      150 MHz    PLL A, CLKOS                         sram side of ``u_sram``: request FIFO read,
+                                                              response FIFO write, issue, and in sram_phy the
+                                                              address and strobe registers, the ODDRX1F of
+                                                              the SRAM clock, the falling-edge write stage
+                                                              and the return of captured data
+clk_sram_cap  150 MHz    PLL A, CLKOS2, 0.833 ns after        sram_phy, the input, output and tristate
+                         clk_sram                             registers of the 36 DQ cells only
+clk_link      60 MHz     PLL C, CLKOP                         link side of ``u_link`` (return pairs,
+                                                              watchdog, framer, FIFO ends), the data
+                                                              ODDRX1F cells, read port of ``u_band_buffer``
+clk_link90    60 MHz     PLL C, CLKOS, 4.17 ns after          link_tx, the ODDRX1F of ``link_clk`` only
+                         clk_link
+============  =========  ===================================  ================================================
 
 Every crossing uses one of the blocks in rtl/common: an asynchronous FIFO
 with Gray pointers for data (core to and from sram, the link's requests,
@@ -144,6 +163,83 @@ flushed, and both sides leave reset only when neither is in it. What a reset
 of each domain alone does at the ports is collected in the interface
 document, "Resets".
 
+PLLs
+~~~~
+
+The three PLLs are EHXPLLL cells in ``d2db_top``. Each takes ``osc_25m`` on
+CLKI and feeds back its own CLKOP (FEEDBK_PATH "CLKOP"), so CLKOP runs at
+25 MHz x CLKFB_DIV / CLKI_DIV and the VCO at CLKOP_DIV times that.
+
+===  =======  ========  ===================  =========  =======  =========
+PLL  cell     CLKI_DIV  at phase detector    CLKFB_DIV  VCO      lock
+===  =======  ========  ===================  =========  =======  =========
+A    u_pll_a  2         12.5 MHz             9          450 MHz  ``lock_a``
+B    u_pll_b  1         25 MHz               5          625 MHz  ``lock_b``
+C    u_pll_c  5         5 MHz                12         480 MHz  ``lock_c``
+===  =======  ========  ===================  =========  =======  =========
+
+An output whose CPHASE is its DIV less one and whose FPHASE is 0 has zero
+phase. Each CPHASE step above that delays it by one VCO period, and each
+FPHASE step by an eighth of one.
+
+===  ======  ===  ======  ======  ============  ==========================================
+PLL  output  DIV  CPHASE  FPHASE  clock         delay after a zero-phase output
+===  ======  ===  ======  ======  ============  ==========================================
+A    CLKOP   4    3       0       clk_core      none
+A    CLKOS   3    2       0       clk_sram      none
+A    CLKOS2  3    2       3       clk_sram_cap  3/8 of 2.222 ns, 0.833 ns, 45 degrees
+B    CLKOP   5    4       0       clk_tx        none
+B    CLKOS   5    5       1       clk_tx90      9/8 of 1.600 ns, 1.8 ns, 81 degrees
+C    CLKOP   8    7       0       clk_link      none
+C    CLKOS   8    9       0       clk_link90    2 of 2.083 ns, 4.17 ns, 90 degrees
+===  ======  ===  ======  ======  ============  ==========================================
+
+CLKOS2 of PLL A takes its phase from ``SRAM_CAP_STEPS`` (3), as CPHASE 2 +
+steps / 8 and FPHASE steps mod 8, so a board trim moves the capture in steps
+of 0.278 ns ("Capture phase" of the SRAM controller). The other settings are
+the same on all three. PLLRST_ENA, INTFB_WAKE, STDBY_ENABLE and
+DPHASE_SOURCE are DISABLED, RST and STDBY are tied low, the dynamic phase
+and output enable inputs are tied off, OUTDIVIDER_MUXA to D select DIVA to
+DIVD, and the loop filter attributes are ICP_CURRENT 12, LPF_RESISTOR 8,
+MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2. The FREQUENCY_PIN attributes
+state the frequency of CLKI and of each used output, and the pin file gives
+those of ``osc_25m`` and ``rgmii_rxc``. The outputs left open are CLKOS3 of
+PLL A and CLKOS2 and CLKOS3 of PLLs B and C.
+
+Resets
+~~~~~~
+
+A domain's reset request is ``reset_n`` together with the lock of the PLL
+that clocks it, combined in ``d2db_top``. A ``reset_sync`` in ``d2db_chip``
+asserts the domain's reset with the request and releases it at the second
+edge of the domain's clock after the request ends.
+
+======  =========  ===============================  ============  ===============================================
+domain  clock      request                          synchronizer  released to
+======  =========  ===============================  ============  ===============================================
+core    clk_core   ``reset_n`` and ``lock_a``       u_rst_core    ten unit leaves (``g_core_leaf``) and seven
+                                                                  host leaves (``u_host.g_leaf``), which release
+                                                                  a cycle later
+sram    clk_sram   ``reset_n`` and ``lock_a``       u_rst_sram    sram side of ``u_sram``
+tx      clk_tx     ``reset_n`` and ``lock_b``       u_rst_tx      read side of tx_fifo, mac_tx, rgmii_tx
+rx      rgmii_rxc  ``reset_n`` and ``lock_b``, and  u_rst_rx      rgmii_rx and mac_rx, together with the core
+                   the RXC watchdog's request                     reset below, and LED 3
+link    clk_link   ``reset_n`` and ``lock_c``       u_rst_link    link side of ``u_link``
+======  =========  ===============================  ============  ===============================================
+
+The core reset also reaches the rx and tx domains through synchronizers of
+the host (``u_core_rst_rx`` and ``u_core_rst_tx``, fed by the host's rx and
+tx leaves). In the rx domain it resets the write side of the receive buffer,
+the receiving end of the MAC address handshake and the sources of the rx
+event toggles, and it holds the MAC with the rx reset. In the tx domain it
+resets the source of the sent-frame toggle. Every dual-clock FIFO, the SRAM
+queue and the link control have further synchronizers of their own, which
+take both domains' resets so that each side flushes while either is in
+reset. They appear as reset rows in the crossing table below. The SRAM
+queue's own synchronizers take the raw requests (``arst_core_n`` and
+``arst_sram_n``) instead, so no timed path runs to them from the domain
+synchronizers.
+
 Every reset synchronizer is kept apart in synthesis. yosys would otherwise
 merge the synchronizers of one domain that share a request, and the merged
 flop, serving several units, is placed far from all of them. Inside a FIFO
@@ -151,16 +247,17 @@ only pointers and flags take the reset, and the read side's fetch does not
 wait for its synchronizer, because the cleared pointers already hold it off.
 
 The core reset reaches about 4,800 registers all over the device, more than
-one net can reach within a core clock cycle (9.7 ns of routing in the first
-full run of the six-lane core). It therefore leaves its synchronizer through
-a tree of leaves (``reset_leaf``), one for each unit and one for each part
-of the host. A leaf is asserted directly by the domain's reset request and
-released one cycle after the synchronizer, so every leaf releases in the
-same cycle, and it drives only the registers of its unit. The render core
-adds one more level of leaves for its two lane groups and its combiner,
-which therefore leave reset one cycle after the render core's own
-registers. That cycle is the one in which ``vx_ready`` is still low after
-the reset, so the first token reaches groups that are already running.
+one net can reach within a core clock cycle (9.7 ns of routing in the fourth
+full run, run record "Full place and route of the whole design"). It
+therefore leaves its synchronizer through a tree of leaves
+(``reset_leaf``), one for each unit and one for each part of the host. A
+leaf is asserted directly by the domain's reset request and released one
+cycle after the synchronizer, so every leaf releases in the same cycle, and
+it drives only the registers of its unit. The render core adds one more
+level of leaves for its two lane groups and its combiner, which therefore
+leave reset one cycle after the render core's own registers. That cycle is
+the one in which ``vx_ready`` is still low after the reset, so the first
+token reaches groups that are already running.
 
 Crossing bounds
 ~~~~~~~~~~~~~~~
@@ -201,6 +298,8 @@ clk_core   clk_sram   u_sram.u_queue.u_req.u_wgray         Gray pointer  5     6
 clk_core   clk_sram   u_sram.u_queue.u_rsp.u_rgray         Gray pointer  6     6.67
 clk_sram   clk_core   u_sram.u_queue.u_req.u_rgray         Gray pointer  5     6.67
 clk_sram   clk_core   u_sram.u_queue.u_rsp.u_wgray         Gray pointer  6     6.67
+clk_core   clk_sram   u_sram.u_queue                       reset         1     6.67
+clk_sram   clk_core   u_sram.u_queue                       reset         1     8.00
 clk_core   clk_link   u_link.u_ctrl.u_answers.u_wgray      Gray pointer  3     8.00
 clk_core   clk_link   u_link.u_ctrl.u_requests.u_rgray     Gray pointer  3     8.00
 clk_core   clk_link   u_link.u_ctrl.u_events.u_rgray       Gray pointer  3     8.00
@@ -250,6 +349,16 @@ block RAM from one port's clock to the other's, nor through the distributed
 RAM inside each asynchronous FIFO. Pins have no source clock, so their
 synchronizers are listed without a bound.
 
+In the seventh full run (commit a99b20c, run record "Full place and route of
+the whole design"), ``scripts/report_timing.py`` with this table finds every
+crossing endpoint of the routed seeds 1, 3 and 4 within its bound. The
+longest is the core reset into the rx domain (``u_host.u_core_rst_rx``) at
+2.71, 3.82 and 5.43 ns against 8.00 ns. The 48 data endpoints of the MAC
+address handshake match no row, because yosys merges their source flops with
+``mac_sent`` in the host and renames the endpoints, so they are held to the
+pair's 8.00 ns and arrive by 3.21 ns. The SRAM queue's reset row from
+clk_sram matches 8 endpoints, the longest at 2.59 ns.
+
 Phase-related transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -281,6 +390,30 @@ from the DQ cells with the tristate control, and the third the captured read
 data returning to clk_sram. clk_tx90 and clk_link90 clock only the output
 register of a forwarded clock, whose inputs are constant, so they have no
 transfers.
+
+Routed figures
+~~~~~~~~~~~~~~
+
+The figures below are those of the seventh full run (commit a99b20c, seeds
+1, 3 and 4, run record "Full place and route of the whole design"), as
+``scripts/report_timing.py`` reports them. Seed 2 did not route. No seed
+reports a hold violation.
+
+============  ==========  ==========  ==========  ==========
+net           target      seed 1      seed 3      seed 4
+============  ==========  ==========  ==========  ==========
+rgmii_rxc     125 MHz     159.7 MHz   177.7 MHz   165.6 MHz
+clk_tx        125 MHz     161.4 MHz   176.6 MHz   184.8 MHz
+clk_core      112.5 MHz   100.1 MHz   98.0 MHz    81.4 MHz
+clk_sram      150 MHz     160.8 MHz   166.5 MHz   186.6 MHz
+clk_link      60 MHz      102.8 MHz   98.5 MHz    102.7 MHz
+============  ==========  ==========  ==========  ==========
+
+clk_tx90, clk_sram_cap and clk_link90 have no paths of their own. The three
+phase-related transfers take at most 2.40, 1.99 and 1.71 ns against their
+setup limits of 3.33, 4.17 and 5.83 ns, and their hold margins from minimum
+delays are at least 3.43, 2.74 and 1.14 ns. clk_core misses its frequency on
+every seed, which is the open timing target of the design.
 
 .. include:: spec/formats.rst
 .. include:: spec/host.rst

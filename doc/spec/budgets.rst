@@ -121,6 +121,5 @@ least half a period after the last one and stays high at least 16 core
 cycles (128 ns) between commands.
 
 USRMCLK drives CCLK only when the configuration port is released after
-wake-up. The pin plan sets ``MASTER_SPI_PORT=ENABLE``, and nextpnr warns in
-every full run that USRMCLK will not work with it, so the update path needs
-``MASTER_SPI_PORT=DISABLE`` in the pin plan before it is used on a board.
+wake-up, so the pin plan sets ``MASTER_SPI_PORT=DISABLE`` (with both slave
+ports disabled) and the update path drives the flash clock through USRMCLK.
