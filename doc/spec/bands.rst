@@ -53,9 +53,9 @@ until its ABORT has drained.
 
 band_ctrl decides to start a ready band in one cycle and starts it in the
 next, the start cycle. The decision needs all of these in the deciding
-cycle: no band is rendering or starting, ``rend_idle`` is high,
-``render_enable`` and ``tables_valid`` are high, ``load_open`` is low and
-``sram_up`` is high as band_ctrl registered it a cycle earlier. With two
+cycle: no band is rendering or starting, ``rend_idle`` and ``sram_up`` are
+high as band_ctrl registered them a cycle earlier, ``render_enable`` and
+``tables_valid`` are high and ``load_open`` is low. With two
 ready bands the earlier one goes first. In the start cycle the half moves to
 rendering and ``rendering`` rises, and ``rend_start`` follows one cycle
 later. A band that dies or loses its SRAM between the two cycles still
@@ -72,8 +72,12 @@ cycle 11 or later while the load stays open.
 
 The half is free at ``rend_fetched``, while pixels of the band may still be
 in flight, and the next band starts only once ``rend_idle`` shows them
-written. band_ctrl registers ``sram_up`` itself, so it acts on an SRAM
-reset one cycle after ``sram_up`` falls.
+written. band_ctrl registers ``sram_up``, ``bin_done``, ``bin_overflow``,
+``rend_fetched`` and ``rend_idle`` as they enter, because the units that
+drive them sit across the die, so it acts on each of them one cycle late.
+A fault of a loading half (an SRAM reset or a fault of its band) in the
+cycle of its ``bin_done`` frees the half at once, because ``bin_done`` is
+not repeated.
 
 Serving lines
 -------------
@@ -121,7 +125,7 @@ loading                           ABORT now, later messages of the band are igno
 loading, CLOSE sent               free the half at bin_done instead of making it ready
 ready                             free the half
 rendering                         ``rend_abort``, free the half once ``rend_idle``
-                                  is seen (at least three cycles after the abort)
+                                  is seen (at least four cycles after the abort)
 in a slot                         ``bb_flush`` of that slot alone, once no line of it
                                   is on its way out and no pixel of it can still
                                   arrive (its band is not the one rendering)
@@ -287,13 +291,22 @@ cnt_*                 1       out  counter pulses
 ====================  ======  ===  =====================================================
 
 The unit interfaces need these additions: ``bb_flush`` is two bits, one per
-slot. band_ctrl looks at ``rend_idle`` again from the third cycle after
-``rend_start``, so ``rend_idle`` must be low by then at the latest and stay
-low until the last pixel of the band is written. A ``rend_idle`` registered
-in bin_fetch is low from the second cycle after ``rend_start``, one cycle
-inside that limit. After ``rend_abort`` it must rise only once every read of
-the half is answered and every pixel in flight is written or dropped. No
-``rend_fetched`` is needed after an abort.
+slot. band_ctrl registers ``rend_idle`` and looks at it again from the
+fourth cycle after ``rend_start`` or ``rend_abort``, so ``rend_idle`` must
+be low by the third cycle at the latest and stay low until the last pixel of
+the band is written. bin_fetch registers ``rend_start`` and ``rend_abort`` as
+they enter and registers ``rend_idle`` again, so ``rend_idle`` is low from
+the second cycle, one cycle inside that limit. group_sched takes
+``rend_abort`` from registers of its own in the same cycle as bin_fetch (one
+for the unit and one for each lane group). So ``rend_idle`` as band_ctrl
+holds it shows the units' state after a start or abort from the fourth cycle
+after ``rend_start`` or ``rend_abort`` on, which a settle of three would
+still meet with no cycle to spare. The testbench's settle check
+(``tb/top/checks.sv``) follows the units' own registers and stops a run in
+which band_ctrl acts on ``rend_idle`` sooner, whatever its value. After ``rend_abort``,
+``rend_idle`` must rise only once every read of the half is answered and
+every pixel in flight is written or dropped. No ``rend_fetched`` is needed
+after an abort.
 
 A token takes at least four cycles, because its comparisons are registered
 first, then what it will do, and ``bm_ready`` comes a cycle after it was
@@ -389,6 +402,16 @@ The full model has no liveness check (4.7 M states). The recovery check runs
 with a channel of one frame, so it leaves out repeated and reordered
 messages (0.71 M states). SRAM resets, BAND_NEXT, table loads, counters, the
 CRC arithmetic and bands of 64 lines are not modelled.
+
+Each step of band_ctrl is one atomic rule of the model and each unit's
+outputs reach the others as events, so the model has no cycle count. The
+registers that band_ctrl, bin_fetch and the band buffer put on signals from
+other units delay such an event by a cycle without reordering the events of
+one unit, and they leave the model as it is. The same holds for the
+``bin_done`` of a loading half whose fault falls in the same cycle: it frees
+the half, which is what the model's ``bin_done`` does with a faulted half.
+The waits that are counted in cycles, the settle before ``rend_idle`` is
+trusted among them, are outside the model; the testbench checks the settle.
 
 The fill counter model
 ~~~~~~~~~~~~~~~~~~~~~~

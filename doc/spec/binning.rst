@@ -256,15 +256,24 @@ high.
 Every output of bin fetch that band control or the band buffer reads
 (``rend_fetched``, ``rend_idle``, ``bb_claim``, ``bb_row``, ``bb_band``) is a
 register, and so is ``sched_idle``, so no combinational path runs from the
-render path into band control. ``rend_idle`` falls in the cycle after
-``rend_start`` and rises one cycle after the unit empties, which only delays
-the next start by that cycle. The only combinational output left is
+render path into band control. Band control and the band buffer sit across
+the die, so bin fetch also registers ``rend_start``, ``rend_half``,
+``rend_band``, ``rend_abort`` and ``bb_free`` as they enter, and the band
+buffer registers the claim. ``rend_idle`` falls in the second cycle after
+``rend_start`` or ``rend_abort`` and rises one cycle after the unit empties,
+which only delays the next start by that cycle. The walker takes a start if
+the unit was idle in the cycle before, from a register, which is the same as
+idle in the start cycle: band control starts only after it has seen
+``rend_idle``, and nothing but a start or an abort makes the unit busy. The
+only combinational output left is
 ``rsp_ready``, the ready of the SRAM read data, which depends on ``pc_ready``
 of the scheduler.
 
 On ``rend_abort`` the walker, the ring and the assembler are cleared at once
 and ``pc_valid`` falls without a transfer, which group_sched expects because it
-sees the same pulse. A read request already on offer stays until the
+takes the same pulse through registers of its own in the same cycle, one for
+the unit and one for each lane group. A read request already on offer stays
+until the
 controller takes it. The reads still owed are then taken and discarded, and
 the drain lasts until group_sched and the lanes are idle as well. A pixel of
 the dropped row that is still in flight would otherwise be stored if the slot

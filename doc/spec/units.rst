@@ -66,7 +66,9 @@ bin_overflow    1      with bin_done: a bin overflowed in this band
 ==============  =====  ===============================================
 
 The binner clears the fill counters of the half on OPEN. The half is not
-reused before bin_done.
+reused before bin_done. fig_decode takes the stream into a skid register, so
+``fs_ready`` leaves a flop and carries no path from the figure path back
+into band_ctrl.
 
 SRAM ports, core side of sram_ctrl
 ----------------------------------
@@ -158,6 +160,11 @@ bb_slot_band[k]     16     band of the row in slot k
 bb_slot_row[k]      3      bin row in slot k
 bb_flush            2      pulse from band_ctrl: free slot k
 ==================  =====  ===============================================
+
+The band buffer registers ``bb_claim``, ``bb_row`` and ``bb_band`` as they
+enter, and bin_fetch registers ``bb_free``, because the two units sit at
+opposite sides of the die. A slot is therefore busy two cycles after the
+claim decision, long before the first pixel of its row can arrive.
 
 Line server, link_tx and band_ctrl
 ----------------------------------

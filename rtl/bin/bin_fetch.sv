@@ -47,6 +47,31 @@ module bin_fetch
   output logic [7:0]  pc_count,
   output piece_t      pc_piece
 );
+
+  // Band control, the band buffer and this unit sit far apart, so their
+  // controls enter through registers of our own. Band control waits long
+  // enough after a start or an abort for rend_idle to show it.
+  logic        start_q;
+  logic        half_q;
+  logic [15:0] band_q;
+  logic        abort_q;
+  logic [1:0]  free_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      abort_q <= 1'b0;
+      free_q  <= '0;
+    end else begin
+      start_q <= rend_start;
+      abort_q <= rend_abort;
+      free_q  <= bb_free;
+    end
+
+  always_ff @(posedge clk) begin
+    half_q <= rend_half;
+    band_q <= rend_band;
+  end
   localparam int RING_ADDR  = 3;
   localparam int RING_DEPTH = 1 << RING_ADDR;
   localparam int READ_BITS  = $clog2(MAX_READS + 1);
@@ -60,6 +85,7 @@ module bin_fetch
   logic draining;
   logic band_done;
   logic fetch_busy;
+  logic busy_q;
 
   // ------------------------------------------------------------------
   // Walker
@@ -76,7 +102,7 @@ module bin_fetch
   logic       ring_return;
   logic       claim;
 
-  assign claim = walking && walk_col == '0 && !row_claimed && bb_free[walk_row[0]];
+  assign claim = walking && walk_col == '0 && !row_claimed && free_q[walk_row[0]];
   assign look  = walking && (walk_col != '0 || row_claimed) && ring_credits != '0;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -86,7 +112,7 @@ module bin_fetch
       look_valid  <= 1'b0;
       count_valid <= 1'b0;
       bb_claim    <= 1'b0;
-    end else if (rend_abort) begin
+    end else if (abort_q) begin
       walking     <= 1'b0;
       row_claimed <= 1'b0;
       look_valid  <= 1'b0;
@@ -96,7 +122,7 @@ module bin_fetch
       look_valid  <= look;
       count_valid <= look_valid;
       bb_claim   <= claim;
-      if (rend_start && !fetch_busy) begin
+      if (start_q && !busy_q) begin
         walking     <= 1'b1;
         row_claimed <= 1'b0;
       end else if (claim) begin
@@ -110,11 +136,11 @@ module bin_fetch
     end
 
   always_ff @(posedge clk) begin
-    if (rend_start && !fetch_busy) begin
+    if (start_q && !busy_q) begin
       walk_row  <= '0;
       walk_col  <= '0;
-      fill_half <= rend_half;
-      bb_band   <= rend_band;
+      fill_half <= half_q;
+      bb_band   <= band_q;
     end else if (look) begin
       walk_col <= walk_col + 1'b1;
       if (walk_col == 7'd127) walk_row <= walk_row + 1'b1;
@@ -127,7 +153,7 @@ module bin_fetch
   // every lookup owns a ring entry until the assembler is done with it
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) ring_credits <= (RING_ADDR+1)'(RING_DEPTH);
-    else if (rend_abort) ring_credits <= (RING_ADDR+1)'(RING_DEPTH);
+    else if (abort_q) ring_credits <= (RING_ADDR+1)'(RING_DEPTH);
     else ring_credits <= ring_credits - (RING_ADDR+1)'(look) + (RING_ADDR+1)'(ring_return);
 
   // ------------------------------------------------------------------
@@ -150,7 +176,7 @@ module bin_fetch
       ring_wptr <= '0;
       ring_iptr <= '0;
       ring_aptr <= '0;
-    end else if (rend_abort) begin
+    end else if (abort_q) begin
       ring_wptr <= '0;
       ring_iptr <= '0;
       ring_aptr <= '0;
@@ -188,7 +214,7 @@ module bin_fetch
       can_read    <= 1'b1;
     end else begin
       logic [READ_BITS-1:0] outstanding_next;
-      if (rend_abort)
+      if (abort_q)
         reading <= 1'b0;
       else if (issue_next)
         reading <= issue_desc.count != '0;
@@ -196,10 +222,10 @@ module bin_fetch
         reading <= 1'b0;
 
       // a request already offered stays until taken, even after an abort
-      if (load_read && !rend_abort) rd_valid <= 1'b1;
+      if (load_read && !abort_q) rd_valid <= 1'b1;
       else if (rd_ready)            rd_valid <= 1'b0;
 
-      outstanding_next = outstanding + READ_BITS'(load_read && !rend_abort) - READ_BITS'(got_word);
+      outstanding_next = outstanding + READ_BITS'(load_read && !abort_q) - READ_BITS'(got_word);
       outstanding <= outstanding_next;
       can_read    <= outstanding_next != READ_BITS'(MAX_READS);
 
@@ -257,7 +283,7 @@ module bin_fetch
       high_word    <= 1'b0;
       pc_valid     <= 1'b0;
       rend_fetched <= 1'b0;
-    end else if (rend_abort) begin
+    end else if (abort_q) begin
       header_sent  <= 1'b0;
       high_word    <= 1'b0;
       pc_valid     <= 1'b0;
@@ -297,11 +323,20 @@ module bin_fetch
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) draining <= 1'b0;
-    else if (rend_abort) draining <= 1'b1;
+    else if (abort_q) draining <= 1'b1;
     else if (outstanding == '0 && !rd_valid && sched_idle && core_idle) draining <= 1'b0;
 
   assign fetch_busy = walking || look_valid || count_valid || reading || draining || assembling
                    || outstanding != '0 || rd_valid;
+
+  // A start is taken only if the unit was idle a cycle earlier, which is
+  // the same as idle now: band control starts only after it has seen
+  // rend_idle, and nothing but a start or an abort makes the unit busy.
+  // Registered, because fetch_busy comes from the deepest logic of the
+  // unit and the walker's start fans out to its counters.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) busy_q <= 1'b0;
+    else        busy_q <= fetch_busy;
   // Registered so no combinational path leaves the unit. A start clears it at
   // once, and going idle shows one cycle late, which only delays the next
   // start.
@@ -312,5 +347,5 @@ module bin_fetch
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) rend_idle <= 1'b1;
-    else        rend_idle <= idle_now && !rend_start;
+    else        rend_idle <= idle_now && !start_q && !abort_q;
 endmodule

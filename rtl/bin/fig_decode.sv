@@ -82,7 +82,27 @@ module fig_decode
   assign advance_top    = !top_valid || advance_out;
   assign advance_height = !height_valid || advance_top;
   assign advance_in     = !in_valid || advance_height;
-  assign fs_ready       = advance_in;
+
+  // Input skid register. fs_ready leaves from a flop, because band control
+  // sits at the far side of the device.
+  logic     skid_valid;
+  fs_kind_t skid_kind;
+  logic     skid_half;
+  figure_t  skid_record;
+
+  assign fs_ready = !skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)          skid_valid <= 1'b0;
+    else if (advance_in) skid_valid <= 1'b0;
+    else if (fs_valid)   skid_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!skid_valid) begin
+      skid_kind   <= fs_kind;
+      skid_half   <= fs_half;
+      skid_record <= fs_record;
+    end
 
   function automatic logic signed [21:0] side_top(logic signed [19:0] x,
                                                   logic [1:0] side_type,
@@ -100,16 +120,16 @@ module fig_decode
       height_valid <= 1'b0;
       top_valid    <= 1'b0;
     end else begin
-      if (advance_in)     in_valid     <= fs_valid;
+      if (advance_in)     in_valid     <= fs_valid || skid_valid;
       if (advance_height) height_valid <= in_valid;
       if (advance_top)    top_valid    <= height_valid;
     end
 
   always_ff @(posedge clk) begin
     if (advance_in) begin
-      in_kind   <= fs_kind;
-      in_half   <= fs_half;
-      in_record <= fs_record;
+      in_kind   <= skid_valid ? skid_kind   : fs_kind;
+      in_half   <= skid_valid ? skid_half   : fs_half;
+      in_record <= skid_valid ? skid_record : fs_record;
     end
 
     // side height and the checks that need no corner

@@ -32,10 +32,10 @@ module group_sched
 
   // The abort comes from band control on the far side of the device and
   // clears registers all over this unit, so we take it a cycle late from a
-  // register of our own. Band control waits three cycles after the abort
-  // before it trusts rend_idle, which bin fetch registers and holds low
-  // while it drains until we are idle, so what band control sees is our
-  // state after the abort. A piece or token passed in the extra cycle
+  // register of our own, in the same cycle as bin fetch. Band control waits
+  // four cycles after the abort before it trusts rend_idle, which bin fetch
+  // holds low while it drains until we are idle, so what band control sees
+  // is our state after the abort. A piece or token passed in the extra cycle
   // belongs to the dropped band and is cleared or closed like the others.
   logic abort;
 
@@ -317,6 +317,16 @@ module group_sched
   logic [1:0] group_idle;
 
   for (genvar s = 0; s < 2; s++) begin : g_group
+    // Each group takes the abort from a register of its own, in the same
+    // cycle as the unit's, because one register for both groups is placed
+    // between them and its fanout crosses the device. Kept, or synthesis
+    // would merge the copies.
+    logic group_abort;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) group_abort <= 1'b0;
+      else        group_abort <= rend_abort;
+
     localparam int LANES       = s == 0 ? 4 : 2;
     localparam int SPAN        = 64 * (LANES - 1);
     localparam int QUEUE_ADDR  = 4;
@@ -350,7 +360,7 @@ module group_sched
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) scanning <= 1'b0;
-      else if (abort) scanning <= 1'b0;
+      else if (group_abort) scanning <= 1'b0;
       else if (claim[s]) scanning <= 1'b1;
       else if (issue && at_end) scanning <= 1'b0;
 
@@ -416,7 +426,7 @@ module group_sched
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         {r0_valid, r1_valid, p2_valid, p3_valid, p4_valid, r5_valid} <= '0;
-      end else if (abort) begin
+      end else if (group_abort) begin
         {r0_valid, r1_valid, p2_valid, p3_valid, p4_valid, r5_valid} <= '0;
       end else begin
         r0_valid <= issue;
@@ -671,7 +681,7 @@ module group_sched
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) held_valid <= 1'b0;
-      else if (abort) held_valid <= 1'b0;
+      else if (group_abort) held_valid <= 1'b0;
       else if (hold_incoming) held_valid <= 1'b1;
       else if (queue_push) held_valid <= 1'b0;
 
@@ -699,7 +709,7 @@ module group_sched
         queue_level <= '0;
         queue_empty <= 1'b1;
         queue_one   <= 1'b0;
-      end else if (abort) begin
+      end else if (group_abort) begin
         queue_wptr  <= '0;
         queue_rptr  <= '0;
         queue_level <= '0;
@@ -727,7 +737,7 @@ module group_sched
         credits     <= (QUEUE_ADDR+1)'(QUEUE_DEPTH);
         has_credit  <= 1'b1;
         credit_back <= '0;
-      end else if (abort) begin
+      end else if (group_abort) begin
         credits     <= (QUEUE_ADDR+1)'(QUEUE_DEPTH);
         has_credit  <= 1'b1;
         credit_back <= '0;
@@ -808,11 +818,11 @@ module group_sched
     vertex_t last_sent;
 
     assign send_close = closing && out_room;
-    assign out_push   = (send && !abort) || send_close;
+    assign out_push   = (send && !group_abort) || send_close;
 
     always_comb begin
       out_in = token;
-      if (!send || abort) begin
+      if (!send || group_abort) begin
         out_in       = last_sent;
         out_in.last  = 1'b1;
         out_in.empty = 1'b1;
@@ -843,7 +853,7 @@ module group_sched
         out_rptr <= rptr_next;
         out_room <= wptr_next - rptr_next != 2'd2;
 
-        if (abort) begin
+        if (group_abort) begin
           head_valid <= 1'b0;
           closing    <= unit_open;
         end else begin

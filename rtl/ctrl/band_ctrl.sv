@@ -102,6 +102,7 @@ module band_ctrl
   localparam logic [1:0] HALF_RENDERING = 2'd3;
 
   localparam logic [6:0] LINES_DONE = 7'(BAND_LINES);
+  localparam logic [2:0] SETTLE     = 3'd4;
   localparam int         SENT_DEPTH = 4;
 
   typedef enum logic [1:0] {
@@ -172,7 +173,7 @@ module band_ctrl
   logic              render_fetched;
   logic              render_half;
   logic [15:0]       render_band;
-  logic [1:0]        settle;
+  logic [2:0]        settle;
 
   logic [15:0]       serve_band;
   logic [6:0]        serve_line;      // next line expected, 64 when done
@@ -189,12 +190,28 @@ module band_ctrl
   logic [1:0]        flush_hold;
   logic              bands_idle;
 
-  // SRAM state, registered here because it comes from across the die
+  // SRAM state, fill results and render state, registered here because
+  // they come from across the die
   logic              sram_live;
+  logic              fill_done_q;
+  logic              fill_overflow_q;
+  logic              idle_q;
+  logic              fetched_q;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) sram_live <= 1'b0;
-    else        sram_live <= sram_up;
+    if (!rst_n) begin
+      sram_live       <= 1'b0;
+      fill_done_q     <= 1'b0;
+      fill_overflow_q <= 1'b0;
+      idle_q          <= 1'b0;
+      fetched_q       <= 1'b0;
+    end else begin
+      sram_live       <= sram_up;
+      fill_done_q     <= bin_done;
+      fill_overflow_q <= bin_overflow;
+      idle_q          <= rend_idle;
+      fetched_q       <= rend_fetched;
+    end
 
   // ---------------------------------------------------------------------
   // dead bands
@@ -607,12 +624,15 @@ module band_ctrl
               half_band[h]  <= bm_band;
               half_fault[h] <= 1'b0;
             end
+          // A fault in the cycle of bin_done frees the half at once,
+          // since bin_done is not repeated.
           HALF_LOADING:
-            if ((do_fault && load_half == h[0]) || !sram_live)
-              half_fault[h] <= 1'b1;
-            else if (bin_done && done_half[0] == h[0])
-              half_state[h] <= half_fault[h] || bin_overflow || half_dead_q[h]
+            if (fill_done_q && done_half[0] == h[0])
+              half_state[h] <= half_fault[h] || fill_overflow_q || half_dead_q[h]
+                               || (do_fault && load_half == h[0]) || !sram_live
                                ? HALF_FREE : HALF_READY;
+            else if ((do_fault && load_half == h[0]) || !sram_live)
+              half_fault[h] <= 1'b1;
           HALF_READY:
             // A start decided a cycle ago goes ahead even if the band has
             // died or the SRAM has gone down since, and the render is then
@@ -623,7 +643,7 @@ module band_ctrl
             else if (half_dead_q[h] || !sram_live)
               half_state[h] <= HALF_FREE;
           HALF_RENDERING:
-            if (render_half == h[0] && !render_aborted && rend_fetched)
+            if (render_half == h[0] && !render_aborted && fetched_q)
               half_state[h] <= HALF_FREE;
             else if (render_half == h[0] && render_aborted && idle_seen)
               half_state[h] <= HALF_FREE;
@@ -633,12 +653,12 @@ module band_ctrl
       end
 
       // bin_done arrives in the order of CLOSE and ABORT
-      if (bin_done) begin
+      if (fill_done_q) begin
         done_valid <= {1'b0, done_valid[1]};
         done_half  <= {1'b0, done_half[1]};
       end
       if (emit && emit_kind != FS_OPEN && emit_kind != FS_FIG) begin
-        if (bin_done ? !done_valid[1] : !done_valid[0]) begin
+        if (fill_done_q ? !done_valid[1] : !done_valid[0]) begin
           done_valid[0] <= 1'b1;
           done_half[0]  <= load_half;
         end else begin
@@ -658,12 +678,12 @@ module band_ctrl
   assign ready_ok[0]  = half_state[0] == HALF_READY && !half_dead_q[0];
   assign ready_ok[1]  = half_state[1] == HALF_READY && !half_dead_q[1];
   assign start_choice = ready_ok[1] && !(ready_ok[0] && !half1_first_q);
-  assign start_ok     = !render_busy && !start_now && |ready_ok && rend_idle && sram_live
+  assign start_ok     = !render_busy && !start_now && |ready_ok && idle_q && sram_live
                      && tables_valid && !load_open && render_enable;
-  assign abort_now    = render_busy && !render_aborted && !render_fetched && !rend_fetched
+  assign abort_now    = render_busy && !render_aborted && !render_fetched && !fetched_q
                      && ((render_dead_q && settle == '0) || !sram_live);
   assign idle_seen    = render_busy && (render_aborted || render_fetched)
-                     && settle == '0 && rend_idle;
+                     && settle == '0 && idle_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -692,7 +712,7 @@ module band_ctrl
       rend_start <= start_now;
       rend_abort <= abort_now;
       if (settle != '0)
-        settle <= settle - 2'd1;
+        settle <= settle - 3'd1;
 
       if (start_now) begin
         render_busy    <= 1'b1;
@@ -702,15 +722,16 @@ module band_ctrl
         render_band    <= half_band[start_pick];
         rend_half      <= start_pick;
         rend_band      <= half_band[start_pick];
-        // bin_fetch registers rend_idle, so it may still be high in the
-        // second cycle after rend_start; it is trusted from the third
-        settle         <= 2'd3;
+        // rend_start reaches bin fetch's input register in the second
+        // cycle, rend_idle falls in the third and idle_q in the fourth; it
+        // is trusted from the fifth, one cycle to spare
+        settle         <= SETTLE;
       end
       if (abort_now) begin
         render_aborted <= 1'b1;
-        settle         <= 2'd3;
+        settle         <= SETTLE;
       end
-      if (render_busy && !render_aborted && rend_fetched)
+      if (render_busy && !render_aborted && fetched_q)
         render_fetched <= 1'b1;
       if (idle_seen)
         render_busy <= 1'b0;
@@ -1001,7 +1022,7 @@ module band_ctrl
       cnt_band_end_errors  <= ev_end_error && emit;
       cnt_band_missing_end <= ev_missing_end && emit;
       cnt_band_faults      <= answer && answer_fault && !passed && !was_counted;
-      cnt_bands_rendered   <= render_busy && !render_aborted && !render_fetched && rend_fetched;
+      cnt_bands_rendered   <= render_busy && !render_aborted && !render_fetched && fetched_q;
       cnt_stray_messages   <= take && ev_stray;
       cnt_underruns        <= answer && underrun;
     end

@@ -51,6 +51,20 @@ module band_buffer (
       px_data <= px_code;
     end
 
+  // claim input register, since bin fetch sits at the far side of the device
+  logic        claim_q;
+  logic [2:0]  claim_row;
+  logic [15:0] claim_band;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) claim_q <= 1'b0;
+    else             claim_q <= bb_claim;
+
+  always_ff @(posedge clk_core) begin
+    claim_row  <= bb_row;
+    claim_band <= bb_band;
+  end
+
   // slot state
   logic [1:0]       busy;
   logic [1:0][13:0] written;
@@ -62,7 +76,7 @@ module band_buffer (
     logic write_here;
     logic sent_here;
 
-    assign claim_here = bb_claim && bb_row[0] == k[0];
+    assign claim_here = claim_q && claim_row[0] == k[0];
     assign write_here = px_hit && px_addr[13] == k[0];
     assign sent_here  = line_sent && line_sent_slot == k[0] && busy[k];
 
@@ -81,8 +95,8 @@ module band_buffer (
         bb_full[k]      <= 1'b0;
         written[k]      <= '0;
         sent[k]         <= '0;
-        bb_slot_band[k] <= bb_band;
-        bb_slot_row[k]  <= bb_row;
+        bb_slot_band[k] <= claim_band;
+        bb_slot_row[k]  <= claim_row;
       end else if (bb_flush[k] || (sent_here && sent[k] == 3'd7)) begin
         busy[k]    <= 1'b0;
         bb_full[k] <= 1'b0;

@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis and place and route of one binning unit at 167 MHz, seeds side by side
-# usage: BUILD=DIR flow/ooc/binning/ooc.sh UNIT [SEED ...]
+# Out-of-context synthesis and place and route of one binning unit or band control, seeds side by side
+# usage: BUILD=DIR FREQ=MHZ flow/ooc/binning/ooc.sh UNIT [SEED ...]   (FREQ defaults to 167)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 unit=$1
 shift
 seeds=${*:-1 2 3}
+freq=${FREQ:-167}
 out=${BUILD:-build}/binning/ooc/$unit
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
-  read_slang rtl/common/d2db_pkg.sv rtl/bin/*.sv --top $unit
+  read_slang rtl/common/d2db_pkg.sv rtl/bin/*.sv rtl/ctrl/*.sv --top $unit
   hierarchy -check -top $unit
   synth_ecp5 -abc9 -nowidelut -top $unit
   tee -q -o $out/util.txt stat
@@ -20,7 +21,7 @@ yosys -q -l "$out/synth.log" -p "
 pids=()
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-    --json "$out/$unit.json" --freq 167 --seed "$seed" --detailed-timing-report \
+    --json "$out/$unit.json" --freq "$freq" --seed "$seed" --detailed-timing-report \
     --report "$out/report_$seed.json" -l "$out/pnr_$seed.log" > /dev/null 2>&1 &
   pids+=($!)
 done
