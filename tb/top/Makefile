@@ -32,20 +32,21 @@ SIM_COV   := $(BUILD)/cov/d2db_tb
 SIM_NET   := $(BUILD)/netlist/d2db_tb
 SELFTEST  := $(BUILD)/selftest/d2db_tb_selftest
 
-.PHONY: all build selftest ci long coverage netlist reset4 clean
+.PHONY: all build binaries selftest ci long coverage netlist reset4 clean
 
 all: build selftest
 
 build: $(SIM)
+binaries: $(SIM) $(SELFTEST)
 selftest: $(SELFTEST)
 	$(SELFTEST)
 
 $(MODEL_LIB): $(wildcard $(ROOT)/model/cpp/src/*.cpp) $(wildcard $(MODEL_INC)/d2db/*.hpp)
-	$(MAKE) -f $(ROOT)/model/cpp/Makefile BUILD=$(MODEL_BUILD) $(MODEL_LIB)
+	$(MAKE) -C $(ROOT)/model/cpp BUILD=$(MODEL_BUILD) $(MODEL_LIB)
 
-$(SIM): $(RTL_SRC) $(PRIMS) $(TB_SRC) $(TB_HDR) $(MODEL_LIB)
+$(SIM): $(RTL_SRC) $(PRIMS) $(HERE)/checks.sv $(TB_SRC) $(TB_HDR) $(MODEL_LIB)
 	@mkdir -p $(BUILD)/rtl
-	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/rtl/obj -o $@ $(RTL_SRC) $(PRIMS) $(TB_SRC) > $(BUILD)/rtl/build.log 2>&1 \
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/rtl/obj -o $@ $(RTL_SRC) $(PRIMS) $(HERE)/checks.sv $(TB_SRC) > $(BUILD)/rtl/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/rtl/build.log; exit 1; }
 
 $(SELFTEST): $(HERE)/selftest.cpp $(TB_MODELS) $(TB_HDR) $(MODEL_LIB)
@@ -60,14 +61,14 @@ long: $(SIM) $(SELFTEST)
 	$(PYTHON) $(HERE)/run_tests.py --set long --jobs $(JOBS) --sim $(SIM) --selftest $(SELFTEST) --logs $(BUILD)/logs
 
 # line coverage of the RTL over the CI set
-$(SIM_COV): $(RTL_SRC) $(PRIMS) $(TB_SRC) $(TB_HDR) $(MODEL_LIB)
+$(SIM_COV): $(RTL_SRC) $(PRIMS) $(HERE)/checks.sv $(TB_SRC) $(TB_HDR) $(MODEL_LIB)
 	@mkdir -p $(BUILD)/cov
-	$(VERILATOR) $(VFLAGS) --coverage-line --Mdir $(BUILD)/cov/obj -o $@ $(RTL_SRC) $(PRIMS) $(TB_SRC) \
+	$(VERILATOR) $(VFLAGS) --coverage-line --Mdir $(BUILD)/cov/obj -o $@ $(RTL_SRC) $(PRIMS) $(HERE)/checks.sv $(TB_SRC) \
 	  > $(BUILD)/cov/build.log 2>&1 || { tail -40 $(BUILD)/cov/build.log; exit 1; }
 
 coverage: $(SIM_COV) $(SELFTEST)
 	rm -rf $(BUILD)/cov/data && mkdir -p $(BUILD)/cov/data
-	-$(PYTHON) $(HERE)/run_tests.py --set ci --jobs $(JOBS) --sim $(SIM_COV) --selftest $(SELFTEST) --logs $(BUILD)/cov/logs \
+	-$(PYTHON) $(HERE)/run_tests.py --set ci --with-moved --jobs $(JOBS) --sim $(SIM_COV) --selftest $(SELFTEST) --logs $(BUILD)/cov/logs \
 	  --coverage-dir $(BUILD)/cov/data
 	$(PYTHON) $(HERE)/coverage.py --data $(BUILD)/cov/data --root $(ROOT) --out $(BUILD)/cov/annotated
 

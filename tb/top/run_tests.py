@@ -12,9 +12,19 @@ from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# CI runs that the long set takes over. Each one's fault class stays in CI
+# through another run, as the verification document's testbench section says.
+MOVED_TO_LONG = [
+]
 
-def read_list(path, wanted):
+
+def label_of(name, extra):
+    return name if not extra else name + " " + " ".join(extra)
+
+
+def read_list(path, wanted, with_moved=False):
     tests = []
+    ci_labels = set()
     with open(path) as f:
         for line in f:
             line = line.split("#", 1)[0].strip()
@@ -22,8 +32,16 @@ def read_list(path, wanted):
                 continue
             fields = shlex.split(line)
             name, sets, limit = fields[0], fields[1].split(","), float(fields[2])
+            label = label_of(name, fields[3:])
+            if "ci" in sets:
+                ci_labels.add(label)
+                if label in MOVED_TO_LONG:
+                    sets = [s for s in sets if s != "ci"] + ["long"] + (["ci"] if with_moved else [])
             if wanted in sets:
                 tests.append((name, limit, fields[3:]))
+    stale = [label for label in MOVED_TO_LONG if label not in ci_labels]
+    if stale:
+        raise SystemExit("moved to the long set but not a CI run of %s: %s" % (path, ", ".join(stale)))
     return tests
 
 
@@ -49,7 +67,7 @@ def run_one(test, args):
 
 def run_checked(test, args):
     name, limit, extra = test
-    label = name if not extra else name + " " + " ".join(extra)
+    label = label_of(name, extra)
     words = [name] + [a.lstrip("-") for a in extra]
     log_name = re.sub(r"[^A-Za-z0-9_.-]+", "_", " ".join(words)).strip("_") + ".log"
     log_path = os.path.join(args.logs, log_name)
@@ -84,6 +102,7 @@ def run_checked(test, args):
 def main():
     p = argparse.ArgumentParser(description=__doc__)
     p.add_argument("--set", required=True)
+    p.add_argument("--with-moved", action="store_true", help="keep the CI runs that the long set took over in ci")
     p.add_argument("--list", default=os.path.join(HERE, "tests.list"))
     p.add_argument("--sim", default="")
     p.add_argument("--selftest", default="")
@@ -95,7 +114,7 @@ def main():
     args = p.parse_args()
 
     os.makedirs(args.logs, exist_ok=True)
-    tests = read_list(args.list, args.set)
+    tests = read_list(args.list, args.set, args.with_moved)
     if not tests:
         print("no tests in set %s" % args.set)
         print("0 passed, 1 failed")
@@ -120,7 +139,7 @@ def main():
                 if label not in known:
                     unexpected.append("%s fails" % label)
     print("set %s took %.0f s on %d jobs" % (args.set, time.time() - start, args.jobs))
-    listed = [label for label in known if any(label == (t[0] if not t[2] else t[0] + " " + " ".join(t[2])) for t in tests)]
+    listed = [label for label in known if any(label == label_of(t[0], t[2]) for t in tests)]
     for label in listed:
         print("known failure: %s: %s" % (label, known[label]))
     for line in unexpected:
