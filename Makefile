@@ -19,13 +19,29 @@ YOSYS_READ  := read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; 
 DEVICE      := --85k --package CABGA554 --speed 8
 LPF         := constraints/d2db.lpf
 
-.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci faults fault-build fault-smoke io-smoke timing-plan synth pack pnr pnr-seeds bit flash-image release model clean
+# Compiler cache. The planted-fault copies differ from the tree in one line,
+# so their builds take almost every object from the cache of the tree's own
+# build. The copies inherit the cache and its base folder from here.
+CCACHE      := $(shell command -v ccache 2>/dev/null)
+ifneq ($(CCACHE),)
+export OBJCACHE       ?= $(CCACHE)
+export CCACHE_DIR     ?= $(abspath $(BUILD))/ccache
+export CCACHE_BASEDIR ?= $(CURDIR)
+ifeq ($(origin CXX),default)
+export CXX            := $(CCACHE) g++
+endif
+endif
+
+.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds bit flash-image release model clean
 
 all: ci
 
-# The test command of the README
-test ci: lint pins timing-plan model-test py-test tb-ci synth pack faults
-	@echo "ci: all stages passed"
+# The test command of the README. Its stages run side by side, each with its
+# own log in build/ci, and it fails when any stage fails or cannot run.
+STAGE_FLAGS ?=
+
+test ci:
+	$(PYTHON) scripts/release.py ci --out $(BUILD)/ci --print-logs $(STAGE_FLAGS)
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module d2db_chip flow/lint.vlt $(RTL_CHIP) $(PRIMS)
@@ -82,7 +98,7 @@ pack: $(FLOW)/d2db.json
 # full place and route, outside CI
 FLOORPLAN   := flow/floorplan.py
 
-pnr: $(FLOW)/d2db.json
+route: $(FLOW)/d2db.json
 	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) --out $(FLOW)/seed$(SEED)/d2db.config -- \
 	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
 	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --pre-route flow/placement_cells.py \
@@ -90,6 +106,9 @@ pnr: $(FLOW)/d2db.json
 	    --report $(FLOW)/seed$(SEED)/report.json --detailed-timing-report \
 	    --placed-svg $(FLOW)/seed$(SEED)/placement.svg \
 	    --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1'
+
+# the timing verdict of a routed seed
+pnr: route
 	$(PYTHON) scripts/placement_units_png.py $(FLOW)/seed$(SEED)/placed_cells.json $(FLOW)/seed$(SEED)/placement_units.png
 	$(PYTHON) scripts/report_timing.py $(FLOW)/seed$(SEED)
 
@@ -98,7 +117,8 @@ pnr-seeds:
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
-bit: pnr
+# Packs the routed seed whatever its timing verdict, which pnr gives.
+bit: route
 	ecppack --compress --input $(FLOW)/seed$(SEED)/d2db.config --bit $(FLOW)/d2db.bit
 	@echo "bit: $(FLOW)/d2db.bit"
 
@@ -120,15 +140,13 @@ model:
 # accuracy gate of the model against the double-precision reference
 accuracy:
 	$(MAKE) -C model/cpp
-	PYTHONPATH=model/optics $(PYTHON) -m d2db_optics.gate
+	PYTHONPATH=model/optics $(PYTHON) -m d2db_optics.gate $(ACCURACY_FLAGS)
 
-# full-size runs for a release, from a clean checkout
-release: pins synth
-	$(MAKE) pnr-seeds
-	$(MAKE) bit
-	$(MAKE) flash-image
-	$(MAKE) -C tb/top long coverage netlist reset4
-	$(MAKE) model model-gate accuracy
+# Full-size runs for a release, from a clean checkout. Every stage runs
+# unless a stage it needs has failed, and build/release/summary.tsv lists
+# each one with its result.
+release:
+	$(PYTHON) scripts/release.py release --out $(BUILD)/release $(STAGE_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*
