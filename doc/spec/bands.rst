@@ -308,11 +308,16 @@ which band_ctrl acts on ``rend_idle`` sooner, whatever its value. After ``rend_a
 every pixel in flight is written or dropped. No ``rend_fetched`` is needed
 after an abort.
 
-A token takes at least four cycles, because its comparisons are registered
-first, then what it will do, and ``bm_ready`` comes a cycle after it was
-acted on. A record also takes at least four, because the CRC takes one
-32-bit word per cycle. That is 28 M records/s at 112.5 MHz against 7.8 M
-records/s at the full rate of the Ethernet port.
+A token takes at least five cycles, because its comparisons are registered
+first, then what it will do, then whether it has room (a register ``go``,
+so that the act's many enables start from flip-flops), and ``bm_ready``
+comes a cycle after it was acted on. A record also takes at least four,
+because the CRC takes one 32-bit word per cycle. That is 22.5 M records/s
+at 112.5 MHz against 7.8 M records/s at the full rate of the Ethernet port.
+A fault of the band being loaded is likewise found in one cycle and its
+ABORT emitted from the next; it never meets an act, because ``go`` needs no
+fault in its deciding cycle and a fault found in the cycle of an act is
+found again from the state that the act left.
 
 Fill counters
 -------------

@@ -102,8 +102,17 @@ module async_fifo #(
   assign fetch     = !empty && (!ram_valid || ram_moves);
   assign rbin_next = rbin + 1'b1;
 
+  // The RAM reads from a copy of the read pointer of its own, kept, because
+  // the pointer also feeds the Gray code that crosses to the write side and
+  // is placed there, which left the read address crossing the device.
+  logic [ADDR-1:0] raddr;
+
+  (* keep *) always_ff @(posedge rd_clk or negedge rd_live_n)
+    if (!rd_live_n) raddr <= '0;
+    else if (fetch) raddr <= rbin_next[ADDR-1:0];
+
   always_ff @(posedge rd_clk)
-    if (fetch) ram_q <= mem[rbin[ADDR-1:0]];
+    if (fetch) ram_q <= mem[raddr];
 
   always_ff @(posedge rd_clk or negedge rd_live_n)
     if (!rd_live_n) begin

@@ -243,15 +243,16 @@ module band_ctrl
   // message intake
   //
   // The comparisons for the token at the head of the stream are registered
-  // in one cycle (decode), turned into a plan in the next (classify) and
-  // acted on once the plan has room, and bm_ready follows from a flop in the
-  // cycle after, so a token takes at least four cycles. Only a fault of the
-  // band being loaded changes the load state between classify and act, and
-  // it makes the token be classified again. Flags that the line server can
-  // change meanwhile only ever turn a band dead, and a band that dies just
-  // after it was opened is aborted by the check on the band being loaded.
-  // The free-half flags are a cycle old, which is safe because the next token
-  // acts no sooner than four cycles after an OPEN.
+  // in one cycle (decode), turned into a plan in the next (classify),
+  // found to have room in a later one (go) and acted on in the cycle after
+  // that, and bm_ready follows from a flop in the cycle after, so a token
+  // takes at least five cycles. Only a fault of the band being loaded
+  // changes the load state between classify and act, and it makes the token
+  // be classified again. Flags that the line server can change meanwhile
+  // only ever turn a band dead, and a band that dies just after it was
+  // opened is aborted by the check on the band being loaded. The free-half
+  // flags are a cycle old, which is safe because the next token acts no
+  // sooner than five cycles after an OPEN.
 
   logic        stream_free;
   logic        free_found;
@@ -259,6 +260,7 @@ module band_ctrl
   logic        mine;
   logic        ignored;
   logic        crc_free;
+  logic        crc_zero;
   logic [1:0]  crc_index;
   logic        free_found_q;
   logic        free_pick_q;
@@ -318,13 +320,12 @@ module band_ctrl
   logic        ev_stray;
 
   // A token is emitted only into an empty output register, which keeps
-  // fs_ready out of the decision. Tokens take four cycles anyway.
+  // fs_ready out of the decision. Tokens take five cycles anyway.
   assign stream_free = !fs_valid;
   assign free_found  = half_state[0] == HALF_FREE || half_state[1] == HALF_FREE;
   assign free_pick   = half_state[0] != HALF_FREE;
   assign mine        = load_state == LOAD_ACTIVE && match_q;
   assign ignored     = load_state == LOAD_FAULTED && match_q;
-  assign crc_free    = crc_left <= 3'd1;
   assign crc_index   = 2'(3'd4 - crc_left);
 
   // decode, where an END waits until the last record is in the CRC
@@ -350,7 +351,7 @@ module band_ctrl
       free_pick_q  <= free_pick;
       if (bm_ready || band_next_write)
         decoded <= 1'b0;
-      else if (bm_valid && !decoded && !(bm_kind == BM_END && crc_left != '0)) begin
+      else if (bm_valid && !decoded && !(bm_kind == BM_END && !crc_zero)) begin
         decoded     <= 1'b1;
         kind_q      <= '0;
         kind_q[bm_kind > BM_TRUNC ? 3'd5 : bm_kind] <= 1'b1;
@@ -460,22 +461,49 @@ module band_ctrl
     end
 
   // act, where a fault of the band being loaded goes first: the line server
-  // has passed it, or its writes may have been lost in an SRAM reset
-  logic background_fault;
+  // has passed it, or its writes may have been lost in an SRAM reset.
+  //
+  // Whether the token can act is decided in one cycle (go) and carried out
+  // in the next, and the fault is found in one cycle (load_fault_q) and its
+  // ABORT emitted from the next on, so that only registers drive the enables
+  // that an act or a fault sets. Neither can meet the other: go needs no
+  // fault found in its deciding cycle, and a fault found in the cycle of an
+  // act is dropped and found again from the load state that the act left.
+  // What go decided from stays true in the act cycle: the stream register,
+  // the CRC and the free half are taken only by acts, the plan loads only
+  // while unclassified, and go is never high twice in a row. A band whose
+  // SRAM fell in the deciding cycle is opened and then aborted, as one whose
+  // SRAM falls just after the act would be.
+  logic load_fault_now;
+  logic load_fault_q;
+  logic load_fault_emit;
+  logic go_ok;
+  logic go;
   logic act;
 
-  assign background_fault = load_state == LOAD_ACTIVE && ((load_dead_q && !load_fresh_q) || !sram_live);
-  assign act = classified && !bm_ready && !background_fault
-            && (!plan_q.stream || (stream_free && (!plan_q.open || (free_found_q && sram_live))
-                                   && (!plan_q.record || crc_free)));
+  assign load_fault_now  = load_state == LOAD_ACTIVE && ((load_dead_q && !load_fresh_q) || !sram_live);
+  assign load_fault_emit = load_fault_q && stream_free;
+  assign go_ok = classified && !go && !bm_ready && !band_next_write && !load_fault_now && !load_fault_q
+              && (!plan_q.stream || (stream_free && (!plan_q.open || (free_found_q && sram_live))
+                                     && (!plan_q.record || crc_free)));
+  assign act   = go;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      go           <= 1'b0;
+      load_fault_q <= 1'b0;
+    end else begin
+      go           <= go_ok;
+      load_fault_q <= load_fault_now && !act && !load_fault_emit;
+    end
 
   assign take             = act && plan_q.take;
-  assign emit             = (background_fault && stream_free) || (act && plan_q.stream);
-  assign emit_kind        = background_fault ? FS_ABORT : plan_q.kind;
+  assign emit             = load_fault_emit || (act && plan_q.stream);
+  assign emit_kind        = load_fault_q ? FS_ABORT : plan_q.kind;
   assign emit_half        = plan_q.open ? free_pick_q : load_half;
   assign do_open          = act && plan_q.open;
   assign do_placeholder   = act && plan_q.placeholder;
-  assign do_fault         = (background_fault && stream_free) || (act && plan_q.fault);
+  assign do_fault         = load_fault_emit || (act && plan_q.fault);
   assign do_close         = act && plan_q.close;
   assign do_header        = act && plan_q.header;
   assign do_record        = act && plan_q.record;
@@ -493,7 +521,7 @@ module band_ctrl
 
   // An OPEN sets up the band a cycle after its token goes out, while the
   // parser still holds the BEGIN, which keeps do_open's fanout small. The
-  // next token acts four cycles later at the earliest.
+  // next token acts five cycles later at the earliest.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       open_q      <= 1'b0;
@@ -535,7 +563,14 @@ module band_ctrl
       load_crc       <= '1;
       records_wanted <= 1'b0;
       crc_left       <= '0;
+      crc_free       <= 1'b1;
+      crc_zero       <= 1'b1;
     end else begin
+      // crc_free and crc_zero are crc_left <= 1 and crc_left == 0 of the
+      // next cycle, registered
+      crc_free <= !do_record && (open_q || do_fault || crc_left <= 3'd2);
+      crc_zero <= !do_record && (open_q || do_fault || crc_left <= 3'd1);
+
       // the record sits in fs_record until the next token is emitted, and
       // no token but a fault follows before its four words are in
       if (crc_left != '0) begin

@@ -86,3 +86,62 @@ bind d2db_chip render_settle_check u_settle_check (
   .fetch_abort (u_fetch.abort_q),
   .sched_abort ({u_sched.abort, u_sched.g_group[1].group_abort, u_sched.g_group[0].group_abort})
 );
+
+// Band control decides an act a cycle before it carries it out and keeps
+// registered copies of two CRC counter compares; this holds the copies to
+// the compares and the act to its rules in every cycle of the RTL runs.
+module band_act_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [2:0] crc_left,
+  input logic       crc_free,
+  input logic       crc_zero,
+  input logic       go,
+  input logic       load_fault_q
+);
+  logic go_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) go_q <= 1'b0;
+    else        go_q <= go;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (crc_free != (crc_left <= 3'd1) || crc_zero != (crc_left == 3'd0))
+        $fatal(1, "band act: CRC copies %0d %0d for %0d words left", crc_free, crc_zero, crc_left);
+      if (go && load_fault_q)
+        $fatal(1, "band act: an act met a fault of the band being loaded");
+      if (go && go_q)
+        $fatal(1, "band act: two acts in a row");
+    end
+endmodule
+
+bind d2db_chip band_act_check u_act_check (
+  .clk          (clk_core),
+  .rst_n        (core_leaf_n[LEAF_BAND]),
+  .crc_left     (u_band_ctrl.crc_left),
+  .crc_free     (u_band_ctrl.crc_free),
+  .crc_zero     (u_band_ctrl.crc_zero),
+  .go           (u_band_ctrl.go),
+  .load_fault_q (u_band_ctrl.load_fault_q)
+);
+
+// Each asynchronous FIFO reads its RAM from a copy of the read pointer;
+// this holds the copy to the pointer in every cycle of the RTL runs.
+module fifo_address_check #(parameter int ADDR = 4) (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [ADDR:0]   rbin,
+  input logic [ADDR-1:0] raddr
+);
+  always @(posedge clk)
+    if (rst_n && raddr != rbin[ADDR-1:0])
+      $fatal(1, "fifo address: read address copy %0d, pointer %0d", raddr, rbin[ADDR-1:0]);
+endmodule
+
+bind async_fifo fifo_address_check #(.ADDR(ADDR)) u_address_check (
+  .clk   (rd_clk),
+  .rst_n (rd_live_n),
+  .rbin  (rbin),
+  .raddr (raddr)
+);
