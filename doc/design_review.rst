@@ -10,7 +10,8 @@ sixteen table memories, because two lane pairs cannot reach the rate on
 45-degree figures. That plan had one more review by reading and arithmetic,
 which added rows R19 to R23. Rows R5, R6 and R15 belong to the earlier
 sub-bank layout and are superseded by them. Rows R24 to R26 are faults of
-the six-lane plan that its first place and route runs showed. Each row
+the six-lane plan that its first place and route runs showed, and rows
+R27 to R30 faults found while closing the core clock on the chip. Each row
 gives the failing case, its severity, the fix and the test or run that
 covers it.
 
@@ -283,3 +284,54 @@ covers it.
      - The render core's unit bench (bit-exact, nine planted faults) and the
        top-level testbench on every change; place and route of the chip
        (runs/pnr).
+   * - R27
+     - A fault of a loading half (an SRAM reset, or its band dying) in the
+       cycle of that half's ``bin_done`` took the fault branch, and the
+       ``bin_done``, which is not repeated, was lost: the half stayed
+       loading and no band could use it again until a core reset.
+     - high
+     - The loading half takes ``bin_done`` first and frees itself when a
+       fault falls in the same cycle, as a fault before ``bin_done`` does.
+     - Found by reading band control while adding its input registers. No
+       test places the two events in one cycle; the band protocol model
+       treats them as two events, either order freeing the half.
+   * - R28
+     - Band control, bin fetch, the band buffer, the figure decoder and the
+       scheduler sit across the die from one another, and decisions taken on
+       their signals in the cycle of arrival made the worst core paths of
+       the seventh and eighth chip runs (8.5 to 10.8 ns of routing in
+       9.9 to 12.3 ns paths against 8.89 ns).
+     - high
+     - Each of them registers the controls of the others as they enter;
+       band control decides an act a cycle before it carries it out and
+       keeps registered copies of its CRC counter compares; bin fetch takes
+       a start from a registered busy flag; each lane group of the
+       scheduler takes the abort from a kept register of its own; the
+       settle before band control trusts ``rend_idle`` grows to four
+       cycles. A token takes five cycles instead of four.
+     - The top-level CI and long sets; the settle check and the band act
+       check of ``tb/top/checks.sv``, with the settle shortened to 2 by
+       ``scripts/settle_fault.py`` and caught; band control, bin fetch and
+       the scheduler out of context at 150 MHz; the chip runs
+       (runs/pnr).
+   * - R29
+     - The SRAM queue's read pointer also drives the Gray code that crosses
+       to the core side, and was placed there, so on one seed of the eighth
+       run its read address took 6 ns of routing to the queue's RAM and
+       clk_sram missed by 0.02 MHz.
+     - medium
+     - Each asynchronous FIFO reads its RAM from a kept copy of the read
+       pointer.
+     - The FIFO address check of ``tb/top/checks.sv`` in every RTL run; the
+       chip runs (runs/pnr).
+   * - R30
+     - A BAND_BEGIN that arrives while both halves hold ready bands and no
+       band can start (a load open, tables invalid or CONTROL bit 0 clear)
+       holds the parser, so the LOAD_END or CONTROL write that would let a
+       band start waits behind it. Without line syncs the parser waits until
+       a core reset.
+     - medium
+     - Not changed in this release. The interface document gives the
+       outcome and the host's rule: no third band while the renderer cannot
+       start one.
+     - No test. Listed in the known issues of the README.

@@ -176,6 +176,26 @@ failures is reported there with the ``%Error`` lines in the log. A test
 fails when it reaches its simulated-time or wall-clock limit, and a test
 whose binary is missing fails in the runner.
 
+The RTL build also binds three checks of ``tb/top/checks.sv`` into the
+design, which the netlist build goes without because the netlist keeps no
+unit hierarchy:
+
+* The settle check. Band control trusts ``rend_idle`` only once its settle
+  count has run out after a start or an abort, and relies on bin fetch and
+  the scheduler taking the event into their own registers first. The check
+  follows those registers and fails the test in the first cycle in which
+  band control would act on a ``rend_idle`` that bin fetch formed before
+  the registers held the event, whatever its value. The log ends with the
+  number of such first looks checked. ``scripts/settle_fault.py`` builds a
+  copy of the tree with the settle shortened and requires the check to stop
+  at least one of six CI runs that start and abort renders; the release
+  runs it with a settle of 2.
+* The band act check: band control's registered copies of its CRC counter
+  compares equal the compares in every cycle, no act meets a fault of the
+  band being loaded, and no two acts follow each other.
+* The FIFO address check: every asynchronous FIFO's copy of its read
+  address equals its read pointer in every cycle.
+
 Tests
 -----
 
@@ -448,6 +468,21 @@ Running
    make -C tb/top netlist      # smoke and id on the synthesized netlist
    make -C tb/top reset4       # four-state reset run in Icarus
    build/tb/rtl/d2db_tb --test smoke --seed 5 -v
+
+``make ci``, the test command of the README, and ``make release`` run
+their stages side by side through ``scripts/release.py``: lint, the pin and
+crossing checks, the model and Python tests, the testbench build and the CI
+set, whole-chip synthesis and pack, and the planted faults for CI; the
+place-and-route seeds, the bitstream and flash image, the long set,
+coverage, the netlist and four-state runs, the shortened-settle check, the
+Murphi models, the model gate and the accuracy gate for a release. A stage
+starts once the stages it needs have passed and enough cores are free
+(``--cores``, 15), each has its log and a time limit, a stage whose input
+failed is reported as not run with the reason, and ``summary.tsv`` in
+``build/ci`` or ``build/release`` lists every stage with its result and
+time. No CI run was moved to the long set to bring CI within twenty
+minutes: running the stages side by side was enough (``runs/tb``), and
+``MOVED_TO_LONG`` in ``tb/top/run_tests.py`` is empty.
 
 The runner prints one line per test and ends with ``N passed, N failed``.
 Logs are in ``build/tb/logs``. ``BUILD`` and ``MODEL_BUILD`` move the build
