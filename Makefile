@@ -4,7 +4,9 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 BUILD       := build
 FLOW        := $(BUILD)/flow
-SEED        ?= 1
+# The committed seed, which the bitstream is packed from: the seed with the
+# highest core clock of the last chip run on the release RTL (runs/pnr).
+SEED        ?= 3
 SEEDS       ?= 1 2 3 4
 STAGE       := $(PYTHON) scripts/stage.py
 

@@ -62,7 +62,7 @@ def release_plan():
     for seed in (1, 2, 3, 4):
         stages.append(Stage(f"timing-{seed}", f"make pnr SEED={seed}", [f"route-{seed}"], limit=1800))
     stages += [
-        Stage("bit", "make bit SEED=1", ["route-1"], limit=1800),
+        Stage("bit", "make bit", ["route-3"], limit=1800),
         Stage("flash-image", "make flash-image", ["bit"], limit=600),
         Stage("tb-long", "make -C tb/top long JOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
         Stage("coverage", "make -C tb/top coverage JOBS=4 VJOBS=4", ["tb-build"], cores=4, limit=3 * 3600),

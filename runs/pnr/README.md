@@ -388,3 +388,75 @@ lower cluster, which is about 20 rows tall. The render core's own endpoints arri
 4. The placement picture of seed 1, by unit, is `placement_run7_seed1.png`,
 with the colours of the fourth run; it replaces the pictures of the
 earlier runs.
+
+## Eighth run: band-rate controls registered at their inputs
+
+The tree of this run is 4303744 without two of its changes, bin fetch's
+registered busy flag and the lane groups' own abort registers, which this
+run's seed 2 and 3 paths called for. Band control registers `sram_up`,
+`bin_done`, `bin_overflow`, `rend_fetched` and `rend_idle`, bin fetch the
+render controls and `bb_free`, the band buffer the claim, and fig_decode
+takes the figure stream into a skid register. Synthesis gives 32,271
+LUT4, 9,210 CCU2C and 50,656 flip-flops; the chip places 59,333
+TRELLIS_COMB (70%), 50,525 TRELLIS_FF, 164 DP16KD and 101 MULT18X18D. Same
+flow, routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 100.5 | 183.0 | 159.2 | 170.2 | 111.2 | 250 s |
+| 2 | 97.1 | 167.8 | 188.8 | 187.0 | 109.1 | 349 s |
+| 3 | 89.7 | 166.5 | 165.5 | 194.3 | 107.9 | 284 s |
+| 4 | 98.4 | **149.99** | 167.0 | 159.8 | 109.7 | 245 s |
+
+All four seeds routed, in 4 to 6 minutes. clk_core fails on every seed and
+clk_sram on seed 4 by 0.02 MHz. `scripts/report_timing.py` finds no hold
+violation reported or bounded, the SRAM phase transfers within their
+limits (write transfer 1.87 to 2.51 ns against 3.33 ns) and all 41
+crossings within their bounds on every seed. The worst core paths, with
+the RTL line of each end from the netlist's `src` attributes:
+
+```
+seed 1  band control load register (band_ctrl.sv:527) -> act -> load register enable    9.95 ns, 6 LUTs
+seed 2  scheduler group 1, abort -> out_in -> out_mem (group_sched.sv:829)              10.30 ns, 4 LUTs, 9.19 ns routing
+seed 3  bin fetch ring_wptr -> send_head -> fetch_busy -> start of the walker           11.14 ns, 6 LUTs
+seed 4  band control load register -> act -> load register data input                  10.16 ns, 8 LUTs
+seed 4  clk_sram: SRAM request FIFO read pointer (101,79) -> its RAM (118,64)           6.67 ns, 5.97 ns routing
+```
+
+The registered inputs took the cross-die hops out of these paths: each
+now lies inside one unit. What is left is depth. Band control acted on a
+message in the cycle it found room, so the load state, the CRC count, the
+stream room and the free half drove the enables of the load registers
+through six to eight LUTs. Bin fetch took a start only when `fetch_busy`,
+an OR over its whole state, was low. The scheduler's one abort register
+fed both lane groups, which sit 40 columns apart. The SRAM FIFO's read
+pointer also drives the Gray code that crosses to the core side and was
+placed there.
+
+### Region constraints
+
+Holding every non-render unit in a region near its pins and partners was
+tried first. nextpnr's Python API offers
+`ctx.createRectangularRegion` and `ctx.constrainCellToRegion`, called from
+`--pre-place`. On a small test design both the static and the HeAP placer
+kept constrained cells inside their region (static 53 s, HeAP 27 s); the
+simulated-annealing placer `sa` did not. On the whole chip (the a99b20c
+netlist, a region for each of host, band control, link with band buffer,
+SRAM controller, figure path, bin fetch with scheduler, and block RAM
+sub-regions; 32,247 cells assigned by their `src` attribute, name or
+neighbours):
+
+- `--placer static`: the analytic solver does not see regions; only its
+  strict legaliser tests them, by a random outward search from the
+  solver's position. "Strict legalising 58476 cells" had not finished
+  after 30 minutes on any of four seeds (it takes minutes without regions)
+  and the runs were stopped.
+- `--placer heap`: failed with "Unable to find legal placement for cell
+  u_chip.u_band_ctrl.plan_LUT4_Z_9_C_TRELLIS_FF_Q_1_DI_LUT4_Z_4 ... after
+  10001 attempts".
+
+So region constraints do not work with the committed placer on this
+design, and the committed floorplan stays as it is: the render parts'
+block RAMs and multipliers and the combiner's multipliers on fixed sites,
+everything else left to the placer. The units' interfaces are registered
+at both ends instead. The region script was not committed.
