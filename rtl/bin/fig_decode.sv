@@ -127,7 +127,7 @@ module fig_decode
 
   always_ff @(posedge clk) begin
     if (advance_in) begin
-      in_kind   <= skid_valid ? skid_kind   : fs_kind;
+      in_kind   <= fs_kind_t'(skid_valid ? skid_kind : fs_kind);
       in_half   <= skid_valid ? skid_half   : fs_half;
       in_record <= skid_valid ? skid_record : fs_record;
     end
