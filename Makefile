@@ -100,14 +100,20 @@ pack: $(FLOW)/d2db.json
 # full place and route, outside CI
 FLOORPLAN   := flow/floorplan.py
 
+# nextpnr exits with an error when a clock misses, after it has routed and
+# written the configuration; scripts/route_check.py passes such a run and
+# fails any other error, and make pnr gives the timing verdict.
 route: $(FLOW)/d2db.json
-	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) --out $(FLOW)/seed$(SEED)/d2db.config -- \
-	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
+	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) flow/placement_cells.py scripts/route_check.py \
+	  --out $(FLOW)/seed$(SEED)/d2db.config -- \
+	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && rm -f $(FLOW)/seed$(SEED)/d2db.config $(FLOW)/seed$(SEED)/pnr.log && \
+	    PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
 	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --pre-route flow/placement_cells.py \
 	    --textcfg $(FLOW)/seed$(SEED)/d2db.config \
 	    --report $(FLOW)/seed$(SEED)/report.json --detailed-timing-report \
 	    --placed-svg $(FLOW)/seed$(SEED)/placement.svg \
-	    --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1'
+	    --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1; \
+	    $(PYTHON) scripts/route_check.py $(FLOW)/seed$(SEED) $$?'
 
 # the timing verdict of a routed seed
 pnr: route
