@@ -334,3 +334,29 @@ the reference alone. On the random bands it still misses pairs (1 of 2,048
 bins of the random band, 59 of 2,048 of the pairing stress band), which
 costs cycles but no code. The whole chip has not been synthesized with the
 four-way canceller, whose two extra EBRs it has to find room for.
+
+## Registered controls (bench on the release RTL)
+
+`BUILD=build/ubin tb/unit/binning/run.sh` on the tree of 86741c1, with
+the figure decoder's skid select written as an if-else instead of the
+cast (the same logic; the cast came after the run): the four-state reset
+check, the figure path on three seeds (192,937 to 213,465 stored pieces
+a seed, all as the model), the scheduler reference against the model,
+pairing on every band of the rate gate, and every render run token for
+token as the reference all pass. The worst pattern, slant45n-gap at
+(128, 0), takes 1,105,099 cycles against the model's 1,104,564 (1.0005),
+as before; every pattern band is within 1.0005 to 1.0047 of the model.
+
+Of the planted faults, group_mask, claim_tie, serial_load, two_ways and
+age are caught, and **phase is not caught**: with the canceller's issue
+phase taken from the last issue instead of running freely, no run brings
+a vertex three cycles behind the one ahead, so the `issue_phase`
+assertion never fires and the tokens match. The script stops at that
+fault, so `untyped` was run by hand with the same edit and listing and is
+caught (406 units differ). On the RTL of 05fd58d the phase fault is
+caught (the assertion fires at 3,436,335 ns of the random listing), and
+with that commit's bin fetch in the new tree it is caught again, so the
+change of bin fetch's timing (its registered start, abort and band
+buffer flags) moved the piece stream off the cadence that exposed it.
+Runs with other SRAM latencies (19, 21, 22) and stall rates did not
+expose it either. The fault stays in the bench as a miss.

@@ -381,13 +381,11 @@ seed 4  band control, the same path from (87,40) to (90,53)                  12.
 ```
 
 Band control is placed in two clusters, one beside the link at the top
-right and one at x = 85 to 100, y = 35 to 55 between the lane parts
-(`placement_run7_seed1.png`). Its decision to act on a message reaches
+right and one at x = 85 to 100, y = 35 to 55 between the lane parts. Its decision to act on a message reaches
 the registers of the band being loaded over hops of 3 to 4.5 ns within the
 lower cluster, which is about 20 rows tall. The render core's own endpoints arrive by 8.5 ns on seeds 1, 3 and
-4. The placement picture of seed 1, by unit, is `placement_run7_seed1.png`,
-with the colours of the fourth run; it replaces the pictures of the
-earlier runs.
+4. The placement picture of this run's seed 1 was replaced by that of the
+committed seed of the ninth run.
 
 ## Eighth run: band-rate controls registered at their inputs
 
@@ -460,3 +458,82 @@ design, and the committed floorplan stays as it is: the render parts'
 block RAMs and multipliers and the combiner's multipliers on fixed sites,
 everything else left to the placer. The units' interfaces are registered
 at both ends instead. The region script was not committed.
+
+## Ninth run: act and abort registered, FIFO address copies
+
+Commit 355de01 adds to the eighth run's tree the fixes of its worst
+paths: band control decides an act a cycle before it carries it out and
+keeps registered copies of its CRC counter compares, bin fetch takes a
+start from a registered busy flag, each lane group of the scheduler takes
+the abort from a kept register of its own, and every asynchronous FIFO
+reads its RAM from a kept copy of the read pointer. Synthesis gives 32,287
+LUT4, 9,214 CCU2C and 50,662 flip-flops; the chip places 59,355
+TRELLIS_COMB (70%), 50,531 TRELLIS_FF (60%), 164 DP16KD and 101
+MULT18X18D. Same flow, routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 99.6 | 176.9 | 176.1 | 188.4 | 116.9 | 235 s |
+| 2 | 92.6 | 157.1 | 180.0 | 192.1 | 114.4 | 200 s |
+| 3 | **108.0** | 197.2 | 181.7 | 141.7 | 104.3 | 269 s |
+| 4 | 94.5 | 170.3 | 166.2 | 167.1 | 114.5 | 298 s |
+
+All four seeds routed. clk_core fails on every seed and is the only
+failure: every other clock passes, no hold violation is reported or
+bounded, the SRAM write transfer takes 2.45 to 3.18 ns against 3.33 ns
+(the fall-to-capture and capture-to-rise transfers at most 2.15 and
+1.84 ns against 4.17 and 5.83 ns, hold margins at least 3.44, 2.74 and
+1.14 ns), and all 41 crossings are within their bounds. Seed 3 is now
+the committed seed, since it gives the highest core clock. Band control
+no longer appears among the critical paths:
+
+```
+seed 1  bin fetch: ring_aptr -> descriptor ring (DPRAM) -> count == 0 -> last bin -> rend_fetched   10.04 ns, 7 LUTs
+seed 2  scheduler group 0: output room -> queue_pop -> head register enables (44,90)                10.79 ns, 1 LUT, 7.01 ns on one net
+seed 3  scheduler: queue_wptr (59,76) -> r5_any -> hold_incoming (30,81) -> queue_wptr enable      9.26 ns, 3 LUTs, 8.33 ns routing
+seed 4  scheduler claims: room (17,90) -> quad_buf (70,90) -> claim -> gap -> room (14,91)          10.58 ns, 6 LUTs
+```
+
+### Before and after
+
+| seed | seventh run, a99b20c | eighth run | ninth run, 355de01 |
+|---|---|---|---|
+| 1 | 100.1 | 100.5 | 99.6 |
+| 2 | not routed | 97.1 | 92.6 |
+| 3 | 98.0 | 89.7 | **108.0** |
+| 4 | 81.4 | 98.4 | 94.5 |
+| other clocks | met | clk_sram 149.99 on seed 4 | met |
+
+clk_core in MHz against 112.5. At 108.0 MHz the model gate's worst
+pattern (slant45n-gap, 1,104,564 cycles for its pixels at 6.675 Mpx/s at
+112.5 MHz) gives 6.41 Mpx/s, 6.8% over the line rate against the plan's
+10%; at 99.6 MHz it gives 5.91 Mpx/s, under the line rate.
+
+### The core clock stays missed
+
+This is the third approach to the core clock on the six-lane chip, after
+the render core's copies and floorplan (fourth to sixth runs) and the
+scheduler's own abort register (seventh run): register every band-rate
+control where it crosses the die, and take band control's and bin fetch's
+decisions from registers (eighth and ninth runs). Each approach removed the
+paths it aimed at, and the best routed figure is now 108.0 MHz (seed 3 of
+355de01), with 92.6 to 99.6 MHz on the other seeds. What limits the chip
+now is the scheduler: it spreads over x = 6 to 69 at the bottom of the
+device, its two lane groups and the claim logic they share sit up to 55
+columns apart, and its head register's 140 enables hang on one net. A
+further change would need one of:
+
+- the scheduler's claims taken a cycle after they are decided, which
+  changes the schedule and must pass the model gate again, whose margin is
+  1.1% against 6.6 Mpx/s;
+- the two lane groups' scanners and queues held next to each other and to
+  the claim logic, which needs region constraints the placer keeps
+  (eighth run: the committed placer does not);
+- the head register loaded from a few kept copies of its enable, and bin
+  fetch's ring carrying its empty and last-bin flags, so that those two
+  paths are one or two LUTs deep.
+
+The placement picture of the committed seed, by unit, is
+`placement_release_seed3.png` (colours as in the fourth run; band control
+is black, the scheduler and bin fetch blue). It replaces the picture of the
+seventh run.

@@ -324,3 +324,44 @@ unchanged:
   on its four random sets, and `faults` catches 9 of 9 on e7a9896.
   `latency` shows lane 0's pixel after edge 59, two edges later than
   before.
+
+## Registered band-rate controls and the staged CI
+
+On the RTL of 4303744 (band control's input registers and four-cycle
+settle, bin fetch's registered start, the band buffer's claim registers,
+the figure decoder's skid register, the lane groups' abort registers):
+`make -C tb/top ci` passed 46 of 46 in 380 s on 10 jobs and `make -C tb/top
+long` 19 of 19 in 264 s on 10 jobs, every `worst_density` band exact in all
+64 frames with no fault. On 355de01 (band control's registered act, the
+CRC compare copies, the FIFO address copies, and the band act and FIFO
+address checks bound in), 46 of 46 in 331 s on 12 jobs and 19 of 19 in
+292 s on 12 jobs. `make -C tb/top reset4` passes on the working tree of
+355de01 in 52 s. The band control unit bench (`tb/unit/band_ctrl/run.sh`)
+passes all its cases on 355de01.
+
+The settle check of `tb/top/checks.sv` was shown to fail.
+`scripts/settle_fault.py --settle N` copies the tree with band control's
+settle shortened from 4 to N, builds the testbench and runs six CI runs:
+
+```
+settle 2:  reset_sram, sync_lost, pause_timeout, reset_link and directed 8 stopped by the check
+           (render settle: band control looked at a rend_idle formed before bin fetch and the
+           scheduler held the abort); smoke, which aborts nothing, passed
+settle 3:  nothing stopped: band control then looks at rend_idle in the first cycle that shows
+           the units' registers, with no cycle to spare
+```
+
+Two earlier forms of the check did not fail at a settle of 2 or 1 and
+were replaced: one checked only the acts on `rend_idle` (which come once
+it is high, by then fresh), and one its value after the event (low
+anyway while bin fetch drains). Read from the RTL, a settle of 1 lets a
+stale `rend_idle` through when an SRAM reset aborts a render in the cycle
+after its start, which no CI run brings about; the present check follows
+the units' registers rather than `rend_idle`'s value, so it fails at a
+settle of 2 in every run with an abort.
+
+`make ci` now runs its stages side by side (`scripts/release.py`). On a
+clean clone of 9019cd1, `.ci/run` with an empty HOME took 7 minutes 58
+seconds while one synthesis ran beside it: synthesis 242 s, the testbench
+build 104 s, the CI set 349 s on 10 jobs, the planted faults 193 s (5 of
+5 caught), pack 12 s, lint 22 s. No CI run was moved to the long set.
