@@ -394,26 +394,32 @@ transfers.
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below are those of the seventh full run (commit a99b20c, seeds
-1, 3 and 4, run record "Full place and route of the whole design"), as
-``scripts/report_timing.py`` reports them. Seed 2 did not route. No seed
-reports a hold violation.
+The figures below are those of the release run of commit a329910 (the
+place-and-route seeds of ``make release``, which reproduce the ninth run of
+"Full place and route of the whole design"), as ``scripts/report_timing.py``
+reports them. Seed 3 is the committed seed. No seed reports a hold
+violation.
 
-============  ==========  ==========  ==========  ==========
-net           target      seed 1      seed 3      seed 4
-============  ==========  ==========  ==========  ==========
-rgmii_rxc     125 MHz     159.7 MHz   177.7 MHz   165.6 MHz
-clk_tx        125 MHz     161.4 MHz   176.6 MHz   184.8 MHz
-clk_core      112.5 MHz   100.1 MHz   98.0 MHz    81.4 MHz
-clk_sram      150 MHz     160.8 MHz   166.5 MHz   186.6 MHz
-clk_link      60 MHz      102.8 MHz   98.5 MHz    102.7 MHz
-============  ==========  ==========  ==========  ==========
+============  ==========  ==========  ==========  ==========  ==========
+net           target      seed 1      seed 2      seed 3      seed 4
+============  ==========  ==========  ==========  ==========  ==========
+rgmii_rxc     125 MHz     188.4 MHz   192.1 MHz   141.7 MHz   167.1 MHz
+clk_tx        125 MHz     176.1 MHz   180.0 MHz   181.7 MHz   166.2 MHz
+clk_core      112.5 MHz   99.6 MHz    92.6 MHz    108.0 MHz   94.5 MHz
+clk_sram      150 MHz     176.9 MHz   157.1 MHz   197.2 MHz   170.3 MHz
+clk_link      60 MHz      116.9 MHz   114.4 MHz   104.3 MHz   114.5 MHz
+============  ==========  ==========  ==========  ==========  ==========
 
 clk_tx90, clk_sram_cap and clk_link90 have no paths of their own. The three
-phase-related transfers take at most 2.40, 1.99 and 1.71 ns against their
+phase-related transfers take at most 3.18, 2.15 and 1.84 ns against their
 setup limits of 3.33, 4.17 and 5.83 ns, and their hold margins from minimum
-delays are at least 3.43, 2.74 and 1.14 ns. clk_core misses its frequency on
-every seed, which is the open timing target of the design.
+delays are at least 3.44, 2.74 and 1.14 ns. Of the 41 crossings, the 28
+with a routed path in nextpnr's detailed report are within their bounds on
+every seed; four reset crossings (into the SRAM queue, the link control,
+``u_rst_rx`` and the transmit FIFO) have no path in that report and are not
+measured, and ten (block RAM ports and pin inputs) carry no routed bound.
+clk_core misses its frequency on every seed, which is the open timing
+target of the design.
 
 .. include:: spec/formats.rst
 .. include:: spec/host.rst

@@ -409,8 +409,10 @@ flow, routed Fmax in MHz:
 All four seeds routed, in 4 to 6 minutes. clk_core fails on every seed and
 clk_sram on seed 4 by 0.02 MHz. `scripts/report_timing.py` finds no hold
 violation reported or bounded, the SRAM phase transfers within their
-limits (write transfer 1.87 to 2.51 ns against 3.33 ns) and all 41
-crossings within their bounds on every seed. The worst core paths, with
+limits (write transfer 1.87 to 2.51 ns against 3.33 ns) and the 28
+crossings that have a routed path in nextpnr's report within their bounds
+on every seed (of the 41 rows, four reset crossings have no path in the
+report and ten block RAM and pin rows carry no routed bound). The worst core paths, with
 the RTL line of each end from the netlist's `src` attributes:
 
 ```
@@ -483,7 +485,9 @@ failure: every other clock passes, no hold violation is reported or
 bounded, the SRAM write transfer takes 2.45 to 3.18 ns against 3.33 ns
 (the fall-to-capture and capture-to-rise transfers at most 2.15 and
 1.84 ns against 4.17 and 5.83 ns, hold margins at least 3.44, 2.74 and
-1.14 ns), and all 41 crossings are within their bounds. Seed 3 is now
+1.14 ns), and the 28 crossings with a routed path in the report are
+within their bounds (four reset rows have none, ten carry no routed
+bound). Seed 3 is now
 the committed seed, since it gives the highest core clock. Band control
 no longer appears among the critical paths:
 
@@ -532,6 +536,21 @@ further change would need one of:
 - the head register loaded from a few kept copies of its enable, and bin
   fetch's ring carrying its empty and last-bin flags, so that those two
   paths are one or two LUTs deep.
+
+### Attempt that did not land: the scheduler's block RAMs pinned
+
+On the netlist of 355de01, unchanged, `flow/floorplan.py` was extended to
+put the scheduler's ten block RAMs (three per lane group, four for the
+canceller) on the free sites of rows y = 70 and 82 at x = 58 to 69,
+between the lane parts of columns 1 and 2 and next to the render core's
+vertex inputs, so that its logic would gather there. The placer's
+estimate of clk_core rose to 100.9, 95.7, 97.8 and 99.0 MHz on seeds 1 to
+4, against 90.4, 87.6, 85.4 and 83.7 MHz without the pins. Routing did not
+converge: router2's overused wires rose from about 1,600 to between 2,815
+and 4,831 at iterations 51 to 64, after 20 minutes of routing, where the
+ninth run had finished by iteration 61, and the runs were stopped. The
+scheduler's logic then sits in the routing channel between the lane parts,
+which the parts' own nets already fill. The change was not committed.
 
 The placement picture of the committed seed, by unit, is
 `placement_release_seed3.png` (colours as in the fourth run; band control
