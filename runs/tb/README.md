@@ -365,3 +365,19 @@ clean clone of 9019cd1, `.ci/run` with an empty HOME took 7 minutes 58
 seconds while one synthesis ran beside it: synthesis 242 s, the testbench
 build 104 s, the CI set 349 s on 10 jobs, the planted faults 193 s (5 of
 5 caught), pack 12 s, lint 22 s. No CI run was moved to the long set.
+
+`.ci/run` again on a clean clone of fbb8994 with an empty HOME: 8 minutes
+6 seconds, while the release run's coverage stage ran beside it on 4
+cores. Stage times: synthesis 216 s, testbench build 76 s, CI set 394 s on
+10 jobs (46 of 46), planted faults 172 s (5 of 5), pack 11 s, lint 17 s,
+model tests 16 s, Python tests 38 s.
+
+## Release run
+
+`make release` on a clean clone of a329910 (`runs/release`): the long set
+19 of 19 in 639 s on 4 jobs, every `worst_density` band exact with no
+fault; coverage 94.6% (1,753 of 1,854 lines) over the CI set, 46 of 46
+passing under coverage; the netlist smoke test `id` and `smoke` passing
+(both bands of `smoke` exact, 1,081 s); the four-state run 19 of 19
+outputs known; the settle check caught with the settle shortened to 2 in
+5 of 6 runs.

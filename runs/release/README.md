@@ -1,0 +1,65 @@
+# Release 1.0 run
+
+## Command and commit
+
+```
+git clone <repository> rel && cd rel      # commit a329910, build/ absent
+make release                              # scripts/release.py release --out build/release
+```
+
+Run on this machine (15 cores) from a clean clone of a329910, with
+`build/` absent, the Debian package rumur installed and NumPy 2.4.6 in the
+Python on PATH. It took 4,227 s (70 minutes 27 seconds) of wall time and
+ended `release: 18 passed, 4 failed`. The four failures are the timing
+verdicts of the four seeds, which fail on clk_core alone. A `.ci/run` on a
+clean clone of fbb8994 ran beside its last stage (coverage).
+
+a329910 is the commit of the core-clock attempt of the ninth chip run
+(RTL of 355de01). The commits after it change documents, and one line of
+RTL: 86741c1 casts the figure decoder's skid select for Icarus, and the
+synthesized netlist of that tree, compared with `scripts/compare_netlists.py`
+without source-line attributes, is identical to the release run's.
+
+## Stages
+
+| stage | result | start (s) | time (s) | a few lines of its log |
+|---|---|---|---|---|
+| model-build | pass | 0 | 7 | model library and tools |
+| pins | pass | 0 | 1 | `pins: 91 ports, 91 located, 0 errors` |
+| synth | pass | 0 | 211 | 32,287 LUT4, 9,214 CCU2C, 50,662 TRELLIS_FF, DP16KD 164 of 208, MULT18X18D 101 of 156 |
+| netlist | pass | 7 | 1,841 | `PASS id` 28.2 s, `PASS smoke` 1,081.1 s: both bands 64 of 64 frames exact, 6,604 SRAM reads and writes, no contention |
+| tb-build | pass | 216 | 106 | Verilator build of the RTL testbench with the three bound checks |
+| route-1 to route-4 | pass | 211 to 242 | 846 to 963 | each seed routed; nextpnr exits 1 for the missed clk_core, which `scripts/route_check.py` accepts as routed |
+| timing-1 | fail | 1,057 | 3 | `clk_core 99.56 MHz target 112.51 FAIL`; `timing: 8 clocks, 41 crossings, 3 transfers, 1 failures` |
+| timing-2 | fail | 1,174 | 3 | `clk_core 92.64 MHz target 112.51 FAIL`; 1 failure |
+| timing-3 | fail | 1,099 | 2 | `clk_core 107.96 MHz target 112.51 FAIL`; 1 failure |
+| timing-4 | fail | 1,142 | 2 | `clk_core 94.52 MHz target 112.51 FAIL`; 1 failure |
+| bit | pass | 1,099 | 3 | `ecppack --compress --input build/flow/seed3/d2db.config --bit build/flow/d2db.bit` |
+| flash-image | pass | 1,102 | 1 | update and golden 1,668,135 bytes (CRC 0x8c1900b8) at 0x000000 and 0xc00000, jump at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes |
+| tb-long | pass | 323 | 649 | `19 passed, 0 failed`; `worst_density` seeds 20 and 60 to 63, 40.9 to 41.2 ms simulated, 0 errors |
+| coverage | pass | 972 | 3,254 | CI set 46 of 46 with line coverage; `line coverage 94.6% over 45 runs, release target 90%: met` (1,753 of 1,854 lines) |
+| reset4 | pass | 0 | 47 | `PASS four-state reset run, 19 control outputs known for 30 us` |
+| settle-fault | pass | 0 | 216 | settle 4 -> 2: `caught by 5 of 6 tests` (smoke, which aborts nothing, passes) |
+| model | pass | 0 | 380 | 15 of 15: `band_safety` no error in 4,694,999 states, `band_recovery` 705,543, `fill_pipeline` 58,380; every variant fails as expected |
+| model-gate | pass | 1,060 | 6 | `gate at 112.5 MHz: PASS, worst 6.675 Mpx/s, margin +1.1% against 6.6 Mpx/s` |
+| accuracy | pass | 7 | 235 | `bars: peak < 0.4%, rms < 0.1% of clear-field intensity; 0 failing`; worst peak 0.2421% (accept_jogs, attpsm), worst RMS 0.0265% (accept_line_space, binary) |
+
+Every other clock, transfer and hold check passes on all four seeds
+(`runs/pnr`, ninth run, which the release reproduces to the hundredth of a
+MHz: the netlist is identical and nextpnr is deterministic for a seed).
+
+## Not run, and runs that came before
+
+- Nothing was left out: every stage of the release plan ran.
+- Not part of `make release`, so not in this run: the unit benches
+  (`tb/unit/*/run.sh`), the render core and unit out-of-context runs, and
+  the CI stages that `make release` does not repeat (lint, the crossing
+  plan, the model and Python tests, pack, the planted faults), which `make
+  ci` ran on a clean clone of fbb8994 (`runs/tb`).
+- A first release run on a clean clone of 6a4c02f (the same RTL) stopped
+  at its route stages: nextpnr exits with an error when a clock misses,
+  so all four were reported failed although each seed had routed, and the
+  timing verdicts, the bitstream and the flash image did not run. a329910
+  added `scripts/route_check.py`, and that run was stopped by hand after
+  31 minutes with the netlist and coverage stages still running. Its other
+  stages passed with the figures above.
