@@ -413,6 +413,8 @@ parts    columns, x    multiplier row      block RAM rows
 The combiner's five multipliers sit side by side in the middle of row
 y = 10, which no part uses (x = 54 to 63), so that the combiner's adders
 gather beside them. All other logic of the core is left to the placer.
+Where the placer puts the other units, and why region constraints are not
+used for them, is in the floorplan document (``doc/floorplan.rst``).
 
 Layers
 ------
