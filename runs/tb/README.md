@@ -370,7 +370,9 @@ build 104 s, the CI set 349 s on 10 jobs, the planted faults 193 s (5 of
 6 seconds, while the release run's coverage stage ran beside it on 4
 cores. Stage times: synthesis 216 s, testbench build 76 s, CI set 394 s on
 10 jobs (46 of 46), planted faults 172 s (5 of 5), pack 11 s, lint 17 s,
-model tests 16 s, Python tests 38 s.
+model tests 16 s, Python tests 38 s. On a clean clone of 0cf9b5c, with
+nothing else running, it took 9 minutes 22 seconds, 11 of 11 stages
+passing.
 
 ## Release run
 
