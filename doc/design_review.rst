@@ -285,16 +285,21 @@ covers it.
        top-level testbench on every change; place and route of the chip
        (runs/pnr).
    * - R27
-     - A fault of a loading half (an SRAM reset, or its band dying) in the
-       cycle of that half's ``bin_done`` took the fault branch, and the
+     - A loading half whose ``bin_done`` came while the SRAM was down, or in
+       the cycle of a fault of its band, took the fault branch, and the
        ``bin_done``, which is not repeated, was lost: the half stayed
-       loading and no band could use it again until a core reset.
+       loading and no band could use it again until a core reset. An SRAM
+       outage longer than the binner's answer to CLOSE or ABORT is enough.
      - high
      - The loading half takes ``bin_done`` first and frees itself when a
-       fault falls in the same cycle, as a fault before ``bin_done`` does.
-     - Found by reading band control while adding its input registers. No
-       test places the two events in one cycle; the band protocol model
-       treats them as two events, either order freeing the half.
+       fault holds in the same cycle, as a fault before ``bin_done`` does.
+     - Found by reading band control while adding its input registers. The
+       band control unit bench's ``sram_down_at_done`` drops the SRAM for
+       40 cycles from the cycle of the first ``bin_done`` and requires
+       both halves free at the end and the later bands whole; it fails on
+       the band control of 05fd58d (a half left loading). The band protocol
+       model treats the two as events in either order, each freeing the
+       half.
    * - R28
      - Band control, bin fetch, the band buffer, the figure decoder and the
        scheduler sit across the die from one another, and decisions taken on

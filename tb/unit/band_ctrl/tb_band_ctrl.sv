@@ -126,6 +126,11 @@ module tb_band_ctrl;
   logic         done_overflow [$];
   int           overflow_band = -1;
   int           done_count = 0;
+  // the SRAM goes down for sram_drop_cycles in the cycle of bin_done
+  // number sram_drop_done (counted from 0), or never when negative
+  int           sram_drop_done = -1;
+  int           sram_drop_cycles = 40;
+  int           sram_down_left = 0;
 
   always @(negedge clk) begin
     bin_done     = 1'b0;
@@ -151,10 +156,18 @@ module tb_band_ctrl;
         end
       endcase
     end
+    if (sram_down_left > 0) begin
+      sram_down_left--;
+      if (sram_down_left == 0) sram_up = 1'b1;
+    end
     if (done_wait.size() > 0) begin
       if (done_wait[0] == 0) begin
         bin_done     = 1'b1;
         bin_overflow = done_overflow[0];
+        if (done_count == sram_drop_done) begin
+          sram_up        = 1'b0;
+          sram_down_left = sram_drop_cycles;
+        end
         void'(done_wait.pop_front());
         void'(done_overflow.pop_front());
         done_count++;
@@ -542,6 +555,8 @@ module tb_band_ctrl;
     first_fault.delete();
     starts.delete();
     overflow_band   = -1;
+    sram_drop_done  = -1;
+    done_count      = 0;
     host_hold_band  = -1;
     host_hold_kind  = 3'd0;
     host_hold_seq   = 0;
@@ -736,6 +751,23 @@ module tb_band_ctrl;
     want = '{0: 64, 1: 0, 2: 64};
     check_bands(name, want);
     check_count(name, "BANDS_RENDERED", rendered, 2);
+
+    // The SRAM goes down in the cycle of band 0's bin_done (design review
+    // R27): the loading half must be freed although bin_done comes once,
+    // so both halves are free at the end and the bands after the outage
+    // render whole.
+    name = "sram_down_at_done";
+    reset_all();
+    sram_drop_done = 0;
+    for (int b = 0; b < 6; b++) queue_band(b, 5);
+    for (int b = 0; b < 6; b++) script.push_back('{b, "", 0});
+    repeat (300) @(negedge clk);
+    run_comparator();
+    finish_case(name);
+    if (dut.half_state[0] != 2'd0 || dut.half_state[1] != 2'd0)
+      fail($sformatf("%s: halves left in states %0d and %0d", name, dut.half_state[0], dut.half_state[1]));
+    want = '{4: 64, 5: 64};
+    check_bands(name, want);
 
     // lost wide sync: only band 1 is lost, band 2 renders in time
     name = "lost_wide_sync";

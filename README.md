@@ -147,8 +147,6 @@ details where one is named.
   parser, so the message that would let a band start waits behind it; the
   host must not send a third band while the renderer cannot start one
   (design review R30, `doc/interface.rst`). No test covers it.
-- A fault of a loading half in the same cycle as its `bin_done` now frees
-  the half (design review R27); no test brings the two into one cycle.
 - After a link reset, lines requested while no band is open are answered
   faulted with band number 0, where the link specification keeps the last
   number; and after a link reset that ends inside a wide sync or its band

@@ -383,3 +383,14 @@ passing under coverage; the netlist smoke test `id` and `smoke` passing
 (both bands of `smoke` exact, 1,081 s); the four-state run 19 of 19
 outputs known; the settle check caught with the settle shortened to 2 in
 5 of 6 runs.
+
+## Band control unit bench: the lost bin_done
+
+`tb/unit/band_ctrl/run.sh` gained the case `sram_down_at_done` (design
+review R27): the SRAM goes down for 40 cycles from the cycle of band 0's
+`bin_done`, with six bands queued. On 1605f2c's band control all cases
+pass; bands 0 and 1 are lost and bands 2 to 5 render whole, and both
+halves are free at the end. Run against the band control of 05fd58d
+(`run.sh /tmp/band_ctrl_05fd58d.sv`, the file taken with `git show`), the
+case fails: `sram_down_at_done: halves left in states 0 and 1`, one half
+still loading because its `bin_done` came while the SRAM was down.
