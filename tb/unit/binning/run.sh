@@ -150,8 +150,12 @@ unit=vertex_cancel plant two_ways "s/usable\[w\] = s3_open\[w\] \&\&/usable[w] =
 # a new vertex takes the lowest free way, even below an older one of its key
 unit=vertex_cancel plant age "s/ \&\& (s3_same >> (w + 1)) == '0;/;/" "differ from the reference" "$out/pairing.txt"
 # vertices issue on any cycle, so a read can miss the write of the vertex
-# three cycles ahead
-unit=vertex_cancel plant phase "s/phase <= !phase;/phase <= issue;/" "a vertex three cycles behind"
+# three cycles ahead. The fault shows only when a piece reaches an empty
+# queue one cycle after the last vertex of the one before, so the SRAM
+# answers are stalled often enough for the queue to run dry; at the
+# default stall rate bin fetch's cadence never lines a piece up that way.
+unit=vertex_cancel plant phase "s/phase <= !phase;/phase <= issue;/" "a vertex three cycles behind" \
+  "$out/random.txt" +stall_rsp=50
 # the bucket leaves out the type
 unit=vertex_cancel plant untyped "s/ ^ {key.vtype, 7'd0}//" "differ from the reference" "$out/pairing.txt"
 echo "binning: all passed"

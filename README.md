@@ -137,11 +137,10 @@ details where one is named.
   does, but no proof covers other inputs (`runs/binning`).
 - With per-lane culling, the side and edge skips of the schedule never
   remove a token (`doc/model.rst`), so the scheduler implements neither.
-- The binning unit bench no longer catches its planted canceller phase
-  fault on the release RTL: bin fetch's new registered controls moved the
-  piece stream off the cadence that exposed it, and the bench stops at
-  that fault (`runs/binning`, last section). The `issue_phase` assertion
-  stays in the RTL and in every top-level run.
+- The binning unit bench's planted canceller phase fault shows only with
+  the SRAM answers stalled half the time since bin fetch's controls were
+  registered, so that plant now runs with that stall rate; at the default
+  rate it is missed (`runs/binning`, last section).
 - A BAND_BEGIN that arrives while both halves hold ready bands and no band
   can start (a load open, tables invalid or CONTROL bit 0 clear) holds the
   parser, so the message that would let a band start waits behind it; the

@@ -348,15 +348,22 @@ token as the reference all pass. The worst pattern, slant45n-gap at
 as before; every pattern band is within 1.0005 to 1.0047 of the model.
 
 Of the planted faults, group_mask, claim_tie, serial_load, two_ways and
-age are caught, and **phase is not caught**: with the canceller's issue
-phase taken from the last issue instead of running freely, no run brings
+age were caught, and **phase was not caught**: with the canceller's issue
+phase taken from the last issue instead of running freely, no run brought
 a vertex three cycles behind the one ahead, so the `issue_phase`
-assertion never fires and the tokens match. The script stops at that
-fault, so `untyped` was run by hand with the same edit and listing and is
+assertion never fired and the tokens matched. The script stops at that
+fault, so `untyped` was run by hand with the same edit and listing and was
 caught (406 units differ). On the RTL of 05fd58d the phase fault is
 caught (the assertion fires at 3,436,335 ns of the random listing), and
 with that commit's bin fetch in the new tree it is caught again, so the
-change of bin fetch's timing (its registered start, abort and band
-buffer flags) moved the piece stream off the cadence that exposed it.
-Runs with other SRAM latencies (19, 21, 22) and stall rates did not
-expose it either. The fault stays in the bench as a miss.
+change of bin fetch's timing moved the piece stream off the cadence that
+exposed it. Other SRAM latencies (19, 21, 22) and vertex or read stalls
+did not expose it; SRAM answers stalled half the time (`+stall_rsp=50`)
+did, because the canceller's queue then runs dry and a piece can reach it
+one cycle after the last vertex of the one before. The correct design
+passes the same run token for token (44,013 units).
+
+The phase plant now runs with `+stall_rsp=50`. On f5e48c3 with that
+change (`BUILD=build/ubin2`), the whole bench ends `binning: all passed`:
+the same results as above, and all seven planted faults caught, phase by
+the `issue_phase` assertion at 37,075 ns.
