@@ -525,3 +525,25 @@ that each is defined once. The netlist runs
 about 30 times slower than the RTL. Synthesis takes about 5 minutes, the
 Verilator build about 10 and ``smoke`` about 12, so the whole run takes
 about half an hour; it belongs to a release, not to CI.
+
+Port traces against an earlier tree
+-----------------------------------
+
+A change made for timing alone must leave every unit's ports as they were,
+cycle for cycle. ``scripts/port_trace.py`` checks that on top-level tests.
+It reads the ports of the main units (bin fetch, scheduler, band control,
+binner, clipper, figure decoder, canceller, the host's frame builder,
+counters, loader, parser and registers, link control, the SRAM queue, and
+every handshake and asynchronous FIFO) with yosys, generates a recorder for
+each that is bound into the unit, and builds the testbench twice, once
+from each RTL tree. Each recorder writes the unit's outputs on every rising
+edge of each of its clocks at which one of them changed. The script runs
+the given tests on both builds and fails on any difference, a missing
+recording or a test that fails on either tree:
+
+    python3 scripts/port_trace.py --ref OLD/rtl --new rtl --out DIR "smoke --seed 1" "stalls --seed 3"
+
+Inputs are not recorded, and the units outside the list (the render core,
+the SRAM controller, the synchronizers) are not compared. An output
+delayed by one cycle in the scheduler's idle flag is found on ``smoke``,
+``stalls`` and ``reset_core``, which all pass on that tree.

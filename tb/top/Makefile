@@ -124,5 +124,17 @@ reset4: $(RTL_SRC) $(PRIMS) $(HERE)/tb_reset.sv
 	vvp -n $(BUILD)/reset4/tb_reset.vvp | tee $(BUILD)/reset4/run.log
 	@grep -q "^PASS" $(BUILD)/reset4/run.log
 
+# testbench with port recorders bound into the RTL tree TRACE_RTL
+# (scripts/port_trace.py generates TRACE_SV)
+TRACE_RTL  ?= $(ROOT)/rtl
+TRACE_PKGS := $(TRACE_RTL)/common/d2db_pkg.sv $(filter-out $(TRACE_RTL)/common/d2db_pkg.sv,$(sort $(wildcard $(TRACE_RTL)/*/*_pkg.sv)))
+TRACE_SRC  := $(TRACE_PKGS) $(filter-out $(TRACE_PKGS) $(TRACE_RTL)/top/d2db_top.sv $(TRACE_RTL)/top/ecp5_cells.sv,$(sort $(wildcard $(TRACE_RTL)/*/*.sv)))
+
+trace: $(MODEL_LIB)
+	@test -n "$(TRACE_SV)" || { echo "trace: TRACE_SV not set"; exit 1; }
+	@mkdir -p $(BUILD)/trace
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/trace/obj -o $(BUILD)/trace/d2db_tb $(TRACE_SRC) $(PRIMS) $(HERE)/checks.sv \
+	  $(TRACE_SV) $(TB_SRC) > $(BUILD)/trace/build.log 2>&1 || { tail -40 $(BUILD)/trace/build.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD)
