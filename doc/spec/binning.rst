@@ -325,7 +325,20 @@ would idle for those 80 cycles.
 Every value that the claims read is a register: whether each group's bin and
 the bin after it are loaded, and per buffer whether at least one, two or
 three pairs are left. The counts after a claim are chosen from values
-prepared from the registers, so no adder follows a claim.
+prepared from the registers, so no adder follows a claim. The claims sit
+between the two groups and their result goes back into both in the same
+cycle, so they read copies of each group's scan state (scanning, credit
+left, last word) that are kept beside them.
+
+Each group's held word, word queue and head are about 190 bits wide and
+are placed over a wide area. They are cut into four slices of about 45
+bits, and each slice keeps its own copy of the control state (held and
+head flags, queue pointers and level, the output queue's room) and forms
+its own enables. The copies start equal and see the same inputs, so they
+stay equal, and slice 0's copy drives the rest of the group. The keep mask
+of the head, which changes on every send, lives once, beside the token
+multiplexer. The empty last token that closes a unit after an abort repeats
+the newest entry of the output queue.
 
 Loading and cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~~

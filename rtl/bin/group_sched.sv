@@ -350,13 +350,16 @@ module group_sched
     logic       at_end;
     logic       bin_empty;
     logic       odd_count;
+    logic [5:0] word_next;      // word + 1
     logic       has_credit;
     logic       issue;
+    logic       at_end_next;
+    logic       credit_next;
 
     assign issue        = scanning && has_credit;
-    assign want[s]      = !scanning || (issue && at_end);
     assign scan_busy[s] = scanning;
     assign scan_buf[s]  = unit_buf;
+    assign at_end_next  = claim[s] ? meta_single[claim_buf[s]] : issue ? word_next == last_word : at_end;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) scanning <= 1'b0;
@@ -369,14 +372,34 @@ module group_sched
         unit_buf  <= claim_buf[s];
         unit_pair <= claim_pair[s];
         word      <= '0;
+        word_next <= 6'd1;
         last_word <= meta_last_word[claim_buf[s]];
-        at_end    <= meta_single[claim_buf[s]];
         bin_empty <= meta_empty[claim_buf[s]];
         odd_count <= meta_odd[claim_buf[s]];
       end else if (issue) begin
-        word   <= word + 1'b1;
-        at_end <= word + 6'd1 == last_word;
+        word      <= word_next;
+        word_next <= word_next + 1'b1;
       end
+
+    always_ff @(posedge clk) at_end <= at_end_next;
+
+    // The claims sit between the two groups and loop back into both within
+    // a cycle, so they read copies of the scan state kept beside them.
+    logic claim_scanning, claim_credit, claim_at_end;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) claim_scanning <= 1'b0;
+      else if (group_abort) claim_scanning <= 1'b0;
+      else if (claim[s]) claim_scanning <= 1'b1;
+      else if (issue && at_end) claim_scanning <= 1'b0;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) claim_credit <= 1'b1;
+      else claim_credit <= group_abort || credit_next;
+
+    (* keep *) always_ff @(posedge clk) claim_at_end <= at_end_next;
+
+    assign want[s] = !claim_scanning || (claim_credit && claim_at_end);
 
     // read and tag
     typedef struct packed {
@@ -466,7 +489,6 @@ module group_sched
     assign centre_y = $signed({5'd0, r1_tag.pair[4:2], 6'd32});
 
     logic [7:0]       r5_keep;
-    logic             r5_any;
     logic [3:0]       r5_mask [2];
     near_t            r5_near [2];
     logic [7:0]       keep;
@@ -587,18 +609,15 @@ module group_sched
       end
     end
 
-    logic       r5_unit_end;
     logic [4:0] r5_pair;
     logic [2:0] r5_row;
     logic [6:0] r5_col;
 
     always_ff @(posedge clk) begin
-      r5_keep     <= keep;
-      r5_any      <= keeps != '0;
-      r5_unit_end <= p4_tag.unit_end;
-      r5_pair     <= p4_tag.pair;
-      r5_row      <= p4_tag.row;
-      r5_col      <= p4_tag.col;
+      r5_keep <= keep;
+      r5_pair <= p4_tag.pair;
+      r5_row  <= p4_tag.row;
+      r5_col  <= p4_tag.col;
     end
 
     function automatic logic [2:0] lowest(logic [7:0] bits);
@@ -620,13 +639,21 @@ module group_sched
       return rest_of(bits) != '0;
     endfunction
 
-    // Hold the newest word that keeps a vertex until the next such word or
-    // the end of its unit, so that it can be queued with its last flag.
+    // ------------------------------------------------------------------
+    // Hold, queue and head. The newest word that keeps a vertex is held
+    // until the next such word or the end of its unit, so that it can be
+    // queued with its last flag. The queue holds whole words and the head
+    // is the word being sent, one kept vertex per cycle.
+    //
+    // An entry is about 190 bits wide and is placed over a wide area, so
+    // the held, queue and head registers are cut into slices, and each
+    // slice keeps its own copy of the whole control state and decides its
+    // own enables. The copies start equal and see the same inputs, so they
+    // stay equal. Slice 0's copy drives the rest of the group. The keep
+    // mask and its lowest vertex change on every send and live in the
+    // group, beside the token multiplexer.
+
     typedef struct packed {
-      logic       last;
-      logic [7:0] keep;
-      logic [2:0] first;    // lowest kept vertex
-      logic       more;     // more than one kept
       logic [4:0] pair;
       logic [2:0] row;
       logic [6:0] col;
@@ -634,96 +661,204 @@ module group_sched
       logic [3:0] mask_0;
       near_t      near_1;
       near_t      near_0;
-    } entry_t;
+    } word_data_t;
 
-    logic   held_valid;
-    entry_t held;
-    entry_t incoming;
-    logic   queue_push;
-    entry_t queue_in;
-    logic   hold_incoming;
-    logic   credit_drop;
+    localparam int DATA_BITS  = $bits(word_data_t);
+    localparam int SLICES     = 4;
+    localparam int SLICE_BITS = (DATA_BITS + SLICES - 1) / SLICES;
+    localparam int MASK_BITS  = 11;               // keep and first, in slice 0
 
-    assign incoming.last   = r5_unit_end;
-    assign incoming.keep   = r5_keep;
-    assign incoming.first  = lowest(r5_keep);
-    assign incoming.more   = several(r5_keep);
-    assign incoming.pair   = r5_pair;
-    assign incoming.row    = r5_row;
-    assign incoming.col    = r5_col;
-    assign incoming.mask_1 = r5_mask[1];
-    assign incoming.mask_0 = r5_mask[0];
-    assign incoming.near_1 = r5_near[1];
-    assign incoming.near_0 = r5_near[0];
+    word_data_t                            incoming_data;
+    logic [DATA_BITS-1:0]                  incoming_bits;
+    logic [DATA_BITS-1:0]                  head_bits;
+    word_data_t                            head_data;
+    logic [MASK_BITS-1:0]                  queue_out_mask;
+    logic                                  incoming_more;
+    logic                                  lead_hold, lead_pop, lead_send, lead_r5_valid;
+    logic                                  lead_held_valid, lead_queue_empty, lead_head_valid;
+    logic                                  lead_head_more, lead_head_last, lead_room;
+    logic [7:0]                            head_keep;
+    logic [2:0]                            head_first;
+    logic [7:0]                            head_rest;
+    logic                                  rest_more;
+    logic                                  closing;
 
-    always_comb begin
-      queue_push    = 1'b0;
-      queue_in      = held;
-      hold_incoming = 1'b0;
-      credit_drop   = 1'b0;
-      if (r5_valid) begin
-        if (held_valid && held.last) begin
-          queue_push    = 1'b1;
-          hold_incoming = r5_any || r5_unit_end;
-        end else if (held_valid) begin
-          queue_push    = r5_any || r5_unit_end;
-          queue_in.last = !r5_any;
-          hold_incoming = r5_any;
+    assign incoming_data = '{r5_pair, r5_row, r5_col, r5_mask[1], r5_mask[0], r5_near[1], r5_near[0]};
+    assign incoming_bits = incoming_data;
+    assign incoming_more = several(r5_keep);
+    assign head_data     = head_bits;
+    assign head_rest     = rest_of(head_keep);
+    assign rest_more     = several(head_rest);
+
+    for (genvar k = 0; k < SLICES; k++) begin : g_slice
+      localparam int WIDTH = k == SLICES - 1 ? DATA_BITS - (SLICES - 1) * SLICE_BITS : SLICE_BITS;
+      localparam int BITS  = WIDTH + (k == 0 ? MASK_BITS : 0);
+
+      // control state, one copy per slice
+      logic                  abort_copy;
+      logic                  r5_valid_copy, r5_any_copy, r5_end_copy;
+      logic                  held_valid, held_last, held_more;
+      logic [QUEUE_ADDR-1:0] queue_wptr, queue_rptr;
+      logic [QUEUE_ADDR:0]   queue_level;
+      logic                  queue_empty, queue_one;
+      logic                  head_valid, head_more;
+      logic [1:0]            out_wptr_copy, out_rptr_copy;
+      logic                  out_room_copy;
+      logic                  hold, push, pop, send, push_last;
+      logic [BITS-1:0]       held_bits;
+      logic [BITS+1:0]       queue_mem [QUEUE_DEPTH];
+      logic [BITS+1:0]       queue_out;
+      logic [WIDTH-1:0]      head_slice;
+      logic [BITS-1:0]       in_bits;
+
+      if (k == 0) begin : g_mask
+        assign in_bits        = {r5_keep, lowest(r5_keep), incoming_bits[0 +: WIDTH]};
+        assign queue_out_mask = queue_out[WIDTH +: MASK_BITS];
+      end else begin : g_plain
+        assign in_bits = incoming_bits[k*SLICE_BITS +: WIDTH];
+      end
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          abort_copy    <= 1'b0;
+          r5_valid_copy <= 1'b0;
         end else begin
-          // a unit with no vertex at all still gets an empty last token
-          hold_incoming = r5_any || r5_unit_end;
+          abort_copy    <= rend_abort;
+          r5_valid_copy <= !abort_copy && p4_valid;
         end
-        credit_drop = !hold_incoming;
-      end else if (held_valid && held.last) begin
-        queue_push = 1'b1;
+
+      (* keep *) always_ff @(posedge clk) begin
+        r5_any_copy <= keeps != '0;
+        r5_end_copy <= p4_tag.unit_end;
+      end
+
+      always_comb begin
+        push      = 1'b0;
+        push_last = held_last;
+        hold      = 1'b0;
+        if (r5_valid_copy) begin
+          if (held_valid && held_last) begin
+            push = 1'b1;
+            hold = r5_any_copy || r5_end_copy;
+          end else if (held_valid) begin
+            push      = r5_any_copy || r5_end_copy;
+            push_last = !r5_any_copy;
+            hold      = r5_any_copy;
+          end else begin
+            // a unit with no vertex at all still gets an empty last token
+            hold = r5_any_copy || r5_end_copy;
+          end
+        end else if (held_valid && held_last) begin
+          push = 1'b1;
+        end
+      end
+
+      assign queue_out = queue_mem[queue_rptr];
+      assign send      = head_valid && out_room_copy;
+      assign pop       = !queue_empty && (!head_valid || (send && !head_more));
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) held_valid <= 1'b0;
+        else if (abort_copy) held_valid <= 1'b0;
+        else if (hold) held_valid <= 1'b1;
+        else if (push) held_valid <= 1'b0;
+
+      (* keep *) always_ff @(posedge clk)
+        if (hold) {held_last, held_more, held_bits} <= {r5_end_copy, incoming_more, in_bits};
+
+      always_ff @(posedge clk)
+        if (push) queue_mem[queue_wptr] <= {push_last, held_more, held_bits};
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          queue_wptr  <= '0;
+          queue_rptr  <= '0;
+          queue_level <= '0;
+          queue_empty <= 1'b1;
+          queue_one   <= 1'b0;
+        end else if (abort_copy) begin
+          queue_wptr  <= '0;
+          queue_rptr  <= '0;
+          queue_level <= '0;
+          queue_empty <= 1'b1;
+          queue_one   <= 1'b0;
+        end else begin
+          if (push) queue_wptr <= queue_wptr + 1'b1;
+          if (pop)  queue_rptr <= queue_rptr + 1'b1;
+          if (push && !pop)      queue_level <= queue_level + 1'b1;
+          else if (pop && !push) queue_level <= queue_level - 1'b1;
+          queue_empty <= !push && (queue_empty || (queue_one && pop));
+          queue_one   <= push ? (queue_empty || (queue_one && pop))
+                      : pop  ? queue_level == (QUEUE_ADDR+1)'(2)
+                             : queue_one;
+        end
+
+      // The output queue's pointers are kept here as well, so that the room
+      // flag is beside the enables it feeds rather than at the lanes.
+      (* keep *) always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          head_valid    <= 1'b0;
+          out_wptr_copy <= '0;
+          out_rptr_copy <= '0;
+          out_room_copy <= 1'b0;
+        end else begin
+          logic [1:0] wptr_next;
+          logic [1:0] rptr_next;
+          wptr_next = out_wptr_copy + 2'((send && !abort_copy) || (closing && out_room_copy));
+          rptr_next = out_rptr_copy + 2'(out_wptr_copy != out_rptr_copy && vx_ready[s]);
+          out_wptr_copy <= wptr_next;
+          out_rptr_copy <= rptr_next;
+          out_room_copy <= wptr_next - rptr_next != 2'd2;
+          if (abort_copy)              head_valid <= 1'b0;
+          else if (pop)                head_valid <= 1'b1;
+          else if (send && !head_more) head_valid <= 1'b0;
+        end
+
+      (* keep *) always_ff @(posedge clk)
+        if (pop) head_more <= queue_out[BITS];
+        else if (send) head_more <= rest_more;
+
+      always_ff @(posedge clk)
+        if (pop) head_slice <= queue_out[WIDTH-1:0];
+
+      assign head_bits[k*SLICE_BITS +: WIDTH] = head_slice;
+
+      if (k == 0) begin : g_lead
+        logic head_last;
+
+        always_ff @(posedge clk)
+          if (pop) head_last <= queue_out[BITS+1];
+
+        assign lead_hold        = hold;
+        assign lead_pop         = pop;
+        assign lead_send        = send;
+        assign lead_r5_valid    = r5_valid_copy;
+        assign lead_held_valid  = held_valid;
+        assign lead_queue_empty = queue_empty;
+        assign lead_head_valid  = head_valid;
+        assign lead_head_more   = head_more;
+        assign lead_head_last   = head_last;
+        assign lead_room        = out_room_copy;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) held_valid <= 1'b0;
-      else if (group_abort) held_valid <= 1'b0;
-      else if (hold_incoming) held_valid <= 1'b1;
-      else if (queue_push) held_valid <= 1'b0;
+    logic queue_pop;
+    logic credit_drop;
+    logic send;
+    logic head_done;
 
+    assign queue_pop   = lead_pop;
+    assign send        = lead_send;
+    assign head_done   = !lead_head_more;
+    assign credit_drop = lead_r5_valid && !lead_hold;
+
+    // the keep mask of the head holds the vertices still to send
     always_ff @(posedge clk)
-      if (hold_incoming) held <= incoming;
-
-    // word queue; its empty flag is a register kept from the level
-    entry_t                queue_mem [QUEUE_DEPTH];
-    logic [QUEUE_ADDR-1:0] queue_wptr, queue_rptr;
-    logic [QUEUE_ADDR:0]   queue_level;
-    logic                  queue_pop;
-    logic                  queue_empty;
-    logic                  queue_one;
-    entry_t                queue_out;
-
-    assign queue_out = queue_mem[queue_rptr];
-
-    always_ff @(posedge clk)
-      if (queue_push) queue_mem[queue_wptr] <= queue_in;
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        queue_wptr  <= '0;
-        queue_rptr  <= '0;
-        queue_level <= '0;
-        queue_empty <= 1'b1;
-        queue_one   <= 1'b0;
-      end else if (group_abort) begin
-        queue_wptr  <= '0;
-        queue_rptr  <= '0;
-        queue_level <= '0;
-        queue_empty <= 1'b1;
-        queue_one   <= 1'b0;
-      end else begin
-        if (queue_push) queue_wptr <= queue_wptr + 1'b1;
-        if (queue_pop)  queue_rptr <= queue_rptr + 1'b1;
-        if (queue_push && !queue_pop)      queue_level <= queue_level + 1'b1;
-        else if (queue_pop && !queue_push) queue_level <= queue_level - 1'b1;
-        queue_empty <= !queue_push && (queue_empty || (queue_one && queue_pop));
-        queue_one   <= queue_push ? (queue_empty || (queue_one && queue_pop))
-                    : queue_pop  ? queue_level == (QUEUE_ADDR+1)'(2)
-                                 : queue_one;
+      if (queue_pop) begin
+        {head_keep, head_first} <= queue_out_mask;
+      end else if (send) begin
+        head_keep  <= head_rest;
+        head_first <= lowest(head_rest);
       end
 
     // Every word read holds one queue entry from issue until it is dropped
@@ -742,40 +877,31 @@ module group_sched
         has_credit  <= 1'b1;
         credit_back <= '0;
       end else begin
-        logic [QUEUE_ADDR:0] credits_next;
-        credit_back  <= 2'(credit_drop) + 2'(queue_pop);
-        credits_next = credits - (QUEUE_ADDR+1)'(issue) + (QUEUE_ADDR+1)'(credit_back);
-        credits    <= credits_next;
-        has_credit <= credits_next != '0;
+        credit_back <= 2'(credit_drop) + 2'(queue_pop);
+        credits     <= credits - (QUEUE_ADDR+1)'(issue) + (QUEUE_ADDR+1)'(credit_back);
+        has_credit  <= credit_next;
       end
+
+    assign credit_next = credits - (QUEUE_ADDR+1)'(issue) + (QUEUE_ADDR+1)'(credit_back) != '0;
 
     // issuer; the index of the next vertex to send is kept ready in a
     // register, so sending is a plain multiplexer
-    logic       head_valid;
-    entry_t     head;
     logic [2:0] head_index;
-    logic [7:0] head_rest;
-    logic       head_done;
-    logic       send;
     near_t      head_near;
     logic [1:0] corner;
     vertex_t    token;
 
-    assign head_rest  = rest_of(head.keep);
-    assign head_index = head.first;
-    assign head_done  = !head.more;
-    assign queue_pop  = !queue_empty && (!head_valid || (send && head_done));
-
-    assign head_near = head_index[2] ? head.near_1 : head.near_0;
-    assign corner    = head_index[1:0];
+    assign head_index = head_first;
+    assign head_near  = head_index[2] ? head_data.near_1 : head_data.near_0;
+    assign corner     = head_index[1:0];
 
     // corners in order bl, br, tl, tr with signs +, -, -, +
     always_comb begin
-      token.last  = head_done && head.last;
-      token.empty = head.keep == '0;
-      token.mask  = head.keep == '0 ? '0 : head_index[2] ? head.mask_1 : head.mask_0;
-      token.px    = {head.col, head.pair[1:0], 1'b0};
-      token.line  = {head.row, head.pair[4:2]};
+      token.last  = head_done && lead_head_last;
+      token.empty = head_keep == '0;
+      token.mask  = head_keep == '0 ? '0 : head_index[2] ? head_data.mask_1 : head_data.mask_0;
+      token.px    = {head_data.col, head_data.pair[1:0], 1'b0};
+      token.line  = {head_data.row, head_data.pair[4:2]};
       token.layer = head_near.layer;
       token.neg   = corner == 2'd1 || corner == 2'd2;
       token.vtype = corner[0] ? head_near.ar : head_near.al;
@@ -795,30 +921,28 @@ module group_sched
     (* ram_style = "logic" *)
     vertex_t    out_mem [2];
     logic [1:0] out_wptr, out_rptr;
-    logic       out_room;
     logic       out_valid;
     logic       out_push;
     logic       out_pop;
     vertex_t    out_in;
+    vertex_t    last_sent;
 
     assign out_valid   = out_wptr != out_rptr;
     assign vx_valid[s] = out_valid;
     assign vx_data[s]  = out_mem[out_rptr[0]];
     assign out_pop     = out_valid && vx_ready[s];
-    assign send        = head_valid && out_room;
 
     // The lanes have no abort of their own. Tokens already queued for them
     // are still delivered, and a unit left open is then closed with an
     // empty last token, so that the next band does not add to its sums.
     // Its pixels belong to the dropped row and the band buffer discards
-    // them.
-    logic    unit_open;
-    logic    closing;
-    logic    send_close;
-    vertex_t last_sent;
+    // them. The last token sent is the newest entry of the output queue.
+    logic unit_open;
+    logic send_close;
 
-    assign send_close = closing && out_room;
+    assign send_close = closing && lead_room;
     assign out_push   = (send && !group_abort) || send_close;
+    assign last_sent  = out_mem[!out_wptr[0]];
 
     always_comb begin
       out_in = token;
@@ -831,54 +955,30 @@ module group_sched
     end
 
     always_ff @(posedge clk)
-      if (out_push) begin
-        out_mem[out_wptr[0]] <= out_in;
-        last_sent            <= out_in;
-      end
+      if (out_push) out_mem[out_wptr[0]] <= out_in;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        head_valid <= 1'b0;
-        unit_open  <= 1'b0;
-        closing    <= 1'b0;
-        out_wptr   <= '0;
-        out_rptr   <= '0;
-        out_room   <= 1'b0;
+        unit_open <= 1'b0;
+        closing   <= 1'b0;
+        out_wptr  <= '0;
+        out_rptr  <= '0;
       end else begin
-        logic [1:0] wptr_next;
-        logic [1:0] rptr_next;
-        wptr_next = out_wptr + 2'(out_push);
-        rptr_next = out_rptr + 2'(out_pop);
-        out_wptr <= wptr_next;
-        out_rptr <= rptr_next;
-        out_room <= wptr_next - rptr_next != 2'd2;
+        out_wptr <= out_wptr + 2'(out_push);
+        out_rptr <= out_rptr + 2'(out_pop);
 
         if (group_abort) begin
-          head_valid <= 1'b0;
-          closing    <= unit_open;
+          closing <= unit_open;
         end else begin
-          if (queue_pop)              head_valid <= 1'b1;
-          else if (send && head_done) head_valid <= 1'b0;
-          if (send)                   unit_open  <= !token.last;
-          else if (send_close)        unit_open  <= 1'b0;
-          if (send_close)             closing    <= 1'b0;
+          if (send)            unit_open <= !token.last;
+          else if (send_close) unit_open <= 1'b0;
+          if (send_close)      closing   <= 1'b0;
         end
       end
 
-    // the keep mask of the head holds the vertices still to send
-    always_ff @(posedge clk) begin
-      if (queue_pop) begin
-        head       <= queue_out;
-      end else if (send) begin
-        head.keep  <= head_rest;
-        head.first <= lowest(head_rest);
-        head.more  <= several(head_rest);
-      end
-    end
-
     assign group_idle[s] = !scanning && !r0_valid && !r1_valid && !p2_valid && !p3_valid && !p4_valid
-                        && !r5_valid && !held_valid && queue_empty && !head_valid && !out_valid
-                        && !closing;
+                        && !r5_valid && !lead_held_valid && lead_queue_empty && !lead_head_valid
+                        && !out_valid && !closing;
   end
 
   // Registered so that no combinational path leaves the unit. A header
