@@ -101,7 +101,6 @@ module band_ctrl
   localparam logic [1:0] HALF_READY     = 2'd2;
   localparam logic [1:0] HALF_RENDERING = 2'd3;
 
-  localparam logic [6:0] LINES_DONE = 7'(BAND_LINES);
   localparam logic [2:0] SETTLE     = 3'd4;
   localparam int         SENT_DEPTH = 4;
 
@@ -177,6 +176,8 @@ module band_ctrl
 
   logic [15:0]       serve_band;
   logic [6:0]        serve_line;      // next line expected, 64 when done
+  logic              serve_done;      // serve_line == 64
+  logic              serve_begun;     // serve_line != 0
   logic              serve_fault;
   logic              serve_counted;
   logic              request_held;   // taken, then checked, then answered
@@ -216,27 +217,21 @@ module band_ctrl
   // ---------------------------------------------------------------------
   // dead bands
 
-  logic serve_done;
-  assign serve_done = serve_line == LINES_DONE;
-
   function automatic logic dead(input logic [15:0] band);
     return earlier(band, serve_band) || (band == serve_band && (serve_fault || serve_done));
   endfunction
 
-  // a band that could still bring pixels, so a request that finds no row
-  // for it is an underrun rather than a placeholder or a faulted band
-  function automatic logic alive(input logic [15:0] band);
-    logic found;
-    found = !earlier(band, expected);
+  // A band that could still bring pixels, so a request that finds no row
+  // for it is an underrun rather than a placeholder or a faulted band. The
+  // band is alive when any of these places holds it, and the terms are
+  // registered apart and joined in the answer.
+  function automatic logic [5:0] alive_terms(input logic [15:0] band);
+    alive_terms[0] = !earlier(band, expected);
     for (int h = 0; h < 2; h++)
-      if (half_state[h] != HALF_FREE && half_band[h] == band && !half_fault[h])
-        found = 1'b1;
+      alive_terms[1+h] = half_state[h] != HALF_FREE && half_band[h] == band && !half_fault[h];
     for (int k = 0; k < 2; k++)
-      if (!bb_free[k] && bb_slot_band[k] == band)
-        found = 1'b1;
-    if (render_busy && !render_aborted && render_band == band)
-      found = 1'b1;
-    return found;
+      alive_terms[3+k] = !bb_free[k] && bb_slot_band[k] == band;
+    alive_terms[5] = render_busy && !render_aborted && render_band == band;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -261,7 +256,6 @@ module band_ctrl
   logic        ignored;
   logic        crc_free;
   logic        crc_zero;
-  logic [1:0]  crc_index;
   logic        free_found_q;
   logic        free_pick_q;
   logic        open_q;
@@ -276,7 +270,7 @@ module band_ctrl
     logic     close;
     logic     header;
     logic     record;
-    logic     ignore_header;
+    logic     drop_records;
     logic     duplicate;
     logic     skipped;
     logic     seq_error;
@@ -295,7 +289,10 @@ module band_ctrl
   logic        duplicate_q;
   logic        dead_q;
   logic        seq_ok_q;
-  logic        end_good_q;
+  logic        end_count_q;
+  logic        end_crc_q;
+  logic        end_seq_q;
+  logic        end_good;
   logic        skipped_q;
   logic [15:0] skip_q;
   logic        load_dead_q;
@@ -311,7 +308,7 @@ module band_ctrl
   logic        do_close;
   logic        do_header;
   logic        do_record;
-  logic        do_ignore_header;
+  logic        do_drop_records;
   logic        ev_duplicate;
   logic        ev_skipped;
   logic        ev_seq_error;
@@ -326,20 +323,11 @@ module band_ctrl
   assign free_pick   = half_state[0] != HALF_FREE;
   assign mine        = load_state == LOAD_ACTIVE && match_q;
   assign ignored     = load_state == LOAD_FAULTED && match_q;
-  assign crc_index   = 2'(3'd4 - crc_left);
 
   // decode, where an END waits until the last record is in the CRC
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       decoded      <= 1'b0;
-      kind_q       <= '0;
-      match_q      <= 1'b0;
-      duplicate_q  <= 1'b0;
-      dead_q       <= 1'b0;
-      seq_ok_q     <= 1'b0;
-      end_good_q   <= 1'b0;
-      skipped_q    <= 1'b0;
-      skip_q       <= '0;
       load_dead_q  <= 1'b0;
       load_fresh_q <= 1'b0;
       free_found_q <= 1'b0;
@@ -351,21 +339,40 @@ module band_ctrl
       free_pick_q  <= free_pick;
       if (bm_ready || band_next_write)
         decoded <= 1'b0;
-      else if (bm_valid && !decoded && !(bm_kind == BM_END && !crc_zero)) begin
-        decoded     <= 1'b1;
-        kind_q      <= '0;
-        kind_q[bm_kind > BM_TRUNC ? 3'd5 : bm_kind] <= 1'b1;
-        match_q     <= bm_band == load_band;
-        duplicate_q <= earlier(bm_band, expected);
-        dead_q      <= dead(bm_band);
-        seq_ok_q    <= bm_seq == load_seq;
-        end_good_q  <= bm_data[31:0] == load_count
-                    && bm_data[63:32] == ~load_crc
-                    && bm_data[79:64] == load_seq;
-        skipped_q   <= bm_band != expected;
-        skip_q      <= bm_band - expected;
-      end
+      else if (bm_valid && !decoded && !(bm_kind == BM_END && !crc_zero))
+        decoded <= 1'b1;
     end
+
+  // The flags load in every cycle until decoded rises, so the message
+  // handshake stays off their enables. Nothing reads them while decoded is
+  // low, and the last load is the one of the decode cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      kind_q      <= '0;
+      match_q     <= 1'b0;
+      duplicate_q <= 1'b0;
+      dead_q      <= 1'b0;
+      seq_ok_q    <= 1'b0;
+      end_count_q <= 1'b0;
+      end_crc_q   <= 1'b0;
+      end_seq_q   <= 1'b0;
+      skipped_q   <= 1'b0;
+      skip_q      <= '0;
+    end else if (!decoded) begin
+      kind_q      <= '0;
+      kind_q[bm_kind > BM_TRUNC ? 3'd5 : bm_kind] <= 1'b1;
+      match_q     <= bm_band == load_band;
+      duplicate_q <= earlier(bm_band, expected);
+      dead_q      <= dead(bm_band);
+      seq_ok_q    <= bm_seq == load_seq;
+      end_count_q <= bm_data[31:0] == load_count;
+      end_crc_q   <= bm_data[63:32] == ~load_crc;
+      end_seq_q   <= bm_data[79:64] == load_seq;
+      skipped_q   <= bm_band != expected;
+      skip_q      <= bm_band - expected;
+    end
+
+  assign end_good = end_count_q && end_crc_q && end_seq_q;
 
   // classify: what the token will do, from the flags above and the load
   // state, while the act stage below only waits for room
@@ -396,17 +403,18 @@ module band_ctrl
 
       kind_q[BM_FIGHDR]:
         if (mine && !seq_ok_q) begin
-          plan.take      = 1'b1;
-          plan.stream    = 1'b1;
-          plan.fault     = 1'b1;
-          plan.seq_error = 1'b1;
+          plan.take         = 1'b1;
+          plan.stream       = 1'b1;
+          plan.fault        = 1'b1;
+          plan.seq_error    = 1'b1;
+          plan.drop_records = 1'b1;
         end else if (mine) begin
           plan.take   = 1'b1;
           plan.header = 1'b1;
         end else begin
-          plan.take          = 1'b1;
-          plan.ignore_header = 1'b1;
-          plan.stray         = !ignored;
+          plan.take         = 1'b1;
+          plan.drop_records = 1'b1;
+          plan.stray        = !ignored;
         end
 
       kind_q[BM_RECORD]: begin
@@ -422,10 +430,10 @@ module band_ctrl
         plan.take = 1'b1;
         if (mine) begin
           plan.stream    = 1'b1;
-          plan.kind      = end_good_q ? FS_CLOSE : FS_ABORT;
-          plan.close     = end_good_q;
-          plan.fault     = !end_good_q;
-          plan.end_error = !end_good_q;
+          plan.kind      = end_good ? FS_CLOSE : FS_ABORT;
+          plan.close     = end_good;
+          plan.fault     = !end_good;
+          plan.end_error = !end_good;
         end else begin
           plan.stray = !ignored;
         end
@@ -474,15 +482,20 @@ module band_ctrl
   // while unclassified, and go is never high twice in a row. A band whose
   // SRAM fell in the deciding cycle is opened and then aborted, as one whose
   // SRAM falls just after the act would be.
-  logic load_fault_now;
-  logic load_fault_q;
-  logic load_fault_emit;
-  logic go_ok;
-  logic go;
-  logic act;
+  //
+  // The act flags (acting) are the plan registered with go, which is exact
+  // because the plan does not change between go_ok and the act. The fault
+  // ABORT flag (load_fault_emit) is load_fault_q && stream_free formed a
+  // cycle ahead from the next fs_valid. emit_kind is read only with emit.
+  logic  load_fault_now;
+  logic  load_fault_q;
+  logic  load_fault_emit;
+  logic  go_ok;
+  logic  go;
+  logic  act;
+  plan_t acting;
 
-  assign load_fault_now  = load_state == LOAD_ACTIVE && ((load_dead_q && !load_fresh_q) || !sram_live);
-  assign load_fault_emit = load_fault_q && stream_free;
+  assign load_fault_now = load_state == LOAD_ACTIVE && ((load_dead_q && !load_fresh_q) || !sram_live);
   assign go_ok = classified && !go && !bm_ready && !band_next_write && !load_fault_now && !load_fault_q
               && (!plan_q.stream || (stream_free && (!plan_q.open || (free_found_q && sram_live))
                                      && (!plan_q.record || crc_free)));
@@ -490,30 +503,34 @@ module band_ctrl
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      go           <= 1'b0;
-      load_fault_q <= 1'b0;
+      go              <= 1'b0;
+      acting          <= '0;
+      load_fault_q    <= 1'b0;
+      load_fault_emit <= 1'b0;
     end else begin
-      go           <= go_ok;
-      load_fault_q <= load_fault_now && !act && !load_fault_emit;
+      go              <= go_ok;
+      acting          <= go_ok ? plan_q : '0;
+      load_fault_q    <= load_fault_now && !act && !load_fault_emit;
+      load_fault_emit <= load_fault_now && !act && !load_fault_emit && (!fs_valid || fs_ready);
     end
 
-  assign take             = act && plan_q.take;
-  assign emit             = load_fault_emit || (act && plan_q.stream);
-  assign emit_kind        = load_fault_q ? FS_ABORT : plan_q.kind;
-  assign emit_half        = plan_q.open ? free_pick_q : load_half;
-  assign do_open          = act && plan_q.open;
-  assign do_placeholder   = act && plan_q.placeholder;
-  assign do_fault         = load_fault_emit || (act && plan_q.fault);
-  assign do_close         = act && plan_q.close;
-  assign do_header        = act && plan_q.header;
-  assign do_record        = act && plan_q.record;
-  assign do_ignore_header = act && plan_q.ignore_header;
-  assign ev_duplicate     = act && plan_q.duplicate;
-  assign ev_skipped       = act && plan_q.skipped;
-  assign ev_seq_error     = act && plan_q.seq_error;
-  assign ev_end_error     = act && plan_q.end_error;
-  assign ev_missing_end   = act && plan_q.missing_end;
-  assign ev_stray         = act && plan_q.stray;
+  assign take            = acting.take;
+  assign emit            = load_fault_emit || acting.stream;
+  assign emit_kind       = load_fault_emit ? FS_ABORT : acting.kind;
+  assign emit_half       = plan_q.open ? free_pick_q : load_half;
+  assign do_open         = acting.open;
+  assign do_placeholder  = acting.placeholder;
+  assign do_fault        = load_fault_emit || acting.fault;
+  assign do_close        = acting.close;
+  assign do_header       = acting.header;
+  assign do_record       = acting.record;
+  assign do_drop_records = acting.drop_records;
+  assign ev_duplicate    = acting.duplicate;
+  assign ev_skipped      = acting.skipped;
+  assign ev_seq_error    = acting.seq_error;
+  assign ev_end_error    = acting.end_error;
+  assign ev_missing_end  = acting.missing_end;
+  assign ev_stray        = acting.stray;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) bm_ready <= 1'b0;
@@ -533,7 +550,8 @@ module band_ctrl
 
   // Figure stream output register. The record register loads whenever it is
   // neither offered nor still feeding the CRC, which keeps the emit decision
-  // off its 128 enables.
+  // off its 128 enables. That condition is formed a cycle ahead, in four
+  // kept copies (record_load) of 32 enables each.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fs_valid  <= 1'b0;
@@ -547,11 +565,44 @@ module band_ctrl
       fs_valid <= 1'b0;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                       fs_record <= '0;
-    else if (stream_free && crc_free) fs_record <= bm_data;
+  logic       crc_free_next;
+  logic       crc_zero_next;
+  logic [3:0] record_load;
+
+  assign crc_free_next = !do_record && (open_q || do_fault || crc_left <= 3'd2);
+  assign crc_zero_next = !do_record && (open_q || do_fault || crc_left <= 3'd1);
+
+  for (genvar w = 0; w < 4; w++) begin : g_record
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) record_load[w] <= 1'b1;
+      else        record_load[w] <= !emit && (!fs_valid || fs_ready) && crc_free_next;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)              fs_record[32*w +: 32] <= '0;
+      else if (record_load[w]) fs_record[32*w +: 32] <= bm_data[32*w +: 32];
+  end
 
   // band being loaded
+  //
+  // bm_band holds from decode until the token is taken, a cycle after its
+  // act, so band_after is the token's band + 1 in its act and open cycles.
+  // crc_data is the record word that enters the CRC in the cycle, picked a
+  // cycle ahead.
+  logic [15:0] band_after;
+  logic [31:0] crc_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      band_after <= 16'd1;
+      crc_data   <= '0;
+    end else begin
+      band_after <= bm_band + 16'd1;
+      if (do_record)
+        crc_data <= bm_data[31:0];
+      else
+        crc_data <= fs_record[{2'(3'd5 - crc_left), 5'd0} +: 32];
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       expected       <= '0;
@@ -568,13 +619,13 @@ module band_ctrl
     end else begin
       // crc_free and crc_zero are crc_left <= 1 and crc_left == 0 of the
       // next cycle, registered
-      crc_free <= !do_record && (open_q || do_fault || crc_left <= 3'd2);
-      crc_zero <= !do_record && (open_q || do_fault || crc_left <= 3'd1);
+      crc_free <= crc_free_next;
+      crc_zero <= crc_zero_next;
 
       // the record sits in fs_record until the next token is emitted, and
       // no token but a fault follows before its four words are in
       if (crc_left != '0) begin
-        load_crc <= crc_word(load_crc, fs_record[{crc_index, 5'd0} +: 32]);
+        load_crc <= crc_word(load_crc, crc_data);
         crc_left <= crc_left - 3'd1;
       end
 
@@ -582,7 +633,7 @@ module band_ctrl
         expected <= band_next_value;
 
       if (open_q) begin
-        expected       <= bm_band + 16'd1;
+        expected       <= band_after;
         load_state     <= LOAD_ACTIVE;
         load_band      <= bm_band;
         load_half      <= open_half_q;
@@ -593,7 +644,7 @@ module band_ctrl
         crc_left       <= '0;
       end
       if (do_placeholder) begin
-        expected   <= bm_band + 16'd1;
+        expected   <= band_after;
         load_state <= LOAD_IDLE;
       end
       if (do_fault) begin
@@ -606,7 +657,7 @@ module band_ctrl
         load_seq       <= load_seq + 16'd1;
         records_wanted <= 1'b1;
       end
-      if (do_ignore_header || (take && bm_kind == BM_FIGHDR && do_fault))
+      if (do_drop_records)
         records_wanted <= 1'b0;
       if (do_record) begin
         load_count <= load_count + 32'd1;
@@ -788,7 +839,7 @@ module band_ctrl
   logic        passed;
   logic        line_ok;
   logic        hit_q;
-  logic        alive_q;
+  logic [5:0]  alive_q;
   logic        was_fault;
   logic        was_counted;
   logic        slot;
@@ -811,7 +862,9 @@ module band_ctrl
   // the row is of a live band. The compare registers every flag the answer
   // needs, so the answer is a few LUTs deep. An event that came before the
   // request or with it holds the compare until the event has been handled,
-  // so events and requests act in the order they arrived.
+  // so events and requests act in the order they arrived. The compare flags
+  // load in every cycle, since only the answer in the cycle after a check
+  // reads them.
   assign event_held      = lost_held || reset_held || pause_held;
   assign check           = request_held && !request_checked && !event_held;
   assign answer          = request_checked;
@@ -838,7 +891,7 @@ module band_ctrl
       answer_fault = 1'b0;
     end else begin
       newly_faulted = 1'b1;
-      underrun      = alive_q;
+      underrun      = alive_q != '0;
     end
   end
 
@@ -856,6 +909,8 @@ module band_ctrl
     if (!rst_n) begin
       serve_band    <= '0;
       serve_line    <= '0;
+      serve_done    <= 1'b0;
+      serve_begun   <= 1'b0;
       serve_fault   <= 1'b0;
       serve_counted <= 1'b0;
       request_held  <= 1'b0;
@@ -870,7 +925,7 @@ module band_ctrl
       line_next_q   <= 1'b0;
       line_zero_q   <= 1'b0;
       hit_q         <= 1'b0;
-      alive_q       <= 1'b0;
+      alive_q       <= '0;
       lost_held     <= 1'b0;
       pause_held    <= 1'b0;
       reset_held    <= 1'b0;
@@ -889,17 +944,15 @@ module band_ctrl
       end
 
       request_checked <= check;
-      if (check) begin
-        earlier_q   <= earlier(request_band, serve_band);
-        same_q      <= request_band == serve_band;
-        done_q      <= serve_done;
-        fault_q     <= serve_fault;
-        counted_q   <= serve_counted;
-        line_next_q <= 7'(request_line) == serve_line;
-        line_zero_q <= request_line == '0;
-        hit_q       <= hit;
-        alive_q     <= alive(request_band);
-      end
+      earlier_q       <= earlier(request_band, serve_band);
+      same_q          <= request_band == serve_band;
+      done_q          <= serve_done;
+      fault_q         <= serve_fault;
+      counted_q       <= serve_counted;
+      line_next_q     <= 7'(request_line) == serve_line;
+      line_zero_q     <= request_line == '0;
+      hit_q           <= hit;
+      alive_q         <= alive_terms(request_band);
 
       if (answer) begin
         request_held <= 1'b0;
@@ -908,6 +961,8 @@ module band_ctrl
         if (!passed) begin
           serve_band    <= request_band;
           serve_line    <= 7'(request_line) + 7'd1;
+          serve_done    <= request_line == 6'(BAND_LINES - 1);
+          serve_begun   <= 1'b1;
           serve_fault   <= was_fault || newly_faulted;
           serve_counted <= was_counted || answer_fault;
         end
@@ -918,6 +973,8 @@ module band_ctrl
         if (serve_done) begin
           serve_band    <= serve_band + 16'd1;
           serve_line    <= '0;
+          serve_done    <= 1'b0;
+          serve_begun   <= 1'b0;
           serve_counted <= 1'b0;
         end
         serve_fault <= 1'b1;
@@ -926,12 +983,12 @@ module band_ctrl
         // and lines left gets no more pixels. Between bands nothing is lost,
         // because the next wide sync brings its band number again.
         reset_held <= 1'b0;
-        if (!serve_done && serve_line != '0)
+        if (!serve_done && serve_begun)
           serve_fault <= 1'b1;
       end else if (pause_held) begin
         // a pause can only stall a band that has started and not finished
         pause_held <= 1'b0;
-        if (!serve_done && serve_line != '0)
+        if (!serve_done && serve_begun)
           serve_fault <= 1'b1;
       end
 
@@ -946,6 +1003,8 @@ module band_ctrl
       if (band_next_write && bands_idle) begin
         serve_band    <= band_next_value;
         serve_line    <= '0;
+        serve_done    <= 1'b0;
+        serve_begun   <= 1'b0;
         serve_fault   <= 1'b0;
         serve_counted <= 1'b0;
       end
