@@ -35,6 +35,7 @@ module binner
 );
   localparam int WQ_ADDR  = 3;
   localparam int WQ_DEPTH = 1 << WQ_ADDR;
+  localparam int WQ_SLOTS = 2 * WQ_DEPTH;
   localparam int WQ_WIDTH = SRAM_ADDR + SRAM_DATA;
 
   // ------------------------------------------------------------------
@@ -72,29 +73,38 @@ module binner
   // writes the counter back
 
   logic        s1_valid, s2_valid;
-  fs_kind_t    s1_kind, s2_kind;
+  fs_kind_t    s1_kind;
   logic        s1_half, s2_half;
   logic [9:0]  s1_bin, s2_bin;
   piece_t      s1_piece, s2_piece;
   logic [7:0]  s2_count;
+  logic        s2_fig, s2_open, s2_end, s2_marker, s2_same;
 
   logic [WQ_ADDR:0] wq_credits;
   logic        accept;
 
   // A piece is taken every other cycle, once two queue words are reserved
   // for it, and never while a band is being opened or closed.
-  assign clip_ready = !s1_valid && !clearing && !closing && !(s2_valid && s2_kind != FS_FIG)
+  assign clip_ready = !s1_valid && !clearing && !closing && !s2_marker
                    && wq_credits >= (WQ_ADDR+1)'(2);
   assign accept     = clip_valid && clip_ready;
   assign count_read_addr = {half, clip_row, clip_col};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
+      s1_valid  <= 1'b0;
+      s2_valid  <= 1'b0;
+      s2_fig    <= 1'b0;
+      s2_open   <= 1'b0;
+      s2_end    <= 1'b0;
+      s2_marker <= 1'b0;
     end else begin
-      s1_valid <= accept;
-      s2_valid <= s1_valid;
+      s1_valid  <= accept;
+      s2_valid  <= s1_valid;
+      s2_fig    <= s1_valid && s1_kind == FS_FIG;
+      s2_open   <= s1_valid && s1_kind == FS_OPEN;
+      s2_end    <= s1_valid && (s1_kind == FS_CLOSE || s1_kind == FS_ABORT);
+      s2_marker <= s1_valid && s1_kind != FS_FIG;
     end
 
   always_ff @(posedge clk) begin
@@ -102,7 +112,6 @@ module binner
     s1_half  <= clip_half;
     s1_bin   <= {clip_row, clip_col};
     s1_piece <= clip_piece;
-    s2_kind  <= s1_kind;
     s2_half  <= s1_half;
     s2_bin   <= s1_bin;
     s2_piece <= s1_piece;
@@ -111,7 +120,9 @@ module binner
 
   // The counter write of the previous piece lands in the same cycle as the
   // read of this one, so a piece in the same bin takes its count from the
-  // bypass. Older writes are already in the block RAM.
+  // bypass. Older writes are already in the block RAM. The bin compare is
+  // made a stage early (s2_same): stage 2 is always empty while a piece is in
+  // stage 1, so last_* cannot change in between.
   logic        last_valid;
   logic [9:0]  last_bin;
   logic [7:0]  last_count;
@@ -119,16 +130,19 @@ module binner
   logic        store;
   logic        drop;
 
-  assign slot  = (last_valid && last_bin == s2_bin) ? last_count : s2_count;
-  assign store = s2_valid && s2_kind == FS_FIG && !slot[7];
-  assign drop  = s2_valid && s2_kind == FS_FIG && slot[7];
+  always_ff @(posedge clk)
+    s2_same <= last_valid && last_bin == s1_bin;
+
+  assign slot  = s2_same ? last_count : s2_count;
+  assign store = s2_fig && !slot[7];
+  assign drop  = s2_fig && slot[7];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       last_valid <= 1'b0;
     end else begin
-      if (s2_valid && s2_kind == FS_OPEN) last_valid <= 1'b0;
-      else if (store)                     last_valid <= 1'b1;
+      if (s2_open)    last_valid <= 1'b0;
+      else if (store) last_valid <= 1'b1;
     end
 
   always_ff @(posedge clk)
@@ -160,7 +174,7 @@ module binner
       bin_done     <= 1'b0;
       bin_overflow <= 1'b0;
 
-      if (s2_valid && s2_kind == FS_OPEN) begin
+      if (s2_open) begin
         half       <= s2_half;
         clearing   <= 1'b1;
         clear_bin  <= '0;
@@ -172,7 +186,7 @@ module binner
 
       if (drop) overflowed <= 1'b1;
 
-      if (s2_valid && (s2_kind == FS_CLOSE || s2_kind == FS_ABORT)) begin
+      if (s2_end) begin
         closing <= 1'b1;
       end else if (closing && wq_empty && !wr_valid) begin
         closing      <= 1'b0;
@@ -191,11 +205,13 @@ module binner
     end
 
   // ------------------------------------------------------------------
-  // Write queue, two words per piece at {half, row, col, slot, word}
+  // Write queue, two words per piece at {half, row, col, slot, word}. The
+  // credits keep at most WQ_DEPTH words queued, in twice as many slots, so
+  // the slot at wq_wptr is always free and the RAM is written every cycle.
 
   localparam int PIECE_BITS = $bits(piece_t);
 
-  logic [WQ_WIDTH-1:0]  wq_mem [WQ_DEPTH];
+  logic [WQ_WIDTH-1:0]  wq_mem [WQ_SLOTS];
   logic [WQ_ADDR:0]     wq_wptr, wq_rptr;
   logic                 wq_pop;
   logic                 wq_push;
@@ -210,22 +226,22 @@ module binner
   assign wq_in    = second_word ? {half, second_bin, second_slot, 1'b1, second_data}
                                 : {half, s2_bin, slot[6:0], 1'b0, s2_piece[SRAM_DATA-1:0]};
   assign wq_empty = wq_wptr == wq_rptr;
-  assign wq_out   = wq_mem[wq_rptr[WQ_ADDR-1:0]];
+  assign wq_out   = wq_mem[wq_rptr];
   assign wq_pop   = !wq_empty && (!wr_valid || wr_ready);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) second_word <= 1'b0;
     else        second_word <= store;
 
-  always_ff @(posedge clk)
-    if (store) begin
-      second_bin  <= s2_bin;
-      second_slot <= slot[6:0];
-      second_data <= SRAM_DATA'(s2_piece[PIECE_BITS-1:SRAM_DATA]);
-    end
+  // read only in the cycle after a store
+  always_ff @(posedge clk) begin
+    second_bin  <= s2_bin;
+    second_slot <= slot[6:0];
+    second_data <= SRAM_DATA'(s2_piece[PIECE_BITS-1:SRAM_DATA]);
+  end
 
   always_ff @(posedge clk)
-    if (wq_push) wq_mem[wq_wptr[WQ_ADDR-1:0]] <= wq_in;
+    wq_mem[wq_wptr] <= wq_in;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -238,7 +254,7 @@ module binner
       if (wq_pop)  wq_rptr <= wq_rptr + 1'b1;
       // a dropped piece or a marker gives back the two words it reserved
       wq_credits <= wq_credits - (WQ_ADDR+1)'(accept ? 2 : 0) + (WQ_ADDR+1)'(wq_pop)
-                  + (WQ_ADDR+1)'((s2_valid && !store) ? 2 : 0);
+                  + (WQ_ADDR+1)'((s2_marker || drop) ? 2 : 0);
       if (wq_pop)        wr_valid <= 1'b1;
       else if (wr_ready) wr_valid <= 1'b0;
     end

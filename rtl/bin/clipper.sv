@@ -50,15 +50,6 @@ module clipper
     else                        return BW'(value);
   endfunction
 
-  // x of a side at bin-relative height, from its bin-relative intercept
-  function automatic rel_t side_at(rel_t intercept, logic [1:0] side_type, rel_t height);
-    case (side_type)
-      TYPE_POS: return intercept + height;
-      TYPE_NEG: return intercept - height;
-      default:  return intercept;
-    endcase
-  endfunction
-
   function automatic logic signed [RW-1:0] times_type(logic [1:0] side_type,
                                                       logic signed [RW-1:0] value);
     case (side_type)
@@ -72,6 +63,18 @@ module clipper
     if (value < 0)                          return '0;
     else if (value > $signed({7'd0, top}))  return top;
     else                                    return value[6:0];
+  endfunction
+
+  // x at y = 0 of a side through (x, y0). The side type picks a finished sum,
+  // which keeps the decoder's side type off the carry chain.
+  function automatic logic signed [RW-1:0] zero_intercept(logic signed [19:0] x,
+                                                          logic [1:0] side_type,
+                                                          logic signed [19:0] y0);
+    case (side_type)
+      TYPE_POS: return RW'(x) - RW'(y0);
+      TYPE_NEG: return RW'(x) + RW'(y0);
+      default:  return RW'(x);
+    endcase
   endfunction
 
   // n bins of 512 q
@@ -107,6 +110,7 @@ module clipper
   logic accept;
   logic [FIGQ_ADDR:0] fig_credits;
   logic has_fig_credit;
+  logic fig_credit_out;
 
   // stage a: bounding box and intercepts
   fig_tag_t                 a_tag;
@@ -133,7 +137,7 @@ module clipper
   logic                     d_empty;
 
   assign accept    = dec_valid && has_fig_credit;
-  assign dec_ready = has_fig_credit;
+  assign dec_ready = fig_credit_out;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -154,8 +158,8 @@ module clipper
     a_y1    <= dec_y1;
     a_xmin  <= (dec_xl1 < 22'(dec_xl)) ? dec_xl1 : 22'(dec_xl);
     a_xmax  <= (dec_xr1 > 22'(dec_xr)) ? dec_xr1 : 22'(dec_xr);
-    a_left  <= RW'(dec_xl) - times_type(dec_al, RW'(dec_y0));
-    a_right <= RW'(dec_xr) - times_type(dec_ar, RW'(dec_y0));
+    a_left  <= zero_intercept(dec_xl, dec_al, dec_y0);
+    a_right <= zero_intercept(dec_xr, dec_ar, dec_y0);
 
     // R of bin c spans 512c-448..512c+960, so it meets x0..x1 for
     // (x0-448)>>9 <= c <= (x1+447)>>9
@@ -228,6 +232,13 @@ module clipper
       figq_wptr <= wptr_next;
       figq_rptr <= rptr_next;
     end
+
+  // The decoder's stage enables hang on dec_ready, so it has a register of
+  // its own, kept apart from the one that gates accept.
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) fig_credit_out <= 1'b1;
+    else        fig_credit_out <= fig_credits - (FIGQ_ADDR+1)'(accept) + (FIGQ_ADDR+1)'(figq_pop)
+                                + (FIGQ_ADDR+1)'(figq_drop) != '0;
 
   // ------------------------------------------------------------------
   // Bin iterator. The flags at_last and at_row_end are kept for the bin
@@ -444,6 +455,19 @@ module clipper
   rel_t p6_ya, p6_yb, p6_left, p6_right;
   rel_t p6_sorted [4];
 
+  // Side types for stage 7, decoded and kept once per height, because one
+  // copy would select all twelve sums.
+  logic [5:0] p6_left_pos, p6_left_neg, p6_right_pos, p6_right_neg;
+
+  for (genvar i = 0; i < 6; i++) begin : g_side_type
+    (* keep *) always_ff @(posedge clk) begin
+      p6_left_pos[i]  <= p5_tag.tag.al == TYPE_POS;
+      p6_left_neg[i]  <= p5_tag.tag.al == TYPE_NEG;
+      p6_right_pos[i] <= p5_tag.tag.ar == TYPE_POS;
+      p6_right_neg[i] <= p5_tag.tag.ar == TYPE_NEG;
+    end
+  end
+
   always_ff @(posedge clk) begin
     p5_tag       <= p4_tag;
     p5_ya        <= p4_ya;
@@ -483,13 +507,16 @@ module clipper
     p7_tag    <= p6_tag;
     for (int i = 0; i < 6; i++) begin
       p7_height[i] <= heights[i];
-      p7_xl[i] <= side_at(p6_left,  p6_tag.tag.al, heights[i]);
-      p7_xr[i] <= side_at(p6_right, p6_tag.tag.ar, heights[i]);
+      p7_xl[i] <= p6_left_pos[i]  ? p6_left + heights[i]
+                : p6_left_neg[i]  ? p6_left - heights[i] : p6_left;
+      p7_xr[i] <= p6_right_pos[i] ? p6_right + heights[i]
+                : p6_right_neg[i] ? p6_right - heights[i] : p6_right;
     end
   end
 
-  // 8: boundaries clipped to R. The clipped width min(xr, 960) -
-  // max(xl, -448) is positive exactly when all three compares below hold.
+  // 8: boundaries against R, clipped in stage 9. The clipped width
+  // min(xr, 960) - max(xl, -448) is positive exactly when all three compares
+  // below hold.
   rel_t p8_height [6];
   rel_t p8_left [6];
   rel_t p8_right [6];
@@ -502,8 +529,8 @@ module clipper
       p8_height[i]     <= p7_height[i];
       p8_left_side[i]  <= p7_xl[i] > R_LO;
       p8_right_side[i] <= p7_xr[i] < R_HI;
-      p8_left[i]       <= (p7_xl[i] > R_LO) ? p7_xl[i] : R_LO;
-      p8_right[i]      <= (p7_xr[i] < R_HI) ? p7_xr[i] : R_HI;
+      p8_left[i]       <= p7_xl[i];
+      p8_right[i]      <= p7_xr[i];
       p8_open[i]       <= (p7_xr[i] > p7_xl[i]) && (p7_xr[i] > R_LO) && (p7_xl[i] < R_HI);
     end
     for (int i = 0; i < 5; i++) p8_rise[i] <= p7_height[i+1] != p7_height[i];
@@ -515,16 +542,39 @@ module clipper
   logic [11:0] p9_right [5];
   logic [4:0]  p9_left_side, p9_right_side;
   logic [4:0]  p9_mask;
+  logic [4:0]  p8_mask;
+  logic        p8_keep;
+  logic        p9_push, p9_drop, p9_write;
+
+  // a bin with no piece returns its FIFO entry instead of taking it
+  for (genvar i = 0; i < 5; i++) begin : g_mask
+    assign p8_mask[i] = p8_rise[i] && (p8_open[i] || p8_open[i+1]);
+  end
+  assign p8_keep = p8_tag.tag.kind != FS_FIG || p8_mask != '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      p9_push <= 1'b0;
+      p9_drop <= 1'b0;
+    end else begin
+      p9_push <= p8_valid && p8_keep;
+      p9_drop <= p8_valid && !p8_keep;
+    end
+
+  // write enable of the span FIFO, kept apart from the pointer logic
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) p9_write <= 1'b0;
+    else        p9_write <= p8_valid && p8_keep;
 
   always_ff @(posedge clk) begin
     p9_tag <= p8_tag;
     for (int i = 0; i < 6; i++) p9_height[i] <= 12'(p8_height[i]);
     for (int i = 0; i < 5; i++) begin
-      p9_left[i]       <= 12'(p8_left[i]);
-      p9_right[i]      <= 12'(p8_right[i]);
+      p9_left[i]       <= 12'(p8_left_side[i] ? p8_left[i] : R_LO);
+      p9_right[i]      <= 12'(p8_right_side[i] ? p8_right[i] : R_HI);
       p9_left_side[i]  <= p8_left_side[i]  || p8_left_side[i+1];
       p9_right_side[i] <= p8_right_side[i] || p8_right_side[i+1];
-      p9_mask[i]       <= p8_rise[i] && (p8_open[i] || p8_open[i+1]);
+      p9_mask[i]       <= p8_mask[i];
     end
   end
 
@@ -553,14 +603,12 @@ module clipper
   } spans_t;
 
   spans_t                fifo_mem [FIFO_DEPTH];
-  logic [FIFO_ADDR:0]    fifo_wptr, fifo_rptr;
-  logic                  fifo_push, fifo_pop, fifo_empty;
+  logic [FIFO_ADDR:0]    fifo_wptr, fifo_rptr, fifo_rptr_ahead;
+  logic                  fifo_push, fifo_pop, fifo_empty, fifo_one;
   spans_t                fifo_in, fifo_out;
-  logic                  p9_keep;
 
-  assign p9_keep          = (p9_tag.tag.kind != FS_FIG) || (p9_mask != '0);
-  assign fifo_push        = p9_valid && p9_keep;
-  assign credit_back_drop = p9_valid && !p9_keep;
+  assign fifo_push        = p9_push;
+  assign credit_back_drop = p9_drop;
   assign credit_back_pop  = fifo_pop;
 
   always_comb begin
@@ -577,23 +625,28 @@ module clipper
   end
 
   always_ff @(posedge clk)
-    if (fifo_push) fifo_mem[fifo_wptr[FIFO_ADDR-1:0]] <= fifo_in;
+    if (p9_write) fifo_mem[fifo_wptr[FIFO_ADDR-1:0]] <= fifo_in;
 
   assign fifo_out = fifo_mem[fifo_rptr[FIFO_ADDR-1:0]];
 
+  // Empty after this cycle: nothing pushed, and either empty already or
+  // popping the one entry left. The pointer compare for one entry uses
+  // registers only.
+  assign fifo_one = fifo_wptr == fifo_rptr_ahead;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fifo_wptr  <= '0;
-      fifo_rptr  <= '0;
-      fifo_empty <= 1'b1;
+      fifo_wptr       <= '0;
+      fifo_rptr       <= '0;
+      fifo_rptr_ahead <= (FIFO_ADDR+1)'(1);
+      fifo_empty      <= 1'b1;
     end else begin
-      logic [FIFO_ADDR:0] wptr_next;
-      logic [FIFO_ADDR:0] rptr_next;
-      wptr_next  = fifo_wptr + (FIFO_ADDR+1)'(fifo_push);
-      rptr_next  = fifo_rptr + (FIFO_ADDR+1)'(fifo_pop);
-      fifo_wptr  <= wptr_next;
-      fifo_rptr  <= rptr_next;
-      fifo_empty <= wptr_next == rptr_next;
+      if (fifo_push) fifo_wptr <= fifo_wptr + 1'b1;
+      if (fifo_pop) begin
+        fifo_rptr       <= fifo_rptr + 1'b1;
+        fifo_rptr_ahead <= fifo_rptr_ahead + 1'b1;
+      end
+      fifo_empty <= !fifo_push && (fifo_pop ? fifo_one : fifo_empty);
     end
 
   // head entry, one piece per cycle, into a two-entry output queue whose
@@ -623,6 +676,22 @@ module clipper
   logic [5*12-1:0] head_left, head_right;
   logic [4:0]      head_left_side, head_right_side;
 
+  // Kept copies of head.first, one for each group of piece fields, because
+  // one register would select all 50 bits of the output queue.
+  logic [2:0] index_height, index_x, index_side;
+
+  (* keep *) always_ff @(posedge clk)
+    if (fifo_pop)  index_height <= fifo_out.first;
+    else if (send) index_height <= lowest(head_rest);
+
+  (* keep *) always_ff @(posedge clk)
+    if (fifo_pop)  index_x <= fifo_out.first;
+    else if (send) index_x <= lowest(head_rest);
+
+  (* keep *) always_ff @(posedge clk)
+    if (fifo_pop)  index_side <= fifo_out.first;
+    else if (send) index_side <= lowest(head_rest);
+
   assign head_height     = head.height;
   assign head_left       = head.left;
   assign head_right      = head.right;
@@ -640,12 +709,12 @@ module clipper
     out_in.row         = head.tag.row;
     out_in.col         = head.tag.col;
     out_in.piece.layer = head.tag.tag.layer;
-    out_in.piece.al    = head_left_side[head_index]  ? head.tag.tag.al : TYPE_VERT;
-    out_in.piece.ar    = head_right_side[head_index] ? head.tag.tag.ar : TYPE_VERT;
-    out_in.piece.y1    = head_height[12*(head_index + 3'd1) +: 12];
-    out_in.piece.y0    = head_height[12*head_index +: 12];
-    out_in.piece.xr    = head_right[12*head_index +: 12];
-    out_in.piece.xl    = head_left[12*head_index +: 12];
+    out_in.piece.al    = head_left_side[index_side]  ? head.tag.tag.al : TYPE_VERT;
+    out_in.piece.ar    = head_right_side[index_side] ? head.tag.tag.ar : TYPE_VERT;
+    out_in.piece.y1    = head_height[12*(index_height + 3'd1) +: 12];
+    out_in.piece.y0    = head_height[12*index_height +: 12];
+    out_in.piece.xr    = head_right[12*index_x +: 12];
+    out_in.piece.xl    = head_left[12*index_x +: 12];
   end
 
   assign clip_valid = out_wptr != out_rptr;

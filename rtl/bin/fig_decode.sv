@@ -1,6 +1,6 @@
 // Figure record checks. After the input register, one stage forms the side
-// height, the next the top corners, and the output register takes the
-// verdict. Good figures and the band markers leave in stream order, bad
+// height, the next the top corners and the verdict, and the output register
+// applies it. Good figures and the band markers leave in stream order, bad
 // records are dropped and counted.
 module fig_decode
   import d2db_pkg::*;
@@ -57,6 +57,12 @@ module fig_decode
   logic               height_layer;
   logic signed [20:0] height;
   logic               height_bad;
+  logic               height_flat;
+  logic               height_xeq;
+  logic signed [20:0] height_gap;
+  logic               height_gap_level;
+  logic               height_gap_grows;
+  logic               height_gap_steep;
 
   // top corners
   logic               top_valid;
@@ -69,19 +75,24 @@ module fig_decode
   logic [1:0]         top_al;
   logic [1:0]         top_ar;
   logic               top_layer;
-  logic signed [20:0] top_height;
-  logic               top_bad;
   logic signed [21:0] top_xl1;
   logic signed [21:0] top_xr1;
 
-  logic top_malformed;
-  logic top_degenerate;
   logic top_is_fig;
+  logic top_drop;
+  logic top_count_malformed;
+  logic top_count_degenerate;
 
-  assign advance_out    = !dec_valid || dec_ready;
-  assign advance_top    = !top_valid || advance_out;
-  assign advance_height = !height_valid || advance_top;
-  assign advance_in     = !in_valid || advance_height;
+  // A stage advances when it or a later stage has a bubble, or on dec_ready.
+  // The bubble terms are registers prepared a cycle ahead, one kept for each
+  // stage, so every wide enable is one gate behind dec_ready.
+  logic in_free, height_free, top_free, out_free;
+  logic in_valid_next, height_valid_next, top_valid_next, dec_valid_next;
+
+  assign advance_out    = out_free || dec_ready;
+  assign advance_top    = top_free || dec_ready;
+  assign advance_height = height_free || dec_ready;
+  assign advance_in     = in_free || dec_ready;
 
   // Input skid register. fs_ready leaves from a flop, because band control
   // sits at the far side of the device.
@@ -104,6 +115,14 @@ module fig_decode
       skid_record <= fs_record;
     end
 
+  function automatic logic signed [2:0] slope(logic [1:0] side_type);
+    case (side_type)
+      TYPE_POS: return 3'sd1;
+      TYPE_NEG: return -3'sd1;
+      default:  return 3'sd0;
+    endcase
+  endfunction
+
   function automatic logic signed [21:0] side_top(logic signed [19:0] x,
                                                   logic [1:0] side_type,
                                                   logic signed [20:0] h);
@@ -114,16 +133,56 @@ module fig_decode
     endcase
   endfunction
 
+  assign in_valid_next     = advance_in     ? fs_valid || skid_valid : in_valid;
+  assign height_valid_next = advance_height ? in_valid               : height_valid;
+  assign top_valid_next    = advance_top    ? height_valid           : top_valid;
+  assign dec_valid_next    = advance_out    ? top_valid && !top_drop : dec_valid;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_valid     <= 1'b0;
       height_valid <= 1'b0;
       top_valid    <= 1'b0;
     end else begin
-      if (advance_in)     in_valid     <= fs_valid || skid_valid;
-      if (advance_height) height_valid <= in_valid;
-      if (advance_top)    top_valid    <= height_valid;
+      in_valid     <= in_valid_next;
+      height_valid <= height_valid_next;
+      top_valid    <= top_valid_next;
     end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) out_free <= 1'b1;
+    else        out_free <= !dec_valid_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) top_free <= 1'b1;
+    else        top_free <= !top_valid_next || !dec_valid_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) height_free <= 1'b1;
+    else        height_free <= !height_valid_next || !top_valid_next || !dec_valid_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) in_free <= 1'b1;
+    else        in_free <= !in_valid_next || !height_valid_next || !top_valid_next
+                        || !dec_valid_next;
+
+  // The corner checks go through the gap xr - xl, which changes with height
+  // at slope(ar) - slope(al): the top corners cross when the gap at the top is
+  // negative, and with xl == xr they meet exactly when the slopes are equal.
+  logic signed [23:0] gap_step;
+  logic signed [23:0] gap_top_up;
+  logic signed [23:0] gap_top_down;
+  logic               crossed;
+  logic               malformed;
+  logic               degenerate;
+
+  assign gap_step     = height_gap_steep ? 24'(height) <<< 1 : 24'(height);
+  assign gap_top_up   = 24'(height_gap) + gap_step;
+  assign gap_top_down = 24'(height_gap) - gap_step;
+  assign crossed      = height_gap_level ? height_gap < 0
+                      : height_gap_grows ? gap_top_up < 0 : gap_top_down < 0;
+  assign malformed    = height_bad || crossed;
+  assign degenerate   = height_flat || (height_xeq && height_gap_level);
 
   always_ff @(posedge clk) begin
     if (advance_in) begin
@@ -149,6 +208,13 @@ module fig_decode
                    || (in_record.layer && !tritone_en)
                    || (in_record.y1 < in_record.y0)
                    || (in_record.xl > in_record.xr);
+      height_flat      <= in_record.y1 == in_record.y0;
+      height_xeq       <= in_record.xl == in_record.xr;
+      height_gap       <= 21'(in_record.xr) - 21'(in_record.xl);
+      height_gap_level <= slope(in_record.ar) == slope(in_record.al);
+      height_gap_grows <= slope(in_record.ar) > slope(in_record.al);
+      height_gap_steep <= slope(in_record.ar) - slope(in_record.al) == 3'sd2
+                       || slope(in_record.ar) - slope(in_record.al) == -3'sd2;
     end
 
     if (advance_top) begin
@@ -161,18 +227,16 @@ module fig_decode
       top_al     <= height_al;
       top_ar     <= height_ar;
       top_layer  <= height_layer;
-      top_height <= height;
-      top_bad    <= height_bad;
       top_xl1    <= side_top(height_xl, height_al, height);
       top_xr1    <= side_top(height_xr, height_ar, height);
+
+      // verdict, malformed before degenerate
+      top_is_fig           <= height_kind == FS_FIG;
+      top_drop             <= height_kind == FS_FIG && (malformed || degenerate);
+      top_count_malformed  <= height_kind == FS_FIG && malformed;
+      top_count_degenerate <= height_kind == FS_FIG && !malformed && degenerate;
     end
   end
-
-  // verdict, malformed before degenerate
-  assign top_is_fig     = top_kind == FS_FIG;
-  assign top_malformed  = top_bad || (top_xl1 > top_xr1);
-  assign top_degenerate = (top_height == '0)
-                       || (top_xl == top_xr && top_xl1 == top_xr1);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -184,13 +248,11 @@ module fig_decode
       cnt_figure     <= 1'b0;
       cnt_malformed  <= 1'b0;
       cnt_degenerate <= 1'b0;
-      if (advance_out) begin
-        dec_valid <= top_valid && !(top_is_fig && (top_malformed || top_degenerate));
-        if (top_valid && top_is_fig) begin
-          cnt_figure     <= 1'b1;
-          cnt_malformed  <= top_malformed;
-          cnt_degenerate <= !top_malformed && top_degenerate;
-        end
+      dec_valid      <= dec_valid_next;
+      if (advance_out && top_valid) begin
+        cnt_figure     <= top_is_fig;
+        cnt_malformed  <= top_count_malformed;
+        cnt_degenerate <= top_count_degenerate;
       end
     end
 
