@@ -19,6 +19,7 @@ module counter_bank #(
   logic [PEND-1:0] pend [N];
   logic [N-1:0]    zeroed;
   logic [4:0]      scan;
+  logic [N-1:0]    scan_hit;
   logic [31:0]     stored;
 
   // Visit, stage one reads and stage two writes back. The next visit of the
@@ -30,6 +31,25 @@ module counter_bank #(
   logic [PEND-1:0] visit_add;
   logic [31:0]     total;
 
+  // The RAM word and its zero mark are fetched a cycle ahead at scan_ahead,
+  // the next value of scan, to keep the RAM read off stage one. The write in
+  // between goes to the counter two steps back, so the word cannot change,
+  // and a clear in that cycle is folded into the mark.
+  logic [4:0]      scan_ahead;
+  logic [31:0]     ahead_word;
+  logic            ahead_zero;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scan_ahead <= 5'd1;
+      ahead_word <= '0;
+      ahead_zero <= 1'b1;
+    end else begin
+      scan_ahead <= scan_ahead == 5'(N - 1) ? '0 : scan_ahead + 1'b1;
+      ahead_word <= scan_copy[scan_ahead];
+      ahead_zero <= clear || zeroed[scan_ahead];
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       visit      <= '0;
@@ -39,7 +59,7 @@ module counter_bank #(
     end else begin
       visit      <= scan;
       voided     <= clear;
-      visit_base <= zeroed[scan] ? 32'd0 : scan_copy[scan];
+      visit_base <= ahead_zero ? 32'd0 : ahead_word;
       visit_add  <= pend[scan];
     end
 
@@ -66,14 +86,16 @@ module counter_bank #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scan   <= '0;
-      zeroed <= '1;
+      scan     <= '0;
+      scan_hit <= N'(1);
+      zeroed   <= '1;
       for (int i = 0; i < N; i++) pend[i] <= '0;
     end else begin
-      scan <= scan == 5'(N - 1) ? '0 : scan + 1'b1;
+      scan     <= scan == 5'(N - 1) ? '0 : scan + 1'b1;
+      scan_hit <= N'(1) << scan_ahead;
       for (int i = 0; i < N; i++) begin
-        if (clear || 5'(i) == scan) pend[i] <= {{(PEND - 2){1'b0}}, add[i]};
-        else                        pend[i] <= pend[i] + {{(PEND - 2){1'b0}}, add[i]};
+        if (clear || scan_hit[i]) pend[i] <= {{(PEND - 2){1'b0}}, add[i]};
+        else                      pend[i] <= pend[i] + {{(PEND - 2){1'b0}}, add[i]};
         if (clear) zeroed[i] <= 1'b1;
         else if (5'(i) == visit && !voided) zeroed[i] <= 1'b0;
       end

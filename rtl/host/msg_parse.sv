@@ -631,11 +631,27 @@ module msg_parse
   // into the tentative CRC, and at its end the loader is told to keep it or
   // to drop it. Both come in the cycle the unit is done, a cycle ahead of the
   // first byte of the next entry.
+  //
+  // Keep and drop are chosen from the state a cycle earlier, which is the
+  // same state because unit_done never comes in the first two cycles of a
+  // state, and by then the answer to a setting has landed in entry_ok.
   logic entry_kept;
+  logic keep_armed;
+  logic drop_armed;
 
-  assign entry_kept  = entry_setting && entry_ok;
-  assign crc_keep    = unit_done && (state == S_TABLE_WORD || state == S_WRITE_DATA && entry_kept);
-  assign crc_drop    = unit_done && state == S_WRITE_DATA && !entry_kept;
+  assign entry_kept = entry_setting && entry_ok;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      keep_armed <= 1'b0;
+      drop_armed <= 1'b0;
+    end else begin
+      keep_armed <= state == S_TABLE_WORD || state == S_WRITE_DATA && entry_kept;
+      drop_armed <= state == S_WRITE_DATA && !entry_kept;
+    end
+
+  assign crc_keep    = unit_done && keep_armed;
+  assign crc_drop    = unit_done && drop_armed;
   assign crc_byte_en = take && (state == S_WRITE_ADDR || state == S_WRITE_DATA || state == S_TABLE_WORD);
   assign crc_byte    = byte_data;
   assign word_data   = shift;

@@ -69,17 +69,18 @@ module tx_build
       tick     <= 1'b0;
     end
 
+  // The count runs one ahead of the ticks seen, so the compare needs no adder
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      period_count <= '0;
+      period_count <= 32'd1;
       status_due   <= 1'b0;
     end else begin
       status_due <= 1'b0;
       if (status_period == '0) begin
-        period_count <= '0;
+        period_count <= 32'd1;
       end else if (tick) begin
-        if (period_count + 1'b1 >= status_period) begin
-          period_count <= '0;
+        if (period_count >= status_period) begin
+          period_count <= 32'd1;
           status_due   <= 1'b1;
         end else begin
           period_count <= period_count + 1'b1;
@@ -97,9 +98,12 @@ module tx_build
   state_t       state;
   field_t       field;
   logic [7:0]   msg_type;
+  logic         reply_frame;
   logic [175:0] out_shift;
   logic [4:0]   out_count;
+  logic         out_one;
   logic         out_final;
+  logic         refusing;
   logic [6:0]   counter;
   logic [15:0]  frame_number;
   logic         entry_last;
@@ -122,20 +126,81 @@ module tx_build
     state     <= LOAD;
     field     <= f;
     out_count <= n;
+    out_one   <= n == 5'd1;
     out_final <= last;
+    refusing  <= f == P_REFUSE;
   endtask
 
   assign rep_ready = state == DRAIN || (state == REPLY_ENTRY && fifo_live);
-  assign ref_ready = state == SEND && field == P_REFUSE && room && out_count == 5'd1 && fifo_live;
+  assign ref_ready = state == SEND && refusing && room && out_one && fifo_live;
+
+  // Shift register. Its 176 flops are enabled in four groups, each from its
+  // own kept copy of the LOAD and SEND states, and the copies follow the
+  // next-state terms below rather than the state register. A flushed frame
+  // may shift or load here, which does no harm because every frame starts
+  // with a full load.
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 176 / GROUPS;
+
+  logic               load_next;
+  logic [175:0]       shifted;
+  logic [GROUPS-1:0]  load_copy;
+  logic [GROUPS-1:0]  send_copy;
+  logic [175:0]       field_value;
+
+  assign shifted   = out_shift >> 8;
+  assign load_next = fifo_live && (
+      (state == NEXT && field == P_HEAD && !reply_frame)
+   || (state == WAIT_WORD && (field == P_HEAD || word_ready))
+   || (state == REPLY_ENTRY && rep_valid));
+
+  // the REFUSED and the fixed STATUS fields are taken in LOAD, one cycle
+  // after they were chosen, while the parser still holds them
+  always_comb
+    case (field)
+      P_HEAD:   field_value = header;
+      P_REFUSE: field_value = {144'd0, ref_hfn, ref_reason, ref_type};
+      P_FIXED:  field_value = {112'd0, band_states, expected_band, flags, free_slots, last_hfn};
+      P_ADDR:   field_value = {160'd0, rd_addr};
+      default:  field_value = {144'd0, word};
+    endcase
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_shift
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        load_copy[g] <= 1'b0;
+        send_copy[g] <= 1'b0;
+      end else begin
+        load_copy[g] <= load_next;
+        send_copy[g] <= fifo_live && (load_copy[g] || (send_copy[g] && !(room && out_one)));
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)                      out_shift[g*GROUP_BITS +: GROUP_BITS] <= '0;
+      else if (load_copy[g])           out_shift[g*GROUP_BITS +: GROUP_BITS] <= field_value[g*GROUP_BITS +: GROUP_BITS];
+      else if (send_copy[g] && room)   out_shift[g*GROUP_BITS +: GROUP_BITS] <= shifted[g*GROUP_BITS +: GROUP_BITS];
+  end
+
+  // FIFO byte, written where the state machine sends one
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      fifo_data <= '0;
+      fifo_last <= 1'b0;
+    end else if (send_copy[0] && room && fifo_live) begin
+      fifo_data <= out_shift[7:0];
+      fifo_last <= out_final && out_one;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state          <= IDLE;
       field          <= P_HEAD;
       msg_type       <= '0;
-      out_shift      <= '0;
+      reply_frame    <= 1'b0;
       out_count      <= '0;
+      out_one        <= 1'b0;
       out_final      <= 1'b0;
+      refusing       <= 1'b0;
       counter        <= '0;
       frame_number   <= '0;
       entry_last     <= 1'b0;
@@ -145,8 +210,6 @@ module tx_build
       rd_en          <= 1'b0;
       rd_addr        <= '0;
       fifo_valid     <= 1'b0;
-      fifo_data      <= '0;
-      fifo_last      <= 1'b0;
     end else begin
       rd_en <= 1'b0;
       if (status_request || status_due) status_pending <= 1'b1;
@@ -172,6 +235,7 @@ module tx_build
               entry_last   <= 1'b0;
               counter      <= '0;
               frame_number <= frame_number + 1'b1;
+              reply_frame  <= rep_valid;
               if (rep_valid)      msg_type <= MSG_REG_REPLY;
               else if (ref_valid) msg_type <= MSG_REFUSED;
               else                msg_type <= MSG_STATUS;
@@ -184,11 +248,9 @@ module tx_build
           SEND:
             if (room) begin
               fifo_valid <= 1'b1;
-              fifo_data  <= out_shift[7:0];
-              fifo_last  <= out_final && out_count == 5'd1;
-              out_shift  <= out_shift >> 8;
               out_count  <= out_count - 1'b1;
-              if (out_count == 5'd1) state <= NEXT;
+              out_one    <= out_count == 5'd2;
+              if (out_one) state <= NEXT;
             end
 
           // the field after the one just sent; a cycle of its own keeps the
@@ -240,18 +302,7 @@ module tx_build
               load(P_ADDR, 5'd2, 1'b0);
             end
 
-          // the REFUSED and the fixed STATUS fields are taken here, one
-          // cycle after they were chosen, while the parser still holds them
-          LOAD: begin
-            state <= SEND;
-            case (field)
-              P_HEAD:   out_shift <= header;
-              P_REFUSE: out_shift <= {144'd0, ref_hfn, ref_reason, ref_type};
-              P_FIXED:  out_shift <= {112'd0, band_states, expected_band, flags, free_slots, last_hfn};
-              P_ADDR:   out_shift <= {160'd0, rd_addr};
-              default:  out_shift <= {144'd0, word};
-            endcase
-          end
+          LOAD: state <= SEND;
 
           default: ;
         endcase
