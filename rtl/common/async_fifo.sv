@@ -48,39 +48,48 @@ module async_fifo #(
   // write side
   logic [ADDR:0] wbin;
   logic [ADDR:0] wgray;
+  logic [ADDR:0] wgray_ahead;
   logic [ADDR:0] rgray_w;
   logic [ADDR:0] rgray_r;
   logic [ADDR:0] wbin_next;
-  logic [ADDR:0] wgray_after;
+  logic [ADDR:0] full_gray;
   logic          push;
   logic          room;
+  logic          room_if_push;
+  logic          room_if_hold;
 
   cdc_sync #(.WIDTH(ADDR + 1)) u_rgray (.clk(wr_clk), .rst_n(wr_live_n), .d(rgray_r), .q(rgray_w));
 
   // The room flag is registered from the pointer after this cycle's write
   // and the read pointer before this edge, so an entry freed by the reader is
   // seen a cycle late. That only makes the FIFO look full a cycle longer, and
-  // it keeps the pointer compare out of the write enable.
-  assign push        = wr_valid && wr_ready;
-  assign wr_ready    = wr_live_n && room;
-  assign wbin_next   = wbin + 1'b1;
-  assign wgray_after = push ? to_gray(wbin_next) : wgray;
-  assign wr_level    = wbin - from_gray(rgray_w);
+  // it keeps the pointer compare out of the write enable. Both outcomes are
+  // compared from registers, wgray_ahead being the Gray code of wbin + 1, so
+  // that push, which comes from the writer, only selects one of them.
+  assign push         = wr_valid && wr_ready;
+  assign wr_ready     = wr_live_n && room;
+  assign wbin_next    = wbin + 1'b1;
+  assign full_gray    = {~rgray_w[ADDR:ADDR-1], rgray_w[ADDR-2:0]};
+  assign room_if_push = wgray_ahead != full_gray;
+  assign room_if_hold = wgray != full_gray;
+  assign wr_level     = wbin - from_gray(rgray_w);
 
   always_ff @(posedge wr_clk)
     if (push) mem[wbin[ADDR-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk or negedge wr_live_n)
     if (!wr_live_n) begin
-      wbin  <= '0;
-      wgray <= '0;
-      room  <= 1'b1;
+      wbin        <= '0;
+      wgray       <= '0;
+      wgray_ahead <= to_gray((ADDR + 1)'(1));
+      room        <= 1'b1;
     end else begin
       if (push) begin
-        wbin  <= wbin_next;
-        wgray <= to_gray(wbin_next);
+        wbin        <= wbin_next;
+        wgray       <= wgray_ahead;
+        wgray_ahead <= to_gray(wbin_next + 1'b1);
       end
-      room <= wgray_after != {~rgray_w[ADDR:ADDR-1], rgray_w[ADDR-2:0]};
+      room <= push ? room_if_push : room_if_hold;
     end
 
   // read side
@@ -90,6 +99,7 @@ module async_fifo #(
   logic             ram_valid;
   logic [WIDTH-1:0] ram_q;
   logic             ram_moves;
+  logic             ram_free;
   logic             fetch;
   logic [ADDR:0]    rbin_next;
 
@@ -99,7 +109,7 @@ module async_fifo #(
   assign ram_moves = ram_valid && (!rd_valid || rd_ready);
   // The reset clears both Gray pointers here, so empty holds fetch off
   // without the live flag in its path.
-  assign fetch     = !empty && (!ram_valid || ram_moves);
+  assign fetch     = !empty && ram_free;
   assign rbin_next = rbin + 1'b1;
 
   // The RAM reads from a copy of the read pointer of its own, kept, because
@@ -111,8 +121,13 @@ module async_fifo #(
     if (!rd_live_n) raddr <= '0;
     else if (fetch) raddr <= rbin_next[ADDR-1:0];
 
+  // ram_q loads whenever its word is free to leave or already gone, so the
+  // empty compare stays out of its enable. A word read while the FIFO is
+  // empty is never used, because ram_valid stays low behind it.
+  assign ram_free  = !ram_valid || ram_moves;
+
   always_ff @(posedge rd_clk)
-    if (fetch) ram_q <= mem[raddr];
+    if (ram_free) ram_q <= mem[raddr];
 
   always_ff @(posedge rd_clk or negedge rd_live_n)
     if (!rd_live_n) begin

@@ -14,24 +14,46 @@ module cdc_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
   logic             req;
+  logic             req_copy;
   logic             ack_sync;
+  logic             load;
+  logic [WIDTH-1:0] stage;
+  logic [WIDTH-1:0] sent;
   logic [WIDTH-1:0] hold;
   logic             req_sync;
   logic             ack;
 
   // source side
+  assign load      = !req && !ack_sync && src_valid;
+  assign src_ready = !req && !ack_sync;
+
+  always_ff @(posedge src_clk or negedge src_rst_n)
+    if (!src_rst_n)           req <= 1'b0;
+    else if (load)            req <= 1'b1;
+    else if (req && ack_sync) req <= 1'b0;
+
+  // The word is taken without src_valid in its enables, so the wide
+  // registers load from a kept copy of req. stage follows src_data while no
+  // request is out, so it holds the word from the load on, and sent copies
+  // it while the request is out, so it keeps the word once req falls. hold
+  // is therefore the word of the last load, or zero after a reset, in every
+  // cycle, whatever the destination does.
+  (* keep *) always_ff @(posedge src_clk or negedge src_rst_n)
+    if (!src_rst_n)                req_copy <= 1'b0;
+    else if (load)                 req_copy <= 1'b1;
+    else if (req_copy && ack_sync) req_copy <= 1'b0;
+
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n) begin
-      req  <= 1'b0;
-      hold <= '0;
-    end else if (!req && !ack_sync && src_valid) begin
-      req  <= 1'b1;
-      hold <= src_data;
-    end else if (req && ack_sync) begin
-      req  <= 1'b0;
+      stage <= '0;
+      sent  <= '0;
+    end else if (req_copy) begin
+      sent  <= stage;
+    end else begin
+      stage <= src_data;
     end
 
-  assign src_ready = !req && !ack_sync;
+  assign hold = req_copy ? stage : sent;
 
   cdc_sync u_ack (.clk(src_clk), .rst_n(src_rst_n), .d(ack), .q(ack_sync));
 

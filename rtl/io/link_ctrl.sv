@@ -63,9 +63,12 @@ module link_ctrl (
   // settings into the link domain, sent again after a reset of either side
   logic        link_up_d;
   logic [63:0] settings;
+  logic [63:0] settings_last;
   logic [63:0] settings_sent;
   logic        settings_ok;
   logic        settings_ready;
+  logic        settings_send;
+  logic        settings_sent_load;
   logic        settings_load;
   logic [63:0] settings_link;
   logic [31:0] watchdog_link;
@@ -79,27 +82,38 @@ module link_ctrl (
 
   cdc_sync u_link_up (.clk(clk_core), .rst_n(rst_core_n), .d(link_alive), .q(link_up));
 
-  assign settings = {line_watchdog, pause_limit};
+  assign settings      = {line_watchdog, pause_limit};
+  assign settings_send = link_up && (!settings_ok || settings != settings_sent);
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      link_up_d     <= 1'b0;
-      settings_ok   <= 1'b0;
-      settings_sent <= '0;
+      link_up_d          <= 1'b0;
+      settings_ok        <= 1'b0;
+      settings_sent_load <= 1'b0;
     end else begin
-      link_up_d <= link_up;
-      if (!link_up) begin
+      link_up_d          <= link_up;
+      settings_sent_load <= settings_ready && settings_send;
+      if (!link_up)
         settings_ok <= 1'b0;
-      end else if (settings_ready && (!settings_ok || settings != settings_sent)) begin
-        settings_ok   <= 1'b1;
-        settings_sent <= settings;
-      end
+      else if (settings_ready && settings_send)
+        settings_ok <= 1'b1;
     end
+
+  // The copy of the sent word is written a cycle after the handshake takes
+  // it, from a register of the input, so the wide enable is a flop and not
+  // the compare. The copy is read only while settings_ready is high, which
+  // is never the cycle after a send.
+  always_ff @(posedge clk_core)
+    settings_last <= settings;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)             settings_sent <= '0;
+    else if (settings_sent_load) settings_sent <= settings_last;
 
   cdc_handshake #(.WIDTH(64)) u_settings (
     .src_clk  (clk_core),
     .src_rst_n(rst_core_n),
-    .src_valid(link_up && (!settings_ok || settings != settings_sent)),
+    .src_valid(settings_send),
     .src_ready(settings_ready),
     .src_data (settings),
     .dst_clk  (clk_link),

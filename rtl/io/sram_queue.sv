@@ -74,13 +74,13 @@ module sram_queue
   logic                 req_valid;
   logic [REQ_WIDTH-1:0] req_data;
   logic [RSP_ADDR:0]    outstanding;
+  logic [RSP_ADDR:0]    outstanding_next;
   logic                 credit;
   logic                 read_turn;
   logic                 write_go;
   logic                 read_go;
   logic                 rsp_pop;
 
-  assign credit   = outstanding != CREDITS[RSP_ADDR:0];
   assign write_go = wr_valid && (!rd_valid || !credit || !read_turn);
   assign read_go  = rd_valid && credit && (!wr_valid || read_turn);
 
@@ -91,15 +91,20 @@ module sram_queue
                              : {1'b1, wr_addr, wr_data};
   assign rsp_pop   = rsp_valid && rsp_ready;
 
+  assign outstanding_next = outstanding + {{RSP_ADDR{1'b0}}, rd_ready && rd_valid}
+                                        - {{RSP_ADDR{1'b0}}, rsp_pop};
+
+  // credit is outstanding != CREDITS, registered from the next count
   always_ff @(posedge clk_core or negedge core_live_n)
     if (!core_live_n) begin
       read_turn   <= 1'b0;
       outstanding <= '0;
+      credit      <= 1'b1;
     end else begin
       if (req_ready && wr_valid && rd_valid && credit)
         read_turn <= !read_turn;
-      outstanding <= outstanding + {{RSP_ADDR{1'b0}}, rd_ready && rd_valid}
-                                 - {{RSP_ADDR{1'b0}}, rsp_pop};
+      outstanding <= outstanding_next;
+      credit      <= outstanding_next != CREDITS[RSP_ADDR:0];
     end
 
   // crossings
