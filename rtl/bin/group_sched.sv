@@ -61,6 +61,8 @@ module group_sched
   logic             take_piece;
   logic             last_piece;
   logic             cancel_ready;
+  logic             cancel_ready_next;
+  logic             piece_ready;
   logic             cancel_done;
   logic             cancel_idle;
   logic             kill_write;
@@ -79,9 +81,9 @@ module group_sched
   logic             meta_single [2];   // one word
 
   assign write_buf  = load_seq[0];
-  assign pc_ready   = loading ? cancel_ready : header_ok;
-  assign take_head  = pc_valid && pc_ready && !loading && pc_head;
-  assign take_piece = pc_valid && pc_ready && loading;
+  assign piece_ready = loading ? cancel_ready : header_ok;
+  assign take_head   = pc_valid && piece_ready && !loading && pc_head;
+  assign take_piece  = pc_valid && piece_ready && loading;
   assign last_piece = 8'(load_index) + 8'd1 == load_count;
   assign load_done  = empty_done || (finishing && cancel_done);
 
@@ -97,6 +99,7 @@ module group_sched
     .start       (take_head && pc_count != '0),
     .piece_valid (pc_valid && loading),
     .piece_ready (cancel_ready),
+    .ready_next  (cancel_ready_next),
     .piece       (pc_piece),
     .piece_index (load_index),
     .piece_last  (last_piece),
@@ -113,6 +116,28 @@ module group_sched
     if (!rst_n) header_ok <= 1'b0;
     else header_ok <= !abort && !loading && !finishing && !full[write_buf] && cancel_idle
                    && !take_head && !empty_done;
+
+  // Bin fetch sits far away and its answer path from pc_ready runs into
+  // the SRAM response FIFO, so pc_ready is formed from copies of the three
+  // flags behind it, kept so that they can be placed near bin fetch.
+  logic header_ok_far, loading_far, cancel_ready_far;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) header_ok_far <= 1'b0;
+    else header_ok_far <= !abort && !loading && !finishing && !full[write_buf] && cancel_idle
+                       && !take_head && !empty_done;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) cancel_ready_far <= 1'b0;
+    else        cancel_ready_far <= cancel_ready_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) loading_far <= 1'b0;
+    else if (abort) loading_far <= 1'b0;
+    else if (take_head && pc_count != '0) loading_far <= 1'b1;
+    else if (take_piece && last_piece) loading_far <= 1'b0;
+
+  assign pc_ready = loading_far ? cancel_ready_far : header_ok_far;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) empty_done <= 1'b0;
@@ -986,5 +1011,5 @@ module group_sched
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) idle <= 1'b1;
     else idle <= group_idle == 2'b11 && full == '0 && !loading && !finishing && !empty_done
-              && !(pc_valid && pc_ready);
+              && !(pc_valid && piece_ready);
 endmodule

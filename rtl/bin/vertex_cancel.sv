@@ -14,6 +14,7 @@ module vertex_cancel
   input  logic       start,          // a bin with pieces begins loading
   input  logic       piece_valid,
   output logic       piece_ready,
+  output logic       ready_next,     // piece_ready of the next cycle
   input  piece_t     piece,
   input  logic [6:0] piece_index,
   input  logic       piece_last,
@@ -133,6 +134,12 @@ module vertex_cancel
   assign issue = held && !phase && !sweeping;
   assign take  = queue_wptr != queue_rptr && (!held || (issue && corner == 2'd3));
 
+  // the level is compared before the push and take are known
+  assign ready_next = !rend_abort && !sweeping
+                   && (queue_push && !take ? queue_level != 3'(QUEUE_DEPTH - 1)
+                     : !queue_push && take ? 1'b1
+                     : queue_level != 3'(QUEUE_DEPTH));
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held        <= 1'b0;
@@ -149,10 +156,7 @@ module vertex_cancel
     end else begin
       queue_wptr  <= queue_wptr + 3'(queue_push);
       queue_rptr  <= queue_rptr + 3'(take);
-      // the level is compared before the push and take are known
-      piece_ready <= !sweeping && (queue_push && !take ? queue_level != 3'(QUEUE_DEPTH - 1)
-                                 : !queue_push && take ? 1'b1
-                                 : queue_level != 3'(QUEUE_DEPTH));
+      piece_ready <= ready_next;
       if (take)                         held <= 1'b1;
       else if (issue && corner == 2'd3) held <= 1'b0;
       phase <= !phase;
