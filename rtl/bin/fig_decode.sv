@@ -57,6 +57,9 @@ module fig_decode
   logic               height_layer;
   logic signed [20:0] height;
   logic               height_bad;
+  logic               height_bad_field;
+  logic               height_bad_y;
+  logic               height_bad_x;
   logic               height_flat;
   logic               height_xeq;
   logic signed [20:0] height_gap;
@@ -181,6 +184,7 @@ module fig_decode
   assign gap_top_down = 24'(height_gap) - gap_step;
   assign crossed      = height_gap_level ? height_gap < 0
                       : height_gap_grows ? gap_top_up < 0 : gap_top_down < 0;
+  assign height_bad   = height_bad_field || height_bad_y || height_bad_x;
   assign malformed    = height_bad || crossed;
   assign degenerate   = height_flat || (height_xeq && height_gap_level);
 
@@ -203,11 +207,11 @@ module fig_decode
       height_ar    <= in_record.ar;
       height_layer <= in_record.layer;
       height       <= 21'(in_record.y1) - 21'(in_record.y0);
-      height_bad   <= (in_record.reserved != '0)
-                   || (in_record.al == 2'b10) || (in_record.ar == 2'b10)
-                   || (in_record.layer && !tritone_en)
-                   || (in_record.y1 < in_record.y0)
-                   || (in_record.xl > in_record.xr);
+      height_bad_field <= (in_record.reserved != '0)
+                       || (in_record.al == 2'b10) || (in_record.ar == 2'b10)
+                       || (in_record.layer && !tritone_en);
+      height_bad_y     <= in_record.y1 < in_record.y0;
+      height_bad_x     <= in_record.xl > in_record.xr;
       height_flat      <= in_record.y1 == in_record.y0;
       height_xeq       <= in_record.xl == in_record.xr;
       height_gap       <= 21'(in_record.xr) - 21'(in_record.xl);
