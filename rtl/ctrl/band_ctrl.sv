@@ -54,6 +54,7 @@ module band_ctrl
   output logic                rend_half,
   output logic [15:0]         rend_band,
   output logic                rend_abort,
+  output logic                sched_abort,      // rend_abort, a copy for the scheduler
   input  logic                rend_fetched,
   input  logic                rend_idle,
 
@@ -781,6 +782,13 @@ module band_ctrl
       start_pick <= start_choice;
       rendering  <= start_ok || start_now || (render_busy && !idle_seen);
     end
+
+  // The scheduler takes the abort into eleven registers spread along the
+  // bottom of the device, so it gets a copy of its own, kept, that can be
+  // placed on the way there.
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) sched_abort <= 1'b0;
+    else        sched_abort <= abort_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -260,6 +260,7 @@ module d2db_chip
   logic        rend_half;
   logic [15:0] rend_band;
   logic        rend_abort;
+  logic        sched_abort;
   logic        rend_fetched;
   logic        rend_idle;
   logic        sched_idle;
@@ -297,7 +298,7 @@ module d2db_chip
   vertex_t    vx_data [2];
 
   group_sched u_sched (
-    .clk(clk_core), .rst_n(core_leaf_n[LEAF_SCHED]), .rend_abort,
+    .clk(clk_core), .rst_n(core_leaf_n[LEAF_SCHED]), .rend_abort(sched_abort),
     .pc_valid, .pc_ready, .pc_head, .pc_row, .pc_col, .pc_count, .pc_piece,
     .vx_valid, .vx_ready, .vx_data, .idle(sched_idle)
   );
@@ -374,7 +375,7 @@ module d2db_chip
     .bm_valid, .bm_ready, .bm_kind, .bm_band, .bm_seq, .bm_hfn, .bm_data,
     .fs_valid, .fs_ready, .fs_kind, .fs_half, .fs_record,
     .bin_done, .bin_overflow,
-    .rend_start, .rend_half, .rend_band, .rend_abort, .rend_fetched, .rend_idle,
+    .rend_start, .rend_half, .rend_band, .rend_abort, .sched_abort, .rend_fetched, .rend_idle,
     .bb_free, .bb_full, .bb_slot_band, .bb_slot_row, .bb_flush,
     .lreq_valid, .lreq_ready, .lreq_band, .lreq_line, .lrsp_valid, .lrsp_fault, .lrsp_slot,
     .line_sent, .sync_lost, .pause_timeout, .link_up, .link_reset,

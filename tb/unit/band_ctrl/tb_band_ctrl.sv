@@ -44,6 +44,7 @@ module tb_band_ctrl;
   logic                rend_half;
   logic [15:0]         rend_band;
   logic                rend_abort;
+  logic                sched_abort;
   logic                rend_fetched;
   logic                rend_idle;
   logic [1:0]          bb_free;
