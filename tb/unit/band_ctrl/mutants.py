@@ -18,14 +18,14 @@ MUTANTS = {
     'sync_lost_ignored': (
         "        lost_held <= 1'b1;", "        lost_held <= 1'b0;"),
     'pause_unguarded': (
-        "pause_held <= 1'b0;\n        if (!serve_done && serve_line != '0)",
+        "pause_held <= 1'b0;\n        if (!serve_done && serve_begun)",
         "pause_held <= 1'b0;\n        if (!serve_done)"),
     'link_reset_ignored': (
         "sent_valid <= link_up ? sent_valid_next : '0;", "sent_valid <= sent_valid_next;"),
     'reset_as_lost_sync': (
         "if (link_reset)\n        reset_held <= 1'b1;", "if (link_reset)\n        lost_held <= 1'b1;"),
     'reset_keeps_band': (
-        "reset_held <= 1'b0;\n        if (!serve_done && serve_line != '0)",
+        "reset_held <= 1'b0;\n        if (!serve_done && serve_begun)",
         "reset_held <= 1'b0;\n        if (1'b0)"),
     'request_before_event': (
         "assign check           = request_held && !request_checked && !event_held;",
@@ -34,11 +34,13 @@ MUTANTS = {
         "end else if (pause_held) begin", "end else if (pause_held && !request_held) begin"),
     'no_seq_check': (
         "if (mine && !seq_ok_q) begin", "if (mine && 1'b0) begin"),
+    # the word order is now set where crc_data is picked, first word and rest apart
     'crc_word_order': (
-        "fs_record[{crc_index, 5'd0} +: 32]", "fs_record[{~crc_index, 5'd0} +: 32]"),
+        "crc_data <= bm_data[31:0];", "crc_data <= bm_data[127:96];",
+        "fs_record[{2'(3'd5 - crc_left), 5'd0} +: 32]", "fs_record[{~2'(3'd5 - crc_left), 5'd0} +: 32]"),
     'no_idle_wait': (
-        "|ready_ok && rend_idle && sram_live", "|ready_ok && sram_live",
-        "&& settle == '0 && rend_idle;", "&& settle == '0;"),
+        "|ready_ok && idle_q && sram_live", "|ready_ok && sram_live",
+        "&& settle == '0 && idle_q;", "&& settle == '0;"),
     'late_rendering': (
         "rendering  <= start_ok || start_now || (render_busy && !idle_seen);",
         "rendering  <= start_now || (render_busy && !idle_seen);"),
