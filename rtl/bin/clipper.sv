@@ -12,6 +12,7 @@ module clipper
 
   input  logic               dec_valid,
   output logic               dec_ready,
+  output logic               dec_ready_next,   // dec_ready of the next cycle
   input  fs_kind_t           dec_kind,
   input  logic               dec_half,
   input  logic signed [19:0] dec_xl,
@@ -235,10 +236,12 @@ module clipper
 
   // The decoder's stage enables hang on dec_ready, so it has a register of
   // its own, kept apart from the one that gates accept.
+  assign dec_ready_next = fig_credits - (FIGQ_ADDR+1)'(accept) + (FIGQ_ADDR+1)'(figq_pop)
+                        + (FIGQ_ADDR+1)'(figq_drop) != '0;
+
   (* keep *) always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fig_credit_out <= 1'b1;
-    else        fig_credit_out <= fig_credits - (FIGQ_ADDR+1)'(accept) + (FIGQ_ADDR+1)'(figq_pop)
-                                + (FIGQ_ADDR+1)'(figq_drop) != '0;
+    else        fig_credit_out <= dec_ready_next;
 
   // ------------------------------------------------------------------
   // Bin iterator. The flags at_last and at_row_end are kept for the bin

@@ -17,6 +17,7 @@ module fig_decode
 
   output logic               dec_valid,
   input  logic               dec_ready,
+  input  logic               dec_ready_next,
   output fs_kind_t           dec_kind,
   output logic               dec_half,
   output logic signed [19:0] dec_xl,
@@ -97,6 +98,29 @@ module fig_decode
   assign advance_height = height_free || dec_ready;
   assign advance_in     = in_free || dec_ready;
 
+  // The input register takes the record from band control, which is placed
+  // far from the rest of the decoder, and the placer puts the register at
+  // that end. Its enable and select come from copies of their own, kept, so
+  // that they can sit there too: in_free, dec_ready (from the clipper's next
+  // value) and skid_valid.
+  logic in_free_copy, ready_copy, skid_copy, advance_in_copy;
+
+  assign advance_in_copy = in_free_copy || ready_copy;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) in_free_copy <= 1'b1;
+    else        in_free_copy <= !in_valid_next || !height_valid_next || !top_valid_next
+                             || !dec_valid_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ready_copy <= 1'b1;
+    else        ready_copy <= dec_ready_next;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)               skid_copy <= 1'b0;
+    else if (advance_in_copy) skid_copy <= 1'b0;
+    else if (fs_valid)        skid_copy <= 1'b1;
+
   // Input skid register. fs_ready leaves from a flop, because band control
   // sits at the far side of the device.
   logic     skid_valid;
@@ -112,7 +136,7 @@ module fig_decode
     else if (fs_valid)   skid_valid <= 1'b1;
 
   always_ff @(posedge clk)
-    if (!skid_valid) begin
+    if (!skid_copy) begin
       skid_kind   <= fs_kind;
       skid_half   <= fs_half;
       skid_record <= fs_record;
@@ -189,10 +213,10 @@ module fig_decode
   assign degenerate   = height_flat || (height_xeq && height_gap_level);
 
   always_ff @(posedge clk) begin
-    if (advance_in) begin
-      in_kind   <= fs_kind_t'(skid_valid ? skid_kind : fs_kind);
-      in_half   <= skid_valid ? skid_half   : fs_half;
-      in_record <= skid_valid ? skid_record : fs_record;
+    if (advance_in_copy) begin
+      in_kind   <= fs_kind_t'(skid_copy ? skid_kind : fs_kind);
+      in_half   <= skid_copy ? skid_half   : fs_half;
+      in_record <= skid_copy ? skid_record : fs_record;
     end
 
     // side height and the checks that need no corner

@@ -180,6 +180,7 @@ module d2db_chip
   logic          bin_done;
   logic          bin_overflow;
 
+  logic               dec_ready_next;
   logic               dec_valid;
   logic               dec_ready;
   fs_kind_t           dec_kind;
@@ -197,7 +198,7 @@ module d2db_chip
   fig_decode u_decode (
     .clk(clk_core), .rst_n(core_leaf_n[LEAF_DECODE]), .tritone_en(tritone_enable),
     .fs_valid, .fs_ready, .fs_kind, .fs_half, .fs_record,
-    .dec_valid, .dec_ready, .dec_kind, .dec_half, .dec_xl, .dec_xr, .dec_y0, .dec_y1,
+    .dec_valid, .dec_ready, .dec_ready_next, .dec_kind, .dec_half, .dec_xl, .dec_xr, .dec_y0, .dec_y1,
     .dec_xl1, .dec_xr1, .dec_al, .dec_ar, .dec_layer,
     .cnt_figure(cnt_figures), .cnt_malformed(cnt_fig_malformed), .cnt_degenerate(cnt_fig_degenerate)
   );
@@ -214,7 +215,7 @@ module d2db_chip
   /* verilator lint_off PINCONNECTEMPTY */
   clipper u_clipper (
     .clk(clk_core), .rst_n(core_leaf_n[LEAF_CLIPPER]),
-    .dec_valid, .dec_ready, .dec_kind, .dec_half, .dec_xl, .dec_xr, .dec_y0, .dec_y1,
+    .dec_valid, .dec_ready, .dec_ready_next, .dec_kind, .dec_half, .dec_xl, .dec_xr, .dec_y0, .dec_y1,
     .dec_xl1, .dec_xr1, .dec_al, .dec_ar, .dec_layer,
     .clip_valid, .clip_ready, .clip_kind, .clip_half, .clip_row, .clip_col, .clip_piece,
     .idle()

@@ -10,7 +10,7 @@ module figure_tb;
   logic               fs_valid = 1'b0, fs_ready, fs_half;
   fs_kind_t           fs_kind;
   figure_t            fs_record;
-  logic               dec_valid, dec_ready, dec_half, dec_layer;
+  logic               dec_valid, dec_ready, dec_ready_next, dec_half, dec_layer;
   fs_kind_t           dec_kind;
   logic signed [19:0] dec_xl, dec_xr, dec_y0, dec_y1;
   logic signed [21:0] dec_xl1, dec_xr1;
