@@ -91,10 +91,17 @@ module sram_queue
                              : {1'b1, wr_addr, wr_data};
   assign rsp_pop   = rsp_valid && rsp_ready;
 
-  assign outstanding_next = outstanding + {{RSP_ADDR{1'b0}}, rd_ready && rd_valid}
-                                        - {{RSP_ADDR{1'b0}}, rsp_pop};
+  // The count after this cycle's read is prepared with and without a
+  // response taken, because rsp_pop comes from bin fetch late in the
+  // cycle, so it only selects. credit is outstanding != CREDITS,
+  // registered from the next count.
+  logic [RSP_ADDR:0] count_kept;
+  logic [RSP_ADDR:0] count_taken;
 
-  // credit is outstanding != CREDITS, registered from the next count
+  assign count_kept       = outstanding + {{RSP_ADDR{1'b0}}, rd_ready && rd_valid};
+  assign count_taken      = count_kept - 1'b1;
+  assign outstanding_next = rsp_pop ? count_taken : count_kept;
+
   always_ff @(posedge clk_core or negedge core_live_n)
     if (!core_live_n) begin
       read_turn   <= 1'b0;
@@ -104,7 +111,7 @@ module sram_queue
       if (req_ready && wr_valid && rd_valid && credit)
         read_turn <= !read_turn;
       outstanding <= outstanding_next;
-      credit      <= outstanding_next != CREDITS[RSP_ADDR:0];
+      credit      <= rsp_pop ? count_taken != CREDITS[RSP_ADDR:0] : count_kept != CREDITS[RSP_ADDR:0];
     end
 
   // crossings
