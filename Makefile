@@ -102,13 +102,16 @@ FLOORPLAN   := flow/floorplan.py
 
 # nextpnr exits with an error when a clock misses, after it has routed and
 # written the configuration; scripts/route_check.py passes such a run and
-# fails any other error, and make pnr gives the timing verdict.
+# fails any other error, and make pnr gives the timing verdict. Router2
+# runs with timing-driven rip-up, because without it the core clock's
+# critical nets were left on detours round the congestion in the middle
+# of the device (runs/pnr, twelfth run).
 route: $(FLOW)/d2db.json
 	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) flow/placement_cells.py scripts/route_check.py \
 	  --out $(FLOW)/seed$(SEED)/d2db.config -- \
 	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && rm -f $(FLOW)/seed$(SEED)/d2db.config $(FLOW)/seed$(SEED)/pnr.log && \
 	    PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --pre-route flow/placement_cells.py \
+	    --seed $(SEED) --placer static --router router2 --tmg-ripup --pre-place $(FLOORPLAN) --pre-route flow/placement_cells.py \
 	    --textcfg $(FLOW)/seed$(SEED)/d2db.config \
 	    --report $(FLOW)/seed$(SEED)/report.json --detailed-timing-report \
 	    --placed-svg $(FLOW)/seed$(SEED)/placement.svg \

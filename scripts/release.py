@@ -49,6 +49,15 @@ def ci_plan():
     ]
 
 
+def committed_seed():
+    """The seed the bitstream is packed from, as the Makefile sets it."""
+    with open(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "Makefile")) as handle:
+        match = re.search(r"^SEED\s*\?=\s*(\d+)", handle.read(), re.M)
+    if not match:
+        sys.exit("release.py: no SEED ?= line in the Makefile")
+    return int(match.group(1))
+
+
 def release_plan():
     stages = [
         Stage("model-build", "make -C model/cpp -j 4", cores=4, limit=1800),
@@ -62,7 +71,7 @@ def release_plan():
     for seed in (1, 2, 3, 4):
         stages.append(Stage(f"timing-{seed}", f"make pnr SEED={seed}", [f"route-{seed}"], limit=1800))
     stages += [
-        Stage("bit", "make bit", ["route-3"], limit=1800),
+        Stage("bit", "make bit", [f"route-{committed_seed()}"], limit=1800),
         Stage("flash-image", "make flash-image", ["bit"], limit=600),
         Stage("tb-long", "make -C tb/top long JOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
         Stage("coverage", "make -C tb/top coverage JOBS=4 VJOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
