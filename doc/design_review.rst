@@ -11,7 +11,7 @@ sixteen table memories, because two lane pairs cannot reach the rate on
 which added rows R19 to R23. Rows R5, R6 and R15 belong to the earlier
 sub-bank layout and are superseded by them. Rows R24 to R26 are faults of
 the six-lane plan that its first place and route runs showed, and rows
-R27 to R30 faults found while closing the core clock on the chip. Each row
+R27 to R31 faults found while closing the core clock on the chip. Each row
 gives the failing case, its severity, the fix and the test or run that
 covers it.
 
@@ -340,3 +340,18 @@ covers it.
        outcome and the host's rule: no third band while the renderer cannot
        start one.
      - No test. Listed in the known issues of the README.
+   * - R31
+     - Band control and the record bus sit in the middle of the device,
+       inside the render core, and router2 left the core clock's critical
+       nets on detours round the congestion there: on seed 1 of the tenth
+       run a net between slices three columns apart took 7.1 ns, and the
+       chip reached 82 MHz where the placer had estimated 95 MHz. RTL fixes
+       of the late paths only moved the limit to other nets in the same
+       area.
+     - high
+     - The route uses router2's timing-driven rip-up (``--tmg-ripup``),
+       which reroutes the nets of failing paths. The late paths of the
+       tenth to twelfth runs were fixed as well, each unit keeping its cycle
+       behaviour at the ports.
+     - The chip runs (runs/pnr, twelfth and thirteenth runs);
+       ``scripts/port_trace.py`` for the unchanged port behaviour.

@@ -394,3 +394,34 @@ halves are free at the end. Run against the band control of 05fd58d
 (`run.sh /tmp/band_ctrl_05fd58d.sv`, the file taken with `git show`), the
 case fails: `sram_down_at_done: halves left in states 0 and 1`, one half
 still loading because its `bin_done` came while the SRAM was down.
+
+## Release 1.1: the units changed for timing
+
+`.ci/run` on a clean clone of 97ca954 with an empty HOME: 7 minutes 35
+seconds, 11 of 11 stages passing, while the release run's coverage stage
+and one routing seed ran beside it. Stage times: synthesis 220 s,
+testbench build 86 s, CI set 349 s on 10 jobs (46 of 46, `tritone_refused`
+and `reset_link_between` among them), planted faults 172 s (5 of 5
+caught), pack 12 s, lint 22 s, model tests 17 s, Python tests 42 s. No CI
+run was moved to the long set.
+
+The units changed in 93c884e to 97ca954 keep their port behaviour, which
+`scripts/port_trace.py` checks against 65aed12's tree: on 0e54a33, 20 tests
+(smoke on seeds 1 and 2, stalls, the resets of core, SRAM, link and
+receive clock, lost and repeated begins, band errors and truncation,
+malformed figures, the error case file, a directed run, the pause
+timeout, lost line sync, refused table writes, frames, load errors and
+the refused tri-tone enable) with 30 of 30 unit recordings equal in
+each; on 568132a 12 of them, and on 97ca954 six (smoke 1 and 2, stalls,
+the SRAM and core resets, directed 5), all equal. The ports added on the
+way (band control's `sched_abort`, the clipper's `dec_ready_next`, the
+canceller's `ready_next`) are reported and left out of the comparison.
+The binning bench (`tb/unit/binning/run.sh`) on 93c884e, b22759a and
+568132a prints the same lines as on 65aed12, rates in cycles included,
+but for the source line of one assertion message, and catches all its
+planted faults. The band control unit bench passes on b22759a. All 17
+of its mutants are caught on b4e2edb's band control as on 65aed12's, with
+the same first error (`tb/unit/band_ctrl/mutants.py`, four patterns moved
+to the new source); on b22759a's, which adds the `sched_abort` copy, only
+`no_dead_abort` and `flush_both` were run again, both caught. The host
+mutants (7) are caught on the new host files as on 65aed12's.
