@@ -394,32 +394,34 @@ transfers.
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below are those of the release run of commit a329910 (the
-place-and-route seeds of ``make release``, which reproduce the ninth run of
-"Full place and route of the whole design"), as ``scripts/report_timing.py``
-reports them. Seed 3 is the committed seed. No seed reports a hold
+The figures below are those of the release run of commit 97ca954 (the
+place-and-route seeds of ``make release``, which reproduce the thirteenth
+run of "Full place and route of the whole design"), as
+``scripts/report_timing.py`` reports them. Seed 3 is the committed seed.
+Seed 4 did not route: router2's timing-driven rip-up did not converge and
+the run was stopped after 42 minutes. No routed seed reports a hold
 violation.
 
 ============  ==========  ==========  ==========  ==========  ==========
 net           target      seed 1      seed 2      seed 3      seed 4
 ============  ==========  ==========  ==========  ==========  ==========
-rgmii_rxc     125 MHz     188.4 MHz   192.1 MHz   141.7 MHz   167.1 MHz
-clk_tx        125 MHz     176.1 MHz   180.0 MHz   181.7 MHz   166.2 MHz
-clk_core      112.5 MHz   99.6 MHz    92.6 MHz    108.0 MHz   94.5 MHz
-clk_sram      150 MHz     176.9 MHz   157.1 MHz   197.2 MHz   170.3 MHz
-clk_link      60 MHz      116.9 MHz   114.4 MHz   104.3 MHz   114.5 MHz
+rgmii_rxc     125 MHz     172.4 MHz   189.9 MHz   154.7 MHz   not routed
+clk_tx        125 MHz     169.6 MHz   186.2 MHz   154.0 MHz   not routed
+clk_core      112.5 MHz   111.4 MHz   112.2 MHz   112.8 MHz   not routed
+clk_sram      150 MHz     193.3 MHz   206.5 MHz   160.2 MHz   not routed
+clk_link      60 MHz      109.5 MHz   106.6 MHz   106.1 MHz   not routed
 ============  ==========  ==========  ==========  ==========  ==========
 
 clk_tx90, clk_sram_cap and clk_link90 have no paths of their own. The three
-phase-related transfers take at most 3.18, 2.15 and 1.84 ns against their
+phase-related transfers take at most 2.17, 1.97 and 1.66 ns against their
 setup limits of 3.33, 4.17 and 5.83 ns, and their hold margins from minimum
-delays are at least 3.44, 2.74 and 1.14 ns. Of the 41 crossings, the 28
+delays are at least 3.45, 2.74 and 1.14 ns. Of the 41 crossings, the 27
 with a routed path in nextpnr's detailed report are within their bounds on
-every seed; four reset crossings (into the SRAM queue, the link control,
-``u_rst_rx`` and the transmit FIFO) have no path in that report and are not
-measured, and ten (block RAM ports and pin inputs) carry no routed bound.
-clk_core misses its frequency on every seed, which is the open timing
-target of the design.
+every routed seed; four reset crossings (into the SRAM queue, the link
+control, ``u_rst_rx`` and the transmit FIFO) have no path in that report
+and are not measured, and ten (block RAM ports and pin inputs) carry no
+routed bound. clk_core meets its frequency on seed 3 only, which leaves
+the design short of its place-and-route rule.
 
 .. include:: spec/formats.rst
 .. include:: spec/host.rst

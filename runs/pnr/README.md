@@ -556,3 +556,204 @@ The placement picture of the committed seed, by unit, is
 `placement_release_seed3.png` (colours as in the fourth run; band control
 is black, the scheduler and bin fetch blue). It replaces the picture of the
 seventh run.
+
+## Tenth run: every late control path of the ninth run fixed at once
+
+From here each run is read with `scripts/slack_map.py`, which lists every
+clk_core endpoint that arrives after the period, grouped by register,
+from nextpnr's detailed report, instead of the one critical path per seed
+that nextpnr prints. On the ninth run it found 61, 156, 4 and 46 late
+endpoints on seeds 1 to 4, and with the threshold at 8.0 ns about 120
+registers in twelve units: the scheduler's lane groups and claims, bin
+fetch, band control, the binner, clipper and decoder, the host's frame
+builder, counters and parser, link control's settings handshake and the
+SRAM queue's FIFOs. The render core had almost none.
+
+Commits 93c884e to 0e54a33 fix all of them, each unit keeping its cycle
+behaviour at the ports: conditions prepared a cycle ahead in registers,
+enables of wide registers and RAM writes taken from flip-flops or kept
+copies, and, in the scheduler, the held word, queue and head of each lane
+group cut into four slices that each keep their own copy of the control
+state. Each unit was compared with its 65aed12 version in a lockstep
+bench on random inputs, written for the change and not kept, and
+`scripts/port_trace.py` found every unit's outputs equal, cycle for
+cycle, to 65aed12's on 20 top-level tests. The binning bench's output,
+rates in cycles included, is identical line for line. Synthesis gives 32,906 LUT4, 9,281 CCU2C, 665 DPR16X4 and 51,253
+flip-flops; the chip places 60,208 TRELLIS_COMB (71%) and 51,122
+TRELLIS_FF (61%). Routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 82.1 | 207.1 | 177.6 | 180.3 | 109.9 | 608 s |
+| 2 | **108.8** | 205.6 | 180.1 | 157.0 | 114.8 | 293 s |
+| 3 | 101.1 | 183.6 | 175.0 | 176.8 | 113.8 | 403 s |
+| 4 | 102.0 | 176.2 | 175.8 | 166.1 | 115.7 | 341 s |
+
+Every other clock, transfer and hold check passes on all four seeds, and
+the same 27 crossings as before are measured within their bounds. The
+placer's estimates rose to 95.5, 90.7, 93.3 and 90.7 MHz from 90.4, 87.6,
+85.4 and 83.7. Seed 2 is left with two late endpoints, and the late
+registers of all four seeds are:
+
+```
+seed 1  band control load block    12.18 ns  17 ends   first net 7.13 ns from (88,39) to (85,40)
+        host parser bm_data         9.97 ns   3 ends
+        render pair lane 1 part 4   9.87 ns  28 ends   row_low, row_high of the lookup
+seed 2  decoder height_bad          9.19 ns   1 end    in_record at (77,51), height_bad at (96,84)
+        SRAM response FIFO read     9.05 ns   1 end    from bin fetch's rsp_ready
+seed 3  decoder height_bad          9.89 ns   1 end
+        band control load block     9.05 ns   1 end
+seed 4  band control load block     9.81 ns   3 ends   first net 5.78 ns from (80,49) to (77,49)
+        SRAM response FIFO read     9.23 ns   6 ends
+        scheduler abort copies      9.05 ns   3 ends   rend_abort, one net from band control
+```
+
+Band control is placed in the middle of the device, inside the render
+core, where it sits between the host, the link, bin fetch and the binner.
+On seeds 1 and 4 the first net of its late paths runs 5.8 and 7.1 ns
+between slices three columns apart: the router went round congestion
+there. Seed 1's router2 took twice as long as the others.
+
+## Eleventh run: the tenth run's late paths
+
+Commits ba4b0c4 to b22759a take on the tenth run's late registers outside
+the congestion: pc_ready leaves the scheduler from kept copies of its
+three flags, so bin fetch's answer path into the SRAM response FIFO
+starts near bin fetch; the decoder registers height_bad as three terms;
+band control sends the scheduler a kept copy of rend_abort. Synthesis
+gives 32,884 LUT4 and 51,255 flip-flops.
+
+| seed | clk_core (112.5) | clk_sram | clk_tx | rgmii_rxc | clk_link | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 101.9 | 194.3 | 189.5 | 177.0 | 106.3 | 359 s |
+| 2 | not routed | | | | | stopped |
+| 3 | not routed | | | | | stopped |
+| 4 | 96.1 | 187.4 | 191.7 | 136.3 | 111.0 | 600 s |
+
+The placer's estimates were 91.7, 102.7, 102.8 and 98.3 MHz. Router2 did
+not converge on seeds 2 and 3: seed 2's overused wires rose from 205 at
+iteration 49 to 2,119 at iteration 82, and seed 3 still had 37 at
+iteration 397, and both were stopped after about 18 minutes of routing.
+The paths it removed are gone, but seeds 1 and 4 now end at the decoder's
+input register, which the placer puts beside band control, where the
+record comes from, while its enable and select come from the decoder at
+the bottom of the device:
+
+```
+seed 1  decoder in_record  9.81 ns  8 ends   select net 6.96 ns from (106,73) to (89,50)
+seed 4  decoder in_record 10.41 ns 12 ends   advance_in 6.91 ns from (88,71) to (75,53)
+        render quad lane 0 part 5 single_6   9.42 ns
+```
+
+## Twelfth run: the decoder's input register, and timing-driven rip-up
+
+Commit 568132a lets the decoder's input register advance on kept copies of
+its enable and select. Synthesis gives 32,924 LUT4 and 51,258 flip-flops;
+the chip places 60,184 TRELLIS_COMB (71%) and 51,127 TRELLIS_FF (61%). With
+the flow as before:
+
+| seed | clk_core (112.5) | clk_sram | clk_tx | rgmii_rxc | clk_link | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 93.6 | 183.6 | 183.3 | 154.9 | 101.2 | 313 s |
+| 2 | 104.6 | 166.3 | 179.0 | 202.7 | 111.2 | 555 s |
+| 3 | 100.1 | 170.0 | 174.0 | 172.2 | 104.2 | 368 s |
+| 4 | 101.0 | 179.5 | 168.2 | 180.2 | 103.0 | 308 s |
+
+The decoder's paths are gone, and what is late now is spread thin over
+the render core's inputs, the scheduler's slices, the canceller's block
+RAM outputs, band control and the SRAM response FIFO, none of them deeper
+than before. On seed 1 the worst path starts with a 5.3 ns net from the
+scheduler's slice 0 at (30,83) to the render core's input logic at (63,64).
+
+Router2 has a timing-driven rip-up (`--tmg-ripup`), which rips up and
+reroutes the nets of failing paths. The same netlist and placements were
+routed again with it, outside the Makefile:
+
+| seed | clk_core without | clk_core with `--tmg-ripup` | other clocks | router2 |
+|---|---|---|---|---|
+| 1 | 93.6 | 111.7 | met | 282 s |
+| 2 | 104.6 | **113.8** | met | 423 s |
+| 3 | 100.1 | 112.1 | met | 276 s |
+| 4 | 101.0 | 109.9 | met | 2,146 s |
+
+The placements are the same, so the gain is all routing: on this netlist
+the routes of the critical nets, not their placement, held the core clock
+below 105 MHz. Earlier netlists were not routed again this way. Seed 2 meets every clock, transfer, hold check and
+measured crossing (`scripts/report_timing.py`: 0 failures). Seed 1 is
+left with one late endpoint (the SRAM queue's credit after bin fetch's
+rsp_ready, 8.95 ns) and seed 3 with two (the parser's refuse reason after
+the transmit FIFO's live flag, 8.92 ns). The Makefile's route now uses
+`--tmg-ripup`.
+
+## Thirteenth run: the release RTL
+
+Commit 0d97f6d prepares the SRAM queue's count after a read with and
+without a response taken, and 97ca954 puts `--tmg-ripup` into the
+Makefile's route. Synthesis gives 32,898 LUT4, 9,275 CCU2C, 665 DPR16X4
+and 51,258 flip-flops; the chip places 60,194 TRELLIS_COMB (71%) and
+51,127 TRELLIS_FF (61%). `make pnr-seeds`, routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 111.4 | 193.3 | 169.6 | 172.4 | 109.5 | 180 s |
+| 2 | 112.2 | 206.5 | 186.2 | 189.9 | 106.6 | 179 s |
+| 3 | **112.8** | 160.2 | 154.0 | 154.7 | 106.1 | 189 s |
+| 4 | not routed | | | | | stopped after 42 min |
+
+Seed 3, the committed seed, meets every clock, transfer, hold check and
+measured crossing (`scripts/report_timing.py`: 8 clocks, 41 crossings, 3
+transfers, 0 failures). Seeds 1 and 2 miss by 1.0% and 0.3%, on the same
+path: bin fetch's rsp_ready, formed from the scheduler's pc_ready copies
+and bin fetch's own state, crosses to the SRAM response FIFO and its
+outstanding count:
+
+```
+seed 1  u_sram.u_queue.outstanding_next  8.98 ns  3 ends
+        u_sram.u_queue.u_rsp.rgray_r     8.90 ns  2 ends
+seed 2  u_sram.u_queue.u_rsp.ram_q       8.91 ns  2 ends   enable from ram_free
+        u_fetch.one_left_d               8.90 ns  1 end
+```
+
+The router's own timing check saw no failing arc on seeds 1 to 3 and
+stopped its rip-up at once. Seed 4 did not route: its placement estimate
+was 94.4 MHz, and router2's overused wires fell to 6 by iteration 300,
+then rose again as the rip-up moved failing nets (215 at iteration 606,
+with 147 arcs failing slack). The release run's route was stopped there,
+after 42 minutes of routing, and this run's at iteration 471, when its
+count was rising the same way (45 overused wires, 82 failing arcs). Routed
+without `--tmg-ripup` this seed is not known. A seed that the rip-up
+cannot close thus routes much longer, or not at all: on the twelfth
+run's netlist seed 4 kept 12 failing arcs for 1,500 iterations (36
+minutes) and then completed at 109.9 MHz.
+
+### Before and after
+
+| seed | seventh run, a99b20c | ninth run, 355de01 | tenth run, 0e54a33 | twelfth run, 568132a | thirteenth run, 97ca954 |
+|---|---|---|---|---|---|
+| 1 | 100.1 | 99.6 | 82.1 | 93.6 | 111.4 |
+| 2 | not routed | 92.6 | 108.8 | 104.6 | 112.2 |
+| 3 | 98.0 | 108.0 | 101.1 | 100.1 | **112.8** |
+| 4 | 81.4 | 94.5 | 102.0 | 101.0 | not routed |
+
+clk_core in MHz against 112.5; the thirteenth run routes with
+`--tmg-ripup`, the others without. The eleventh run is left out: two of
+its seeds did not route.
+
+### Where the core clock stands
+
+This is the fourth approach to the core clock on the six-lane chip: every
+late control path of a run fixed at once from the full list of late
+endpoints, each unit keeping its port behaviour, and the route made
+timing-driven. The committed seed now meets 112.5 MHz with every other
+clock, hold check and crossing, but the plan's rule asks for one more of
+the other three seeds, and none meets it: seed 2 misses by 0.3% and seed
+1 by 1.0%, both on bin fetch's rsp_ready into the SRAM response FIFO. The
+next change is to form that ready beside the FIFO from kept copies of
+the registers behind it (bin fetch's draining, header and high-word flags
+and its output valid, and the scheduler's three pc_ready flags), as the
+scheduler's pc_ready already is, so that the path is local on every
+seed.
+
+The placement picture of the committed seed, by unit, is
+`placement_release_seed3.png` (colours as before). It replaces the
+picture of the ninth run.

@@ -1,6 +1,52 @@
-# Release 1.0 run
+# Release runs
 
-## Command and commit
+## Release 1.1
+
+```
+git clone <repository> rel && cd rel      # commit 97ca954, build/ absent
+make release                              # scripts/release.py release --out build/release
+```
+
+Run on this machine (15 cores) from a clean clone of 97ca954, with
+`build/` absent. It took 3,737 s (62 minutes 17 seconds) of wall time and ended
+`release: 18 passed, 4 failed`, one of the four (timing-4) not run.
+Seed 3, the committed seed, meets every clock; seeds 1 and 2 miss clk_core
+by 1.0% and 0.3%; seed 4's route was stopped by hand after 42 minutes of
+router2 with its overused wires rising (215 at iteration 606), so its
+route stage failed and its timing verdict did not run. A `.ci/run` on a
+clean clone of 97ca954 ran beside the coverage stage.
+
+| stage | result | start (s) | time (s) | a few lines of its log |
+|---|---|---|---|---|
+| model-build | pass | 0 | 7 | model library and tools |
+| pins | pass | 0 | 1 | `pins: 91 ports, 91 located, 0 errors` |
+| synth | pass | 0 | 181 | 32,898 LUT4, 9,275 CCU2C, 51,258 TRELLIS_FF, DP16KD 164 of 208, MULT18X18D 101 of 156 |
+| netlist | pass | 7 | 1,634 | `PASS id` 28.7 s, `PASS smoke` 1,014.2 s: both bands 64 of 64 frames exact, 6,604 SRAM reads and writes, 0 contentions |
+| tb-build | pass | 197 | 90 | Verilator build of the RTL testbench with the three bound checks |
+| route-1 to route-3 | pass | 181 | 633 to 699 | each seed routed with `--tmg-ripup`; nextpnr exits 1 for the missed clk_core on seeds 1 and 2, which `scripts/route_check.py` accepts as routed |
+| route-4 | fail | 224 | 3,037 | stopped by hand: `iter=607 wires=1221533 overused=239 overuse=240 tmgfail=167` |
+| timing-1 | fail | 866 | 2 | `clk_core 111.37 MHz target 112.51 FAIL`; `timing: 8 clocks, 41 crossings, 3 transfers, 1 failures` |
+| timing-2 | fail | 813 | 2 | `clk_core 112.17 MHz target 112.51 FAIL`; 1 failure |
+| timing-3 | pass | 879 | 2 | `clk_core 112.79 MHz target 112.51 PASS`; `timing: 8 clocks, 41 crossings, 3 transfers, 0 failures` |
+| timing-4 | not run | | | needs route-4 |
+| bit | pass | 879 | 3 | `ecppack --compress --input build/flow/seed3/d2db.config --bit build/flow/d2db.bit` |
+| flash-image | pass | 882 | 1 | update and golden 1,682,570 bytes (CRC 0xcb29b805) at 0x000000 and 0xc00000, jump at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes |
+| tb-long | pass | 287 | 527 | `19 passed, 0 failed`; `worst_density` seeds 20 and 60 to 63 |
+| coverage | pass | 813 | 2,922 | CI set 46 of 46 with line coverage; `line coverage 94.6% over 45 runs, release target 90%: met` (1,805 of 1,909 lines) |
+| reset4 | pass | 0 | 44 | `PASS four-state reset run, 19 control outputs known for 30 us` |
+| settle-fault | pass | 0 | 197 | settle 4 -> 2: `caught by 5 of 6 tests` |
+| model | pass | 0 | 347 | 15 of 15: `band_safety` no error in 4,694,999 states, `band_recovery` 705,543, `fill_pipeline` 58,380; every variant fails as expected |
+| model-gate | pass | 815 | 3 | `gate at 112.5 MHz: PASS, worst 6.675 Mpx/s, margin +1.1% against 6.6 Mpx/s` |
+| accuracy | pass | 7 | 217 | `0 failing`; worst peak 0.2421% (accept_jogs, attpsm), worst RMS 0.0265% (accept_line_space, binary) |
+
+The seeds reproduce the thirteenth chip run (`runs/pnr`) to the hundredth
+of a MHz. Not part of `make release`, so not in this run: the unit
+benches, the out-of-context runs and the CI stages that `make release`
+does not repeat, which `.ci/run` ran on the same commit (`runs/tb`).
+
+## Release 1.0
+
+### Command and commit
 
 ```
 git clone <repository> rel && cd rel      # commit a329910, build/ absent
@@ -20,7 +66,7 @@ RTL: 86741c1 casts the figure decoder's skid select for Icarus, and the
 synthesized netlist of that tree, compared with `scripts/compare_netlists.py`
 without source-line attributes, is identical to the release run's.
 
-## Stages
+### Stages
 
 | stage | result | start (s) | time (s) | a few lines of its log |
 |---|---|---|---|---|
@@ -48,7 +94,7 @@ Every other clock, transfer and hold check passes on all four seeds
 (`runs/pnr`, ninth run, which the release reproduces to the hundredth of a
 MHz: the netlist is identical and nextpnr is deterministic for a seed).
 
-## Not run, and runs that came before
+### Not run, and runs that came before
 
 - Nothing was left out: every stage of the release plan ran.
 - Not part of `make release`, so not in this run: the unit benches
