@@ -754,6 +754,22 @@ and its output valid, and the scheduler's three pc_ready flags), as the
 scheduler's pc_ready already is, so that the path is local on every
 seed.
 
+### Attempt that did not land: rsp_ready formed beside the SRAM queue
+
+On 97ca954, bin fetch was given a second rsp_ready for the SRAM queue,
+formed from kept copies of its draining, header, high-word and output
+valid flags and from a second set of the scheduler's pc_ready copies, so
+that the whole path could sit beside the response FIFO.
+`scripts/port_trace.py` found every unit's outputs equal to 65aed12's on
+six tests. With the same flow, seed 4 routed at 111.9 MHz in 4 minutes of
+router2, while seeds 1 to 3 (placement estimates 95.2, 101.5 and 104.1
+MHz) did not converge in 21 minutes of routing and were stopped: seed 1
+at iteration 899 with 2 overused wires and 40 arcs failing slack, seed 2
+at iteration 116 with 5,980 overused wires, seed 3 at iteration 323 with
+36 and 67. No seed met the core clock, so the change was not committed. A
+new netlist moves every placement, and on this design one more copy does
+not carry over from one placement to the next.
+
 The placement picture of the committed seed, by unit, is
 `placement_release_seed3.png` (colours as before). It replaces the
 picture of the ninth run.
