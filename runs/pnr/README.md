@@ -747,12 +747,13 @@ endpoints, each unit keeping its port behaviour, and the route made
 timing-driven. The committed seed now meets 112.5 MHz with every other
 clock, hold check and crossing, but the plan's rule asks for one more of
 the other three seeds, and none meets it: seed 2 misses by 0.3% and seed
-1 by 1.0%, both on bin fetch's rsp_ready into the SRAM response FIFO. The
-next change is to form that ready beside the FIFO from kept copies of
-the registers behind it (bin fetch's draining, header and high-word flags
-and its output valid, and the scheduler's three pc_ready flags), as the
-scheduler's pc_ready already is, so that the path is local on every
-seed.
+1 by 1.0%, both on bin fetch's rsp_ready into the SRAM response FIFO.
+Forming that ready beside the FIFO from kept copies was tried and moved
+every placement without closing any seed (below). What is left is to
+take the responses into bin fetch through a register stage of their own,
+so that rsp_ready no longer crosses the device within a cycle. That
+changes when bin fetch sees each SRAM word, so the binning bench's rates,
+the model gate and the top-level long set must be run again on it.
 
 ### Attempt that did not land: rsp_ready formed beside the SRAM queue
 
