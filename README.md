@@ -187,7 +187,9 @@ and a record in `runs/` holds the details where one is named.
   only 27 user pins there against about 64 for the SRAM port, so the SRAM
   is on bank 3 at the lower right side and bank 4 at the lower right
   corner (`doc/pins.rst`).
-- The netlist smoke test is the longest stage of a release (31 minutes in the release run, `smoke` alone 18 minutes), and
+- The netlist run and the coverage run are the longest stages of a
+  release (27 and 49 minutes in the release run of 97ca954, `smoke` on the
+  netlist alone 17 minutes), and
   line coverage counts the three returns of `lane_lookup`'s `row_start`
   function as never run, although every lookup goes through them
   (`runs/tb`).
