@@ -96,7 +96,7 @@ and a record in `runs/` holds the details where one is named.
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts | 06c1714, `runs/io/hold.md` |
 | every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of 97ca954 |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
-| CI within 20 minutes on a clean clone with an empty HOME | 7 minutes 35 seconds for `.ci/run` on a clean clone of 97ca954, beside the release run's coverage stage and one routing seed; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 6 minutes 1 second for `.ci/run` on a clean clone of 18efb6c (the RTL of 97ca954) with nothing else running, and 7 minutes 35 seconds on 97ca954 beside the release run; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 

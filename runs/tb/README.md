@@ -403,7 +403,9 @@ and one routing seed ran beside it. Stage times: synthesis 220 s,
 testbench build 86 s, CI set 349 s on 10 jobs (46 of 46, `tritone_refused`
 and `reset_link_between` among them), planted faults 172 s (5 of 5
 caught), pack 12 s, lint 22 s, model tests 17 s, Python tests 42 s. No CI
-run was moved to the long set.
+run was moved to the long set. On a clean clone of 18efb6c, whose RTL is
+97ca954's, with nothing else running: 6 minutes 1 second, 11 of 11 stages
+(CI set 286 s, planted faults 143 s, synthesis 189 s).
 
 The units changed in 93c884e to 97ca954 keep their port behaviour, which
 `scripts/port_trace.py` checks against 65aed12's tree: on 0e54a33, 20 tests
