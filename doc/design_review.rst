@@ -11,7 +11,7 @@ sixteen table memories, because two lane pairs cannot reach the rate on
 which added rows R19 to R23. Rows R5, R6 and R15 belong to the earlier
 sub-bank layout and are superseded by them. Rows R24 to R26 are faults of
 the six-lane plan that its first place and route runs showed, and rows
-R27 to R31 faults found while closing the core clock on the chip. Each row
+R27 to R33 faults found while closing the core clock on the chip. Each row
 gives the failing case, its severity, the fix and the test or run that
 covers it.
 
@@ -355,3 +355,30 @@ covers it.
        behaviour at the ports.
      - The chip runs (runs/pnr, twelfth and thirteenth runs);
        ``scripts/port_trace.py`` for the unchanged port behaviour.
+   * - R32
+     - Bin fetch formed ``rsp_ready`` for the SRAM response FIFO from the
+       scheduler's ``pc_ready`` through its assembler, so one core cycle
+       held the scheduler, bin fetch and the FIFO's read enable, pointer
+       and credit count. On the release RTL it limited two of the three
+       routed seeds (8.91 and 8.98 ns against 8.89 ns).
+     - high
+     - The read data enter and the pieces leave bin fetch through register
+       slices of two entries, so every output of the unit is a register.
+       A word reaches the assembler a cycle later, and the unit's rate is
+       unchanged.
+     - The register slice's unit bench with four planted faults; the
+       binning bench's rates; the top-level CI and long sets; the chip
+       runs (runs/pnr, fourteenth run).
+   * - R33
+     - The canceller's four ways were written and read in one block, so
+       synthesis kept the read of a bucket written at the same edge as the
+       old entry and built read-first logic after each block RAM (a delayed
+       write, an address compare and a multiplexer, 122 LUTs and 53
+       flip-flops). That read is never used, and the multiplexer lengthened
+       the block RAM's output path, 8.87 ns on one release seed.
+     - low
+     - The ways are marked ``no_rw_check``, which leaves such a read
+       undefined.
+     - The assertion ``issue_phase`` in every RTL run (no vertex issued at
+       the edge of a stage 3 write); the sweep excludes an issue in the
+       RTL; the binning bench and the top-level sets.

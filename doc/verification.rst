@@ -499,6 +499,19 @@ and ``--inject read`` plant a wrong expectation, and a test run with one of
 them must fail. The results of the runs that decided something are in
 ``runs/tb``.
 
+Register slice bench
+--------------------
+
+``tb/unit/skid/run.sh`` (``make unit-skid``, a CI stage) runs
+``skid_buffer`` at widths 1 and 36 against a reference queue of two words:
+random valid and ready patterns from always ready to stalls of 200 cycles,
+clear pulses and resets at random points, and directed checks of latency,
+throughput, occupancy and clear. Between clock edges it drives every input
+through other values and checks that no output moves. It then plants four
+faults in copies of the module (a combinational ``in_ready``, the spare
+word overwritten or dropped, clear keeping the spare) and fails unless the
+bench catches each. It takes under a minute.
+
 Four-state run
 --------------
 

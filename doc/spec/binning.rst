@@ -264,17 +264,24 @@ buffer registers the claim. ``rend_idle`` falls in the second cycle after
 which only delays the next start by that cycle. The walker takes a start if
 the unit was idle in the cycle before, from a register, which is the same as
 idle in the start cycle: band control starts only after it has seen
-``rend_idle``, and nothing but a start or an abort makes the unit busy. The
-only combinational output left is
-``rsp_ready``, the ready of the SRAM read data, which depends on ``pc_ready``
-of the scheduler.
+``rend_idle``, and nothing but a start or an abort makes the unit busy.
 
-On ``rend_abort`` the walker, the ring and the assembler are cleared at once
-and ``pc_valid`` falls without a transfer, which group_sched expects because it
+The SRAM read data enter, and the piece stream leaves, through register
+slices of two entries (``skid_buffer``), so ``rsp_ready``, ``pc_valid`` and
+the ``pc_*`` fields are registers too and no output of bin fetch depends on an
+input in the same cycle. The SRAM queue and the scheduler both sit away from
+bin fetch, and before the slices ``pc_ready`` reached the response FIFO's
+read enable through the assembler within one cycle. Each slice passes a word
+per cycle and adds one cycle of latency. ``MAX_READS`` counts a read until
+the assembler takes its word from the slice, and an SRAM reset empties the
+read data slice with the queue.
+
+On ``rend_abort`` the walker, the ring, the assembler and the piece slice are
+cleared at once and ``pc_valid`` falls without a transfer, which group_sched expects because it
 takes the same pulse through registers of its own in the same cycle, one for
 the unit and one for each lane group. A read request already on offer stays
-until the
-controller takes it. The reads still owed are then taken and discarded, and
+until the controller takes it. The reads still owed, with the words held in
+the read data slice, are then taken and discarded, and
 the drain lasts until group_sched and the lanes are idle as well. A pixel of
 the dropped row that is still in flight would otherwise be stored if the slot
 of that row were claimed again by the next band.
@@ -382,7 +389,12 @@ number of cycles apart. A way is written three cycles after its bucket was
 read, when the next vertex, two cycles behind, has already read its own
 bucket. When that vertex hits the same bucket, the written entry replaces
 the read of its way in the compare stage. Every later vertex reads the
-table after the write. Entries carry the number of the bin load, and
+table after the write. No vertex is issued at the edge of a write, either
+of stage 3 or of the sweep, so a read and a write of one bucket at one edge
+are never used, and the ways are marked ``no_rw_check`` so that synthesis
+leaves such a read undefined instead of building read-first logic behind
+the block RAM. The assertion ``issue_phase`` checks the stage 3 case in
+every simulation. Entries carry the number of the bin load, and
 entries of an older load count as free. The table is cleared after reset
 and before the load number comes round again, 512 cycles each time. That
 sweep starts as soon as the 255th bin is done, while the next buffer is

@@ -5,6 +5,9 @@
 // reader issues two SRAM reads per piece, and the assembler pairs the read
 // words into pieces. The walker and reader run ahead of rendering, so the
 // next bin is in the scheduler's spare buffer before the current one ends.
+// The SRAM answers and the pieces pass through register slices of their
+// own, so that neither the SRAM queue nor the scheduler, both placed away
+// from this unit, sees a ready or valid formed here within a cycle.
 module bin_fetch
   import d2db_pkg::*;
 #(
@@ -90,6 +93,46 @@ module bin_fetch
 
   logic draining;
   logic band_done;
+
+  // ------------------------------------------------------------------
+  // Register slices. The SRAM answers are read from ans_* and the pieces
+  // leave through out_*; ans_ready and out_free are all this unit's logic
+  // sees of the far side. An SRAM reset drops the answers held here, as it
+  // drops those in the queue, and an abort drops the piece not yet taken.
+  logic                 ans_valid;
+  logic                 ans_ready;
+  logic [SRAM_DATA-1:0] ans_data;
+  logic                 out_valid;
+  logic                 out_free;
+  logic                 out_head;
+  logic [2:0]           out_row;
+  logic [6:0]           out_col;
+  logic [7:0]           out_count;
+  piece_t               out_piece;
+
+  skid_buffer #(.WIDTH(SRAM_DATA)) u_answer (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (!sram_up),
+    .in_valid (rsp_valid),
+    .in_ready (rsp_ready),
+    .in_data  (rsp_data),
+    .out_valid(ans_valid),
+    .out_ready(ans_ready),
+    .out_data (ans_data)
+  );
+
+  skid_buffer #(.WIDTH(1 + 3 + 7 + 8 + $bits(piece_t))) u_piece (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (abort_q),
+    .in_valid (out_valid),
+    .in_ready (out_free),
+    .in_data  ({out_head, out_row, out_col, out_count, out_piece}),
+    .out_valid(pc_valid),
+    .out_ready(pc_ready),
+    .out_data ({pc_head, pc_row, pc_col, pc_count, pc_piece})
+  );
   logic fetch_busy;
   logic owed;
 
@@ -353,7 +396,7 @@ module bin_fetch
 
   assign load_read  = reading && (!rd_valid || rd_ready) && can_read;
   assign issue_next = has_issue && !draining && (!reading || (can_read && last_read && (!rd_valid || rd_ready)));
-  assign got_word   = rsp_valid && rsp_ready;
+  assign got_word   = ans_valid && ans_ready;
   assign read_up    = load_read && !abort_q;
   assign read_down  = got_word;
 
@@ -426,7 +469,6 @@ module bin_fetch
   logic         one_left;
   logic         high_word;
   logic [SRAM_DATA-1:0] low_word;
-  logic         out_free;
   logic         send_head;
   logic         send_piece;
   logic         head_ready;
@@ -438,12 +480,12 @@ module bin_fetch
 
   // head_ready stands for has_bin && !header_sent && !draining, and
   // piece_ends for header_sent && high_word && one_left. high_word is never
-  // set while draining, so a piece needs no drain term.
-  assign out_free      = !pc_valid || pc_ready;
+  // set while draining, so a piece needs no drain term. out_free is the
+  // piece slice's in_ready, a register.
   assign send_head     = head_ready && out_free;
-  assign send_piece    = rsp_valid && high_word && header_sent && out_free;
-  assign rsp_ready     = draining || (header_sent && (!high_word || out_free));
-  assign assemble_next = out_free && ((head_ready && head.empty) || (rsp_valid && piece_ends));
+  assign send_piece    = ans_valid && high_word && header_sent && out_free;
+  assign ans_ready     = draining || (header_sent && (!high_word || out_free));
+  assign assemble_next = out_free && ((head_ready && head.empty) || (ans_valid && piece_ends));
   assign ring_return   = assemble_next;
   assign band_done     = assemble_next && head.last;
 
@@ -455,14 +497,12 @@ module bin_fetch
     if (!rst_n) begin
       header_sent  <= 1'b0;
       high_word    <= 1'b0;
-      pc_valid     <= 1'b0;
       rend_fetched <= 1'b0;
       head_ready   <= 1'b0;
       piece_ends   <= 1'b0;
     end else if (abort_q) begin
       header_sent  <= 1'b0;
       high_word    <= 1'b0;
-      pc_valid     <= 1'b0;
       rend_fetched <= 1'b0;
       head_ready   <= 1'b0;
       piece_ends   <= 1'b0;
@@ -470,8 +510,6 @@ module bin_fetch
       rend_fetched <= band_done;
       header_sent  <= header_sent_d;
       high_word    <= high_word_d;
-      if (send_head || send_piece) pc_valid <= 1'b1;
-      else if (pc_ready)           pc_valid <= 1'b0;
       head_ready   <= has_bin_d && !header_sent_d && !draining_d;
       piece_ends   <= header_sent_d && high_word_d && one_left_d;
     end
@@ -480,18 +518,17 @@ module bin_fetch
     if (send_head) pieces_left <= assemble_desc.count;
     else if (send_piece) pieces_left <= pieces_left - 1'b1;
     one_left <= one_left_d;
-    if (got_word && !high_word) low_word <= rsp_data;
-
-    if (send_head) begin
-      pc_head  <= 1'b1;
-      pc_row   <= assemble_desc.row;
-      pc_col   <= assemble_desc.col;
-      pc_count <= assemble_desc.count;
-    end else if (send_piece) begin
-      pc_head  <= 1'b0;
-      pc_piece <= {rsp_data[$bits(piece_t)-SRAM_DATA-1:0], low_word};
-    end
+    if (got_word && !high_word) low_word <= ans_data;
   end
+
+  // the word offered to the piece slice: a header, or a piece from the
+  // low word held and the high word now at the answer slice
+  assign out_valid = send_head || send_piece;
+  assign out_head  = send_head;
+  assign out_row   = assemble_desc.row;
+  assign out_col   = assemble_desc.col;
+  assign out_count = assemble_desc.count;
+  assign out_piece = {ans_data[$bits(piece_t)-SRAM_DATA-1:0], low_word};
 
   assign assembling = has_bin || header_sent;
 

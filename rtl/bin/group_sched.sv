@@ -117,9 +117,9 @@ module group_sched
     else header_ok <= !abort && !loading && !finishing && !full[write_buf] && cancel_idle
                    && !take_head && !empty_done;
 
-  // Bin fetch sits far away and its answer path from pc_ready runs into
-  // the SRAM response FIFO, so pc_ready is formed from copies of the three
-  // flags behind it, kept so that they can be placed near bin fetch.
+  // Bin fetch sits far away, so pc_ready is formed from copies of the
+  // three flags behind it, kept so that they can be placed near bin
+  // fetch's piece slice.
   logic header_ok_far, loading_far, cancel_ready_far;
 
   (* keep *) always_ff @(posedge clk or negedge rst_n)

@@ -256,7 +256,12 @@ module vertex_cancel
   assign bypass_open  = bypass_entry.epoch != epoch;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    entry_t table_mem [BUCKETS];
+    // no_rw_check: synthesis may leave a read of the bucket being written
+    // at the same edge undefined, so that it builds no read-first logic
+    // after the block RAM. No such read is used: a vertex is never issued
+    // while a sweep writes, nor at the edge of a stage 3 write
+    // (issue_phase below).
+    (* no_rw_check *) entry_t table_mem [BUCKETS];
     entry_t read_entry;
     entry_t entry;
     logic   same;

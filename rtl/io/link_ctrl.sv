@@ -82,17 +82,25 @@ module link_ctrl (
 
   cdc_sync u_link_up (.clk(clk_core), .rst_n(rst_core_n), .d(link_alive), .q(link_up));
 
+  // The compare of the settings with the word last sent is registered, so
+  // that the handshake's request does not wait for a 64-bit compare of
+  // registers that sit in the host. It lags the sent copy by two cycles
+  // after a send, while the handshake is still busy (checked below).
+  logic settings_differ;
+
   assign settings      = {line_watchdog, pause_limit};
-  assign settings_send = link_up && (!settings_ok || settings != settings_sent);
+  assign settings_send = link_up && (!settings_ok || settings_differ);
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       link_up_d          <= 1'b0;
       settings_ok        <= 1'b0;
       settings_sent_load <= 1'b0;
+      settings_differ    <= 1'b0;
     end else begin
       link_up_d          <= link_up;
       settings_sent_load <= settings_ready && settings_send;
+      settings_differ    <= settings != settings_sent;
       if (!link_up)
         settings_ok <= 1'b0;
       else if (settings_ready && settings_send)
@@ -109,6 +117,20 @@ module link_ctrl (
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)             settings_sent <= '0;
     else if (settings_sent_load) settings_sent <= settings_last;
+
+`ifndef SYNTHESIS
+  // settings_differ is stale for two cycles after a send, so the handshake
+  // must not take a word in either of them
+  logic settings_sent_load_d;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) settings_sent_load_d <= 1'b0;
+    else             settings_sent_load_d <= settings_sent_load;
+
+  always_ff @(posedge clk_core)
+    if (settings_ready && (settings_sent_load || settings_sent_load_d))
+      $error("link_ctrl: settings handshake ready within two cycles of a send");
+`endif
 
   cdc_handshake #(.WIDTH(64)) u_settings (
     .src_clk  (clk_core),

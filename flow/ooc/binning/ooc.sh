@@ -12,7 +12,7 @@ out=${BUILD:-build}/binning/ooc/$unit
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "
-  read_slang rtl/common/d2db_pkg.sv rtl/bin/*.sv rtl/ctrl/*.sv --top $unit
+  read_slang rtl/common/d2db_pkg.sv rtl/common/skid_buffer.sv rtl/bin/*.sv rtl/ctrl/*.sv --top $unit
   hierarchy -check -top $unit
   synth_ecp5 -abc9 -nowidelut -top $unit
   tee -q -o $out/util.txt stat

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../../.."
 out=${BUILD:-build}/binning
 mkdir -p "$out"
 here=tb/unit/binning
-rtl="rtl/common/d2db_pkg.sv rtl/bin/*.sv"
+rtl="rtl/common/d2db_pkg.sv rtl/common/skid_buffer.sv rtl/bin/*.sv"
 
 make -s -C model/cpp BUILD="$PWD/$out/model" "$PWD/$out/model/d2db_model" "$PWD/$out/model/libd2db_model.a"
 model=$PWD/$out/model/d2db_model
@@ -128,7 +128,7 @@ plant() {
   mkdir -p "$dir"
   sed "$edit" rtl/bin/$file.sv > "$dir/$file.sv"
   cmp -s rtl/bin/$file.sv "$dir/$file.sv" && { echo "fault $name: the edit did not apply"; exit 1; }
-  build_render "$dir/render_obj" rtl/common/d2db_pkg.sv $(ls rtl/bin/*.sv | grep -v $file) \
+  build_render "$dir/render_obj" rtl/common/d2db_pkg.sv rtl/common/skid_buffer.sv $(ls rtl/bin/*.sv | grep -v $file) \
     "$dir/$file.sv" || { echo "fault $name: the faulty copy does not build"; exit 1; }
   run_render fault_$name "$listing" "$out/random.txt" "$dir/render_obj/render_tb" "$@" > "$dir/check.log" || true
   grep -q "$expect" "$dir/check.log" || { echo "fault $name: not caught"; cat "$dir/check.log"; exit 1; }

@@ -34,7 +34,8 @@ The test command, run by CI:
     make ci
 
 It lints the RTL, checks the pin plan and the crossing bounds, runs the
-model's tests, the Python tests and the short top-level testbench runs,
+model's tests, the Python tests, the register slice's unit bench and the
+short top-level testbench runs,
 synthesizes the whole design, packs it for the device and runs the
 planted-fault check. The stages run side by side and `build/ci/summary.tsv`
 lists each with its result and time. Full-size runs are separate targets:
