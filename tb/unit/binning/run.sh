@@ -153,9 +153,10 @@ unit=vertex_cancel plant age "s/ \&\& (s3_same >> (w + 1)) == '0;/;/" "differ fr
 # three cycles ahead. The fault shows only when a piece reaches an empty
 # queue one cycle after the last vertex of the one before, so the SRAM
 # answers are stalled often enough for the queue to run dry; at the
-# default stall rate bin fetch's cadence never lines a piece up that way.
+# default stall rate bin fetch's cadence never lines a piece up that way,
+# and with its answer slice neither does a stall rate of 50%.
 unit=vertex_cancel plant phase "s/phase <= !phase;/phase <= issue;/" "a vertex three cycles behind" \
-  "$out/random.txt" +stall_rsp=50
+  "$out/random.txt" +stall_rsp=80
 # the bucket leaves out the type
 unit=vertex_cancel plant untyped "s/ ^ {key.vtype, 7'd0}//" "differ from the reference" "$out/pairing.txt"
 echo "binning: all passed"

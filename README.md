@@ -141,9 +141,10 @@ and a record in `runs/` holds the details where one is named.
 - With per-lane culling, the side and edge skips of the schedule never
   remove a token (`doc/model.rst`), so the scheduler implements neither.
 - The binning unit bench's planted canceller phase fault shows only with
-  the SRAM answers stalled half the time since bin fetch's controls were
-  registered, so that plant now runs with that stall rate; at the default
-  rate it is missed (`runs/binning`, last section).
+  the SRAM answers stalled often: half the time since bin fetch's controls
+  were registered, and 80% of the time since its answers pass through a
+  register slice, so that plant runs at 80%; at the default rate, and at
+  50% on the slice, it is missed (`runs/binning`, last section).
 - A BAND_BEGIN that arrives while both halves hold ready bands and no band
   can start (a load open, tables invalid or CONTROL bit 0 clear) holds the
   parser, so the message that would let a band start waits behind it; the
