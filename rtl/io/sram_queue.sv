@@ -91,16 +91,27 @@ module sram_queue
                              : {1'b1, wr_addr, wr_data};
   assign rsp_pop   = rsp_valid && rsp_ready;
 
-  // The count after this cycle's read is prepared with and without a
-  // response taken, because rsp_pop comes from bin fetch late in the
-  // cycle, so it only selects. credit is outstanding != CREDITS,
-  // registered from the next count.
-  logic [RSP_ADDR:0] count_kept;
-  logic [RSP_ADDR:0] count_taken;
+  // The count one up and one down, and whether it is one short of full,
+  // come from the register alone, so that the read taken and the response
+  // popped, both late in the cycle, only select. credit is outstanding !=
+  // CREDITS: a read alone makes it outstanding != CREDITS - 1, a response
+  // alone sets it, and both or neither keep it.
+  logic                 read_taken;
+  logic [RSP_ADDR:0]    count_up;
+  logic [RSP_ADDR:0]    count_down;
+  logic                 short_of_last;
 
-  assign count_kept       = outstanding + {{RSP_ADDR{1'b0}}, rd_ready && rd_valid};
-  assign count_taken      = count_kept - 1'b1;
-  assign outstanding_next = rsp_pop ? count_taken : count_kept;
+  assign read_taken    = rd_ready && rd_valid;
+  assign count_up      = outstanding + 1'b1;
+  assign count_down    = outstanding - 1'b1;
+  assign short_of_last = outstanding != CREDITS[RSP_ADDR:0] - 1'b1;
+
+  always_comb
+    case ({read_taken, rsp_pop})
+      2'b10:   outstanding_next = count_up;
+      2'b01:   outstanding_next = count_down;
+      default: outstanding_next = outstanding;
+    endcase
 
   always_ff @(posedge clk_core or negedge core_live_n)
     if (!core_live_n) begin
@@ -111,7 +122,8 @@ module sram_queue
       if (req_ready && wr_valid && rd_valid && credit)
         read_turn <= !read_turn;
       outstanding <= outstanding_next;
-      credit      <= rsp_pop ? count_taken != CREDITS[RSP_ADDR:0] : count_kept != CREDITS[RSP_ADDR:0];
+      if (read_taken && !rsp_pop)      credit <= short_of_last;
+      else if (rsp_pop && !read_taken) credit <= 1'b1;
     end
 
   // crossings
@@ -196,6 +208,10 @@ module sram_queue
   assign cmd_data = data_held;
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (core_live_n && credit != (outstanding != CREDITS[RSP_ADDR:0]))
+      $error("sram_queue: credit does not match the outstanding count");
+
   // credits make this impossible; a hit means lost read data
   always_ff @(posedge clk_sram)
     if (rdata_valid && !rsp_in_ready)
