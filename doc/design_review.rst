@@ -11,7 +11,7 @@ sixteen table memories, because two lane pairs cannot reach the rate on
 which added rows R19 to R23. Rows R5, R6 and R15 belong to the earlier
 sub-bank layout and are superseded by them. Rows R24 to R26 are faults of
 the six-lane plan that its first place and route runs showed, and rows
-R27 to R33 faults found while closing the core clock on the chip. Each row
+R27 to R35 faults found while closing the core clock on the chip. Each row
 gives the failing case, its severity, the fix and the test or run that
 covers it.
 
@@ -364,11 +364,12 @@ covers it.
      - high
      - The read data enter and the pieces leave bin fetch through register
        slices of two entries, so every output of the unit is a register.
-       A word reaches the assembler a cycle later, and the unit's rate is
-       unchanged.
+       A word reaches the assembler a cycle later; on the binning bench
+       band 0 of every worst-density pattern takes as many cycles as
+       before.
      - The register slice's unit bench with four planted faults; the
        binning bench's rates; the top-level CI and long sets; the chip
-       runs (runs/pnr, fourteenth run).
+       runs (runs/pnr, fourteenth and fifteenth runs).
    * - R33
      - The canceller's four ways were written and read in one block, so
        synthesis kept the read of a bucket written at the same edge as the
@@ -382,3 +383,27 @@ covers it.
      - The assertion ``issue_phase`` in every RTL run (no vertex issued at
        the edge of a stage 3 write); the sweep excludes an issue in the
        RTL; the binning bench and the top-level sets.
+   * - R34
+     - The SRAM queue formed its read credit from the outstanding count
+       plus the read taken minus the response popped, two carry chains and
+       a compare after a read request from bin fetch (9.00 ns on one seed
+       of the fourteenth run).
+     - medium
+     - The count one up and one down and the compare one short of full are
+       prepared from the register, and the read and the response only
+       select.
+     - A simulation check that the credit matches the count, seen to fire
+       on a planted count; ``scripts/port_trace.py`` (unit outputs equal to
+       the tree before); the chip runs (runs/pnr, fifteenth run).
+   * - R35
+     - Each lane group's two-entry output queue is held in flip-flops,
+       which the placer puts beside the render core it feeds, while its
+       write enable and data are formed in the scheduler at the bottom
+       left. On seed 2 of release 1.2 this path took 9.9 ns, 9.2 ns of it
+       routing, and held the chip to 100.7 MHz.
+     - medium
+     - Not changed in this release. Writing the queue from registers of
+       its own needs a third entry and a new check of the scheduler's
+       rate.
+     - No test. Listed in the known issues of the README; the committed
+       seed and seed 1 meet the core clock.

@@ -60,30 +60,31 @@ cells, and the median.
 =====================  ======  ==============  ===========  =========================================
 unit                   cells   x (median)      y (median)   why it sits there
 =====================  ======  ==============  ===========  =========================================
-host, RGMII and MAC    5,360   3-80 (41)       2-25 (7)     PHY pins at the top middle (bank 0); the
+host, RGMII and MAC    4,936   3-78 (34)       2-19 (7)     PHY pins at the top middle (bank 0); the
                                                             register file and counters spread along
                                                             the top edge to the left
-host parser, loader    1,773   38-81 (67)      14-50 (31)   between the receive buffer, band control
+host parser, loader    2,517   27-82 (51)      6-47 (19)    between the receive buffer, band control
                                                             and the table memories' ports
-flash controller       860     11-46 (21)      2-21 (6)     beside the register file; the flash pins
+flash controller       534     4-49 (11)       2-21 (6)     beside the register file; the flash pins
                                                             are on the configuration bank at the
                                                             bottom left and are registered
-band control           1,850   70-108 (81)     3-53 (40)    in the middle, between the parts, from
-                                                            the link at the top right towards bin
-                                                            fetch
-link, band buffer      2,083   60-120 (80)     2-7 (4)      LVDS pins on the right (bank 2); the
+band control           2,124   71-111 (87)     3-52 (9)     at the top middle beside the link, with
+                                                            its bin fetch and decoder side reaching
+                                                            down the middle of the device
+link, band buffer      2,103   63-119 (81)     2-7 (4)      LVDS pins on the right (bank 2); the
                                                             band buffer's 16 block RAMs in rows 22
                                                             and 46 at x = 62 to 120
-SRAM queue and PHY     1,007   95-124 (121)    55-84 (74)   beside the SRAM pins at the lower right
+SRAM queue and PHY     1,011   95-124 (121)    57-83 (71)   beside the SRAM pins at the lower right
                                                             (banks 3 and 4)
-figure path            7,806   80-123 (101)    68-93 (85)   decoder, clipper and binner at the bottom
+figure path            7,813   82-123 (103)    69-93 (85)   decoder, clipper and binner at the bottom
                                                             right, beside the SRAM queue they write
                                                             through
-bin fetch              747     68-123 (91)     4-83 (77)    between the SRAM queue and the scheduler,
+bin fetch              851     72-103 (82)     6-85 (80)    between the SRAM queue and the scheduler,
                                                             its band buffer claim towards the top
-scheduler              10,151  5-72 (38)       76-92 (86)   bottom left, its 10 block RAMs in row 82;
+scheduler              9,883   12-72 (48)      72-93 (86)   bottom left, 9 of its 10 block RAMs in
+                                                            row 82 and one in row 70;
                                                             it feeds the lanes of every part
-render core            74,937  7-118 (60)      12-76 (44)   the eight part regions above
+render core            75,024  7-118 (60)      13-77 (44)   the eight part regions above
 =====================  ======  ==============  ===========  =========================================
 
 The placement of seed 3 by unit is ``runs/pnr/placement_release_seed3.png``
@@ -94,14 +95,15 @@ purple SRAM, olive link and band buffer, black band control).
 What limits it
 --------------
 
-On the release RTL the committed seed meets the core clock. The late
-endpoints of seeds 1 and 2 lie on bin fetch's rsp_ready, which is formed
-near bin fetch and ends in the SRAM response FIFO and its outstanding
-count at the right edge (``runs/pnr``, thirteenth run). Band control sits
-in the middle of the device, inside the render core, because it connects
-the host parser at the top, the link at the top right, and bin fetch and
-the decoder at the bottom. The router used to leave nets there on detours
-round the congestion, up to 7 ns between slices three columns apart, so
-the route runs with timing-driven rip-up (design review R31). A floorplan
+On the RTL of release 1.2 the committed seed 3 and seed 1 meet the core
+clock. On seed 2 the scheduler's output queues limit it: they are held in
+flip-flops that the placer puts beside the render core they feed, while
+their write enable and data come from the scheduler at the bottom left
+(``runs/pnr``, fifteenth run). Band control
+sits between the link at the top and bin fetch and the decoder lower down,
+inside the render core, because it connects all of them. The router used
+to leave nets there on detours round the congestion, up to 7 ns between
+slices three columns apart, so the route runs with timing-driven rip-up
+(design review R31). A floorplan
 that held the units together would need region constraints that the
 placer keeps, or a placer that keeps them.

@@ -394,34 +394,34 @@ transfers.
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below are those of the release run of commit 97ca954 (the
-place-and-route seeds of ``make release``, which reproduce the thirteenth
-run of "Full place and route of the whole design"), as
+The figures below are those of the release run of commit c52e401 (the
+place-and-route seeds of ``make release``, which repeat the fifteenth run
+of "Full place and route of the whole design"), as
 ``scripts/report_timing.py`` reports them. Seed 3 is the committed seed.
 Seed 4 did not route: router2's timing-driven rip-up did not converge and
-the run was stopped after 42 minutes. No routed seed reports a hold
+the route was stopped after 57 minutes. No routed seed reports a hold
 violation.
 
 ============  ==========  ==========  ==========  ==========  ==========
 net           target      seed 1      seed 2      seed 3      seed 4
 ============  ==========  ==========  ==========  ==========  ==========
-rgmii_rxc     125 MHz     172.4 MHz   189.9 MHz   154.7 MHz   not routed
-clk_tx        125 MHz     169.6 MHz   186.2 MHz   154.0 MHz   not routed
-clk_core      112.5 MHz   111.4 MHz   112.2 MHz   112.8 MHz   not routed
-clk_sram      150 MHz     193.3 MHz   206.5 MHz   160.2 MHz   not routed
-clk_link      60 MHz      109.5 MHz   106.6 MHz   106.1 MHz   not routed
+rgmii_rxc     125 MHz     180.6 MHz   167.6 MHz   208.4 MHz   not routed
+clk_tx        125 MHz     186.5 MHz   187.8 MHz   177.8 MHz   not routed
+clk_core      112.5 MHz   112.9 MHz   100.7 MHz   119.3 MHz   not routed
+clk_sram      150 MHz     191.9 MHz   197.7 MHz   231.0 MHz   not routed
+clk_link      60 MHz      109.6 MHz   113.5 MHz   103.0 MHz   not routed
 ============  ==========  ==========  ==========  ==========  ==========
 
 clk_tx90, clk_sram_cap and clk_link90 have no paths of their own. The three
-phase-related transfers take at most 2.17, 1.97 and 1.66 ns against their
+phase-related transfers take at most 2.30, 2.21 and 1.96 ns against their
 setup limits of 3.33, 4.17 and 5.83 ns, and their hold margins from minimum
-delays are at least 3.45, 2.74 and 1.14 ns. Of the 41 crossings, the 27
+delays are at least 3.43, 2.75 and 1.14 ns. Of the 41 crossings, the 27
 with a routed path in nextpnr's detailed report are within their bounds on
 every routed seed; four reset crossings (into the SRAM queue, the link
 control, ``u_rst_rx`` and the transmit FIFO) have no path in that report
 and are not measured, and ten (block RAM ports and pin inputs) carry no
-routed bound. clk_core meets its frequency on seed 3 only, which leaves
-the design short of its place-and-route rule.
+routed bound. clk_core meets its frequency on seeds 3 and 1, the committed
+seed and one more, as the place-and-route rule asks.
 
 .. include:: spec/formats.rst
 .. include:: spec/host.rst

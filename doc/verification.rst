@@ -471,8 +471,9 @@ Running
 
 ``make ci``, the test command of the README, and ``make release`` run
 their stages side by side through ``scripts/release.py``: lint, the pin and
-crossing checks, the model and Python tests, the testbench build and the CI
-set, whole-chip synthesis and pack, and the planted faults for CI; the
+crossing checks, the model and Python tests, the register slice's bench,
+the testbench build and the CI set, whole-chip synthesis and pack, and the
+planted faults for CI; the
 place-and-route seeds, the bitstream and flash image, the long set,
 coverage, the netlist and four-state runs, the shortened-settle check, the
 Murphi models, the model gate and the accuracy gate for a release. A stage

@@ -367,3 +367,22 @@ The phase plant now runs with `+stall_rsp=50`. On f5e48c3 with that
 change (`BUILD=build/ubin2`), the whole bench ends `binning: all passed`:
 the same results as above, and all seven planted faults caught, phase by
 the `issue_phase` assertion at 37,075 ns.
+
+## Bin fetch behind register slices (bench on d94d58a)
+
+Bin fetch now takes the SRAM answers and sends the pieces through register
+slices of two entries. `BUILD=bb tb/unit/binning/run.sh` on a clean clone
+of d94d58a ends `binning: all passed`. Band 0 of every worst-density
+pattern takes exactly as many cycles as on 65aed12, slant45n-gap at
+(128, 0) included (1,105,099 against the model's 1,104,564), and band 1
+takes 275,651 or 275,652 cycles where it took 275,650 or 275,651. The unit
+counts of the render runs moved by a few units, each run still token for
+token as the reference (random: 43,992 units against 43,995).
+
+On 3f3f2ba the phase plant, still at `+stall_rsp=50`, was not caught: the
+answer slice holds two more words, so the canceller's queue no longer ran
+dry there. The same faulty build was run by hand at other rates: at 0, 20,
+35 and 50% (also with the vertex ready never stalled) it went uncaught, and
+at 65% and 80%, and at 50% with the vertex ready stalled half the time, the
+`issue_phase` assertion fired. The plant now runs at `+stall_rsp=80`, and
+on d94d58a all seven planted faults are caught, phase at 22,515 ns.

@@ -771,6 +771,156 @@ at iteration 116 with 5,980 overused wires, seed 3 at iteration 323 with
 new netlist moves every placement, and on this design one more copy does
 not carry over from one placement to the next.
 
+The placement picture of the committed seed, by unit, was
+`placement_release_seed3.png` (colours as before), which replaced the
+picture of the ninth run, until the fifteenth run replaced it in turn.
+
+## Fourteenth run: bin fetch behind register slices
+
+Commit 3f3f2ba puts bin fetch between two register slices of two entries
+(`rtl/common/skid_buffer.sv`): the SRAM read data enter through one and
+the pieces leave through the other, so `rsp_ready` and the whole piece
+stream are registers and `pc_ready` ends at the piece slice (design review
+R32). The same commit marks the canceller's four ways `no_rw_check`,
+because synthesis had built read-first logic behind each block RAM for a
+read that is never used (R33, 122 LUTs and 53 flip-flops less on the unit
+alone), and registers link control's 64-bit compare of the settings with
+the word last sent. Synthesis gives 32,873 LUT4, 9,273 CCU2C, 665 DPR16X4
+and 51,355 flip-flops; the chip places 60,159 TRELLIS_COMB (71%) and
+51,224 TRELLIS_FF (61%). The figures below are those of the release run of
+d94d58a (same RTL), which repeat the chip run of 3f3f2ba to the last
+digit. Routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | placer estimate | router2 |
+|---|---|---|---|---|---|---|---|
+| 1 | 111.1 | 203.7 | 169.1 | 176.2 | 103.4 | 81.4 | 172 s, 626 iterations |
+| 2 | 111.5 | 212.1 | 183.1 | 178.5 | 103.4 | 91.7 | 198 s, 651 iterations |
+| 3 | **114.2** | 199.6 | 178.7 | 178.8 | 99.8 | 99.6 | 168 s, 622 iterations |
+| 4 | **113.3** | 209.1 | 185.5 | 183.5 | 113.8 | 86.7 | 260 s, 671 iterations |
+
+Seeds 3 (committed) and 4 meet every clock, transfer, hold check and
+measured crossing (`scripts/report_timing.py`: 8 clocks, 41 crossings, 3
+transfers, 0 failures each), so the rule of the committed seed and one
+more is met. Every seed routed, each in under five minutes of router2.
+The phase transfers of the SRAM take at most 2.45, 2.13 and 2.57 ns
+against 3.33, 4.17 and 5.83 ns, with hold margins of at least 3.43, 2.74
+and 1.14 ns. On every seed 27 crossings are measured and within their
+bounds, four reset crossings have no path in the detailed report and ten
+carry no routed bound, as before. No path from bin fetch's assembler to
+the response FIFO is late any more. Seeds 1 and 2 miss by 1.2% and 0.9%
+on other paths (`scripts/slack_map.py`):
+
+```
+seed 1  u_sram.u_queue.outstanding_next   9.00 ns  1 end   read taken -> count + 1 - 1 -> credit
+        u_sched.g_group[1].out_mem[1]     8.91 ns  2 ends  CE, from the lead slice's head_last
+seed 2  u_band_ctrl.serve_done            8.97 ns  2 ends  CE
+        u_band_ctrl.serve_counted         8.97 ns  1 end   CE
+seed 3  worst arrival 8.76 ns (u_sched.u_cancel.write_addr, CE)
+seed 4  worst arrival 8.82 ns (u_sched.g_group[1].out_mem[1], CE)
+```
+
+The first is the SRAM queue's read credit: a read taken adds one to the
+outstanding count, a response taken subtracts one, and the credit is the
+compare of the result, two carry chains after a read request that comes
+from bin fetch. The second and third lie inside the scheduler and band
+control, both of which meet 150 MHz alone.
+
+Bin fetch alone at 150 MHz (`flow/ooc/binning/ooc.sh`, FREQ=150) reaches
+236.8, 229.6 and 241.4 MHz on seeds 1 to 3. Band control's RTL is that of
+97ca954, whose figures stand (196.8, 204.1 and 208.1 MHz).
+
+The slices add a cycle between the SRAM and the assembler, and the piece
+slice lets the assembler run a word ahead of the scheduler. On the binning
+bench every worst-density pattern's band 0 takes exactly as many cycles as
+on 65aed12 (slant45n-gap at (128, 0): 1,105,099 cycles against the model's
+1,104,564), and band 1 takes at most two cycles more (275,652 against
+275,650). The top-level CI set (46 of 46) and long set (19 of 19) pass on
+the tree of 3f3f2ba. The planted canceller phase fault of the binning bench
+needed a heavier SRAM stall to show (`runs/binning`).
+
+### Before and after
+
+| seed | seventh run, a99b20c | ninth run, 355de01 | tenth run, 0e54a33 | twelfth run, 568132a | thirteenth run, 97ca954 | fourteenth run, 3f3f2ba |
+|---|---|---|---|---|---|---|
+| 1 | 100.1 | 99.6 | 82.1 | 93.6 | 111.4 | 111.1 |
+| 2 | not routed | 92.6 | 108.8 | 104.6 | 112.2 | 111.5 |
+| 3 | 98.0 | 108.0 | 101.1 | 100.1 | **112.8** | **114.2** |
+| 4 | 81.4 | 94.5 | 102.0 | 101.0 | not routed | **113.3** |
+
+clk_core in MHz against 112.5; the thirteenth and fourteenth runs route
+with `--tmg-ripup`, the others without.
+
+## Fifteenth run: the SRAM queue's read credit
+
+Commit c52e401 forms the SRAM queue's outstanding count and read credit
+from values prepared from the count register (one up, one down, one short
+of full), so that the read taken and the response popped only select
+between them. Every unit trace equals d94d58a's on smoke, stalls,
+reset_sram and reset_core (`scripts/port_trace.py`), so the queue keeps
+its cycle behaviour. Synthesis gives 32,887 LUT4, 9,273 CCU2C, 665
+DPR16X4 and 51,355 flip-flops; the chip places 60,181 TRELLIS_COMB (71%)
+and 51,224 TRELLIS_FF (61%). The figures are those of the release run of
+c52e401, which repeats the chip run made on the same RTL before the
+commit. Routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | placer estimate | router2 |
+|---|---|---|---|---|---|---|---|
+| 1 | **112.9** | 191.9 | 186.5 | 180.6 | 109.6 | 92.2 | 267 s, 643 iterations |
+| 2 | 100.7 | 197.7 | 187.8 | 167.6 | 113.5 | 75.7 | 1,916 s, 1,500 iterations |
+| 3 | **119.3** | 231.0 | 177.8 | 208.4 | 103.0 | 92.2 | 291 s, 686 iterations |
+| 4 | not routed | | | | | 95.5 | stopped, see below |
+
+Seeds 3 (committed) and 1 meet every clock, transfer, hold check and
+measured crossing (`scripts/report_timing.py`: 8 clocks, 41 crossings, 3
+transfers, 0 failures each). The committed seed now has 5.7% in hand:
+its worst core path arrives at 8.39 ns (the canceller's compare), and
+seed 1's at 8.85 ns (band control's serve registers). Seed 2's placement
+was poor (75.7 MHz estimated) and the timing-driven rip-up ran to its
+limit of 1,500 iterations with 49 to 78 arcs failing; the route then
+completed at 100.7 MHz, limited by the scheduler's output queue:
+
+```
+seed 2  u_sched.g_group[0].out_mem[0]   9.93 ns  19 ends  CE, DI, M
+        u_sched.g_group[0].out_mem[1]   9.84 ns   9 ends  M
+        0.75 ns logic, 9.18 ns routing: (93,35) -> (40,71) -> (35,69) -> (62,36)
+```
+
+The output queue of each lane group is held in flip-flops, which the
+placer puts beside the render core it feeds, while its write enable and
+data are formed in the scheduler's lead slice at the bottom left. The
+same endpoints were the second worst of seeds 1 and 4 on 3f3f2ba (8.91
+and 8.82 ns). Writing the queue from registers of its own adds a cycle
+between a send and the queue's room, so it needs a third entry and a new
+check of the scheduler's rate, whose worst-density margin is 1.1%. It is
+not made here.
+
+Seed 4 did not route. In the chip run of this RTL its overused wires fell
+to none by iteration 900 while 34 to 66 arcs kept failing slack, and from
+iteration 1,100 the rip-up drove the overuse up again (43, then 152 at
+iteration 1,123 and 2,318 at 1,161, with 1,841 arcs failing); that route
+was stopped after about 70 minutes of routing. In the release run the
+route followed the same counts and was stopped by hand at iteration
+1,134 (207 overused wires, 278 arcs failing), after about 57 minutes of
+routing, so its timing verdict did not run. The phase transfers of the SRAM on seeds 1 to 3 take at most 2.30,
+2.21 and 1.96 ns against 3.33, 4.17 and 5.83 ns, with hold margins of at
+least 3.43, 2.75 and 1.14 ns, and 27 crossings are measured and within
+their bounds on each (four reset crossings without a path in the report,
+ten without a routed bound, as before).
+
+Group scheduler alone at 150 MHz on c52e401 (`flow/ooc/binning/ooc.sh`,
+FREQ=150): 165.3, 173.8 and 171.3 MHz on seeds 1 to 3, against 176.4,
+174.4 and 174.3 MHz on 97ca954; the canceller's ways lost their
+read-first logic in between.
+
+### Before and after
+
+| seed | seventh run, a99b20c | thirteenth run, 97ca954 | fourteenth run, 3f3f2ba | fifteenth run, c52e401 |
+|---|---|---|---|---|
+| 1 | 100.1 | 111.4 | 111.1 | **112.9** |
+| 2 | not routed | 112.2 | 111.5 | 100.7 |
+| 3 | 98.0 | **112.8** | **114.2** | **119.3** |
+| 4 | 81.4 | not routed | **113.3** | not routed |
+
 The placement picture of the committed seed, by unit, is
-`placement_release_seed3.png` (colours as before). It replaces the
-picture of the ninth run.
+`placement_release_seed3.png`, from this run (colours as before). It
+replaces the picture of the thirteenth run.

@@ -1,5 +1,60 @@
 # Release runs
 
+## Release 1.2
+
+```
+git clone <repository> rel && cd rel      # commit c52e401, build/ absent
+make release                              # scripts/release.py release --out build/release
+```
+
+Run on this machine (15 cores) from a clean clone of c52e401, with
+`build/` absent. It took 4,104 s (68 minutes 24 seconds) of wall time and
+ended `release: 19 passed, 3 failed`, one of the three (timing-4) not run.
+Seeds 3 (committed) and 1 meet every clock, which is the place-and-route
+rule of the committed seed and one more. Seed 2 routed after 1,500
+iterations of timing-driven rip-up and misses clk_core. Seed 4's route was
+stopped by hand after about 57 minutes of router2, at iteration 1,134 with
+207 overused wires and 278 arcs failing slack and both counts rising, the
+same counts as the chip run of the same RTL at that iteration, whose
+overuse went on to 2,318. The earlier chip run also shows that seed 4's
+route does not converge. A `.ci/run` on a clean clone of c52e401 ran
+beside the release (`runs/tb`).
+
+| stage | result | start (s) | time (s) | a few lines of its log |
+|---|---|---|---|---|
+| model-build | pass | 0 | 6 | model library and tools |
+| pins | pass | 0 | 1 | `pins: 91 ports, 91 located, 0 errors` |
+| synth | pass | 0 | 173 | 32,887 LUT4, 9,273 CCU2C, 665 DPR16X4, 51,355 TRELLIS_FF, DP16KD 164 of 208, MULT18X18D 101 of 156 |
+| netlist | pass | 6 | 1,655 | `PASS id` 41.6 s, `PASS smoke` 980.3 s: both bands 64 of 64 frames exact, 6,604 SRAM reads and writes, 0 contentions; netlist 51,355 TRELLIS_FF, 32,893 LUT4, 9,279 CCU2C |
+| tb-build | pass | 201 | 94 | Verilator build of the RTL testbench with the three bound checks |
+| route-1 and route-3 | pass | 173 | 758 and 774 | routed with `--tmg-ripup`, router2 267 and 291 s |
+| route-2 | pass | 173 | 2,393 | 1,500 iterations of rip-up, router2 1,916 s; nextpnr exits 1 for the missed clk_core, which `scripts/route_check.py` accepts as routed |
+| route-4 | fail | 216 | 3,887 | stopped by hand: `iter=1134 wires=1223414 overused=207 overuse=207 tmgfail=278` |
+| timing-1 | pass | 931 | 2 | `clk_core 112.94 MHz target 112.51 PASS`; `timing: 8 clocks, 41 crossings, 3 transfers, 0 failures` |
+| timing-2 | fail | 2,566 | 2 | `clk_core 100.68 MHz target 112.51 FAIL`; 1 failure |
+| timing-3 | pass | 947 | 2 | `clk_core 119.26 MHz target 112.51 PASS`; `timing: 8 clocks, 41 crossings, 3 transfers, 0 failures` |
+| timing-4 | not run | | | needs route-4 |
+| bit | pass | 949 | 3 | `ecppack --compress --input build/flow/seed3/d2db.config --bit build/flow/d2db.bit` |
+| flash-image | pass | 952 | 1 | update and golden 1,679,978 bytes (CRC 0x872aa004) at 0x000000 and 0xc00000, jump at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes |
+| tb-long | pass | 295 | 697 | `19 passed, 0 failed`; `worst_density` seeds 20 and 60 to 63 |
+| coverage | pass | 933 | 2,892 | CI set 46 of 46 with line coverage; `line coverage 94.6% over 45 runs, release target 90%: met` (1,808 of 1,912 lines; bin fetch 104 of 104, the register slice 9 of 9) |
+| reset4 | pass | 0 | 29 | `PASS four-state reset run, 19 control outputs known for 30 us` |
+| settle-fault | pass | 0 | 201 | settle 4 -> 2: `caught by 5 of 6 tests` |
+| model | pass | 0 | 338 | 15 of 15: `band_safety` no error in 4,694,999 states, `band_recovery` 705,543, `fill_pipeline` 58,380; every variant fails as expected |
+| model-gate | pass | 992 | 7 | `gate at 112.5 MHz: PASS, worst 6.675 Mpx/s, margin +1.1% against 6.6 Mpx/s` |
+| accuracy | pass | 6 | 210 | `0 failing`; worst peak 0.2421% (accept_jogs, attpsm), worst RMS 0.0265% (accept_line_space, binary) |
+
+The seeds repeat the chip run of the same RTL (`runs/pnr`, fifteenth run)
+to the hundredth of a MHz. Not part of `make release`, so not in this
+run: the unit benches, the out-of-context runs and the CI stages that
+`make release` does not repeat, which `.ci/run` ran on the same commit.
+
+A release run of d94d58a, which has the RTL of 3f3f2ba, came before it
+(66 minutes, `release: 20 passed, 2 failed`, the verdicts of seeds 1 and
+2): seeds 3 and 4 met every clock at 114.22 and 113.33 MHz, seeds 1 and 2
+reached 111.14 and 111.52 MHz, and every other stage passed, coverage
+94.6% (`runs/pnr`, fourteenth run).
+
 ## Release 1.1
 
 ```

@@ -427,3 +427,33 @@ the same first error (`tb/unit/band_ctrl/mutants.py`, four patterns moved
 to the new source); on b22759a's, which adds the `sched_abort` copy, only
 `no_dead_abort` and `flush_both` were run again, both caught. The host
 mutants (7) are caught on the new host files as on 65aed12's.
+
+## Release 1.2: bin fetch behind register slices
+
+On the working tree of 3f3f2ba, before the commit, the CI set passed 46
+of 46 (382 s on 8 jobs) and the long set 19 of 19 (293 s on 8 jobs). The
+release run of c52e401 repeats the long set (19 of 19).
+
+`make unit-skid` runs the register slice's own bench
+(`tb/unit/skid/run.sh`): at widths 1 and 36, 80,195 cycles each, about
+35,000 words in, 34,000 out and 700 flushed, no error; the planted
+combinational `in_ready`, the spare word overwritten, the spare word
+dropped and a clear that keeps the spare are each caught (first messages:
+"inputs moved between edges", "spare not moved up when the sink took a
+word" twice, "clear with 2 held"). The faulty copies are built with
+`SYNTHESIS` defined, so the module's own `in_ready` check does not catch
+them first. The bench takes 26 to 75 s, depending on the load.
+
+Link control now registers its compare of the settings with the word last
+sent. The assertion that the handshake is not ready in the two cycles the
+compare lags was seen to fire: with the handshake's `src_ready` freed of
+`req` in a copy of the tree, `smoke --seed 1` stopped with 12 assertion
+failures ("settings handshake ready within two cycles of a send"), while
+the 128 frames were still exact. The SRAM queue's new check that its
+credit matches its outstanding count fired the same way, at 2,952.6 us of
+`smoke --seed 1`, with a copy whose count does not rise on a read.
+
+`.ci/run` on a clean clone of c52e401 with an empty HOME, beside that
+commit's release run: 837 s (13 minutes 57 seconds), 12 of 12 stages, the
+longest the CI set (676 s on 10 jobs) and the planted faults (272 s, 5 of
+5 caught).
