@@ -6,7 +6,7 @@ BUILD       := build
 FLOW        := $(BUILD)/flow
 # The committed seed, which the bitstream is packed from: the seed with the
 # highest core clock of the last chip run on the release RTL (runs/pnr).
-SEED        ?= 3
+SEED        ?= 1
 SEEDS       ?= 1 2 3 4
 STAGE       := $(PYTHON) scripts/stage.py
 

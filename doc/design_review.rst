@@ -399,11 +399,11 @@ covers it.
      - Each lane group's two-entry output queue is held in flip-flops,
        which the placer puts beside the render core it feeds, while its
        write enable and data are formed in the scheduler at the bottom
-       left. On seed 2 of release 1.2 this path took 9.9 ns, 9.2 ns of it
+       left. On seed 2 of c52e401 this path took 9.9 ns, 9.2 ns of it
        routing, and held the chip to 100.7 MHz.
      - medium
-     - Not changed in this release. Writing the queue from registers of
-       its own needs a third entry and a new check of the scheduler's
-       rate.
-     - No test. Listed in the known issues of the README; the committed
-       seed and seed 1 meet the core clock.
+     - A register slice of two entries between each output queue and the
+       lanes, so the queue stays by the scheduler and only the slice's
+       registers cross. A token reaches the lanes a cycle later.
+     - The binning bench's rates (one cycle more per band); the top-level
+       CI and long sets; the chip runs (runs/pnr, sixteenth run).

@@ -466,7 +466,13 @@ larger of its token count and half the bin's piece count, one cycle at
 least.
 
 Tokens leave through a two-entry queue per group, whose room is a register,
-so ``vx_ready`` reaches no further than that queue.
+and then through a register slice of two entries (``skid_buffer``), so
+``vx_valid`` and ``vx_data`` are registers and ``vx_ready`` reaches no
+further than the slice. The queue is written by the lead slice of the
+scheduler, and without the slice the placer put it beside the render core
+it feeds, which left its write enable crossing the device. The slice adds
+one cycle between the scheduler and the lanes and passes a token per
+cycle.
 
 Rate
 ~~~~
@@ -524,13 +530,13 @@ holds low while it drains until the scheduler is idle, so this costs
 nothing. A piece taken from bin fetch or a token pushed in that cycle
 belongs to the dropped band and is cleared or closed like the others.
 
-On the abort everything is cleared except the two output queues. Tokens
-in them are still delivered, because the lanes have no abort of their own.
+On the abort everything is cleared except the two output queues and their
+slices. Tokens in them are still delivered, because the lanes have no abort of their own.
 A unit that has sent vertices without its ``last`` token is then closed with
 one token with ``empty`` and ``last`` and a zero mask, so that the next band
 does not add to its sums. Its pixels belong to the dropped row, whose band
 buffer slot was flushed, and are discarded there. ``rst_n`` clears the same
-state and the output queues, and ``idle`` is high from reset.
+state, the output queues and their slices, and ``idle`` is high from reset.
 
 ``idle`` is a register. It is high when no bin is held or loading, no unit
 is open in either group and every queue is empty, and it counts a header

@@ -707,6 +707,7 @@ module group_sched
     logic [7:0]                            head_rest;
     logic                                  rest_more;
     logic                                  closing;
+    logic                                  lane_ready;
 
     assign incoming_data = '{r5_pair, r5_row, r5_col, r5_mask[1], r5_mask[0], r5_near[1], r5_near[0]};
     assign incoming_bits = incoming_data;
@@ -830,7 +831,7 @@ module group_sched
           logic [1:0] wptr_next;
           logic [1:0] rptr_next;
           wptr_next = out_wptr_copy + 2'((send && !abort_copy) || (closing && out_room_copy));
-          rptr_next = out_rptr_copy + 2'(out_wptr_copy != out_rptr_copy && vx_ready[s]);
+          rptr_next = out_rptr_copy + 2'(out_wptr_copy != out_rptr_copy && lane_ready);
           out_wptr_copy <= wptr_next;
           out_rptr_copy <= rptr_next;
           out_room_copy <= wptr_next - rptr_next != 2'd2;
@@ -940,9 +941,11 @@ module group_sched
     end
 
     // Tokens leave through a two-entry output queue whose room is a
-    // register, so vx_ready reaches no further than the queue itself.
-    // In flip-flops: a distributed RAM here is placed beside the render
-    // core, which leaves its write enable and data crossing the device.
+    // register, and then through a register slice. The queue alone was
+    // placed beside the render core it feeds, which left its write enable
+    // and data crossing the device; behind the slice it stays here and
+    // only the slice's registers cross. The queue is in flip-flops, because
+    // a distributed RAM is placed by the render core as well.
     (* ram_style = "logic" *)
     vertex_t    out_mem [2];
     logic [1:0] out_wptr, out_rptr;
@@ -952,10 +955,20 @@ module group_sched
     vertex_t    out_in;
     vertex_t    last_sent;
 
-    assign out_valid   = out_wptr != out_rptr;
-    assign vx_valid[s] = out_valid;
-    assign vx_data[s]  = out_mem[out_rptr[0]];
-    assign out_pop     = out_valid && vx_ready[s];
+    assign out_valid = out_wptr != out_rptr;
+    assign out_pop   = out_valid && lane_ready;
+
+    skid_buffer #(.WIDTH($bits(vertex_t))) u_lane_slice (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .clear    (1'b0),
+      .in_valid (out_valid),
+      .in_ready (lane_ready),
+      .in_data  (out_mem[out_rptr[0]]),
+      .out_valid(vx_valid[s]),
+      .out_ready(vx_ready[s]),
+      .out_data (vx_data[s])
+    );
 
     // The lanes have no abort of their own. Tokens already queued for them
     // are still delivered, and a unit left open is then closed with an
@@ -1003,7 +1016,7 @@ module group_sched
 
     assign group_idle[s] = !scanning && !r0_valid && !r1_valid && !p2_valid && !p3_valid && !p4_valid
                         && !r5_valid && !lead_held_valid && lead_queue_empty && !lead_head_valid
-                        && !out_valid && !closing;
+                        && !out_valid && !vx_valid[s] && !closing;
   end
 
   // Registered so that no combinational path leaves the unit. A header

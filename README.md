@@ -42,7 +42,7 @@ lists each with its result and time. Full-size runs are separate targets:
 
     make release      # everything below, with the long set, coverage, netlist, four-state and settle runs
     make pnr-seeds    # place and route of seeds 1 to 4 with their timing verdicts
-    make bit          # bitstream of the committed seed (3)
+    make bit          # bitstream of the committed seed (1)
     make model        # Murphi models (needs the Debian package rumur)
     make model-gate   # worst-density rate gate of the model
 
