@@ -6,7 +6,11 @@
 # flip-flop, RAM and multiplier input of the clock that arrives after the
 # period, grouped by the register it belongs to, and a run's fixes can all
 # go into the next run. Reset (LSR) inputs are listed apart, because the
-# asynchronous reset trees arrive there with no setup requirement.
+# asynchronous reset trees arrive there with no setup requirement. Times
+# are arrivals: a flip-flop input has no setup time in nextpnr's ECP5
+# model, but a block RAM input has (0.13 ns seen), which the report gives
+# only for the critical path, so a RAM input that arrives just inside the
+# period can still fail.
 import argparse
 import collections
 import json
@@ -81,18 +85,26 @@ def main():
         raise SystemExit("slack_map: no %s endpoint in report.json" % args.clock)
 
     # nextpnr's own worst path must be among the endpoints found here
+    # nextpnr's own worst path must end at an endpoint found here, with the
+    # same arrival, and no endpoint may arrive later than that path ends
     reported = None
     for path in report["critical_paths"]:
         if path["from"] == event and path["to"] == event:
             reported = sum(step["delay"] for step in path["path"])
+            setup = sum(step["delay"] for step in path["path"] if step["type"] == "setup")
+            sink = path["path"][-1]["to"]
     if reported is None:
         raise SystemExit("slack_map: no %s critical path in report.json" % args.clock)
     data = {k: v for k, v in arrival.items() if k[1] != "LSR"}
     worst = max(data.values())
     print("%s at %.1f MHz (%.3f ns): worst data arrival %.2f ns, nextpnr's critical path %.2f ns"
-          % (args.clock, args.mhz, period, worst, reported))
-    if abs(worst - reported) > 0.05:
-        raise SystemExit("slack_map: worst arrival differs from nextpnr's critical path")
+          " (%.2f ns of it setup)" % (args.clock, args.mhz, period, worst, reported, setup))
+    end = arrival.get((sink["cell"], sink["port"]))
+    if end is None or abs(end - (reported - setup)) > 0.05:
+        raise SystemExit("slack_map: nextpnr's critical path ends at %s.%s, not found here with its arrival"
+                         % (sink["cell"], sink["port"]))
+    if worst > reported + 0.05:
+        raise SystemExit("slack_map: an endpoint arrives after nextpnr's critical path ends")
 
     for title, keep in (("data inputs", lambda port: port != "LSR"), ("reset inputs", lambda port: port == "LSR")):
         groups = collections.defaultdict(list)
