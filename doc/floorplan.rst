@@ -53,41 +53,42 @@ analytic solver does not see them and its strict legaliser did not finish in
 others where they enter (design review R28), so a unit that lands far from
 its partner costs a cycle of latency rather than a long path.
 
-The extents below are those of the committed seed 3 on the release RTL,
+The extents below are those of the committed seed 1 on the release RTL,
 from ``placed_cells.json``: the x and y range holding 90% of the unit's
 cells, and the median.
 
 =====================  ======  ==============  ===========  =========================================
 unit                   cells   x (median)      y (median)   why it sits there
 =====================  ======  ==============  ===========  =========================================
-host, RGMII and MAC    4,936   3-78 (34)       2-19 (7)     PHY pins at the top middle (bank 0); the
+host, RGMII and MAC    5,056   3-63 (30)       3-27 (9)     PHY pins at the top middle (bank 0); the
                                                             register file and counters spread along
                                                             the top edge to the left
-host parser, loader    2,517   27-82 (51)      6-47 (19)    between the receive buffer, band control
-                                                            and the table memories' ports
-flash controller       534     4-49 (11)       2-21 (6)     beside the register file; the flash pins
-                                                            are on the configuration bank at the
-                                                            bottom left and are registered
-band control           2,124   71-111 (87)     3-52 (9)     at the top middle beside the link, with
-                                                            its bin fetch and decoder side reaching
-                                                            down the middle of the device
-link, band buffer      2,103   63-119 (81)     2-7 (4)      LVDS pins on the right (bank 2); the
+host parser, loader    1,820   3-71 (36)       17-88 (80)   mostly at the bottom left, beside one of
+                                                            band control's two clusters; its table
+                                                            writes reach the memories of every part
+flash controller       750     4-18 (9)        2-20 (6)     beside the register file in the top left
+                                                            corner; the flash pins are on the
+                                                            configuration bank and are registered
+band control           2,438   26-88 (70)      2-91 (59)    in two clusters, at the top beside the
+                                                            link and at the bottom beside the host
+                                                            parser, with its act path down the middle
+link, band buffer      2,266   36-109 (54)     2-16 (4)     LVDS pins on the right (bank 2); the
                                                             band buffer's 16 block RAMs in rows 22
-                                                            and 46 at x = 62 to 120
-SRAM queue and PHY     1,011   95-124 (121)    57-83 (71)   beside the SRAM pins at the lower right
+                                                            (12) and 46 (4) at x = 35 to 120
+SRAM queue and PHY     995     118-124 (122)   52-84 (65)   beside the SRAM pins at the lower right
                                                             (banks 3 and 4)
-figure path            7,813   82-123 (103)    69-93 (85)   decoder, clipper and binner at the bottom
+figure path            7,790   73-123 (103)    73-93 (87)   decoder, clipper and binner at the bottom
                                                             right, beside the SRAM queue they write
                                                             through
-bin fetch              851     72-103 (82)     6-85 (80)    between the SRAM queue and the scheduler,
-                                                            its band buffer claim towards the top
-scheduler              9,883   12-72 (48)      72-93 (86)   bottom left, 9 of its 10 block RAMs in
-                                                            row 82 and one in row 70;
-                                                            it feeds the lanes of every part
-render core            75,024  7-118 (60)      13-77 (44)   the eight part regions above
+bin fetch              880     84-124 (122)    5-69 (45)    along the right edge, from the SRAM queue
+                                                            up to its band buffer claim at the top
+scheduler              10,377  37-120 (64)     32-92 (51)   in the middle and lower right, 8 of its 10
+                                                            block RAMs in row 46 and 2 in row 22; it
+                                                            feeds the lanes of every part
+render core            74,890  7-116 (58)      11-81 (47)   the eight part regions above
 =====================  ======  ==============  ===========  =========================================
 
-The placement of seed 3 by unit is ``runs/pnr/placement_release_seed3.png``
+The placement of seed 1 by unit is ``runs/pnr/placement_release_seed1.png``
 (red quad lanes, orange pair lanes, brown table memories, pink the rest of
 the render core, blue scheduler and bin fetch, cyan figure path, green host,
 purple SRAM, olive link and band buffer, black band control).
@@ -95,11 +96,13 @@ purple SRAM, olive link and band buffer, black band control).
 What limits it
 --------------
 
-On the RTL of release 1.2 the committed seed 3 and seed 1 meet the core
-clock. On seed 2 the scheduler's output queues limit it: they are held in
-flip-flops that the placer puts beside the render core they feed, while
-their write enable and data come from the scheduler at the bottom left
-(``runs/pnr``, fifteenth run). Band control
+On the RTL of release 1.2 the committed seed 1 and seeds 2 and 3 meet the
+core clock. Seed 4 misses it by 0.9% on a write into one of the
+canceller's block RAMs, which was placed 39 rows from the logic that
+forms its data (``runs/pnr``, sixteenth run). The scheduler's output
+queues used to be placed beside the render core they feed, far from the
+scheduler that writes them, until a register slice took their place at
+the crossing (design review R35). Band control
 sits between the link at the top and bin fetch and the decoder lower down,
 inside the render core, because it connects all of them. The router used
 to leave nets there on detours round the congestion, up to 7 ns between

@@ -394,34 +394,32 @@ transfers.
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below are those of the release run of commit c52e401 (the
-place-and-route seeds of ``make release``, which repeat the fifteenth run
+The figures below are those of the release run of commit ca8d14a (the
+place-and-route seeds of ``make release``, which repeat the sixteenth run
 of "Full place and route of the whole design"), as
-``scripts/report_timing.py`` reports them. Seed 3 is the committed seed.
-Seed 4 did not route: router2's timing-driven rip-up did not converge and
-the route was stopped after 57 minutes. No routed seed reports a hold
-violation.
+``scripts/report_timing.py`` reports them. Seed 1 is the committed seed.
+No seed reports a hold violation.
 
 ============  ==========  ==========  ==========  ==========  ==========
 net           target      seed 1      seed 2      seed 3      seed 4
 ============  ==========  ==========  ==========  ==========  ==========
-rgmii_rxc     125 MHz     180.6 MHz   167.6 MHz   208.4 MHz   not routed
-clk_tx        125 MHz     186.5 MHz   187.8 MHz   177.8 MHz   not routed
-clk_core      112.5 MHz   112.9 MHz   100.7 MHz   119.3 MHz   not routed
-clk_sram      150 MHz     191.9 MHz   197.7 MHz   231.0 MHz   not routed
-clk_link      60 MHz      109.6 MHz   113.5 MHz   103.0 MHz   not routed
+rgmii_rxc     125 MHz     183.5 MHz   184.0 MHz   170.5 MHz   166.2 MHz
+clk_tx        125 MHz     176.1 MHz   189.8 MHz   179.2 MHz   172.2 MHz
+clk_core      112.5 MHz   116.1 MHz   112.6 MHz   113.1 MHz   111.5 MHz
+clk_sram      150 MHz     195.9 MHz   154.9 MHz   206.2 MHz   207.9 MHz
+clk_link      60 MHz      111.6 MHz   99.9 MHz    105.4 MHz   107.2 MHz
 ============  ==========  ==========  ==========  ==========  ==========
 
 clk_tx90, clk_sram_cap and clk_link90 have no paths of their own. The three
-phase-related transfers take at most 2.30, 2.21 and 1.96 ns against their
+phase-related transfers take at most 3.23, 2.74 and 2.05 ns against their
 setup limits of 3.33, 4.17 and 5.83 ns, and their hold margins from minimum
-delays are at least 3.43, 2.75 and 1.14 ns. Of the 41 crossings, the 27
+delays are at least 3.43, 2.74 and 1.14 ns. Of the 41 crossings, the 27
 with a routed path in nextpnr's detailed report are within their bounds on
-every routed seed; four reset crossings (into the SRAM queue, the link
+every seed; four reset crossings (into the SRAM queue, the link
 control, ``u_rst_rx`` and the transmit FIFO) have no path in that report
 and are not measured, and ten (block RAM ports and pin inputs) carry no
-routed bound. clk_core meets its frequency on seeds 3 and 1, the committed
-seed and one more, as the place-and-route rule asks.
+routed bound. clk_core meets its frequency on seeds 1, 2 and 3, the
+committed seed and two more, as the place-and-route rule asks.
 
 .. include:: spec/formats.rst
 .. include:: spec/host.rst

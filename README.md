@@ -53,54 +53,53 @@ successful run is not run again.
 
 ## Status
 
-This is release 1.2: commit c52e401, on which the release run was made,
-`make release` on a clean clone with `build/` empty, 68 minutes
-(`runs/release`). The core clock meets 112.5 MHz on the committed seed 3
-and on seed 1, with every other clock, hold check and measured crossing,
-which is the plan's place and route rule. Seed 2 reaches 100.7 MHz, and
-seed 4's route did not converge and was stopped (see Known issues).
+This is release 1.2: commit ca8d14a, on which the release run was made,
+`make release` on a clean clone with `build/` empty, 60 minutes
+(`runs/release`). The core clock meets 112.5 MHz with every other clock,
+hold check and measured crossing on the committed seed 1 and on seeds 2
+and 3, which is the plan's place and route rule; seed 4 reaches 111.5 MHz.
 Release 1.1 was 97ca954 and release 1.0 a329910. The commits after
-c52e401 change documents only. Figures name the commit or run that
-produced them, and a record in `runs/` holds the details where one is
-named.
+ca8d14a change documents and `scripts/slack_map.py` (a report reader that
+no build or test uses) only. Figures name the commit or run that produced
+them, and a record in `runs/` holds the details where one is named.
 
 ### Met
 
 | target | figure | commit, record |
 |---|---|---|
-| accuracy, peak < 0.4% of clear field, with per-lane culling | 0.242% worst of five cases, two masks | release run of c52e401, `runs/release`; `runs/accuracy` |
-| accuracy, RMS < 0.1% of clear field | 0.027% worst | release run of c52e401 |
-| table memories: at most one address per memory per lane group, every offset, fraction, type and lane | 0 conflicts over 9.3 M quad and 10.0 M pair offsets; the broken map gives 244,125 and 85,343 | `model/cpp/tests/test_memory_map.cpp` in `make ci` on a clean clone of c52e401, `runs/tb` |
+| accuracy, peak < 0.4% of clear field, with per-lane culling | 0.242% worst of five cases, two masks | release run of ca8d14a, `runs/release`; `runs/accuracy` |
+| accuracy, RMS < 0.1% of clear field | 0.027% worst | release run of ca8d14a |
+| table memories: at most one address per memory per lane group, every offset, fraction, type and lane | 0 conflicts over 9.3 M quad and 10.0 M pair offsets; the broken map gives 244,125 and 85,343 | `model/cpp/tests/test_memory_map.cpp` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
 | every memory within 1,024 words | exactly 980 words in each of the 16 memories | same test |
 | a pixel's code does not depend on the quad and pair schedule | identical codes under all-quad, all-pair, the claim order and random tilings; culling per group differs | `model/cpp/tests/test_schedule.cpp`, same run |
-| worst-density frames at 6 Mpx/s with 10% margin (model gate, quad and pair schedule, bin tails, eight offsets), at the planned 112.5 MHz | 6.675 Mpx/s worst (slant45n-gap) at 112.5 MHz, which the committed seed reaches (119.3 MHz) | release run of c52e401; `runs/model` |
-| DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 101 MULT18X18D; placed 60,181 TRELLIS_COMB (71%), 51,224 TRELLIS_FF (61%) | release run of c52e401, `runs/pnr` |
-| the whole chip routes | seeds 1 to 3 routed (router2 267, 1,916 and 291 s); seed 4's timing-driven rip-up did not converge and was stopped after 57 minutes | release run of c52e401, `runs/pnr`, fifteenth run |
-| clk_core 112.5 MHz with every other clock, transfer, hold check and measured crossing, on the committed seed and at least one of the other three | 119.3 MHz on seed 3 (committed) and 112.9 MHz on seed 1; `report_timing.py`: 8 clocks, 41 crossings, 3 transfers, 0 failures on each | release run of c52e401, `runs/pnr`, fifteenth run |
-| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz, with the SRAM's phase transfers | 191.9 to 231.0, 177.8 to 187.8, 167.6 to 208.4 and 103.0 to 113.5 MHz on seeds 1 to 3; the SRAM write transfer at 1.95 to 2.30 ns against 3.33 ns | release run of c52e401, `runs/pnr` |
-| hold and crossings in the routed chip | no hold violation reported or bounded on seeds 1 to 3; 27 of the 41 crossing rows have a routed path in nextpnr's report and are within their bounds, four reset rows have none and are not measured, and ten block RAM and pin rows carry no routed bound | release run of c52e401, `runs/pnr` |
-| band control, bin fetch and the scheduler out of context at 150 MHz, a third above the core clock | band control 196.8, 204.1 and 208.1 MHz (97ca954, its RTL unchanged since); bin fetch 236.8, 229.6 and 241.4 MHz (3f3f2ba); group scheduler 165.3, 173.8 and 171.3 MHz (c52e401); seeds 1 to 3 | `flow/ooc/binning/ooc.sh`, FREQ=150; `runs/pnr`, fourteenth and fifteenth runs |
-| units changed for timing keep their port behaviour, except where the change is a register stage | every output of 14 units and every handshake and asynchronous FIFO equal, cycle for cycle, to 65aed12's on 20 top-level tests at 0e54a33, 12 at 568132a and 6 at 97ca954, and to d94d58a's on 4 tests at c52e401 (the SRAM queue's credit); bin fetch's register slices and link control's registered settings compare add a cycle by design | `scripts/port_trace.py`, `runs/pnr`, tenth to fifteenth runs |
+| worst-density frames at 6 Mpx/s with 10% margin (model gate, quad and pair schedule, bin tails, eight offsets), at the planned 112.5 MHz | 6.675 Mpx/s worst (slant45n-gap) at 112.5 MHz, which the committed seed reaches (116.1 MHz) | release run of ca8d14a; `runs/model` |
+| DP16KD at most 176, MULT18X18D at most 150 | 164 DP16KD (128 for the tables), 101 MULT18X18D; placed 60,251 TRELLIS_COMB (72%), 51,426 TRELLIS_FF (61%) | release run of ca8d14a, `runs/pnr` |
+| the whole chip routes | all four seeds routed, router2 189 to 500 s a seed | release run of ca8d14a, `runs/pnr`, sixteenth run |
+| clk_core 112.5 MHz with every other clock, transfer, hold check and measured crossing, on the committed seed and at least one of the other three | 116.1 MHz on seed 1 (committed), 112.6 MHz on seed 2 and 113.1 MHz on seed 3; `report_timing.py`: 8 clocks, 41 crossings, 3 transfers, 0 failures on each; seed 4 111.5 MHz | release run of ca8d14a, `runs/pnr`, sixteenth run |
+| clk_sram 150 MHz, clk_tx and rgmii_rxc 125 MHz, clk_link 60 MHz, with the SRAM's phase transfers | 154.9 to 207.9, 172.2 to 189.8, 166.2 to 184.0 and 99.9 to 111.6 MHz on seeds 1 to 4; the SRAM write transfer at 1.84 to 3.23 ns against 3.33 ns | release run of ca8d14a, `runs/pnr` |
+| hold and crossings in the routed chip | no hold violation reported or bounded on any seed; 27 of the 41 crossing rows have a routed path in nextpnr's report and are within their bounds, four reset rows have none and are not measured, and ten block RAM and pin rows carry no routed bound | release run of ca8d14a, `runs/pnr` |
+| band control, bin fetch and the scheduler out of context at 150 MHz, a third above the core clock | band control 196.8, 204.1 and 208.1 MHz (97ca954, its RTL unchanged since); bin fetch 236.8, 229.6 and 241.4 MHz (3f3f2ba); group scheduler 179.5, 174.3 and 180.1 MHz (ca8d14a); seeds 1 to 3 | `flow/ooc/binning/ooc.sh`, FREQ=150; `runs/pnr`, fourteenth and sixteenth runs |
+| units changed for timing keep their port behaviour, except where the change is a register stage | every output of 14 units and every handshake and asynchronous FIFO equal, cycle for cycle, to 65aed12's on 20 top-level tests at 0e54a33, 12 at 568132a and 6 at 97ca954, and to d94d58a's on 4 tests at c52e401 (the SRAM queue's credit); the register slices of bin fetch and the scheduler and link control's registered settings compare add a cycle by design | `scripts/port_trace.py`, `runs/pnr`, tenth to sixteenth runs |
 | render core out of context at 150 MHz | 151.8, 155.9 and 158.4 MHz routed on seeds 1 to 3 | 4f7f935 (render core RTL unchanged since), `runs/render`, last section |
-| the render core's own paths not the limit of the chip | the late endpoints of seed 2 lie in the scheduler's output queues, which the placer puts beside the render core while their write enable comes from the scheduler; none in the render core | release run of c52e401, `runs/pnr`, fifteenth run |
-| worst-density rate of the RTL scheduler at 10% margin, measured on the bench | slant45n-gap at (128, 0) in 1,105,099 cycles against the model's 1,104,564 (6.67 Mpx/s at 112.5 MHz); every pattern band within 0.5% of the model | 86741c1, `runs/binning`; the same cycle counts of band 0 with bin fetch's register slices (d94d58a, `runs/binning`, last section) |
-| every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors; bank plan in `doc/pins.rst` | release run of c52e401 |
-| band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | release run of c52e401, `doc/spec/bands.rst` |
-| planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | `make ci` on a clean clone of c52e401 |
-| the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of c52e401, `runs/tb` |
-| band control waits for the units before it trusts `rend_idle` | the settle check stops 5 of 6 runs with the settle shortened to 2 | release run of c52e401 (`settle-fault`), `runs/tb` |
-| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | `make ci` on a clean clone of c52e401, and the coverage run of the release |
-| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | release run of c52e401, `runs/release` |
-| line coverage of the RTL by the testbench at least 90% | 94.6% (1,808 of 1,912 lines) over the CI set | release run of c52e401, `runs/release` |
-| smoke test on the synthesized netlist | `id` and `smoke` pass on the netlist of `d2db_chip` (51,355 TRELLIS_FF, 32,893 LUT4, 9,279 CCU2C): both bands of `smoke`, all 128 frames exact, 6,604 SRAM reads and as many writes, no contention | release run of c52e401 |
-| four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us | release run of c52e401 |
-| tri-tone enable refused and counted while a band renders | `tritone_refused` passes | `make ci` on a clean clone of c52e401 |
-| a link reset between two bands costs nothing | `reset_link_between` passes | `make ci` on a clean clone of c52e401 |
-| flash image with golden fallback, built from the committed seed's bitstream and checked | update and golden images of 1,679,978 bytes (CRC 0x872aa004) at 0x000000 and 0xc00000, jump record at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes | release run of c52e401 |
+| the render core's own paths not the limit of the chip | seed 4's critical path ends in one of the canceller's block RAMs; at 125 MHz the late endpoints of every seed lie in the scheduler, band control and the host parser, none in the render core | release run of ca8d14a, `runs/pnr`, sixteenth run |
+| worst-density rate of the RTL scheduler at 10% margin, measured on the bench | slant45n-gap at (128, 0) in 1,105,100 cycles against the model's 1,104,564 (6.67 Mpx/s at 112.5 MHz); every pattern band within 0.5% of the model | the tree of ca8d14a, `runs/binning`, last section |
+| every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors; bank plan in `doc/pins.rst` | release run of ca8d14a |
+| band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | release run of ca8d14a, `doc/spec/bands.rst` |
+| planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | `make ci` on a clean clone of ca8d14a |
+| the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
+| band control waits for the units before it trusts `rend_idle` | the settle check stops 5 of 6 runs with the settle shortened to 2 | release run of ca8d14a (`settle-fault`), `runs/tb` |
+| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | `make ci` on a clean clone of ca8d14a, and the coverage run of the release |
+| worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | release run of ca8d14a, `runs/release` |
+| line coverage of the RTL by the testbench at least 90% | 94.4% (1,805 of 1,912 lines) over the CI set | release run of ca8d14a, `runs/release` |
+| smoke test on the synthesized netlist | `id` and `smoke` pass on the netlist of `d2db_chip` (51,557 TRELLIS_FF, 32,990 LUT4, 9,272 CCU2C): both bands of `smoke`, all 128 frames exact, 6,604 SRAM reads and as many writes, no contention | release run of ca8d14a |
+| four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us | release run of ca8d14a |
+| tri-tone enable refused and counted while a band renders | `tritone_refused` passes | `make ci` on a clean clone of ca8d14a |
+| a link reset between two bands costs nothing | `reset_link_between` passes | `make ci` on a clean clone of ca8d14a |
+| flash image with golden fallback, built from the committed seed's bitstream and checked | update and golden images of 1,687,346 bytes (CRC 0xf3e38f0d) at 0x000000 and 0xc00000, jump record at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes | release run of ca8d14a |
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts | 06c1714, `runs/io/hold.md` |
-| every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of c52e401 |
+| every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of ca8d14a |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
-| CI within 20 minutes on a clean clone with an empty HOME | 13 minutes 57 seconds for `.ci/run` on a clean clone of c52e401 beside its release run, 12 of 12 stages; 6 minutes 1 second on 18efb6c (the RTL of release 1.1) with nothing else running; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 10 minutes 25 seconds for `.ci/run` on a clean clone of ca8d14a beside its release run, 12 of 12 stages, and 13 minutes 57 seconds on c52e401; 6 minutes 1 second on 18efb6c (the RTL of release 1.1) with nothing else running; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 
@@ -111,17 +110,15 @@ named.
 
 ## Known issues
 
-- The core clock meets 112.5 MHz on two of the four seeds, the committed
-  seed 3 (119.3 MHz) and seed 1 (112.9 MHz), as the plan's rule asks, but
-  not on seed 2 (100.7 MHz) or seed 4 (not routed). Seed 2 is limited by
-  the scheduler's output queues, whose flip-flops the placer puts beside
-  the render core while their write enable and data come from the
-  scheduler at the bottom left (`runs/pnr`, fifteenth run). With
-  `--tmg-ripup`, a seed whose timing the router cannot meet keeps ripping
-  up until its 1,500th iteration (32 minutes of routing for seed 2), or its
-  overuse grows again: seed 4 was stopped after 57 minutes of routing with
-  207 overused wires and rising, and the chip run of the same RTL went on
-  to 2,318, so the release reports it as not routed.
+- Seed 4 misses the core clock by 0.9% (111.5 MHz) on a write into one of
+  the canceller's block RAMs, which the placer put 39 rows from the logic
+  that forms its data (`runs/pnr`, sixteenth run); seeds 1 (committed), 2
+  and 3 meet it. The margins are small (3.2%, 0.1% and 0.6%), and any
+  change of the netlist moves every placement. With `--tmg-ripup`, a seed
+  whose timing the router cannot meet keeps ripping up until its 1,500th
+  iteration, or its overuse grows again: on c52e401 seed 2 took 32
+  minutes of routing and seed 4's route was stopped after 57 minutes with
+  its overuse rising (`runs/release`, release 1.2's first run).
 - The core clock is 112.5 MHz by the plan's rule (at least 10% margin over
   6 Mpx/s on every worst-density pattern in the model's gate). The margin is
   thin: the worst pattern is 1.1% above 6.6 Mpx/s at the gate's eight
@@ -165,9 +162,10 @@ named.
   the last OPEN rather than the loading half. The binner reads the half
   of an OPEN only, so nothing depends on it.
 - Group scheduler and bin fetch took about 5,250 LUTs in release 1.0
-  against an estimate of 4,000, and the copies added for timing in 1.1
-  raise that by an amount not counted per unit (the whole design grew
-  from 32,287 LUT4 in release 1.0 to 32,887 in release 1.2). The host side takes 8 EBRs against 6.
+  against an estimate of 4,000, and the copies and slices added for
+  timing in 1.1 and 1.2 raise that by an amount not counted per unit (the
+  whole design grew from 32,287 LUT4 in release 1.0 to 32,961 in release
+  1.2). The host side takes 8 EBRs against 6.
 - The flash layout assumes a W25Q128JV-class part with top block
   protection, marked as assumed in `scripts/flash_image.py`. `ecpmulti`
   cannot write the dual-boot image (it aborts with `map::at` when
@@ -187,8 +185,8 @@ named.
   is on bank 3 at the lower right side and bank 4 at the lower right
   corner (`doc/pins.rst`).
 - The netlist run and the coverage run are the longest stages of a
-  release but for a route that does not converge (28 and 48 minutes in
-  the release run of c52e401, `smoke` on the netlist alone 16 minutes), and
+  release but for a route that does not converge (28 and 46 minutes in
+  the release run of ca8d14a, `smoke` on the netlist alone 16 minutes), and
   line coverage counts the three returns of `lane_lookup`'s `row_start`
   function as never run, although every lookup goes through them
   (`runs/tb`).

@@ -386,3 +386,11 @@ dry there. The same faulty build was run by hand at other rates: at 0, 20,
 at 65% and 80%, and at 50% with the vertex ready stalled half the time, the
 `issue_phase` assertion fired. The plant now runs at `+stall_rsp=80`, and
 on d94d58a all seven planted faults are caught, phase at 22,515 ns.
+
+On the tree of ca8d14a, whose scheduler sends its tokens through a
+register slice, the bench again ends `binning: all passed`: band 0 of
+every worst-density pattern takes exactly one cycle more than on 65aed12
+(slant45n-gap at (128, 0): 1,105,100 against the model's 1,104,564), band
+1 two cycles more (275,652 or 275,653), every render run is token for
+token as the reference (random: 44,003 units), and all seven planted
+faults are caught, phase at 10,235 ns.

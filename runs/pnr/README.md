@@ -773,7 +773,7 @@ not carry over from one placement to the next.
 
 The placement picture of the committed seed, by unit, was
 `placement_release_seed3.png` (colours as before), which replaced the
-picture of the ninth run, until the fifteenth run replaced it in turn.
+picture of the ninth run, until a later run replaced it.
 
 ## Fourteenth run: bin fetch behind register slices
 
@@ -921,6 +921,75 @@ read-first logic in between.
 | 3 | 98.0 | **112.8** | **114.2** | **119.3** |
 | 4 | 81.4 | not routed | **113.3** | not routed |
 
+The placement picture of the committed seed of this run was
+`placement_release_seed3.png`; the sixteenth run replaced it.
+
+## Sixteenth run: the scheduler's output queues behind register slices
+
+Commit ca8d14a puts a register slice of two entries between each lane
+group's output queue and the lanes (design review R35), so the queue stays
+beside the scheduler that writes it and only the slice's registers cross
+to the render core. A token reaches the lanes a cycle later: on the
+binning bench band 0 of every worst-density pattern takes one cycle more
+than before (slant45n-gap at (128, 0): 1,105,100 against the model's
+1,104,564), and the top-level CI set (46 of 46) and long set (19 of 19)
+pass on the tree. The committed seed becomes seed 1, the highest of this
+run, as the Makefile's rule says. Synthesis gives 32,961 LUT4, 9,276
+CCU2C, 665 DPR16X4 and 51,557 flip-flops; the chip places 60,251
+TRELLIS_COMB (72%) and 51,426 TRELLIS_FF (61%). The figures are those of
+the release run of ca8d14a, which repeats the chip run made on the same
+RTL before the commit. Routed Fmax in MHz:
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | placer estimate | router2 |
+|---|---|---|---|---|---|---|---|
+| 1 | **116.1** | 195.9 | 176.1 | 183.5 | 111.6 | 83.6 | 203 s, 630 iterations |
+| 2 | **112.6** | 154.9 | 189.8 | 184.0 | 99.9 | 87.2 | 500 s, 759 iterations |
+| 3 | **113.1** | 206.2 | 179.2 | 170.5 | 105.4 | 84.5 | 228 s, 651 iterations |
+| 4 | 111.5 | 207.9 | 172.2 | 166.2 | 107.2 | 84.5 | 189 s, 619 iterations |
+
+Seeds 1 (committed), 2 and 3 meet every clock, transfer, hold check and
+measured crossing (`scripts/report_timing.py`: 8 clocks, 41 crossings, 3
+transfers, 0 failures each); every seed routed in under nine minutes of
+router2. The phase transfers of the SRAM take at most 3.23, 2.74 and
+2.05 ns against 3.33, 4.17 and 5.83 ns (the first on seed 2, whose
+clk_sram reaches 154.9 MHz), with hold margins of at least 3.43, 2.74 and
+1.14 ns, and on every seed 27 crossings are measured and within their
+bounds, four reset crossings have no path in the report and ten carry no
+routed bound. Seed 4 misses by 0.9%, on a write into one of the
+canceller's ways:
+
+```
+seed 4  critical path 8.97 ns (0.13 ns setup), 1.24 ns logic, 7.73 ns routing
+        u_sched.u_cancel.g_way[1].match -> cancel -> write_entry[24]
+        -> u_sched.u_cancel.g_way[3].table_mem DIB6
+        routing 3.78 ns from (117,31) to the block RAM at (118,70)
+```
+
+The canceller's block RAMs sit in fixed rows, and this one was placed 39
+rows from the logic that forms its write data. At 125 MHz the late
+endpoints of the passing seeds lie in the scheduler (a slice's pop, an
+output queue, the canceller's sweep), band control's plan registers and
+the host parser; none in the render core.
+
+`scripts/slack_map.py` stopped on seed 4, because its critical path ends
+at a block RAM input with a setup time and so no longer equals the worst
+arrival at a flip-flop; it now checks the path against its own endpoint.
+
+Group scheduler alone at 150 MHz on ca8d14a (`flow/ooc/binning/ooc.sh`,
+FREQ=150): 179.5, 174.3 and 180.1 MHz on seeds 1 to 3.
+
+### Before and after
+
+| seed | seventh run, a99b20c | thirteenth run, 97ca954 | fourteenth run, 3f3f2ba | fifteenth run, c52e401 | sixteenth run, ca8d14a |
+|---|---|---|---|---|---|
+| 1 | 100.1 | 111.4 | 111.1 | **112.9** | **116.1** |
+| 2 | not routed | 112.2 | 111.5 | 100.7 | **112.6** |
+| 3 | 98.0 | **112.8** | **114.2** | **119.3** | **113.1** |
+| 4 | 81.4 | not routed | **113.3** | not routed | 111.5 |
+
+clk_core in MHz against 112.5; bold meets every clock. Seed 3 was the
+committed seed up to the fifteenth run, seed 1 from the sixteenth.
+
 The placement picture of the committed seed, by unit, is
-`placement_release_seed3.png`, from this run (colours as before). It
-replaces the picture of the thirteenth run.
+`placement_release_seed1.png`, from this run (colours as before). It
+replaces `placement_release_seed3.png` of the fifteenth run.

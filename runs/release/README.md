@@ -3,6 +3,52 @@
 ## Release 1.2
 
 ```
+git clone <repository> rel && cd rel      # commit ca8d14a, build/ absent
+make release                              # scripts/release.py release --out build/release
+```
+
+Run on this machine (15 cores) from a clean clone of ca8d14a, with
+`build/` absent. It took 3,573 s (59 minutes 33 seconds) of wall time and
+ended `release: 21 passed, 1 failed`. Seeds 1 (committed), 2 and 3 meet
+every clock, which is the place-and-route rule of the committed seed and
+one more; the one failure is seed 4's timing verdict, which misses
+clk_core alone. A `.ci/run` on a clean clone of ca8d14a ran beside the
+release (`runs/tb`).
+
+| stage | result | start (s) | time (s) | a few lines of its log |
+|---|---|---|---|---|
+| model-build | pass | 0 | 7 | model library and tools |
+| pins | pass | 0 | 1 | `pins: 91 ports, 91 located, 0 errors` |
+| synth | pass | 0 | 169 | 32,961 LUT4, 9,276 CCU2C, 665 DPR16X4, 51,557 TRELLIS_FF, DP16KD 164 of 208, MULT18X18D 101 of 156 |
+| netlist | pass | 7 | 1,692 | `PASS id` 27.2 s, `PASS smoke` 964.6 s: both bands 64 of 64 frames exact, 6,604 SRAM reads and writes, 0 contentions; netlist 51,557 TRELLIS_FF, 32,990 LUT4, 9,272 CCU2C |
+| tb-build | pass | 194 | 81 | Verilator build of the RTL testbench with the three bound checks |
+| route-1 to route-4 | pass | 169 to 217 | 627 to 934 | each seed routed with `--tmg-ripup`, router2 203, 500, 228 and 189 s; nextpnr exits 1 for the missed clk_core on seed 4, which `scripts/route_check.py` accepts as routed |
+| timing-1 | pass | 825 | 2 | `clk_core 116.14 MHz target 112.51 PASS`; `timing: 8 clocks, 41 crossings, 3 transfers, 0 failures` |
+| timing-2 | pass | 1,103 | 2 | `clk_core 112.61 MHz target 112.51 PASS`; 0 failures |
+| timing-3 | pass | 797 | 2 | `clk_core 113.13 MHz target 112.51 PASS`; 0 failures |
+| timing-4 | fail | 873 | 2 | `clk_core 111.45 MHz target 112.51 FAIL`; 1 failure |
+| bit | pass | 827 | 3 | `ecppack --compress --input build/flow/seed1/d2db.config --bit build/flow/d2db.bit` |
+| flash-image | pass | 830 | 1 | update and golden 1,687,346 bytes (CRC 0xf3e38f0d) at 0x000000 and 0xc00000, jump at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes |
+| tb-long | pass | 275 | 611 | `19 passed, 0 failed`; `worst_density` seeds 20 and 60 to 63 |
+| coverage | pass | 799 | 2,774 | CI set 46 of 46 with line coverage; `line coverage 94.4% over 45 runs, release target 90%: met` (1,805 of 1,912 lines; bin fetch 104 of 104; the register slice 6 of 9, its clear branch counted as unrun because the scheduler's slices tie clear low) |
+| reset4 | pass | 0 | 42 | `PASS four-state reset run, 19 control outputs known for 30 us` |
+| settle-fault | pass | 0 | 194 | settle 4 -> 2: `caught by 5 of 6 tests` |
+| model | pass | 0 | 344 | 15 of 15: `band_safety` no error in 4,694,999 states, `band_recovery` 705,543, `fill_pipeline` 58,380; every variant fails as expected |
+| model-gate | pass | 887 | 4 | `gate at 112.5 MHz: PASS, worst 6.675 Mpx/s, margin +1.1% against 6.6 Mpx/s` |
+| accuracy | pass | 7 | 210 | `0 failing`; worst peak 0.2421% (accept_jogs, attpsm), worst RMS 0.0265% (accept_line_space, binary) |
+
+The seeds repeat the chip run of the same RTL (`runs/pnr`, sixteenth run)
+to the hundredth of a MHz. Not part of `make release`, so not in this
+run: the unit benches, the out-of-context runs and the CI stages that
+`make release` does not repeat, which `.ci/run` ran on the same commit.
+
+## Release 1.2, first run (c52e401)
+
+The release was first run on c52e401. The scheduler's output queues
+limited seed 2 there, and ca8d14a, which puts a register slice between
+them and the lanes, was run again and is release 1.2 (above).
+
+```
 git clone <repository> rel && cd rel      # commit c52e401, build/ absent
 make release                              # scripts/release.py release --out build/release
 ```

@@ -457,3 +457,9 @@ credit matches its outstanding count fired the same way, at 2,952.6 us of
 commit's release run: 837 s (13 minutes 57 seconds), 12 of 12 stages, the
 longest the CI set (676 s on 10 jobs) and the planted faults (272 s, 5 of
 5 caught).
+
+On ca8d14a, whose scheduler sends its tokens through register slices,
+the CI set passed 46 of 46 and the long set 19 of 19 on the working tree
+before the commit, and `.ci/run` on a clean clone with an empty HOME,
+beside that commit's release run, took 625 s (10 minutes 25 seconds), 12
+of 12 stages (CI set 508 s on 10 jobs, planted faults 263 s, 5 of 5).
