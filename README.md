@@ -99,7 +99,7 @@ them, and a record in `runs/` holds the details where one is named.
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts | 06c1714, `runs/io/hold.md` |
 | every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of ca8d14a |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
-| CI within 20 minutes on a clean clone with an empty HOME | 10 minutes 25 seconds for `.ci/run` on a clean clone of ca8d14a beside its release run, 12 of 12 stages, and 13 minutes 57 seconds on c52e401; 6 minutes 1 second on 18efb6c (the RTL of release 1.1) with nothing else running; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 5 minutes 36 seconds for `.ci/run` on a clean clone of 407fc56 (the RTL of ca8d14a) with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 

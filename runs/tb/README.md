@@ -463,3 +463,7 @@ the CI set passed 46 of 46 and the long set 19 of 19 on the working tree
 before the commit, and `.ci/run` on a clean clone with an empty HOME,
 beside that commit's release run, took 625 s (10 minutes 25 seconds), 12
 of 12 stages (CI set 508 s on 10 jobs, planted faults 263 s, 5 of 5).
+
+On a clean clone of 407fc56, which has the RTL of ca8d14a, with nothing
+else running: 336 s (5 minutes 36 seconds), 12 of 12 stages, the planted
+faults 131 s.
