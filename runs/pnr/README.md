@@ -552,10 +552,10 @@ ninth run had finished by iteration 61, and the runs were stopped. The
 scheduler's logic then sits in the routing channel between the lane parts,
 which the parts' own nets already fill. The change was not committed.
 
-The placement picture of the committed seed, by unit, is
+The placement picture of the committed seed, by unit, was
 `placement_release_seed3.png` (colours as in the fourth run; band control
-is black, the scheduler and bin fetch blue). It replaces the picture of the
-seventh run.
+is black, the scheduler and bin fetch blue), which replaced the picture of
+the seventh run; later runs replaced it in turn.
 
 ## Tenth run: every late control path of the ninth run fixed at once
 
