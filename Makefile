@@ -56,7 +56,7 @@ model-gate:
 	$(MAKE) -C model/cpp gate
 
 io-smoke:
-	rtl/io/smoke/run.sh
+	OUT=$(BUILD)/io/smoke rtl/io/smoke/run.sh
 
 py-test:
 	$(MAKE) -C model/cpp

@@ -472,6 +472,7 @@ Running
 ``make ci``, the test command of the README, and ``make release`` run
 their stages side by side through ``scripts/release.py``: lint, the pin and
 crossing checks, the model and Python tests, the register slice's bench,
+the I/O smoke benches,
 the testbench build and the CI set, whole-chip synthesis and pack, and the
 planted faults for CI; the
 place-and-route seeds, the bitstream and flash image, the long set,
@@ -512,6 +513,24 @@ through other values and checks that no output moves. It then plants four
 faults in copies of the module (a combinational ``in_ready``, the spare
 word overwritten or dropped, clear keeping the spare) and fails unless the
 bench catches each. It takes under a minute.
+
+I/O smoke benches
+-----------------
+
+``rtl/io/smoke/run.sh`` (``make io-smoke``, a CI stage) lints the SRAM
+controller, the band buffer and the link transmitter alone and runs two
+Icarus benches with board delays on the pins. ``tb_sram_smoke`` drives the
+SRAM controller against a NoBL part model with its output, flight and
+input delays, at the nominal figures, a fast and a slow board and a read
+latency of two. ``tb_link_smoke`` fills both band buffer slots, answers
+line requests as band control would and decodes the link on both edges of
+the forwarded clock. It checks every pixel and CRC of eleven frames, a
+faulted line, a pause that outlasts its limit, a lost sync after the
+watchdog and a link reset in mid-frame. Five negative cases (capture at
+phase 0, capture at 90 degrees on a fast board, no write-to-read
+turnaround, a wrong read latency in the model, one flipped link bit) must
+fail. The whole script
+takes about 15 seconds.
 
 Four-state run
 --------------

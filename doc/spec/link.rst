@@ -35,9 +35,13 @@ rd_en, rd_addr      1, 14  link   read ``{slot, line[2:0], column}``
 rd_data             16     link   one cycle after rd_en
 ==================  =====  =====  ===============================================
 
-A claim is taken only by a free slot, or in the same cycle as a flush. It
-clears the slot's counts. A pixel is stored only if its slot is claimed and
-holds the pixel's row (``px_line[5:3]``). Other pixels are dropped. The slot
+The band buffer registers ``bb_claim``, ``bb_row`` and ``bb_band`` as they
+enter, so a claim acts in the cycle after its pulse. It is taken then only by
+a free slot, or by one that sees ``bb_flush`` in that cycle, and it clears
+the slot's counts. The slot reads as claimed (``bb_free`` low) and stores
+pixels from the second cycle after the pulse. A pixel is stored only if its
+slot is claimed and holds the pixel's row (``px_line[5:3]``). Other pixels
+are dropped. The slot
 is full once 8,192 pixels have been stored, so every pixel of a row must be
 written exactly once. It becomes free after eight ``line_sent`` pulses for
 it, or on ``bb_flush``.

@@ -221,6 +221,10 @@ module tb_link_smoke;
     bb_claim <= 1; bb_row <= 3'(row); bb_band <= BAND[15:0];
     @(posedge clk_core);
     bb_claim <= 0;
+
+    // the band buffer registers the claim, so its slot takes pixels from
+    // the second cycle after the pulse
+    @(posedge clk_core);
     for (int line = 8 * row; line < 8 * row + 8; line++)
       for (int x = 1023; x >= 0; x--) begin
         px_valid <= 1; px_line <= 6'(line); px_x <= 10'(x); px_code <= pixel(line, x);

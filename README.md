@@ -34,8 +34,8 @@ The test command, run by CI:
     make ci
 
 It lints the RTL, checks the pin plan and the crossing bounds, runs the
-model's tests, the Python tests, the register slice's unit bench and the
-short top-level testbench runs,
+model's tests, the Python tests, the register slice's unit bench, the I/O
+units' smoke benches and the short top-level testbench runs,
 synthesizes the whole design, packs it for the device and runs the
 planted-fault check. The stages run side by side and `build/ci/summary.tsv`
 lists each with its result and time. Full-size runs are separate targets:
@@ -87,6 +87,7 @@ them, and a record in `runs/` holds the details where one is named.
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | release run of ca8d14a, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | `make ci` on a clean clone of ca8d14a |
 | the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
+| SRAM controller and link transmitter with board delays on their pins | `make io-smoke`: 3 unit lints and 13 Icarus cases pass, the five planted ones (bad capture phases, no turnaround, wrong latency, a flipped link bit) failing as they must | `make ci` (its `io-smoke` stage) on the working tree of the commit after 4380644, `runs/tb` |
 | band control waits for the units before it trusts `rend_idle` | the settle check stops 5 of 6 runs with the settle shortened to 2 | release run of ca8d14a (`settle-fault`), `runs/tb` |
 | top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | `make ci` on a clean clone of ca8d14a, and the coverage run of the release |
 | worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | release run of ca8d14a, `runs/release` |
@@ -154,10 +155,6 @@ them, and a record in `runs/` holds the details where one is named.
   for the change and are not in the repository; what stays is
   `scripts/port_trace.py`, which compares their outputs on top-level
   tests (`doc/verification.rst`).
-- The I/O smoke bench's `link_nominal` case fails (pixel 1023 of lines 0
-  and 8 unknown, 9 of 11 frames good) on this tree and on 65aed12 alike.
-  The bench is run by hand, outside CI and the release; the top-level
-  tests, which check every pixel over the link, pass. Not investigated.
 - On a fault ABORT, band control's `fs_half` carries the half picked for
   the last OPEN rather than the loading half. The binner reads the half
   of an OPEN only, so nothing depends on it.

@@ -467,3 +467,23 @@ of 12 stages (CI set 508 s on 10 jobs, planted faults 263 s, 5 of 5).
 On a clean clone of 407fc56, which has the RTL of ca8d14a, with nothing
 else running: 336 s (5 minutes 36 seconds), 12 of 12 stages, the planted
 faults 131 s.
+
+## I/O smoke benches in CI
+
+The last submission of release 1.2 failed CI after 155 s: the machine's
+disk was full of earlier run folders, so `py-test` could not make its
+temporary folders and the testbench and synthesis stopped. Nothing in the
+tree was at fault. With the folders removed, `.ci/run` on a clean clone of
+4380644 with an empty HOME passed 12 of 12 stages in 347 s.
+
+`rtl/io/smoke/run.sh` had been run by hand only, and two of its checks had
+broken unseen. Its `link_nominal` case lost the first pixel of each row
+(pixel 1023 of lines 0 and 8 unknown, both slots short of full, 9 of 11
+frames good), because the bench wrote pixels from the cycle after its
+claim pulse, and the band buffer has registered the claim since release
+1.1, so the slot takes pixels only from the second cycle after the pulse.
+The bench now waits that cycle, and `doc/spec/link.rst` states the claim's
+latency. The unit lint of `sram_ctrl` failed on `core_live_n`, which gates
+the ready outputs as well as resetting flops. The chip lint waives it, and
+the unit lint now carries the same waiver. The script runs in about 15 s
+and is a CI stage (`make io-smoke`), so such a break now fails CI.
