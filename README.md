@@ -115,11 +115,15 @@ them, and a record in `runs/` holds the details where one is named.
   the canceller's block RAMs, which the placer put 39 rows from the logic
   that forms its data (`runs/pnr`, sixteenth run); seeds 1 (committed), 2
   and 3 meet it. The margins are small (3.2%, 0.1% and 0.6%), and any
-  change of the netlist moves every placement. With `--tmg-ripup`, a seed
-  whose timing the router cannot meet keeps ripping up until its 1,500th
-  iteration, or its overuse grows again: on c52e401 seed 2 took 32
-  minutes of routing and seed 4's route was stopped after 57 minutes with
-  its overuse rising (`runs/release`, release 1.2's first run).
+  change of the netlist moves every placement. A later run with fixes for
+  the four seeds' critical paths removed each of them, but every seed
+  found another of the same length in another unit, and only one seed met
+  the clock, so those fixes were not kept (`runs/pnr`, seventeenth run).
+  With `--tmg-ripup`, a seed whose timing the router cannot meet keeps
+  ripping up until its 1,500th iteration, or its overuse grows again: on
+  c52e401 seed 2 took 32 minutes of routing and seed 4's route was stopped
+  after 57 minutes with its overuse rising (`runs/release`, release 1.2's
+  first run).
 - The core clock is 112.5 MHz by the plan's rule (at least 10% margin over
   6 Mpx/s on every worst-density pattern in the model's gate). The margin is
   thin: the worst pattern is 1.1% above 6.6 Mpx/s at the gate's eight

@@ -993,3 +993,58 @@ committed seed up to the fifteenth run, seed 1 from the sixteenth.
 The placement picture of the committed seed, by unit, is
 `placement_release_seed1.png`, from this run (colours as before). It
 replaces `placement_release_seed3.png` of the fifteenth run.
+
+## Seventeenth run: four causes of the sixteenth run, not kept
+
+The sixteenth run's critical paths had four different causes, one a seed,
+and this run put a fix for each into one tree on top of c696582 (the RTL
+of ca8d14a):
+
+- Seed 4: the canceller's way write data passed through the cancel
+  decision on all 36 bits. Only the epoch now depends on it, because a way
+  of epoch 0 never compares as the same key and its other fields are read
+  only with a match.
+- Seed 3: band control's CRC step was a 64-input XOR per bit, seven LUT
+  levels from `crc_data` to `load_crc`. The data's share was registered a
+  cycle ahead, with `crc_zero` waiting for the last fold and the testbench
+  check and a band control mutant following it.
+- Seed 1: each lane group's output queue took the abort from the group's
+  register, placed by band control, 4.3 ns away. The queue got a kept
+  register of its own.
+- Seed 2: every reset leaf drove its unit's flop resets through an
+  inverter LUT (the ECP5 flop's reset is active high, and yosys inverts in
+  front of it), which the placer set 2.9 ns from the leaf. The leaf held
+  the reset active high, so the two inversions cancelled, which a small
+  synthesis test showed.
+
+The band control unit bench and its mutants (18 of 18, the new one
+included) and the top-level CI set (46 of 46) passed on the tree. Synthesis
+gave 32,946 LUT4, 9,276 CCU2C, 665 DPR16X4 and 51,583 flip-flops; the
+chip placed 60,238 TRELLIS_COMB (72%) and 51,452 TRELLIS_FF (61%).
+
+| seed | clk_core (112.5) | clk_sram (150) | clk_tx (125) | rgmii_rxc (125) | clk_link (60) | router2 |
+|---|---|---|---|---|---|---|
+| 1 | 111.7 | 190.3 | 174.6 | 175.8 | 102.4 | 174 s |
+| 2 | **112.9** | 191.6 | 183.7 | 184.7 | 97.4 | 134 s |
+| 3 | 111.7 | 193.4 | 189.9 | 200.2 | 101.3 | 221 s |
+| 4 | 111.7 | 209.2 | 171.4 | 192.2 | 104.3 | 219 s |
+
+Each of the four paths was gone, and each seed found another of about the
+same length in another unit:
+
+```
+seed 1  8.95 ns  u_sched.u_cancel.s4_cancel -> write_word -> kill_mem WAD2
+                 5.96 ns of routing over four rows, (113,37) to (113,33)
+seed 3  8.95 ns  u_host.u_parse length -> carry -> 6 LUTs -> CE of an event register
+seed 4  8.95 ns  u_sched.write_buf -> seq_next -> LSR of back_next[1], 6.62 ns routing
+```
+
+At 125 MHz the four seeds have 22, 21, 30 and 13 registers late (61, 96,
+79 and 40 inputs), against 14, 34, 26 and 17 in the sixteenth run, spread
+over band control, the host's parser and table loader, the scheduler and
+bin fetch. The changes did not move the core clock as a whole, and only
+one seed met it, against three in the sixteenth run, so none was kept:
+the RTL stays that of ca8d14a. Every seed of both runs sits within about
+4% of the period, with 7 to 8 ns of each critical path in routing, so any
+change of the netlist now moves the critical path to another unit rather
+than removing it.
