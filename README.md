@@ -87,7 +87,7 @@ them, and a record in `runs/` holds the details where one is named.
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | release run of ca8d14a, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | `make ci` on a clean clone of ca8d14a |
 | the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
-| SRAM controller and link transmitter with board delays on their pins | `make io-smoke`: 3 unit lints and 13 Icarus cases pass, the five planted ones (bad capture phases, no turnaround, wrong latency, a flipped link bit) failing as they must | `make ci` (its `io-smoke` stage) on the working tree of the commit after 4380644, `runs/tb` |
+| SRAM controller and link transmitter with board delays on their pins | `make io-smoke`: 3 unit lints and 13 Icarus cases pass, the five planted ones (bad capture phases, no turnaround, wrong latency, a flipped link bit) failing as they must | `make ci` (its `io-smoke` stage, 13 s) on a clean clone of c696582, `runs/tb` |
 | band control waits for the units before it trusts `rend_idle` | the settle check stops 5 of 6 runs with the settle shortened to 2 | release run of ca8d14a (`settle-fault`), `runs/tb` |
 | top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | `make ci` on a clean clone of ca8d14a, and the coverage run of the release |
 | worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | release run of ca8d14a, `runs/release` |
@@ -100,7 +100,7 @@ them, and a record in `runs/` holds the details where one is named.
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts | 06c1714, `runs/io/hold.md` |
 | every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of ca8d14a |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
-| CI within 20 minutes on a clean clone with an empty HOME | 5 minutes 36 seconds for `.ci/run` on a clean clone of 407fc56 (the RTL of ca8d14a) with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 5 minutes 57 seconds for `.ci/run` on a clean clone of c696582 (the RTL of ca8d14a), 13 of 13 stages, beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 

@@ -487,3 +487,6 @@ latency. The unit lint of `sram_ctrl` failed on `core_live_n`, which gates
 the ready outputs as well as resetting flops. The chip lint waives it, and
 the unit lint now carries the same waiver. The script runs in about 15 s
 and is a CI stage (`make io-smoke`), so such a break now fails CI.
+
+`.ci/run` on a clean clone of c696582 with an empty HOME, while a chip
+synthesis ran beside it: 357 s, 13 of 13 stages, `io-smoke` 13 s.
