@@ -339,7 +339,9 @@ covers it.
      - Not changed in this release. The interface document gives the
        outcome and the host's rule: no third band while the renderer cannot
        start one.
-     - No test. Listed in the known issues of the README.
+     - ``begin_held`` in the CI set: the read behind the held BAND_BEGIN
+       waits until band 0 dies at its first line sync. Listed in the known
+       issues of the README.
    * - R31
      - Band control and the record bus sit in the middle of the device,
        inside the render core, and router2 left the core clock's critical

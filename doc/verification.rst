@@ -356,6 +356,15 @@ Tests
        least 2 us before the wide sync of band 1. Bands 1 and 2 exact,
        SYNC_LOST +1, no faulted line, no band fault, no underrun.
      - "Link reset" of the band specification
+   * - ``begin_held``
+     - CONTROL bit 0 clear and both halves ready, then a third band, a
+       CONTROL write setting bit 0 and a register read. For 3 ms the read
+       gets no reply while STATUS frames go on with both halves ready and
+       slots taken. Band 0 is faulted from its first line (UNDERRUNS +1,
+       BAND_FAULTS +1, 64 lines faulted), then the read returns bit 0 set
+       and bands 1 and 2 are exact.
+     - "BAND_BEGIN while no half is free and no band can start" in
+       ``doc/interface.rst``, design review R30
    * - ``worst_density``
      - Worst-density bands back to back at the real line period of 10,240
        clocks (6 Mpx/s). By default contacts, abutting squares and abutting

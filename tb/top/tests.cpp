@@ -977,6 +977,85 @@ bool test_reset_link_between(Bench& b) {
          ok;
 }
 
+// A BAND_BEGIN that finds both halves holding ready bands while no band can
+// start (CONTROL bit 0 clear) holds the parser, and the CONTROL write that
+// would let a band start waits behind it, with a register read after it.
+// STATUS frames go on meanwhile. The comparator's first line sync for band
+// 0 finds its row not rendered, which faults band 0 and frees its half;
+// then the parser goes on, band 2 loads, the CONTROL write is carried out,
+// and bands 1 and 2 come out whole.
+bool test_begin_held(Bench& b) {
+  if (!start(b)) return false;
+  for (uint16_t n = 0; n < 3; n++) {
+    b.render(n, short_band(b, 160 + n));
+    if (!model_clean(b, n)) return false;
+  }
+  std::map<int, uint32_t> base = b.counters();
+
+  // renderer off, two bands ready
+  b.write({{CONTROL, b.control & ~1u}});
+  if ((b.read1(CONTROL) & 1) != 0) {
+    ERROR("test sequence: CONTROL bit 0 still set after writing it clear");
+    return false;
+  }
+  b.host.send_band(0, b.bands[0].records);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  uint32_t states = (b.read1(STATUS_REG) >> 4) & 0xF;
+  if (states != 0xA) {
+    ERROR("test sequence: half states 0x%x with the renderer off, expected both ready (0xa)", states);
+    return false;
+  }
+
+  // the third BAND_BEGIN holds the parser, and what follows waits
+  b.host.send_band(2, b.bands[2].records);
+  b.write({{CONTROL, b.control}});
+  int ticket = b.host.reg_read({CONTROL});
+  uint64_t statuses = b.host.status_count;
+  b.run_for(3000 * US);
+  bool ok = true;
+  if (b.host.replies.count(ticket)) {
+    ERROR("the register read behind the held BAND_BEGIN was answered (CONTROL 0x%x)",
+          b.host.replies[ticket].empty() ? 0u : b.host.replies[ticket][0].second);
+    ok = false;
+  }
+  if (b.host.status_count < statuses + 2) {
+    ERROR("%llu STATUS frames while the parser was held, expected them to go on",
+          (unsigned long long)(b.host.status_count - statuses));
+    ok = false;
+  }
+  if (((b.host.newest.band_states & 0xF) != 0xA) || b.host.newest.free >= 8) {
+    ERROR("newest STATUS while held: half states 0x%x, %u free slots, expected both ready and slots taken",
+          b.host.newest.band_states & 0xF, b.host.newest.free);
+    ok = false;
+  }
+
+  // band 0 dies at its first line, and the rest goes on
+  b.plan_band(0, Expect::fault);
+  b.plan_band(1, Expect::good);
+  b.plan_band(2, Expect::good);
+  b.cmp.begin(b.cmp.start_delay);
+  ok = b.run_link(link_timeout(b, 3)) && ok;
+  if (!b.host.replies.count(ticket)) {
+    ERROR("the register read behind the held BAND_BEGIN was never answered");
+    ok = false;
+  } else if (b.host.replies[ticket].empty() || (b.host.replies[ticket][0].second & 1) != 1) {
+    ERROR("CONTROL read back 0x%x after the held write, expected bit 0 set",
+          b.host.replies[ticket].empty() ? 0u : b.host.replies[ticket][0].second);
+    ok = false;
+  }
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{BAND_FAULTS, 1},
+                            {UNDERRUNS, 1},
+                            {LINES_FAULTED, 64},
+                            {BANDS_RENDERED, 2},
+                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures + b.bands[2].figures},
+                            {REFUSED_COUNT, 0}},
+                           "BAND_BEGIN held") &&
+         ok;
+}
+
 // Every band of a .case file, in its order, each exact or faulted as the
 // model's binning says.
 bool test_case(Bench& b) {
@@ -1669,6 +1748,7 @@ const std::vector<Test> kTests = {
     {"worst_density", test_worst_density, "worst-density bands back to back at the line rate (--patterns)"},
     {"tritone_refused", test_tritone_refused, "tri-tone enable refused while a band renders, taken while idle"},
     {"reset_link_between", test_reset_link_between, "link reset between two bands, the next band whole"},
+    {"begin_held", test_begin_held, "a third BAND_BEGIN held while no band can start, freed by a dead band"},
 };
 
 }  // namespace

@@ -148,7 +148,9 @@ them, and a record in `runs/` holds the details where one is named.
   can start (a load open, tables invalid or CONTROL bit 0 clear) holds the
   parser, so the message that would let a band start waits behind it; the
   host must not send a third band while the renderer cannot start one
-  (design review R30, `doc/interface.rst`). No test covers it.
+  (design review R30, `doc/interface.rst`). The CI test `begin_held` shows
+  this outcome, and fails on a copy of band control that opens a band
+  without a free half.
 - After a link reset, lines requested while no band is open are answered
   faulted with band number 0, where the link specification keeps the last
   number; and after a link reset that ends inside a wide sync or its band
