@@ -59,8 +59,11 @@ This is release 1.2: commit ca8d14a, on which the release run was made,
 hold check and measured crossing on the committed seed 1 and on seeds 2
 and 3, which is the plan's place and route rule; seed 4 reaches 111.5 MHz.
 Release 1.1 was 97ca954 and release 1.0 a329910. The commits after
-ca8d14a change documents and `scripts/slack_map.py` (a report reader that
-no build or test uses) only. Figures name the commit or run that produced
+ca8d14a leave the design's RTL, the constraints and the flow as they are.
+They change documents, `scripts/slack_map.py` (a report reader that no
+build or test uses), the I/O smoke benches in `rtl/io/smoke`, which are
+now a CI stage, and the top-level testbench, which gains the CI test
+`begin_held`. Figures name the commit or run that produced
 them, and a record in `runs/` holds the details where one is named.
 
 ### Met
@@ -89,7 +92,7 @@ them, and a record in `runs/` holds the details where one is named.
 | the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
 | SRAM controller and link transmitter with board delays on their pins | `make io-smoke`: 3 unit lints and 13 Icarus cases pass, the five planted ones (bad capture phases, no turnaround, wrong latency, a flipped link bit) failing as they must | `make ci` (its `io-smoke` stage, 13 s) on a clean clone of c696582, `runs/tb` |
 | band control waits for the units before it trusts `rend_idle` | the settle check stops 5 of 6 runs with the settle shortened to 2 | release run of ca8d14a (`settle-fault`), `runs/tb` |
-| top-level testbench, short set, every pixel against the model | 46 of 46 pass at 112.5 MHz | `make ci` on a clean clone of ca8d14a, and the coverage run of the release |
+| top-level testbench, short set, every pixel against the model | 47 of 47 pass at 112.5 MHz (46 before `begin_held`) | `make ci` on a clean clone of 379afa7; 46 of 46 on ca8d14a and in the coverage run of its release |
 | worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | release run of ca8d14a, `runs/release` |
 | line coverage of the RTL by the testbench at least 90% | 94.4% (1,805 of 1,912 lines) over the CI set | release run of ca8d14a, `runs/release` |
 | smoke test on the synthesized netlist | `id` and `smoke` pass on the netlist of `d2db_chip` (51,557 TRELLIS_FF, 32,990 LUT4, 9,272 CCU2C): both bands of `smoke`, all 128 frames exact, 6,604 SRAM reads and as many writes, no contention | release run of ca8d14a |
@@ -100,7 +103,7 @@ them, and a record in `runs/` holds the details where one is named.
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts | 06c1714, `runs/io/hold.md` |
 | every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of ca8d14a |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
-| CI within 20 minutes on a clean clone with an empty HOME | 5 minutes 57 seconds for `.ci/run` on a clean clone of c696582 (the RTL of ca8d14a), 13 of 13 stages, beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 

@@ -490,3 +490,17 @@ and is a CI stage (`make io-smoke`), so such a break now fails CI.
 
 `.ci/run` on a clean clone of c696582 with an empty HOME, while a chip
 synthesis ran beside it: 357 s, 13 of 13 stages, `io-smoke` 13 s.
+
+## A third BAND_BEGIN held
+
+`begin_held` (CI set, seed 60) clears CONTROL bit 0, loads two bands, then
+sends a third with a CONTROL write and a register read behind it. On
+379afa7 it passes in 71 s (20.9 ms simulated): the read gets no reply for
+3 ms while STATUS frames go on with both halves ready, band 0 is faulted
+from its first line (64 lines), the read then returns CONTROL bit 0 set,
+and bands 1 and 2 are exact. On a copy of band control whose open does not
+wait for a free half, the test fails ("the register read behind the held
+BAND_BEGIN was answered", band 0's lines not faulted).
+
+`.ci/run` on a clean clone of 379afa7 with an empty HOME and nothing else
+running: 344 s, 13 of 13 stages, the CI set 47 of 47 in 280 s on 10 jobs.
