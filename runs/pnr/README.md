@@ -1048,3 +1048,34 @@ the RTL stays that of ca8d14a. Every seed of both runs sits within about
 4% of the period, with 7 to 8 ns of each critical path in routing, so any
 change of the netlist now moves the critical path to another unit rather
 than removing it.
+
+## Eighteenth run: the release RTL again, and seeds 5 to 8
+
+`make synth` and `make pnr-seeds` on a snapshot of main at 70d8f7e, whose
+RTL, constraints and flow are those of ca8d14a, give the release run's
+figures to the hundredth of a MHz (116.14, 112.61, 113.13 and 111.45 MHz;
+`report_timing.py` 0 failures on seeds 1 to 3, 1 on seed 4), so the
+results rebuild from the committed files.
+
+To tell whether the seventeenth run's fixes changed the core clock or only
+moved it, both netlists were also routed on seeds 5 to 8, which the plan's
+rule does not use. clk_core in MHz against 112.5:
+
+| seed | release RTL (ca8d14a) | seventeenth run's fixes |
+|---|---|---|
+| 1 | **116.1** | 111.7 |
+| 2 | **112.6** | **112.9** |
+| 3 | **113.1** | 111.7 |
+| 4 | 111.5 | 111.7 |
+| 5 | not routed | 112.2 |
+| 6 | **113.7** | **112.5** |
+| 7 | 111.4 | **119.0** |
+| 8 | **112.8** | **115.2** |
+| mean of routed seeds | 113.0 (7) | 113.4 (8) |
+
+Seed 5 of the release RTL was stopped after about 20 minutes of router2
+with its overuse rising from 1,881 to 4,478 wires over six iterations, as
+seen before with `--tmg-ripup` on a seed whose timing the router cannot
+meet. Over eight seeds the two netlists differ by less than the spread of
+either (111.4 to 116.1 and 111.7 to 119.0 MHz), so the fixes did not move
+the core clock as a whole, and the release RTL stays.
