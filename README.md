@@ -63,7 +63,8 @@ ca8d14a leave the design's RTL, the constraints and the flow as they are.
 They change documents, `scripts/slack_map.py` (a report reader that no
 build or test uses), the I/O smoke benches in `rtl/io/smoke`, which are
 now a CI stage, and the top-level testbench, which gains the CI test
-`begin_held`. Figures name the commit or run that produced
+`begin_held`. A chip run on 70d8f7e gives the release run's core clock
+figures exactly (`runs/pnr`, eighteenth run). Figures name the commit or run that produced
 them, and a record in `runs/` holds the details where one is named.
 
 ### Met
