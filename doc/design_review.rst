@@ -11,9 +11,9 @@ sixteen table memories, because two lane pairs cannot reach the rate on
 which added rows R19 to R23. Rows R5, R6 and R15 belong to the earlier
 sub-bank layout and are superseded by them. Rows R24 to R26 are faults of
 the six-lane plan that its first place and route runs showed, and rows
-R27 to R35 faults found while closing the core clock on the chip. Each row
-gives the failing case, its severity, the fix and the test or run that
-covers it.
+R27 to R35 faults found while closing the core clock on the chip. Rows R36
+to R41 belong to the tri-tone upgrade (below). Each row gives
+the failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +409,120 @@ covers it.
        registers cross. A token reaches the lanes a cycle later.
      - The binning bench's rates (one cycle more per band); the top-level
        CI and long sets; the chip runs (runs/pnr, sixteenth run).
+
+Review of the tri-tone upgrade
+------------------------------
+
+The tri-tone upgrade changes the render core's schedule, so its plan had
+one more independent review, by reading and arithmetic, with only the
+requirements and the plan. The plan renders the two layers in time, as
+layer units through unchanged lanes, rather than with a second accumulator
+in every lane part. Counted at commit 0ea0ac8, that alternative grew lanes
+and combiner by 9.995% of their LUT positions, at the limit of a tenth
+rather than inside it. The review found two faults of high and three of low
+severity, rows R36 to R40, and the plan was fixed for each. It also
+checked these points and found them sound.
+
+* The transmission is ``t_bg`` outside every figure and ``t_l`` inside a
+  figure of layer ``l`` when the figures of the two layers do not overlap.
+* The part queues and credits cannot deadlock, because the layer-0 unit of
+  a pixel unit always follows its layer-1 unit in the same group's stream.
+* The combiner still takes eight cycles a pixel, 14.1 Mpx/s at 112.5 MHz.
+* The empty layer-0 unit that closes a pixel unit without layer-0 vertices
+  costs about 1% at the worst density.
+* A bin of 128 pieces fits both layer regions of a bin buffer.
+* Pins, clocks, PLL settings and block RAMs are unchanged.
+
+Row R41 was found later, while the interface specification was checked
+against the register file. Tests marked planned did not exist when this
+section was written, and the runs named here have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A band fault (line-sync watchdog or pause limit) comes after the
+       quad has closed the layer-1 unit of pixels ``px`` to ``px + 3`` and
+       before their layer-0 unit closes. The layer-1 entries stay in the
+       part queues and the unit queue. The combiner then pairs them with
+       the first layer-0 entries of the next band, whose first pixels come
+       out wrong although the band must start clean, or it waits for a
+       partner that never comes and every later band faults.
+     - high
+     - An abort closes the pixel unit, never only its layer unit. An open
+       layer unit is closed with an empty last token of its own layer, and
+       a pixel unit whose layer-1 unit was sent always gets its layer-0
+       unit, an empty one after an abort, so no queue holds a layer-1 entry
+       without its partner.
+     - Top-level tests ``tritone_fault_between`` and ``tritone_reset_sram``
+       (planned), which fault a band, or reset the SRAM domain alone,
+       between a pixel's two layer units and require every pixel of the
+       next band exact. The render core's simulation assertion that the
+       combiner never finds a layer-1 entry without the layer-0 entry of
+       the same place behind it, which must be seen to fail on a copy of
+       the scheduler whose abort closes only the layer unit.
+   * - R37
+     - An update is cut off, release 1.2 boots as the golden image, and
+       the host sends a tri-tone job. Release 1.2 accepts CONTROL bit 1 but
+       keeps no layer-1 sums, so every band renders without its second
+       layer and its line frames carry no fault flag.
+     - high
+     - VERSION reads 2 in the upgrade and 1 in release 1.2. The interface
+       specification requires the host to read VERSION after every reboot
+       and to send no tri-tone band to an image below 2, and says what
+       release 1.2 does with layer-1 figures.
+     - Top-level test ``tritone_version`` (planned), which reads VERSION
+       and renders a tri-tone band only on the upgrade. The host rules in
+       the interface specification, "Tri-tone masks".
+   * - R38
+     - The plan said that the core uses 103 multipliers, while its own
+       figure of 24 per lane gives 152 of 156.
+     - low
+     - The plan counts the lanes as built, 16 multipliers each with the
+       middle product in shifted adds (R24). That is 96 in the lanes and 7
+       in the combiner, 103 of 156.
+     - Synthesis utilization of the upgrade (not yet run).
+   * - R39
+     - An attenuated phase-shift job carries one figure with its layer bit
+       set by mistake, while ``t_1`` still has its reset value. Without a
+       mode the figure would render as chrome and no error would be
+       counted.
+     - low
+     - CONTROL bit 1 stays the tri-tone mode. While it is clear a layer-1
+       record is malformed and counted, and a write that changes it is
+       refused while a band renders.
+     - Top-level tests ``tritone_disabled`` (planned), a layer-1 figure
+       with tri-tone off, and ``tritone_refused`` (in the CI set since
+       release 1.2), the mode written while a band renders.
+   * - R40
+     - The golden image is rebuilt byte for byte from the commit of
+       release 1.2. Another yosys or nextpnr gives another bitstream, and
+       the check of the golden image cannot pass.
+     - low
+     - The golden image is rebuilt with the tool versions of release 1.2
+       and compared with the length and CRC of its bitstream in the
+       release run of ca8d14a (1,687,346 bytes, CRC 0xf3e38f0d). The growth
+       of lanes and combiner is measured in a run of its own.
+     - The release run of the upgrade, which checks the golden image's
+       length and CRC against the release 1.2 record (not yet run).
+   * - R41
+     - The host sets CONTROL bit 1 after the BAND_BEGIN of a job's first
+       band, while that band loads and no band renders. The write was
+       refused only while a band renders, so it is carried out in the
+       middle of the load. The band's earlier layer-1 records are dropped
+       as malformed and its later ones stored, without a fault, and the
+       model, which has one mode per band, renders another image.
+     - medium
+     - A write that changes bit 1 is refused while either half is loading,
+       ready or rendering, as well as while a band renders, so every band
+       is loaded and rendered in one mode. The register file takes the
+       half states from band control through a register.
+     - Top-level test ``tritone_refused``, which writes the mode while a
+       band loads with nothing rendering and requires the refusal
+       (planned).

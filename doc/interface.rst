@@ -786,17 +786,19 @@ General
    * - 0x0001
      - VERSION
      - RO
-     - 0x00000001
-     - release number
+     - 0x00000002
+     - 2 in this design, which renders tri-tone masks. Release 1.2, the
+       golden image, reads 1 (see "Tri-tone masks").
    * - 0x0002
      - CONTROL
      - RW
      - 0
-     - bit 0 render enable, bit 1 tri-tone enable, bit 2 clear counters
+     - bit 0 render enable, bit 1 tri-tone mode, bit 2 clear counters
        (reads 0). A write sets all three, so a clear must repeat bits 1:0.
        A write whose bit 1 differs from the current value is refused while a
-       band renders (reason 1, counted in CONTROL_REFUSED), and then none of
-       the three bits takes effect. Other writes are carried out at any
+       half is loading, ready or rendering or a band renders (reason 1,
+       counted in CONTROL_REFUSED), and then none of the three bits takes
+       effect. Other writes are carried out at any
        time.
    * - 0x0003
      - STATUS
@@ -878,7 +880,7 @@ setting resets to 0.
      - layer 0 transmission
    * - 0x010C, 0x010D
      - TFIG1_RE, TFIG1_IM
-     - layer 1 transmission, kept for tri-tone and unused in this release
+     - layer 1 transmission
    * - 0x0110 to 0x0113
      - WEIGHT0 to WEIGHT3
      - kernel weights
@@ -926,7 +928,8 @@ after it or later.
      - records of a loading band passed to the decoder, good or bad
    * - 0x0211
      - FIG_MALFORMED
-     - records dropped as malformed
+     - records dropped as malformed, layer-1 records while CONTROL bit 1 is
+       clear among them
    * - 0x0212
      - FIG_DEGENERATE
      - records dropped as degenerate
@@ -974,8 +977,9 @@ after it or later.
      - loads ended by a matching LOAD_END
    * - 0x0233
      - CONTROL_REFUSED
-     - CONTROL writes refused because they would change tri-tone enable while
-       a band renders, one per write, where REFUSED counts one per message
+     - CONTROL writes refused because they would change the tri-tone mode
+       while a band is held or renders, one per write, where REFUSED counts
+       one per message
    * - 0x0240
      - SYNC_LOST
      - watchdog expiries, fourth outstanding syncs, first narrow syncs with
@@ -1058,6 +1062,69 @@ is set.
      - stores a word at FLASH_BUFFER_INDEX and steps the index. Reads 0.
 
 Addresses 0x0308 to 0x030F read as undefined and writes to them are ignored.
+
+Tri-tone masks
+--------------
+
+A tri-tone job uses both figure layers. The host writes TFIG1_RE and
+TFIG1_IM with the other settings inside a table load, sets CONTROL bit 1
+together with bit 0, and sends its layer-1 figures with bit 84 of the record
+set. The amplitude is given in "Layers and transmission" and "Pixel
+combiner" of the specification.
+
+CONTROL bit 1 reaches the figure decoder alone. A record is checked against
+it while its band loads, and a band renders with the layer-1 figures it was
+loaded with. A write that changes the bit is therefore refused while either
+half is loading, ready or rendering (STATUS bits 7:4 not zero) and while a
+band renders, so every band is loaded and rendered in one mode. The host
+switches the mode between jobs, after the last band has been sent on the
+link and both halves read free. A core reset clears CONTROL, so tri-tone is
+off after it until the host sets bit 1 again.
+
+Images and VERSION
+~~~~~~~~~~~~~~~~~~
+
+After an update that fails its check, the device boots the golden image
+("Flash and PROGRAMN"), which is release 1.2. That release has the same
+registers and refusal rules, but it keeps the sums of layer 0 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Request
+     - This design, VERSION 2
+     - Release 1.2, VERSION 1
+   * - Layer-1 record while CONTROL bit 1 is clear
+     - dropped as malformed, FIG_MALFORMED
+     - the same
+   * - Layer-1 record while CONTROL bit 1 is set
+     - stored and rendered with ``t_1``
+     - stored like any figure (FIGURES, PIECES, bin slots and overflow), but
+       adds nothing to the image
+   * - CONTROL write that changes bit 1 while a band loads, is ready or
+       renders
+     - refused, reason 1, CONTROL_REFUSED
+     - refused only while a band renders, carried out while bands load or
+       wait
+   * - TFIG1_RE or TFIG1_IM write
+     - a setting, used by the combiner
+     - a setting under the same load rules, never used
+   * - A tri-tone band
+     - rendered with both layers
+     - rendered without its layer-1 figures, which show the background
+       transmission, with no fault flag in its line frames and no count in
+       any error counter
+
+Nothing that release 1.2 reports shows a tri-tone band rendered wrongly, so
+the host must keep these rules.
+
+1. Read VERSION after every reboot, before loading tables or sending bands.
+   A reboot resets the core, so a host that cannot tell a reboot from a core
+   reset reads VERSION after every core reset, which a STATUS with flag bit 3
+   set or a ``last`` field that goes backwards shows.
+2. Send no tri-tone band to an image whose VERSION is below 2. That means
+   no record with the layer bit set, and CONTROL bit 1 never set.
 
 Resets
 ------
@@ -1183,26 +1250,29 @@ resource, with the outcome or a note that the order is free.
 
    * - Requests
      - Outcome
-   * - Table write, settings write, LOAD_BEGIN, or a CONTROL write that
-       changes bit 1, while a band renders
+   * - Table write, settings write (TFIG1_RE and TFIG1_IM as the others),
+       LOAD_BEGIN, or a CONTROL write that changes bit 1, while a band
+       renders
      - Refused with reason 1, tables and settings unchanged. A band renders
-       from its start until its last pixel has left the combiner, not until
-       the link has sent it. A refused CONTROL write counts in
-       CONTROL_REFUSED and changes none of the three bits, and later entries
-       of its message are still carried out. Table and settings writes are
-       taken only inside a load, and no band starts while a load is open, so
-       a write that is let through never meets a render.
-   * - CONTROL write that changes bit 1, and a band start, in the same cycle
-     - The register file compares the write with band control's rendering
-       flag as it was two cycles before the write would take effect.
-       Band control raises that flag in the cycle after it decides to start
-       a band, and gives ``rend_start`` a cycle later. A write that takes
-       effect no later than the cycle in which ``rend_start`` is high is
-       carried out, and the band renders wholly with the new value. A write
-       that would take effect one cycle later or after is refused. Tri-tone
-       enable therefore never changes between the ``rend_start`` of a band
-       and the end of its render. At the host the order is free: the write
-       is either carried out before the band or refused.
+       from its start cycle until band control has seen ``rend_idle`` after
+       its last bin was fetched or after its abort, a few cycles after its
+       last pixel has left the combiner, and not until the link has sent it.
+       A refused table or settings write inside a load also fails the load
+       (LOAD_FAILURES). A refused CONTROL write counts in CONTROL_REFUSED
+       and changes none of the three bits. Later entries of the message are
+       still carried out. Table and settings writes are taken only inside a
+       load, and no band starts while a load is open, so a write that is let
+       through never meets a render.
+   * - CONTROL write that changes bit 1, and a BAND_BEGIN
+     - The parser hands the write to the register file in cycle ``p``. The
+       register file compares it in cycle ``p + 1`` with ``rendering`` and
+       the half states of cycle ``p``, and a
+       write that is carried out gives the decoder the new bit from cycle
+       ``p + 2``. Messages are parsed in order and a register write takes
+       more than three cycles to parse, so a BAND_BEGIN sent before the
+       write has opened its half by then and the write is refused, while a
+       BAND_BEGIN sent after it opens its half after the new bit is in
+       place. The order is therefore that of the messages.
    * - LOAD_BEGIN in the cycles where a ready band could start
      - The order is free and one of two things happens. Either the band
        starts and LOAD_BEGIN is refused (reason 1), or the load opens and the
@@ -1216,10 +1286,16 @@ resource, with the outcome or a note that the order is free.
        asks for its lines first, they are faulted.
    * - CONTROL bit 0 cleared while a band renders
      - The band finishes. No further band starts.
-   * - CONTROL bit 1 changed while figures are decoded
-     - Records checked after the write use the new value. Records of earlier
-       messages may still be in the decoder, so their order against the write
-       is free. Change it between bands, when no band is loading either.
+   * - CONTROL write that changes bit 1 while a band loads or waits in a
+       ready half and none renders
+     - Refused with reason 1 and counted in CONTROL_REFUSED, as while a band
+       renders. Records already checked keep their verdict, so every band
+       is loaded and rendered in one mode.
+   * - Settings written in a load, and a band loaded before the load ends
+     - A band renders with the settings in force from its start, and no
+       band starts while a load is open. A band that loaded before or during
+       the load and starts after its LOAD_END therefore renders with the new
+       TFIG0, TFIG1 and other settings.
    * - LOAD_BEGIN while a load is open
      - The load starts again with the count and CRC cleared, and tables
        valid stays low.
@@ -1391,6 +1467,3 @@ or where the specification leaves a point open.
   specification numbers a local band after a link reset with the last
   number kept. The band register of ``link_return`` resets with the link
   domain, so those frames carry band number 0.
-* **Tri-tone.** CONTROL bit 1 lets layer-1 figures through the decoder, but
-  this release keeps only the layer-0 sums, so such figures add nothing to
-  the image.

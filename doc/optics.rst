@@ -110,22 +110,46 @@ gives ``D_0 = 65116`` and ``D_1 = D_2 = D_3 = 0``.
 
 The weights fold in the clear-field scaling. A clear field gives
 ``a_k = D_k`` in the combiner, so ``Pq_0 = 64698`` and the others are zero.
-We choose a clear-field code of 40,000 for both masks, and the equal weight
+We choose a clear-field code of 40,000 for every mask, and the equal weight
 ``round(40000 * 2^14 / 64698) = 10129`` gives a clear-field code of
 39,998.5. The gate divides by that exact value.
 
-=======================  ===========  ===========
-register                 binary       6% att-PSM
-=======================  ===========  ===========
-TBG_RE                   0            -8026
-TFIG0_RE                 32768        32768
-DC_RE0                   65116        65116
-WEIGHT0 to WEIGHT3       10129        10129
-=======================  ===========  ===========
+Transmissions
+-------------
 
-The imaginary parts, the other ``DC`` registers and ``TFIG1`` are zero and
-``CONTROL`` is 1. The brightest pixel of the acceptance cases is 1.02 of
-the clear field, far below the code limit of 65,535 (1.64).
+We judge three masks. The binary mask has clear figures on chrome. The 6%
+attenuated phase-shift mask has clear figures in a shifter film that passes
+6% of the intensity with a phase of 180 degrees, so ``t_bg = -sqrt(0.06) =
+-0.2449``. The tri-tone mask has a clear background and two layers, the same
+6% shifter in layer 0 and chrome in layer 1, as on an att-PSM reticle whose
+shifter is covered with chrome in some areas.
+
+=========  =========  ===========  ===========
+mask       ``t_bg``   ``t_0``      ``t_1``
+=========  =========  ===========  ===========
+binary     0          1            (unused)
+att-PSM    -0.2449    1            (unused)
+tri-tone   1          -0.2449      0
+=========  =========  ===========  ===========
+
+A register holds ``t`` times 2^15, rounded. Every transmission is real,
+because we take the shifter's phase as exactly 180 degrees.
+
+=======================  ===========  ===========  ===========
+register                 binary       6% att-PSM   tri-tone
+=======================  ===========  ===========  ===========
+CONTROL                  1            1            3
+TBG_RE                   0            -8026        32768
+TFIG0_RE                 32768        32768        -8026
+TFIG1_RE                 0            0            0
+DC_RE0                   65116        65116        65116
+WEIGHT0 to WEIGHT3       10129        10129        10129
+=======================  ===========  ===========  ===========
+
+The imaginary parts and the other ``DC`` registers are zero. ``CONTROL``
+bit 1 is the tri-tone mode, without which the decoder counts every layer-1
+record as malformed. The brightest pixel of the acceptance cases is 1.03 of
+the clear field (tri-tone), far below the code limit of 65,535 (1.64).
 
 Table word part order
 ---------------------
@@ -151,16 +175,31 @@ the pixel-rate output directly from a folded spectrum. The cell average
 makes a fully covered cell exact, so the error comes only from the kernel
 varying across partly covered cells.
 
-The discretization error was measured on band 0 of ``accept_jogs`` (45-degree
+The reference follows the combiner's formula
+``A_k = t_bg D_k + d_0 S_k,0 + d_1 S_k,1`` with ``d_l = t_l - t_bg`` in
+double precision. We rasterize the figures of each layer, weight each
+layer's coverage by its step ``d_l`` and convolve the sum once. The
+transmission is therefore ``t_bg`` outside every figure and ``t_l`` inside a
+figure of layer ``l``. Where figures overlap their steps add, exactly as in
+the hardware. Two overlapping figures of layer 0 give ``t_bg + 2 d_0``, and a
+point inside a figure of each layer sees ``t_bg + d_0 + d_1``. For the
+tri-tone mask that is ``1 - 1.2449 - 1 = -1.2449``, not the 0 of chrome, so
+the cases never overlap and the tests check that they don't. A binary or
+att-PSM band has no layer-1 figure, and its reference is unchanged to
+1e-14.
+
+The discretization error was measured on band 0 of ``accept_jogs`` and, in
+the working tree on top of 2b0edf2, of ``accept_jogs_tritone`` (45-degree
 edges are the worst case for coverage) against a 1/64-pixel raster, and on
 single pixels against exact corner sums:
 
-=============  ==============  ==============
-raster         peak, % clear   rms, % clear
-=============  ==============  ==============
-1/16 px        0.0209          0.0025
-1/32 px        0.0050          0.0005
-=============  ==============  ==============
+=============  =====================  =====================
+raster         binary                 tri-tone
+               peak / rms, % clear    peak / rms, % clear
+=============  =====================  =====================
+1/16 px        0.0209 / 0.0025        0.0153 / 0.0033
+1/32 px        0.0050 / 0.0005        0.0036 / 0.0007
+=============  =====================  =====================
 
 The error falls by four for each halving of the step, as it should for a
 midpoint rule, so the 1/32-pixel raster that the gate uses is within about
@@ -202,6 +241,35 @@ the band. ``accept_edges`` and ``ci_short`` both hold a piece under a
 45-degree edge along ``x + y = 12`` of a bin, whose vertex right of the bin
 must still darken pixel (7.5, 7.5).
 
+Each acceptance case has a tri-tone twin, ``accept_*_tritone``, in the
+manifest's group ``tritone``. The generator draws the same figures with the
+same random sequence and gives each one a layer by a fixed rule, so the
+twin keeps every figure of the binary case. Both layers appear in every band,
+and each layer crosses bin, band and stripe edges. The contacts, jogs and
+pads cases hardly reach the stripe edges, so their twins also get small
+contacts of both layers across both stripe edges wherever there is room.
+
+==============================  ==================================================
+tri-tone case                   layers
+==============================  ==================================================
+accept_line_space_tritone       vertical lines alternate shifter and chrome at
+                                every pitch, horizontal lines two by two
+accept_contacts_tritone         shifter arrays, chrome arrays and checkerboards
+                                of both, isolated contacts alternating
+accept_jogs_tritone             jogged lines, 45-degree lines and octagons
+                                alternating
+accept_big_pads_tritone         a shifter pad taller than the case, a chrome pad
+                                with a hole, a shifter octagon, a chrome pad past
+                                the stripe edge, lines and contacts of both
+accept_edges_tritone            bin-corner figures, stripe-edge figures, long
+                                45-degree edges and bin-line squares alternating
+==============================  ==================================================
+
+A case file has no field for the tri-tone mode. A twin is marked by its
+name, its manifest group and its layer bits, and is rendered with
+``model/optics/data/d2db_tritone.set``, which sets ``CONTROL`` to 3 and
+programs ``TFIG1``.
+
 Accuracy
 --------
 
@@ -213,12 +281,15 @@ against the brute-force quadrature. Both must stay within 0.1% of ``D_0``,
 a bound that any clamping fault exceeds by two orders of magnitude.
 
 The gate renders the five acceptance cases with the table method and
-compares ``code / clear_code`` with the reference at every pixel, for both
-masks. The bars are a peak error under 0.4% and an RMS error under 0.1% of
-the clear-field intensity. Bilinear lookup at 1/4 pixel with least-squares
-entries meets both bars, so it is the scheme that the hardware builds. The
-run record in ``runs/accuracy`` has the figures per case and the
-comparison of lookup schemes.
+compares ``code / clear_code`` with the reference at every pixel, for the
+binary and att-PSM masks and, on the tri-tone twins, for the tri-tone mask.
+A tri-tone case whose band lacks either layer is an error. The bars are a
+peak error under 0.4% and an RMS error under 0.1% of the clear-field
+intensity. Bilinear lookup at 1/4 pixel with least-squares entries meets
+both bars on all three masks, so it is the scheme that the hardware builds.
+The figures below come from the working tree on top of 2b0edf2, and the run
+record in ``runs/accuracy`` has them per case and mask, with the comparison
+of lookup schemes.
 
 =========================================  ==============  ==============
 check                                      worst           limit
@@ -226,7 +297,7 @@ check                                      worst           limit
 single lookup, every reachable offset      0.086% of D_0   0.1% of D_0
 lookup at d = (14.5, 7) px, type +1        0.002% of D_0   0.1% of D_0
 acceptance cases, peak (att-PSM jogs)      0.242%          0.4%
-acceptance cases, RMS (binary line-space)  0.027%          0.1%
+acceptance cases, RMS (tri-tone lines)     0.036%          0.1%
 =========================================  ==============  ==============
 
 Commands
@@ -247,11 +318,18 @@ command                                                      result
 ``python3 -m d2db_optics.candidates``                        lookup schemes compared
 ``python3 -m d2db_optics.gate``                              accuracy gate, model binary
 ``python3 -m d2db_optics.gate --emulate``                    accuracy gate, emulation
+``python3 -m d2db_optics.gate --masks tritone``              tri-tone twins only
 ===========================================================  ===========================
 
-The gate fails when the model binary is missing or exits with an error.
+``make accuracy`` builds the model and runs the gate on all three masks. On
+6 workers it took 3.5 to 8 minutes, depending on the load of the machine,
+while the fifteen reference images were drawn, and 5 seconds once they were
+cached. The gate fails when the
+model binary is missing or exits with an error.
 The pytest files ``tests/python/test_optics_*``, ``test_tables_*``,
 ``test_reference_*`` and ``test_cases_*`` take under a minute and need
 only NumPy and pytest. ``test_emulation_culling.py`` also runs the model
 binary (``build/model/d2db_model``, or the path in ``D2DB_MODEL``) on one
-band of the jogs case and fails when the binary is missing.
+band of the jogs case and fails when the binary is missing, and
+``test_reference_tritone.py`` does the same on one band of the tri-tone jogs
+case.

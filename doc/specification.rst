@@ -9,7 +9,9 @@ pieces are stored in the external SRAM one band of 64 lines at a time. Each
 bin is then rendered by summing, for every pixel, the precomputed corner
 integrals of four complex optical kernels at every nearby vertex. A combiner
 turns the four amplitudes of a pixel into a 16-bit intensity, and the link
-sends a finished line each time the comparator asks for one.
+sends a finished line each time the comparator asks for one. Binary and
+attenuated phase-shift masks have one kind of figure, and tri-tone masks
+have figures of two layers ("Tri-tone masks").
 
 The device is the LFE5U-85F, speed grade 8, in the CABGA554 package.
 
@@ -41,6 +43,29 @@ on port A and the pair on port B. The memory map gives the lanes of one
 group different memories in every cycle, or the same address where two
 lanes share a saturated point ("Table word and memories").
 
+Tri-tone masks
+--------------
+
+A tri-tone mask has figures of two layers, each with its own complex
+transmission, and every figure record names its layer ("Layers and
+transmission"). CONTROL bit 1 is the tri-tone mode. While it is clear the
+decoder drops layer-1 records as malformed, and the renderer behaves
+exactly as release 1.2.
+
+We render the two layers one after the other rather than side by side, so
+the lanes are those of release 1.2 with one accumulator per part. The
+scheduler keeps a bin's layer-0 pieces at the bottom of its bin buffer and
+its layer-1 pieces at the top, and sends each pixel unit as a layer-1 unit,
+only when it keeps a layer-1 vertex, followed by a layer-0 unit. The lanes
+take a layer unit like any other unit, and each layer unit takes one entry
+of every part queue. The combiner reads both entries of a pixel and adds the
+layer-1 term with two more multipliers in the same eight cycles per pixel,
+so the render core uses 103 MULT18X18D (96 in the lanes and 7 in the
+combiner). The scheduler is described in "Binning, bin fetch and group
+scheduling" ("Group scheduler") and the lanes and combiner in "Render core"
+("Layers"). The host's rules for the mode and for VERSION are in the
+interface specification, "Tri-tone masks".
+
 Rates and margins
 -----------------
 
@@ -63,6 +88,10 @@ worst band SRAM traffic                  80 K to 140 K words written and read
 A pixel unit costs one cycle per token and one cycle if it has no token.
 It also costs at least half the piece count of its bin, because a scanner
 reads two pieces per cycle. A switch of unit, group or bin costs nothing.
+In a tri-tone band a pixel unit costs the larger of its tokens, those of
+both layer units with at least one for the layer-0 unit, and its scanned
+words, ``ceil(n1 / 2) + ceil(n0 / 2)`` for a bin with ``n_l`` pieces of
+layer ``l``.
 With ``Tq`` tokens per quad unit and ``Tp`` per pair unit the core renders
 ``f (4 / Tq + 2 / Tp)`` pixels per second in steady state, so at 112.5 MHz
 the camera needs ``4 / Tq + 2 / Tp >= 1 / 18.75``. If both groups spend the
@@ -93,6 +122,14 @@ offset. The worst band of the gate takes 9.82 ms of its 10.92 ms. The
 formula above gives 112.5 MHz x (4 / 104.24 + 2 / 95.28) = 6.678 Mpx/s for
 it, so bin tails and loads cost 0.05%. The seven other patterns keep at
 least 8.2 Mpx/s.
+
+For tri-tone masks the gate adds patterns of the same density, one vertex
+per 4 px^2 over both layers. Each of the nine patterns ``P`` of the gate is
+drawn with alternate figures (``P-tt-fig``), alternate lines or rows of
+figures (``P-tt-line``) or alternate bins (``P-tt-bin``) in layer 1, and two
+more put contacts or lines of layer 1 beside pads of layer 0
+(``tt-contacts-pads`` and ``tt-lines-pads``). They must keep the same margin of 10% at
+112.5 MHz. They have not been run for this document.
 
 The project's specification sets the core clock at 112.5 MHz when the gate
 shows a margin of at least 10% over 6 Mpx/s on every worst-density pattern,

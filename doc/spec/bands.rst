@@ -305,8 +305,10 @@ still meet with no cycle to spare. The testbench's settle check
 (``tb/top/checks.sv``) follows the units' own registers and stops a run in
 which band_ctrl acts on ``rend_idle`` sooner, whatever its value. After ``rend_abort``,
 ``rend_idle`` must rise only once every read of the half is answered and
-every pixel in flight is written or dropped. No ``rend_fetched`` is needed
-after an abort.
+every pixel in flight is written or dropped. In a tri-tone band these
+include the pixels of a pixel unit that the scheduler closes after the
+abort with an empty layer-0 unit ("Vertex streams"). No ``rend_fetched`` is
+needed after an abort.
 
 A token takes at least five cycles, because its comparisons are registered
 first, then what it will do, then whether it has room (a register ``go``,

@@ -301,11 +301,34 @@ idle            1      out  no bin held and no unit open, a register
 ==============  =====  ===  ================================================
 
 The scheduler holds two bins and feeds the two lane groups of the render
-core. The quad renders units of four pixels, ``px`` to ``px + 3`` of one line,
-and the pair units of two, ``px`` and ``px + 1``. Each group has its own
-scanner, word queue and issuer, and its own token stream. A token carries
-the offset of lane 0 and the mask of the lanes that add its lookup, and lane
-``j`` of a group uses ``dx + 64 j``.
+core. The quad renders pixel units of four pixels, ``px`` to ``px + 3`` of
+one line, and the pair pixel units of two, ``px`` and ``px + 1``. Each group
+has its own scanner, word queue and issuer, and its own token stream. A
+token carries the offset of lane 0 and the mask of the lanes that add its
+lookup, and lane ``j`` of a group uses ``dx + 64 j``.
+
+Layer units
+~~~~~~~~~~~
+
+A pixel unit leaves its stream as one or two layer units. A layer unit is a
+run of tokens of one layer, each with that layer in ``layer``, and its last
+token has ``last`` set. The layer-1 unit comes first and is sent only when
+the pixel unit keeps at least one layer-1 vertex. The layer-0 unit follows
+it at once in the same stream and closes the pixel unit. It is always sent,
+as a single token with ``empty``, ``last`` and layer 0 when it keeps
+nothing. The lanes take a layer unit as an ordinary unit, whose first token
+replaces their sums and whose last token closes them.
+
+Take a quad unit in a bin of three layer-0 pieces and two layer-1 pieces,
+which keeps two vertices of layer 1 and none of layer 0. Its stream carries
+the two layer-1 vertices, the second with ``last``, and then one empty last
+token of layer 0, all three at the same ``px`` and ``line``. Had it kept no
+layer-1 vertex either, only the empty layer-0 token would have gone out, as
+in a binary band.
+
+A band without layer-1 pieces has no layer-1 region in any bin, so its
+tokens, their order and their cycles are exactly those of release 1.2,
+which the bench checks cycle for cycle ("Rate").
 
 Claims
 ~~~~~~
@@ -315,7 +338,7 @@ claims the pairs ``f`` and ``f + 1`` from the front (``f = 0, 2, 4, ...``, so
 ``px`` is 0 or 4), as long as ``f + 2 <= b``. The pair claims pair ``b - 1``
 from the back, as long as ``b - 1 >= f``. ``b`` starts at 32. A group claims
 when its scanner starts, or in the cycle in which it reads the last word of
-its unit, so that the next unit follows without a gap. When both groups
+its pixel unit, so that the next pixel unit follows without a gap. When both groups
 claim in the same bin in the same cycle, the quad is served first, and if it
 leaves no pair behind, the pair decides again in the next cycle.
 
@@ -344,15 +367,30 @@ head flags, queue pointers and level, the output queue's room) and forms
 its own enables. The copies start equal and see the same inputs, so they
 stay equal, and slice 0's copy drives the rest of the group. The keep mask
 of the head, which changes on every send, lives once, beside the token
-multiplexer. The empty last token that closes a unit after an abort repeats
-the newest entry of the output queue.
+multiplexer.
 
 Loading and cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A buffer word holds two pieces, and each group has its own copy of both
-buffers (three block RAMs per copy), because the two groups scan at their
-own pace.
+buffers, because the two groups scan at their own pace. A buffer has 128
+words. The layer-0 pieces of a bin fill it from word 0 upward and its
+layer-1 pieces from word 127 downward, each region in arrival order, slot 0
+and then slot 1 of a word. Bit 6 of the word address is therefore the
+layer, and each region has room for the 64 words of a bin whose 128 pieces
+are all of one layer. Both regions together need at most 65 words, when
+both counts are odd. The 256 words of 106 bits of a copy take three block
+RAMs in 512 x 36 mode, as the 128 words of release 1.2 did.
+
+Every piece is written in the cycle after it is taken, a slot-0 piece with
+a copy of itself in slot 1 and a slot-1 piece together with the slot-0
+piece of its own layer, which waits in a register per layer. The last word
+of a region with an odd count then needs no write of its own, and the
+scanner ignores its slot 1. The address and the data both depend on the
+piece's layer, so the write goes through a register. While the bin loads
+we count the pieces of each layer and the words that a pixel unit will
+read, and the region sizes that the claims and scanners use are copied
+from these counters once the bin is loaded, so no adder lies behind them.
 
 While a bin loads, ``vertex_cancel`` pairs coincident vertices of opposite
 sign. It handles one vertex every other cycle. Each vertex looks up a
@@ -369,7 +407,8 @@ term is a rotation, an entry stores only ``x``, ``y[11:9]``, the type and the
 layer, with the sign, the vertex number and the bin load number, 36 bits.
 Type and layer are part of the bucket because the two corners at the apex
 of a triangle share a point but not a type, and would otherwise share a
-bucket for the whole bin. Clipping at ``x = -448`` makes such apexes in
+bucket for the whole bin. The layer is part of the key as well, so a
+vertex never pairs with one of the other layer. Clipping at ``x = -448`` makes such apexes in
 every bin of a 45-degree pattern.
 
 The lowest way that holds the same key with the other sign is freed, and
@@ -394,22 +433,45 @@ of stage 3 or of the sweep, so a read and a write of one bucket at one edge
 are never used, and the ways are marked ``no_rw_check`` so that synthesis
 leaves such a read undefined instead of building read-first logic behind
 the block RAM. The assertion ``issue_phase`` checks the stage 3 case in
-every simulation. Entries carry the number of the bin load, and
+every simulation, and ``issue_even`` checks that every vertex issues on an
+even cycle counted from reset or the last abort, which is what keeps the
+stage 3 case away. Entries carry the number of the bin load, and
 entries of an older load count as free. The table is cleared after reset
 and before the load number comes round again, 512 cycles each time. That
 sweep starts as soon as the 255th bin is done, while the next buffer is
 usually still busy, and only after an abort can it fall at the start of a
 bin.
 
-The pair bits of a word are gathered one stage after the decision and
-written in the free cycle after its last vertex. A partner in an earlier
-word is set there by read-modify-write. The copies in the scanners are
-written one cycle later. A bin counts as loaded, and may be claimed in,
+The pair bits of a word are gathered one stage after the decision. The two
+pieces of a word may arrive far apart, with any number of pieces of the
+other layer between them, so each layer collects its open word in a
+register of its own, and the whole word is written in the free cycle after
+each of its pieces. A piece carries its word in its region and its slot, as
+the bin buffer stores it, so the pair bits land beside the piece. A partner
+in an older word of the same layer is set there by read-modify-write, and
+that word is complete because the pieces of one layer arrive in order. The
+canceller keeps the pair bits of each layer in a RAM of 64 words with write
+data of its own, so the read-modify-write is no deeper than in release 1.2.
+The copies in the scanners, one distributed RAM of 128 words per buffer,
+are written one cycle later. A bin counts as loaded, and may be claimed in,
 only after its last pair bit is written. Loading takes at most 8 cycles
 per piece and 8 more, and a bin without pieces takes three cycles.
 
 Scanning
 ~~~~~~~~
+
+A scanner reads the words of its pixel unit's bin in one run, the layer-1
+region from word 127 downward and then the layer-0 region from word 0
+upward, with no gap between them. The read address is a register of its
+own that counts down or up. A second counter runs over the words of both
+regions, so the last word of the pixel unit is found with one compare, as
+in release 1.2, and the claims see no more logic than before. A bin without
+layer-0 pieces still gets one read in its layer-0 region, whose pieces are
+ignored, because the end of the layer-0 unit travels down the scan pipeline
+with a word. Every word carries its layer and whether it ends a layer unit,
+and the tokens take their layer from the word rather than from the piece.
+In simulation the assertion ``region_layer`` checks that every piece read
+from a region has that region's layer.
 
 Each scanner reads one buffer word, two pieces, per cycle. Behind the
 block RAM's output and one more register, four stages handle every piece of
@@ -454,16 +516,26 @@ piece that lies left of every window. Neither piece meets a window, so its
 vertices are never sent.
 
 Words that keep a vertex enter a 16-entry queue. The newest such word is
-held back until the next one, or the end of its unit, is known, so that it
-can carry the ``last`` flag. A unit that keeps nothing enters as an empty
-word, which becomes one token with ``empty`` and ``last``. The issuer sends one
+held back until the next one, or the end of its layer unit, is known, so
+that it can carry the ``last`` flag. A layer-0 unit that keeps nothing
+enters as an empty word, which becomes one token with ``empty`` and ``last``,
+and a layer-1 unit that keeps nothing enters nothing. The issuer sends one
 vertex per cycle, pieces in slot order and corners in the order bl, br, tl,
 tr, and the index of the next vertex of a word is kept in a register. Each
 word read holds a queue entry from the read until it is dropped or leaves
-the queue, so the scan pipeline never stalls. A switch of unit or bin costs
-no issue cycle while the queue holds work, and a unit therefore costs the
-larger of its token count and half the bin's piece count, one cycle at
-least.
+the queue, so the scan pipeline never stalls. A switch of layer unit, pixel
+unit or bin costs no issue cycle while the queue holds work.
+
+A pixel unit therefore costs the larger of its tokens and its scanned
+words. The tokens are those of both layer units, with one for an empty
+layer-0 unit. For a bin with ``n_l`` pieces of layer ``l`` the scanned words
+are ``ceil(n1 / 2) + max(1, ceil(n0 / 2))``. In a binary band this is the
+larger of the token count and half the bin's piece count, one cycle at
+least, as in release 1.2. The rate of the plan and of the model counts
+``ceil(n0 / 2)`` for the layer-0 region. It is one cycle short for a pixel
+unit in a bin with layer-1 pieces and no layer-0 piece, but only where that
+unit has fewer tokens than scanned words, because the scanner needs the
+extra word to end the layer-0 unit.
 
 Tokens leave through a two-entry queue per group, whose room is a register,
 and then through a register slice of two entries (``skid_buffer``), so
@@ -531,17 +603,40 @@ nothing. A piece taken from bin fetch or a token pushed in that cycle
 belongs to the dropped band and is cleared or closed like the others.
 
 On the abort everything is cleared except the two output queues and their
-slices. Tokens in them are still delivered, because the lanes have no abort of their own.
-A unit that has sent vertices without its ``last`` token is then closed with
-one token with ``empty`` and ``last`` and a zero mask, so that the next band
-does not add to its sums. Its pixels belong to the dropped row, whose band
-buffer slot was flushed, and are discarded there. ``rst_n`` clears the same
+slices. Tokens in them are still delivered, because the lanes have no abort
+of their own. Each group then closes the pixel unit it has open, never only
+its layer unit, so that the next band does not add to its sums and no part
+queue of the render core keeps a layer-1 entry without its layer-0 partner.
+A group keeps two flags for this, one for a layer unit that has sent tokens
+without ``last`` and one for a layer-1 unit that was sent while the layer-0
+unit of its pixel unit has not begun. An open layer unit gets one token with
+``empty`` and ``last``, a zero mask and its own layer. A pixel unit whose
+layer-1 unit was sent, closed now or before, then gets an empty layer-0 unit.
+The closing tokens repeat the place of the newest entry of the output queue
+and go out as soon as it has room.
+
+=============================================  =============================
+state of the group when it takes the abort     tokens it sends then
+=============================================  =============================
+between pixel units                            none
+layer-0 unit open, no layer-1 unit before it   empty last, layer 0
+layer-1 unit open                              empty last, layer 1, then
+                                               empty last, layer 0
+layer-1 unit closed, layer-0 unit not begun    empty last, layer 0
+layer-0 unit open after its layer-1 unit       empty last, layer 0
+=============================================  =============================
+
+The pixels of a closed unit belong to the dropped row, whose band buffer
+slot was flushed, and are discarded there. A binary band only ever meets the
+first two rows, with the tokens of release 1.2. ``rst_n`` clears the same
 state, the output queues and their slices, and ``idle`` is high from reset.
+The render core takes the same core reset, so after a reset neither side
+holds part of a pixel unit.
 
 ``idle`` is a register. It is high when no bin is held or loading, no unit
-is open in either group and every queue is empty, and it counts a header
-taken in the same cycle as work, so it never shows idle while a bin is
-arriving.
+is open or waiting to be closed in either group and every queue is empty,
+and it counts a header taken in the same cycle as work, so it never shows
+idle while a bin is arriving.
 
 Adding skips
 ~~~~~~~~~~~~

@@ -63,7 +63,7 @@ bits       field    meaning
 79:60      y1       top edge, signed, q, band-relative
 81:80      al       type of the left side
 83:82      ar       type of the right side
-84         layer    pattern layer; must be 0 unless tri-tone is enabled
+84         layer    pattern layer, 0 or 1 (see "Layers and transmission")
 127:85     --       reserved, must be 0
 =========  =======  ==========================================================
 
@@ -71,11 +71,48 @@ The decoder checks a record in this order and the first failing check decides
 its counter. With ``xl1 = xl + al h`` and ``xr1 = xr + ar h``:
 
 1. Malformed: a reserved bit set, an illegal type code, the layer bit set
-   while tri-tone is disabled, ``y1 < y0``, ``xl > xr`` or ``xl1 > xr1``.
+   while CONTROL bit 1 (tri-tone mode) is clear, ``y1 < y0``, ``xl > xr`` or
+   ``xl1 > xr1``.
 2. Degenerate: ``y1 = y0``, or ``xl = xr`` and ``xl1 = xr1``.
 
 A record that fails either check is dropped and counted. It never faults its
 band. Sides that touch at one end only, such as a triangle, are legal.
+
+Layers and transmission
+-----------------------
+
+A binary or attenuated phase-shift mask has one kind of figure on a
+background. A tri-tone mask has two, for example an attenuating film and
+chrome on clear quartz, and each figure record names its layer. Every layer
+has its own complex transmission, ``t_0`` (TFIG0) and ``t_1`` (TFIG1), and
+the background has ``t_bg`` (TBG). With ``S_k,l(p)`` the corner sum of
+kernel ``k`` at pixel ``p`` over the vertices of layer ``l``, the amplitude
+is
+
+.. code-block:: text
+
+   A_k(p) = t_bg D_k + d_0 S_k,0(p) + d_1 S_k,1(p)      d_l = sat18(t_l - t_bg)
+
+so the transmission is ``t_bg`` outside every figure and ``t_l`` inside a
+figure of layer ``l``. "Pixel combiner" gives the fixed-point form.
+
+The layer-1 term exists only in tri-tone mode. While CONTROL bit 1 is clear,
+the decoder drops every record with the layer bit set as malformed and
+counts it, as release 1.2 does, so a band loaded with the bit clear has
+``S_k,1 = 0`` at every pixel and renders exactly as in release 1.2. The bit
+is read when a record is checked, not when its band renders (interface
+specification, "Tri-tone masks").
+
+Figures are not expected to overlap, within a layer or across the two
+layers. If they do, each figure adds its own step ``d_l`` wherever it lies.
+Two overlapping figures of layer 0 give ``t_bg + 2 d_0``, and a point inside
+a figure of each layer sees ``t_bg + d_0 + d_1``. Take a clear background
+(``t_bg = 1``), an attenuator of layer 0 with ``t_0 = -0.245`` and chrome of
+layer 1 with ``t_1 = 0``, so ``d_0 = -1.245`` and ``d_1 = -1``. A host that
+sends the attenuator whole and the chrome on top of it gets
+``1 - 1.245 - 1 = -1.245`` where they overlap, not the 0 of chrome. A
+tri-tone mask is therefore fractured without overlaps, and the renderer
+neither checks nor counts them.
 
 SRAM piece
 ----------
@@ -99,7 +136,9 @@ word    bits     field
 
 The SRAM address is ``{half, bin row, bin column, slot, word}``, 1 + 3 + 7 + 7
 + 1 = 19 bits. A bin therefore holds 128 pieces, and the fill counter of the
-bin says how many slots are in use.
+bin says how many slots are in use. A piece keeps the layer of its figure,
+and the pieces of both layers share the bin's 128 slots in the order they
+were stored.
 
 Window culling
 --------------
@@ -139,6 +178,17 @@ q, 12 bits signed per axis, and lane ``j`` uses ``dx + 64 j``. Its mask has
 bit ``j`` set when the piece of the vertex meets the window of lane ``j``. A
 lane whose bit is clear adds nothing for that token, so every lane ends with
 the sums that "Window culling" gives its pixel.
+
+The two layers are rendered one after the other. The group sends a pixel
+unit as layer units, each holding the tokens of one layer and ending with
+``last``: a layer-1 unit first, only when the pixel unit keeps at least one
+layer-1 vertex, and then always a layer-0 unit, which is a single empty
+token when it keeps nothing. The lanes form ``S_k,1`` from the first and
+``S_k,0`` from the second. Every rule below applies to a vertex whatever its
+layer, except that coincident cancellation pairs vertices of one layer only.
+A band without layer-1 pieces gives exactly the tokens of release 1.2. The
+stream rules are in the unit interfaces ("Vertex streams"), and the
+scheduler and lanes in the binning and render core specifications.
 
 For every piece that meets at least one window of the group, the scheduler
 sends the four vertices with that mask, except for sets of vertices whose
@@ -295,24 +345,30 @@ the pair port B, and table writes use port A while nothing renders.
 Accumulation
 ------------
 
-Each lane keeps, for each layer, kernel and part, the sum
-``S = sum over vertices of s_v R_v`` over the pieces that meet its window, in
-32 bits, wrapping. The true final sum always fits, so intermediate
-wrap-around is harmless.
+For each pixel, layer, kernel and part the sum is
+``S = sum over vertices of s_v R_v``, taken over the vertices of that layer
+in the pieces that meet the pixel's window, in 32 bits, wrapping. The true
+final sum always fits, so intermediate wrap-around is harmless. A pixel
+without a layer-1 vertex has ``S = 0`` for layer 1.
 
 Pixel combiner
 --------------
 
 All transmissions are signed 18-bit values with 15 fractional bits. The
 kernel integrals ``D_k`` are signed 18-bit table units, equal to the table's
-saturated type-0 entry. For kernel ``k`` and each pixel:
+saturated type-0 entry. For kernel ``k`` and each pixel, with ``S0`` and
+``S1`` the sums of layers 0 and 1:
 
 .. code-block:: text
 
-   s     = sat18(S >>> 8)                  each part
-   d     = sat18(t_fig - t_bg)             each part
-   Ar    = (tbg_r Dr - tbg_i Di) + (d_r s_r - d_i s_i)
-   Ai    = (tbg_r Di + tbg_i Dr) + (d_r s_i + d_i s_r)
+   s0    = sat18(S0 >>> 8)                 each part
+   s1    = sat18(S1 >>> 8)                 each part
+   d0    = sat18(tfig0 - tbg)              each part
+   d1    = sat18(tfig1 - tbg)              each part
+   Ar    = (tbg_r Dr - tbg_i Di) + (d0_r s0_r - d0_i s0_i)
+           + (d1_r s1_r - d1_i s1_i)
+   Ai    = (tbg_r Di + tbg_i Dr) + (d0_r s0_i + d0_i s0_r)
+           + (d1_r s1_i + d1_i s1_r)
    a     = sat18((A + 2^14) >>> 15)        each part
    P     = a_r^2 + a_i^2
    Pq    = min((P + 2^15) >> 16, 2^18 - 1)
@@ -324,9 +380,10 @@ and for the pixel
    I     = sum over k of w_k Pq_k          (w_k unsigned 18 bits)
    code  = min((I + 2^13) >> 14, 65535)
 
-``sat18`` saturates to -2^17..2^17-1. The host folds the clear-field scaling
-into the weights. With tri-tone enabled the amplitude gains the term
-``d1 s1`` for layer 1, with ``d1 = sat18(t_fig1 - t_bg)``.
+``sat18`` saturates to -2^17..2^17-1. ``A`` is formed exactly, with no
+rounding before ``a``. A pixel without a layer-1 vertex has ``s1 = 0``, so
+its code is the one of release 1.2. The host folds the clear-field scaling
+into the weights.
 
 Table scale
 -----------

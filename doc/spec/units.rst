@@ -23,10 +23,11 @@ clipper             clip to R per bin, 45-degree splits                   core
 binner              fill counters, SRAM writes                            core
 sram_ctrl           request FIFOs, NoBL protocol, read capture            core, sram
 bin_fetch           bin row claims, SRAM reads, piece stream              core
-group_sched         two bin buffers, coincident pairing, claim order,     core
-                    window culling per lane, quad and pair token streams
+group_sched         two bin buffers with a region per layer, coincident   core
+                    pairing, claim order, window culling per lane, layer
+                    units, quad and pair token streams
 render_core         sixteen table memories, quad of four lanes, pair of   core
-                    two lanes, combiner
+                    two lanes, combiner of both layers, 103 multipliers
 band_buffer         two bin rows of lines                                 core, link
 link_tx             framer, DDR outputs, return pairs, watchdogs          core, link
 ==================  ====================================================  ==========
@@ -115,22 +116,40 @@ Vertex streams, group_sched to render_core
 
 One stream per lane group, ``vx_valid[g]``, ``vx_ready[g]`` and
 ``vx_data[g]`` of type ``vertex_t``, with ``g = 0`` for the quad and 1 for
-the pair. A token belongs to one pixel unit, four pixels from ``px`` for the
-quad and two for the pair, and lane ``j`` adds its lookup only while
-``mask[j]`` is set (see "Vertex offsets"). Every unit gives at least one
-token, and its last token has ``last`` set. A unit with no token left after
-culling and the skips gives one token with ``empty`` and ``last``.
+the pair. Lane ``j`` adds a token's lookup only while ``mask[j]`` is set
+(see "Vertex offsets").
+
+A pixel unit is four pixels from ``px`` for the quad and two for the pair.
+It reaches the lanes as layer units. A layer unit is the run of tokens of
+one layer for one pixel unit, every token of it carries that layer, and its
+last token has ``last`` set. A pixel unit is an optional layer-1 unit
+followed by exactly one layer-0 unit, with no other unit between them in
+the group's stream. The layer-1 unit is sent only when the pixel unit keeps
+at least one layer-1 vertex after culling and the skips. The layer-0 unit
+always follows and closes the pixel unit, as a single token with ``empty``
+and ``last`` when it keeps nothing. A band without layer-1 pieces therefore
+gives exactly the tokens of release 1.2, one unit per pixel unit.
+
+On ``rend_abort`` the scheduler closes the pixel unit, never only its layer
+unit. A layer unit that has sent tokens without its ``last`` is closed with
+one token with ``empty``, ``last``, mask 0 and its own layer. If the pixel
+unit's layer-1 unit has been sent, closed now or before, an empty layer-0
+unit (``empty``, ``last``, mask 0, layer 0) follows. No queue of the render
+core then holds a layer-1 unit without its layer-0 partner, and a
+simulation assertion in the render core fires when the combiner finds a
+layer-1 entry at the head of a unit queue whose next closed entry is not
+the layer-0 entry of the same place.
 
 ==========  =====  ===================================================
 field       width  meaning
 ==========  =====  ===================================================
-last        1      last token of the unit
+last        1      last token of the layer unit
 empty       1      no vertex, only with ``last``
 mask        4      lane ``j`` adds when bit ``j`` is set. The pair uses
                    bits 1:0, and bits 3:2 are zero
 px          10     column of lane 0, even
 line        6      line in the band
-layer       1
+layer       1      layer of the unit
 neg         1      the vertex sign is -1
 vtype       2      type code
 dy, dx      12     offset ``p - v`` of lane 0, signed, q
@@ -196,4 +215,6 @@ Settings
 
 Quasi-static settings from the register file reach each unit as plain
 ports. They change only while the unit that uses them is idle, which the
-table load rules guarantee for the render settings.
+table load rules guarantee for the render settings. render_core takes both
+layer transmissions (``tfig0_*`` and ``tfig1_*``), and CONTROL bit 1
+(``tritone_enable``) goes to fig_decode alone.
