@@ -46,7 +46,7 @@ test: $(TESTS)
 gate: $(TOOL)
 	$(TOOL) gate
 
-# planted faults, each must fail the tests; about 9 minutes
+# planted faults, each must fail the tests; about 7 minutes
 mutants:
 	$(HERE)tests/mutants.sh $(BUILD)/mutants
 

@@ -2,6 +2,7 @@
 """Write the project's .case files. Output is deterministic for a given seed."""
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -21,27 +22,56 @@ def q(value_px):
 
 
 class Layout:
-    """Figures in stripe coordinates (q, y from the first line of band 0)."""
+    """Figures in stripe coordinates (q, y from the first line of band 0).
 
-    def __init__(self, seed):
+    A binary layout puts every figure in layer 0 whatever layer it is given.
+    The layer never draws from the random generator, so a tri-tone layout
+    holds exactly the figures of its binary twin, plus what it adds at the end.
+    """
+
+    def __init__(self, seed, tri_tone=False):
         self.random = random.Random(seed)
+        self.tri_tone = tri_tone
         self.figures = []
 
     def jitter(self, px):
         return self.random.randint(-int(px * Q), int(px * Q))
 
-    def trapezoid(self, xl, xr, y0, y1, al=0, ar=0):
-        self.figures.append(Figure(xl, xr, y0, y1, al, ar))
+    def trapezoid(self, xl, xr, y0, y1, al=0, ar=0, layer=0):
+        self.figures.append(Figure(xl, xr, y0, y1, al, ar, layer if self.tri_tone else 0))
 
-    def rect(self, x0, y0, x1, y1):
-        self.trapezoid(x0, x1, y0, y1)
+    def rect(self, x0, y0, x1, y1, layer=0):
+        self.trapezoid(x0, x1, y0, y1, layer=layer)
 
-    def octagon(self, x0, y0, size, chamfer):
+    def octagon(self, x0, y0, size, chamfer, layer=0):
         """Contact with 45-degree corners, three trapezoids."""
         x1, y1 = x0 + size, y0 + size
-        self.trapezoid(x0 + chamfer, x1 - chamfer, y0, y0 + chamfer, -1, 1)
-        self.trapezoid(x0, x1, y0 + chamfer, y1 - chamfer)
-        self.trapezoid(x0, x1, y1 - chamfer, y1, 1, -1)
+        self.trapezoid(x0 + chamfer, x1 - chamfer, y0, y0 + chamfer, -1, 1, layer)
+        self.trapezoid(x0, x1, y0 + chamfer, y1 - chamfer, layer=layer)
+        self.trapezoid(x0, x1, y1 - chamfer, y1, 1, -1, layer)
+
+    def is_free(self, x0, y0, x1, y1, gap):
+        for fig in self.figures:
+            h = fig.y1 - fig.y0
+            xmin = min(fig.xl, fig.xl + fig.al * h)
+            xmax = max(fig.xr, fig.xr + fig.ar * h)
+            if xmin < x1 + gap and xmax > x0 - gap and fig.y0 < y1 + gap and fig.y1 > y0 - gap:
+                return False
+        return True
+
+    def stripe_edge_contacts(self, bands):
+        """Contacts of alternate layers across both stripe edges, wherever the layout leaves room."""
+        if not self.tri_tone:
+            return
+        placed = {0: 0, STRIPE_PX: 0}
+        for y in range(-6, bands * BAND_LINES + 6, 6):
+            for centre in placed:
+                x0 = q(centre - 1.25) + self.jitter(0.5)
+                y0 = q(y) + self.jitter(0.5)
+                x1, y1 = x0 + q(2.5), y0 + q(2)
+                if self.is_free(x0, y0, x1, y1, q(1)):
+                    self.rect(x0, y0, x1, y1, layer=placed[centre] % 2)
+                    placed[centre] += 1
 
     def bands(self, count):
         """Split into bands: every figure within reach of a band goes with it, band-relative."""
@@ -58,39 +88,43 @@ class Layout:
                 if xmax < -REACH or xmin > STRIPE_PX * Q + REACH:
                     continue
                 records.append(pack_figure(Figure(fig.xl, fig.xr, fig.y0 - base, fig.y1 - base,
-                                                  fig.al, fig.ar)))
+                                                  fig.al, fig.ar, fig.layer)))
             out.append((band, records))
         return out
 
 
 # acceptance cases
 
-def line_space(seed=11, bands=3):
-    lay = Layout(seed)
+def line_space(seed=11, bands=3, tri_tone=False):
+    lay = Layout(seed, tri_tone)
     top = q(bands * BAND_LINES + 10)
 
-    # vertical lines, 2 px wide, densest pitch first
+    # vertical lines, 2 px wide, densest pitch first, shifter and chrome alternating
     x = q(-6)
+    line = 0
     for pitch, stop in ((4, 300), (5, 450), (6, 600), (8, 720)):
         while x < q(stop):
             left = x + lay.jitter(0.25)
             width = q(2) + lay.jitter(0.25)
-            lay.rect(left, q(-10) + lay.jitter(1), left + width, top + lay.jitter(1))
+            lay.rect(left, q(-10) + lay.jitter(1), left + width, top + lay.jitter(1), line % 2)
             x += q(pitch)
+            line += 1
 
-    # horizontal lines across the right stripe edge
+    # horizontal lines across the right stripe edge, two of each layer in turn
     y = q(-10)
     pitch = 4
+    line = 0
     while y < top:
         low = y + lay.jitter(0.25)
-        lay.rect(q(730) + lay.jitter(1), low, q(1035), low + q(2) + lay.jitter(0.25))
+        lay.rect(q(730) + lay.jitter(1), low, q(1035), low + q(2) + lay.jitter(0.25), line // 2 % 2)
         y += q(pitch)
         pitch = 4 if y < q(100) else 5
+        line += 1
     return lay.bands(bands)
 
 
-def contacts(seed=12, bands=3):
-    lay = Layout(seed)
+def contacts(seed=12, bands=3, tri_tone=False):
+    lay = Layout(seed, tri_tone)
     arrays = ((2.0, 4.0), (2.0, 4.3), (1.5, 4.0), (2.5, 5.1), (3.0, 6.2), (2.0, 5.0), (4.0, 8.0))
     x0, y0 = 2.0, -4.0
     index = 0
@@ -100,11 +134,13 @@ def contacts(seed=12, bands=3):
         rows = 9 if pitch < 5 else 7
         ox = q(x0) + lay.jitter(0.5)
         oy = q(y0) + lay.jitter(0.5)
+        # shifter arrays, chrome arrays and checkerboards of both
         for i in range(columns):
             for j in range(rows):
                 cx = ox + i * q(pitch)
                 cy = oy + j * q(pitch)
-                lay.rect(cx, cy, cx + q(size), cy + q(size))
+                layer = (i + j) % 2 if index % 3 == 2 else index % 3
+                lay.rect(cx, cy, cx + q(size), cy + q(size), layer)
         x0 += columns * pitch + 6
         if x0 > STRIPE_PX - 40:
             x0 = 2.0 + 13 * (index % 3)
@@ -118,16 +154,18 @@ def contacts(seed=12, bands=3):
         w = q(lay.random.choice((1.0, 1.5, 2.0, 2.0, 4.0)))
         h = q(lay.random.choice((1.0, 2.0, 3.0)))
         if not any(abs(f.xl - cx) < q(12) and abs(f.y0 - cy) < q(12) for f in lay.figures):
-            lay.rect(cx, cy, cx + w, cy + h)
+            lay.rect(cx, cy, cx + w, cy + h, n % 2)
+    lay.stripe_edge_contacts(bands)
     return lay.bands(bands)
 
 
-def jogs(seed=13, bands=3):
-    lay = Layout(seed)
+def jogs(seed=13, bands=3, tri_tone=False):
+    lay = Layout(seed, tri_tone)
     span = bands * BAND_LINES
 
-    # vertical lines with a 45-degree jog
+    # vertical lines with a 45-degree jog, alternate lines in chrome
     x = 4.0
+    line = 0
     while x < 420:
         w = q(2) + lay.jitter(0.3)
         left = q(x) + lay.jitter(0.3)
@@ -135,14 +173,15 @@ def jogs(seed=13, bands=3):
         slope = 1
         while y < q(span + 9):
             run = q(lay.random.uniform(6, 30))
-            lay.rect(left, y, left + w, y + run)
+            lay.rect(left, y, left + w, y + run, line % 2)
             y += run
             jog = q(lay.random.choice((2, 3, 4)))
-            lay.trapezoid(left, left + w, y, y + jog, slope, slope)
+            lay.trapezoid(left, left + w, y, y + jog, slope, slope, line % 2)
             left += slope * jog
             y += jog
             slope = -slope
         x += 14
+        line += 1
 
     # groups of parallel 45-degree lines with pointed ends
     for group, (x, y) in enumerate(((430, -8), (560, 8), (430, 100), (560, 112))):
@@ -153,60 +192,65 @@ def jogs(seed=13, bands=3):
             w = q(lay.random.choice((2.0, 2.5, 3.0))) + lay.jitter(0.2)
             left = q(x + n * pitch) + lay.jitter(0.3) + (height if a < 0 else 0)
             y0 = q(y) + lay.jitter(0.3)
-            lay.trapezoid(left, left + w, y0, y0 + height, a, a)
+            layer = (group + n) % 2
+            lay.trapezoid(left, left + w, y0, y0 + height, a, a, layer)
             tip = left + a * height
-            lay.trapezoid(tip, tip + w, y0 + height, y0 + height + w // 2, 1, -1)
+            lay.trapezoid(tip, tip + w, y0 + height, y0 + height + w // 2, 1, -1, layer)
 
     # octagonal contacts and chamfered pads
     y = -6.0
+    count = 0
     while y < span + 6:
         x = 720.0
         while x < STRIPE_PX + 4:
             size = lay.random.choice((3.0, 4.0, 6.0, 10.0))
             chamfer = q(lay.random.choice((0.5, 1.0, 1.25))) if size < 6 else q(size / 4)
-            lay.octagon(q(x) + lay.jitter(0.3), q(y) + lay.jitter(0.3), q(size), chamfer)
+            lay.octagon(q(x) + lay.jitter(0.3), q(y) + lay.jitter(0.3), q(size), chamfer, count % 2)
             x += size + 3
+            count += 1
         y += 12
+    lay.stripe_edge_contacts(bands)
     return lay.bands(bands)
 
 
-def big_pads(seed=14, bands=3):
-    lay = Layout(seed)
+def big_pads(seed=14, bands=3, tri_tone=False):
+    lay = Layout(seed, tri_tone)
     span = bands * BAND_LINES
 
-    # a pad taller than every band it touches
+    # a shifter pad taller than every band it touches
     lay.rect(q(60) + lay.jitter(0.5), q(-20), q(230) + lay.jitter(0.5), q(span + 20))
 
-    # a pad across the band edge with a square hole, fractured into four pieces
+    # a chrome pad across the band edge with a square hole, fractured into four pieces
     x0, x1, y0, y1 = q(260), q(560), q(30), q(150)
     hx0, hx1, hy0, hy1 = q(380.3), q(398.7), q(80.2), q(99.9)
-    lay.rect(x0, y0, x1, hy0)
-    lay.rect(x0, hy0, hx0, hy1)
-    lay.rect(hx1, hy0, x1, hy1)
-    lay.rect(x0, hy1, x1, y1)
+    lay.rect(x0, y0, x1, hy0, 1)
+    lay.rect(x0, hy0, hx0, hy1, 1)
+    lay.rect(hx1, hy0, x1, hy1, 1)
+    lay.rect(x0, hy1, x1, y1, 1)
 
-    # a large octagon and a pad past the right stripe edge
+    # a large shifter octagon and a chrome pad past the right stripe edge
     lay.octagon(q(600.4), q(20.6), q(130), q(30))
-    lay.rect(q(900.2), q(-30), q(1100), q(span - 40.3))
+    lay.rect(q(900.2), q(-30), q(1100), q(span - 40.3), 1)
 
     # lines and contacts close to the pad edges
     for n in range(10):
         x = q(236 + 4 * n) + lay.jitter(0.2)
         if x + q(2) < q(258):
-            lay.rect(x, q(-5), x + q(2), q(span + 5))
+            lay.rect(x, q(-5), x + q(2), q(span + 5), n % 2)
     for n in range(12):
         y = q(160 + 4 * n)
         if y < q(span + 6):
-            lay.rect(q(270), y, q(540), y + q(2))
+            lay.rect(q(270), y, q(540), y + q(2), 0)
     for n in range(30):
         cx = q(760 + (n % 6) * 5)
         cy = q(14 + (n // 6) * 35)
-        lay.rect(cx, cy, cx + q(2), cy + q(2))
+        lay.rect(cx, cy, cx + q(2), cy + q(2), (n + n // 6) % 2)
+    lay.stripe_edge_contacts(bands)
     return lay.bands(bands)
 
 
-def edges(seed=15, bands=3):
-    lay = Layout(seed)
+def edges(seed=15, bands=3, tri_tone=False):
+    lay = Layout(seed, tri_tone)
     span = bands * BAND_LINES
 
     # small figures straddling bin corners and edges
@@ -215,37 +259,39 @@ def edges(seed=15, bands=3):
             cx = q(8 * col) + lay.jitter(1.0)
             cy = q(8 * row) + lay.jitter(1.0)
             kind = (row + col) % 3
+            layer = (row + col // 3) % 2
             if kind == 0:
-                lay.rect(cx - q(1.5), cy - q(1.5), cx + q(1.5), cy + q(1.5))
+                lay.rect(cx - q(1.5), cy - q(1.5), cx + q(1.5), cy + q(1.5), layer)
             elif kind == 1:
-                lay.trapezoid(cx - q(2), cx + q(1), cy - q(1.5), cy + q(1.5), 1, 1)
+                lay.trapezoid(cx - q(2), cx + q(1), cy - q(1.5), cy + q(1.5), 1, 1, layer)
             else:
-                lay.trapezoid(cx - q(1), cx + q(2), cy - q(1.5), cy + q(1.5), -1, -1)
+                lay.trapezoid(cx - q(1), cx + q(2), cy - q(1.5), cy + q(1.5), -1, -1, layer)
 
     # figures across, just outside and beyond the stripe edges
     for y in range(-8, span + 8, 10):
-        lay.rect(q(-12) + lay.jitter(1), q(y), q(3) + lay.jitter(1), q(y + 3))
-        lay.rect(q(-6.6), q(y + 5), q(-1.2), q(y + 7.5))
+        layer = (y // 10) % 2
+        lay.rect(q(-12) + lay.jitter(1), q(y), q(3) + lay.jitter(1), q(y + 3), layer)
+        lay.rect(q(-6.6), q(y + 5), q(-1.2), q(y + 7.5), 1 - layer)
         if y >= 40:
-            lay.trapezoid(q(1018) + lay.jitter(1), q(1022), q(y), q(y + 4), 1, 1)
-            lay.rect(q(1025.3), q(y + 5), q(1030.9), q(y + 8))
+            lay.trapezoid(q(1018) + lay.jitter(1), q(1022), q(y), q(y + 4), 1, 1, 1 - layer)
+            lay.rect(q(1025.3), q(y + 5), q(1030.9), q(y + 8), layer)
 
     # a "\" edge along x + y = 12 crossing the right edge of a bin (pixel (7.5, 7.5) must stay dark)
     ox, oy = q(8 * 74), q(8 * 5)
-    lay.trapezoid(ox - q(9), ox + q(12), oy + q(0), oy + q(9), 0, -1)
+    lay.trapezoid(ox - q(9), ox + q(12), oy + q(0), oy + q(9), 0, -1, 1)
 
     # long 45-degree edges crossing many bins, both band edges and the right stripe edge
     for n in range(3):
         x = q(610 + 40 * n) + lay.jitter(0.5)
-        lay.trapezoid(x, x + q(3), q(-9), q(span + 9), 1, 1)
-    for x in (1005, 1040):
-        lay.trapezoid(q(x) + lay.jitter(0.5), q(x + 3), q(-9), q(100), -1, -1)
+        lay.trapezoid(x, x + q(3), q(-9), q(span + 9), 1, 1, n % 2)
+    for n, x in enumerate((1005, 1040)):
+        lay.trapezoid(q(x) + lay.jitter(0.5), q(x + 3), q(-9), q(100), -1, -1, n)
 
     # rectangles whose edges sit exactly on bin lines
     for n in range(8):
         x = q(480 + 8 * n)
         y = q(8 * (n + 1))
-        lay.rect(x, y, x + q(8), y + q(8) if n % 2 else y + q(16))
+        lay.rect(x, y, x + q(8), y + q(8) if n % 2 else y + q(16), n // 2 % 2)
     return lay.bands(bands)
 
 
@@ -354,7 +400,9 @@ WORST = {
 def generate(out_dir):
     os.makedirs(out_dir, exist_ok=True)
     manifest = []
-    for group, cases in (("acceptance", ACCEPTANCE), ("worst", WORST), ("ci", {"ci_short": ci_short})):
+    tri_tone = {name + "_tritone": functools.partial(make, tri_tone=True) for name, make in ACCEPTANCE.items()}
+    groups = (("acceptance", ACCEPTANCE), ("tritone", tri_tone), ("worst", WORST), ("ci", {"ci_short": ci_short}))
+    for group, cases in groups:
         for name, make in cases.items():
             bands = make()
             write_case(os.path.join(out_dir, name + ".case"), bands)
@@ -366,6 +414,7 @@ def generate(out_dir):
 
     with open(os.path.join(out_dir, "manifest.txt"), "w") as handle:
         handle.write("# Generated by tests/cases/generate.py; do not edit.\n")
+        handle.write("# Group tritone holds layer-1 records and is decoded with CONTROL bit 1 set.\n")
         handle.write("# name group bands records malformed degenerate\n")
         for row in manifest:
             handle.write(" ".join(str(x) for x in row) + "\n")

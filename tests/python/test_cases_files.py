@@ -42,11 +42,12 @@ def test_generator_reproduces_committed_cases(tmp_path):
 @pytest.mark.parametrize("name", sorted(manifest()))
 def test_case_contents(name):
     group, bands, records, malformed, degenerate = manifest()[name]
+    tri_tone = group == "tritone"
     data = read_case(os.path.join(CASES, name + ".case"))
     assert len(data) == bands and sum(len(r) for _, r in data) == records
     counts = {"ok": 0, "malformed": 0, "degenerate": 0}
     for number, raw in data:
-        figures, c = valid_figures(raw)
+        figures, c = valid_figures(raw, tri_tone)
         for key in counts:
             counts[key] += c[key]
 
@@ -56,7 +57,7 @@ def test_case_contents(name):
 
         # a valid figure survives a round trip through the record format
         for fig in figures[:50]:
-            assert decode_record(pack_figure(fig)) == ("ok", fig)
+            assert decode_record(pack_figure(fig), tri_tone) == ("ok", fig)
     assert (counts["malformed"], counts["degenerate"]) == (malformed, degenerate)
     if group != "ci":
         assert counts["ok"] > 20

@@ -39,3 +39,12 @@ def test_missing_model_fails(tmp_path):
     code = gate.main(["--model", str(tmp_path / "missing"), "--names", "ci_short",
                       "--masks", "binary", "--work", str(tmp_path)])
     assert code == 1
+
+
+def test_default_run_judges_every_mask(tmp_path, capsys):
+    code = gate.main(["--model", str(tmp_path / "missing"), "--work", str(tmp_path)])
+    assert code == 1
+    rows = {tuple(line.split()[:2]) for line in capsys.readouterr().out.splitlines() if "ERROR" in line}
+    expected = {(name + suffix, mask) for mask, suffix in (("binary", ""), ("attpsm", ""), ("tritone", "_tritone"))
+                for name in gate.ACCEPTANCE}
+    assert rows == expected

@@ -5,7 +5,30 @@
 
 namespace d2db {
 
-const char* pattern_name(Pattern pattern) {
+namespace {
+
+enum class Split { none, figures, lines, bins, pads };
+
+constexpr int kBinaryPatterns = 9;
+constexpr int kFirstTritone = int(Pattern::contacts_tritone_figures);
+static_assert(kFirstTritone == kBinaryPatterns, "tri-tone patterns follow the binary ones");
+static_assert(int(Pattern::slant_neg_gap_tritone_bins) == kFirstTritone + 3 * kBinaryPatterns - 1,
+              "three tri-tone patterns per binary pattern");
+
+Split split_of(Pattern pattern) {
+  int v = int(pattern);
+  if (v < kFirstTritone) return Split::none;
+  if (pattern == Pattern::tritone_contacts_pads || pattern == Pattern::tritone_lines_pads) return Split::pads;
+  return Split(1 + (v - kFirstTritone) % 3);
+}
+
+// the binary pattern whose figures a split pattern uses
+Pattern base_of(Pattern pattern) {
+  int v = int(pattern);
+  return v < kFirstTritone ? pattern : Pattern((v - kFirstTritone) / 3);
+}
+
+const char* binary_name(Pattern pattern) {
   switch (pattern) {
     case Pattern::contacts: return "contacts";
     case Pattern::squares: return "squares";
@@ -16,7 +39,95 @@ const char* pattern_name(Pattern pattern) {
     case Pattern::squares_gap: return "squares-gap";
     case Pattern::slant_pos_gap: return "slant45-gap";
     case Pattern::slant_neg_gap: return "slant45n-gap";
+    default: return nullptr;
   }
+}
+
+const std::vector<std::string>& tritone_names() {
+  static const std::vector<std::string> names = [] {
+    std::vector<std::string> list;
+    const char* suffix[3] = {"-tt-fig", "-tt-line", "-tt-bin"};
+    for (int v = kFirstTritone; v < kFirstTritone + 3 * kBinaryPatterns; v++)
+      list.push_back(std::string(binary_name(base_of(Pattern(v)))) + suffix[(v - kFirstTritone) % 3]);
+    list.push_back("tt-contacts-pads");
+    list.push_back("tt-lines-pads");
+    return list;
+  }();
+  return names;
+}
+
+int64_t floor_div(int64_t a, int64_t b) {
+  int64_t q = a / b;
+  return (a % b != 0 && (a < 0) != (b < 0)) ? q - 1 : q;
+}
+
+// Slope of the direction in which a pattern's rows stack, so that figure
+// (i + stack, j + 1) sits on figure (i, j)
+int stack_slope(Pattern base) {
+  switch (base) {
+    case Pattern::slant_pos:
+    case Pattern::slant_pos_gap: return 1;
+    case Pattern::slant_neg:
+    case Pattern::slant_neg_gap: return -1;
+    default: return 0;
+  }
+}
+
+// Pads of layer 0, 10 x 10 px on a 32 px period, with layer-1 contacts or
+// line ends in every cell of the 4 px grid that no pad covers. Both are
+// placed 1 px below and left of the grid lines, so that they cross bin, band
+// and stripe edges at offset 0.
+std::vector<Record> pads_band(bool lines, int offset_x, int offset_y) {
+  const int64_t px = kQ, cell = 4 * kQ, period = 8;
+  auto pad = [&](int64_t block_x, int64_t block_y) {
+    Figure f;
+    f.xl = block_x * period * cell - px + offset_x;
+    f.xr = f.xl + 10 * px;
+    f.y0 = block_y * period * cell - px + offset_y;
+    f.y1 = f.y0 + 10 * px;
+    return f;
+  };
+
+  std::vector<Record> records;
+  for (int j = -4; j < 20; j++) {
+    for (int i = -4; i < 260; i++) {
+      int64_t block_x = floor_div(i, period), block_y = floor_div(j, period);
+      int64_t inner_x = i - block_x * period, inner_y = j - block_y * period;
+      if (inner_x == 0 && inner_y == 0) records.push_back(encode_record(pad(block_x, block_y)));
+      if (inner_x < 3 && inner_y < 3) continue;
+
+      Figure f;
+      f.layer = 1;
+      f.xl = i * cell - px + offset_x;
+      f.xr = f.xl + 2 * px;
+      f.y0 = j * cell - px + offset_y;
+      f.y1 = f.y0 + 2 * px;
+      if (lines) {
+        f.y0 += (i & 1) ? 2 * px : 0;
+        f.y1 = f.y0 + 3 * px;
+      }
+
+      // keep at least 1 px from every pad that exists
+      bool near = false;
+      for (int64_t bx = block_x - 1; bx <= block_x + 1; bx++) {
+        for (int64_t by = block_y - 1; by <= block_y + 1; by++) {
+          if (bx * period < -4 || bx * period >= 260 || by * period < -4 || by * period >= 20) continue;
+          Figure p = pad(bx, by);
+          near = near || (f.xl < p.xr + px && f.xr > p.xl - px && f.y0 < p.y1 + px && f.y1 > p.y0 - px);
+        }
+      }
+      if (!near) records.push_back(encode_record(f));
+    }
+  }
+  return records;
+}
+
+}  // namespace
+
+const char* pattern_name(Pattern pattern) {
+  int v = int(pattern);
+  if (v < kFirstTritone) return binary_name(pattern);
+  if (v < kFirstTritone + int(tritone_names().size())) return tritone_names()[size_t(v - kFirstTritone)].c_str();
   return "?";
 }
 
@@ -29,17 +140,39 @@ const std::vector<Pattern>& all_patterns() {
   return patterns;
 }
 
+// grouped by the way the layers split
+const std::vector<Pattern>& tritone_patterns() {
+  static const std::vector<Pattern> patterns = [] {
+    std::vector<Pattern> list;
+    for (int split = 0; split < 3; split++)
+      for (Pattern base : all_patterns()) list.push_back(Pattern(kFirstTritone + 3 * int(base) + split));
+    list.push_back(Pattern::tritone_contacts_pads);
+    list.push_back(Pattern::tritone_lines_pads);
+    return list;
+  }();
+  return patterns;
+}
+
+bool pattern_tritone(Pattern pattern) { return split_of(pattern) != Split::none; }
+
 bool parse_pattern(const std::string& name, Pattern& pattern) {
-  for (Pattern p : all_patterns()) {
-    if (name == pattern_name(p)) {
-      pattern = p;
-      return true;
+  for (const std::vector<Pattern>* list : {&all_patterns(), &tritone_patterns()}) {
+    for (Pattern p : *list) {
+      if (name == pattern_name(p)) {
+        pattern = p;
+        return true;
+      }
     }
   }
   return false;
 }
 
 std::vector<Record> worst_density_band(Pattern pattern, int offset_x, int offset_y) {
+  Split split = split_of(pattern);
+  if (split == Split::pads) return pads_band(pattern == Pattern::tritone_lines_pads, offset_x, offset_y);
+  Pattern base = base_of(pattern);
+  int stack = stack_slope(base);
+
   std::vector<Record> records;
   const int pitch = 4 * kQ;
   for (int j = -4; j < 20; j++) {
@@ -49,7 +182,7 @@ std::vector<Record> worst_density_band(Pattern pattern, int offset_x, int offset
       f.y0 = j * pitch + offset_y;
       f.y1 = f.y0 + pitch;
       f.xr = f.xl + pitch;
-      switch (pattern) {
+      switch (base) {
         case Pattern::contacts:
           f.xr = f.xl + pitch / 2;
           f.y1 = f.y0 + pitch / 2;
@@ -66,16 +199,27 @@ std::vector<Record> worst_density_band(Pattern pattern, int offset_x, int offset
         case Pattern::dots_neg:
           f.xr = f.xl + pitch / 2;
           f.y1 = f.y0 + pitch / 2;
-          f.al = f.ar = pattern == Pattern::dots_pos ? kTypePos : kTypeNeg;
+          f.al = f.ar = base == Pattern::dots_pos ? kTypePos : kTypeNeg;
           break;
         case Pattern::squares_gap:
         case Pattern::slant_pos_gap:
         case Pattern::slant_neg_gap:
           f.xr = f.xl + pitch - 1;
           f.y1 = f.y0 + pitch - 1;
-          if (pattern == Pattern::slant_pos_gap) f.al = f.ar = kTypePos;
-          if (pattern == Pattern::slant_neg_gap) f.al = f.ar = kTypeNeg;
+          if (base == Pattern::slant_pos_gap) f.al = f.ar = kTypePos;
+          if (base == Pattern::slant_neg_gap) f.al = f.ar = kTypeNeg;
           break;
+        default:
+          throw std::logic_error("worst_density_band: no such pattern");
+      }
+
+      // No figure shares an edge with one of its own layer under the
+      // figure split, so abutting patterns lose every coincident pair.
+      switch (split) {
+        case Split::figures: f.layer = uint8_t((i - stack * j + j) & 1); break;
+        case Split::lines: f.layer = uint8_t(j & 1); break;
+        case Split::bins: f.layer = uint8_t((floor_div(f.xl, kBinPx * kQ) + floor_div(f.y0, kBinPx * kQ)) & 1); break;
+        default: break;
       }
       records.push_back(encode_record(f));
     }

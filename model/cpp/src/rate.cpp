@@ -12,11 +12,24 @@ constexpr int kPixelPairs = kBinPx * kBinPx / 2;  // 32 per bin
 constexpr int kGroups = 2;
 constexpr uint64_t kUnknown = ~uint64_t(0);
 
+// tokens of one pixel unit, per layer
+struct UnitTokens {
+  uint32_t layer[2] = {};
+};
+
 struct BinWork {
   int pieces = 0;
-  uint32_t quad[kPixelPairs / 2] = {};  // tokens of the unit at front pair 2 u
-  uint32_t pair[kPixelPairs] = {};      // tokens of the unit at pair k
+  int layer_pieces[2] = {};
+  UnitTokens quad[kPixelPairs / 2];  // the unit at front pair 2 u
+  UnitTokens pair[kPixelPairs];      // the unit at pair k
 };
+
+UnitTokens count(const std::vector<GroupToken> units[2]) {
+  UnitTokens c;
+  c.layer[0] = uint32_t(units[0].size());
+  c.layer[1] = uint32_t(units[1].size());
+  return c;
+}
 
 // pixel pair k is line k / 4, column 2 (k % 4)
 int pair_line(int k) { return k / 4; }
@@ -35,20 +48,21 @@ RateStats measure_rate(const std::vector<Record>& records, bool tritone, const R
 
   // tokens of every unit either group could take
   std::vector<BinWork> work(kBins);
-  std::vector<GroupToken> tokens;
+  std::vector<GroupToken> units[2];
   for (int bin = 0; bin < kBins; bin++) {
     const std::vector<Piece>& pieces = binned.bins[size_t(bin)];
     std::vector<Vertex> vertices = bin_vertices(pieces, true);
     BinWork& w = work[size_t(bin)];
     w.pieces = int(pieces.size());
+    for (const Piece& piece : pieces) w.layer_pieces[piece.layer & 1]++;
     for (int k = 0; k < kPixelPairs; k++) {
       if (options.quad && k % 2 == 0) {
-        schedule_group(pieces, vertices, pair_px(k), pair_line(k), kQuadLanes, options.group, tokens);
-        w.quad[k / 2] = uint32_t(tokens.size());
+        schedule_layer_units(pieces, vertices, pair_px(k), pair_line(k), kQuadLanes, options.group, units);
+        w.quad[k / 2] = count(units);
       }
       if (options.pair) {
-        schedule_group(pieces, vertices, pair_px(k), pair_line(k), kPairLanes, options.group, tokens);
-        w.pair[k] = uint32_t(tokens.size());
+        schedule_layer_units(pieces, vertices, pair_px(k), pair_line(k), kPairLanes, options.group, units);
+        w.pair[k] = count(units);
       }
     }
   }
@@ -105,26 +119,34 @@ RateStats measure_rate(const std::vector<Record>& records, bool tritone, const R
     // claim a unit, or leave the bin
     int k = bin[g];
     const BinWork& w = work[size_t(k)];
-    uint32_t count = 0;
+    UnitTokens unit;
     bool claimed = false;
     if (g == 0 && front[size_t(k)] + 2 <= back[size_t(k)]) {
-      count = w.quad[front[size_t(k)] / 2];
+      unit = w.quad[front[size_t(k)] / 2];
       front[size_t(k)] += 2;
       claimed = true;
     } else if (g == 1 && back[size_t(k)] - 1 >= front[size_t(k)]) {
       back[size_t(k)]--;
-      count = w.pair[back[size_t(k)]];
+      unit = w.pair[back[size_t(k)]];
       claimed = true;
     }
 
+    // The layer-0 unit always goes out, as one empty token if need be. The
+    // scanner reads both regions of the bin buffer, each rounded up to
+    // whole words.
     if (claimed) {
-      uint64_t issue = std::max<uint64_t>(count, 1);
-      uint64_t cost = std::max<uint64_t>(issue, (uint64_t(w.pieces) + 1) / 2);
+      uint32_t tokens = unit.layer[0] + unit.layer[1];
+      uint64_t issue = unit.layer[1] + std::max<uint64_t>(unit.layer[0], 1);
+      uint64_t scan = (uint64_t(w.layer_pieces[1]) + 1) / 2 + (uint64_t(w.layer_pieces[0]) + 1) / 2;
+      uint64_t cost = std::max<uint64_t>(issue, scan);
       stats.units[g]++;
-      stats.tokens[g] += count;
-      stats.empty_units[g] += count == 0;
+      stats.tokens[g] += tokens;
+      stats.empty_units[g] += tokens == 0;
+      stats.layer1_units[g] += unit.layer[1] != 0;
+      stats.layer1_tokens[g] += unit.layer[1];
+      stats.empty_layer0_units[g] += unit.layer[0] == 0;
       stats.scan_cycles[g] += cost - issue;
-      stats.max_tokens[g] = std::max(stats.max_tokens[g], count);
+      stats.max_tokens[g] = std::max(stats.max_tokens[g], tokens);
       time[g] += cost;
       continue;
     }

@@ -210,6 +210,23 @@ void schedule_group(const std::vector<Piece>& pieces, const std::vector<Vertex>&
   }
 }
 
+void schedule_layer_units(const std::vector<Piece>& pieces, const std::vector<Vertex>& vertices,
+                          int px, int line, int lanes, const GroupOptions& options,
+                          std::vector<GroupToken> units[2]) {
+  std::vector<GroupToken>& layer0 = units[0];
+  std::vector<GroupToken>& layer1 = units[1];
+  schedule_group(pieces, vertices, px, line, lanes, options, layer0);
+  layer1.clear();
+  size_t kept = 0;
+  for (size_t i = 0; i < layer0.size(); i++) {
+    if (layer0[i].layer == 1)
+      layer1.push_back(layer0[i]);
+    else
+      layer0[kept++] = layer0[i];
+  }
+  layer0.resize(kept);
+}
+
 void render_group(const Tables& tables, const std::vector<GroupToken>& tokens, int lanes,
                   PixelSums out[4]) {
   for (int lane = 0; lane < lanes; lane++) out[lane] = PixelSums();

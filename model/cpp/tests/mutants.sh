@@ -33,8 +33,18 @@ code_truncated#src/render.cpp#s/(intensity + (1 << 13)) >> 14/intensity >> 14/#c
 sum_unsaturated#src/render.cpp#s/int64_t s_r = sat18(sums.s\[0\]\[2 \* k\] >> 8);/int64_t s_r = sums.s[0][2 * k] >> 8;/#combiner
 step_unsaturated#src/render.cpp#s/int64_t d_r = sat18(int64_t(t.tfig0_re) - t.tbg_re);/int64_t d_r = int64_t(t.tfig0_re) - t.tbg_re;/#combiner
 load_without_header#src/rate.cpp#s/work\[size_t(k)\].pieces) + 8;/work[size_t(k)].pieces);/#rate
-no_scan_floor#src/rate.cpp#s/(uint64_t(w.pieces) + 1) \/ 2/uint64_t(0)/#rate
+no_scan_floor#src/rate.cpp#s/uint64_t scan = .*;/uint64_t scan = 0;/#rate
 pair_first_on_tie#src/rate.cpp#s/if (g < 0 || t < at) {/if (g < 0 || t <= at) {/#rate
+empty_layer0_free#src/rate.cpp#s/uint64_t issue = unit.layer\[1\] + std::max<uint64_t>(unit.layer\[0\], 1);/uint64_t issue = std::max<uint64_t>(unit.layer[1] + unit.layer[0], 1);/#rate_layer
+scan_words_joint#src/rate.cpp#s/uint64_t scan = .*;/uint64_t scan = (uint64_t(w.pieces) + 1) \/ 2;/#rate_layer
+layers_summed_together#src/render.cpp#s/sums.s\[token.layer\]\[n\]/sums.s[0][n]/g#tritone_overlapping
+layer_units_by_sign#src/render.cpp#s/if (layer0\[i\].layer == 1)/if (layer0[i].sign < 0)/#groups_tritone
+layer1_ignores_mode#src/render.cpp#s/if (t.tritone()) {/{/#tritone
+layer1_step_unsaturated#src/render.cpp#s/int64_t d1_r = sat18(int64_t(t.tfig1_re) - t.tbg_re);/int64_t d1_r = int64_t(t.tfig1_re) - t.tbg_re;/#combiner_tritone
+layer1_sum_unsaturated#src/render.cpp#s/int64_t s1_r = sat18(sums.s\[1\]\[2 \* k\] >> 8);/int64_t s1_r = sums.s[1][2 * k] >> 8;/#combiner_tritone
+figures_split_upright#src/patterns.cpp#s/f.layer = uint8_t((i - stack \* j + j) \& 1)/f.layer = uint8_t((i + j) \& 1)/#tritone_patterns
+bins_split_by_column#src/patterns.cpp#s/(floor_div(f.xl, kBinPx \* kQ) + floor_div(f.y0, kBinPx \* kQ)) \& 1/floor_div(f.xl, kBinPx * kQ) \& 1/#tritone_patterns
+pads_line_end_on_pad#src/patterns.cpp#s/if (!near) records.push_back/if (true) records.push_back/#tritone_pads
 crc16_initial_zero#src/link.cpp#s/crc16_words(\&frame\[1\], kFrameWords - 2)/crc16_words(\&frame[1], kFrameWords - 2, 0)/#link
 '
 

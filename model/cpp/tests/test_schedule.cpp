@@ -101,39 +101,73 @@ struct GroupBand {
   std::vector<PixelSums> sums = std::vector<PixelSums>(kBandPixels);
   std::vector<int> renders = std::vector<int>(kBandPixels, 0);  // units that covered the pixel
   uint64_t units[2] = {}, tokens[2] = {};
-  uint64_t bad_masks = 0;  // no lane, or a lane the group does not have
+  uint64_t layer1_units[2] = {}, layer1_only_units[2] = {};  // the latter with an empty layer-0 unit
+  uint64_t bad_masks = 0;   // no lane, or a lane the group does not have
+  uint64_t bad_layers = 0;  // a token in the layer unit of the other layer
 };
 
 int group_of(int lanes) { return lanes == kQuadLanes ? 0 : 1; }
 
-void run_unit(const Tables& tables, const std::vector<Piece>& pieces, const std::vector<Vertex>& vertices,
-              int bin, const Unit& unit, const GroupOptions& options, GroupBand& band,
-              std::vector<GroupToken>& tokens) {
-  schedule_group(pieces, vertices, unit.px, unit.line, unit.lanes, options, tokens);
-  PixelSums out[4];
-  render_group(tables, tokens, unit.lanes, out);
-  int g = group_of(unit.lanes);
-  band.units[g]++;
-  band.tokens[g] += tokens.size();
-  unsigned lanes_mask = (1u << unit.lanes) - 1;
-  for (const GroupToken& t : tokens)
-    if (t.mask == 0 || (t.mask & ~lanes_mask) != 0) band.bad_masks++;
-  size_t first = size_t((bin / kBinCols) * kBinPx + unit.line) * kStripePx + size_t((bin % kBinCols) * kBinPx + unit.px);
-  for (int j = 0; j < unit.lanes; j++) {
-    band.sums[first + size_t(j)] = out[j];
-    band.renders[first + size_t(j)]++;
+// A lane keeps one accumulator per part: the first token of a layer unit
+// replaces it and the last one closes it, so a lane without a bit in any
+// token of the unit closes it at zero.
+void render_layer_unit(const Tables& tables, const std::vector<GroupToken>& tokens, int lanes,
+                       int32_t out[4][kParts]) {
+  for (int lane = 0; lane < lanes; lane++) {
+    PixelSums accumulator;
+    for (const GroupToken& token : tokens) {
+      if (!((token.mask >> lane) & 1)) continue;
+      GroupToken one = token;
+      one.layer = 0;
+      accumulate(accumulator, one, lookup(tables, token.type, token.dx + lane * kQ, token.dy));
+    }
+    for (int n = 0; n < kParts; n++) out[lane][n] = accumulator.s[0][n];
   }
 }
 
-// Every bin through schedule_group and render_group. The claim order runs
-// the two groups on one clock: a unit costs its tokens, at least one cycle
-// and at least half the bin's pieces; the group free first claims, the quad
-// on a tie, and a group with nothing left goes on to the next bin.
+// One pixel unit as its layer units. The combiner takes s1 from the layer-1
+// unit when there is one and zero otherwise. Returns the unit's cost, the
+// larger of its tokens and its scanned words.
+uint64_t run_unit(const Tables& tables, const std::vector<Piece>& pieces, const std::vector<Vertex>& vertices,
+                  int bin, const Unit& unit, const GroupOptions& options, GroupBand& band,
+                  std::vector<GroupToken> layer_units[2]) {
+  schedule_layer_units(pieces, vertices, unit.px, unit.line, unit.lanes, options, layer_units);
+  int32_t parts[2][4][kParts] = {};
+  for (int layer = 0; layer < 2; layer++) {
+    for (const GroupToken& t : layer_units[layer]) band.bad_layers += t.layer != layer;
+    render_layer_unit(tables, layer_units[layer], unit.lanes, parts[layer]);
+  }
+  int g = group_of(unit.lanes);
+  band.units[g]++;
+  band.tokens[g] += layer_units[0].size() + layer_units[1].size();
+  band.layer1_units[g] += !layer_units[1].empty();
+  band.layer1_only_units[g] += !layer_units[1].empty() && layer_units[0].empty();
+  unsigned lanes_mask = (1u << unit.lanes) - 1;
+  for (int layer = 0; layer < 2; layer++)
+    for (const GroupToken& t : layer_units[layer])
+      if (t.mask == 0 || (t.mask & ~lanes_mask) != 0) band.bad_masks++;
+  size_t first = size_t((bin / kBinCols) * kBinPx + unit.line) * kStripePx + size_t((bin % kBinCols) * kBinPx + unit.px);
+  for (int j = 0; j < unit.lanes; j++) {
+    PixelSums& pixel = band.sums[first + size_t(j)];
+    for (int layer = 0; layer < 2; layer++)
+      for (int n = 0; n < kParts; n++) pixel.s[layer][n] = parts[layer][j][n];
+    band.renders[first + size_t(j)]++;
+  }
+
+  uint64_t words[2] = {0, 0};
+  for (const Piece& p : pieces) words[p.layer & 1]++;
+  uint64_t scan = (words[0] + 1) / 2 + (words[1] + 1) / 2;
+  return std::max<uint64_t>(layer_units[1].size() + std::max<size_t>(layer_units[0].size(), 1), scan);
+}
+
+// Every bin through its layer units. The claim order runs the two groups
+// on one clock, each unit at its cost; the group free first claims, the
+// quad on a tie, and a group with nothing left goes on to the next bin.
 GroupBand render_by_groups(const Tables& tables, const BinnedBand& binned, Assignment assignment,
                            const GroupOptions& options, uint64_t seed = 0) {
   GroupBand band;
   test::Random random(seed);
-  std::vector<GroupToken> tokens;
+  std::vector<GroupToken> layer_units[2];
   uint64_t free_at[2] = {0, 0};
   for (int bin = 0; bin < kBins; bin++) {
     const std::vector<Piece>& pieces = binned.bins[size_t(bin)];
@@ -160,7 +194,6 @@ GroupBand render_by_groups(const Tables& tables, const BinnedBand& binned, Assig
         break;
       case Assignment::claims: {
         int front = 0, back = 32;  // pixel pairs k = 4 line + px / 2
-        uint64_t floor = std::max<uint64_t>(1, (pieces.size() + 1) / 2);
         for (;;) {
           bool quad_can = front + 2 <= back, pair_can = back - 1 >= front;
           if (!quad_can && !pair_can) break;
@@ -169,13 +202,12 @@ GroupBand render_by_groups(const Tables& tables, const BinnedBand& binned, Assig
                              : Unit{2 * ((back - 1) % 4), (back - 1) / 4, kPairLanes};
           if (g == 0) front += 2;
           else back -= 1;
-          run_unit(tables, pieces, vertices, bin, unit, options, band, tokens);
-          free_at[g] += std::max<uint64_t>(floor, tokens.size());
+          free_at[g] += run_unit(tables, pieces, vertices, bin, unit, options, band, layer_units);
         }
         break;
       }
     }
-    for (const Unit& unit : units) run_unit(tables, pieces, vertices, bin, unit, options, band, tokens);
+    for (const Unit& unit : units) run_unit(tables, pieces, vertices, bin, unit, options, band, layer_units);
   }
   return band;
 }
@@ -197,8 +229,11 @@ Difference compare(const GroupBand& band, const BandResult& reference, const Set
   return d;
 }
 
-// Every assignment must give the reference exactly; culling per group must not.
-void check_band(const std::vector<Record>& records, bool tritone, uint64_t seed, const char* name) {
+// Every assignment must give the reference exactly; culling per group must
+// not, except on Manhattan figures, whose pieces outside a window sum to
+// exactly zero.
+void check_band(const std::vector<Record>& records, bool tritone, uint64_t seed, const char* name,
+                bool slanted = true) {
   Tables tables = random_tables(seed);
   Settings settings = random_settings(seed + 1, tritone);
   RenderOptions keep;
@@ -220,12 +255,19 @@ void check_band(const std::vector<Record>& records, bool tritone, uint64_t seed,
     Difference d = compare(band, reference, settings);
     CHECK_EQ(d.uncovered, 0ull);
     CHECK_EQ(band.bad_masks, 0ull);
+    CHECK_EQ(band.bad_layers, 0ull);
     CHECK_EQ(d.sums, 0ull);
     CHECK_EQ(d.codes, 0ull);
+    if (!tritone) CHECK_EQ(band.layer1_units[0] + band.layer1_units[1], 0ull);
+    std::string layers = tritone ? ", " + std::to_string(band.layer1_units[0] + band.layer1_units[1]) +
+                                       " with a layer-1 unit, " +
+                                       std::to_string(band.layer1_only_units[0] + band.layer1_only_units[1]) +
+                                       " of them with an empty layer-0 unit"
+                                 : "";
     test::note(std::string(name) + ", " + assignment_name(run.assignment) + ": " + std::to_string(band.units[0]) +
                " quad units, " + std::to_string(band.units[1]) + " pair units, " +
-               std::to_string(band.tokens[0] + band.tokens[1]) + " tokens, " + std::to_string(d.sums) +
-               " pixels differ");
+               std::to_string(band.tokens[0] + band.tokens[1]) + " tokens" + layers + ", " +
+               std::to_string(d.sums) + " pixels differ");
   }
 
   // without the skips: more tokens, the same sums
@@ -241,7 +283,7 @@ void check_band(const std::vector<Record>& records, bool tritone, uint64_t seed,
   wrong.cull_per_group = true;
   GroupBand culled = render_by_groups(tables, binned, Assignment::quad, wrong);
   Difference d = compare(culled, reference, settings);
-  CHECK(d.sums > 0);
+  CHECK(slanted ? d.sums > 0 : d.sums == 0);
   test::note(std::string(name) + ", culled per group: " + std::to_string(d.sums) + " pixels differ, " +
              std::to_string(d.codes) + " codes");
 }
@@ -321,6 +363,22 @@ TEST(groups_worst_density_slanted) {
   check_band(dots, false, 61, "dots45");
   std::vector<Record> gap = left_part(worst_density_band(Pattern::slant_neg_gap, 5, 3), 96 * q);
   check_band(gap, false, 62, "slant45n-gap");
+}
+
+TEST(groups_tritone_patterns) {
+  struct Band {
+    const char* name;
+    bool slanted;
+  };
+  const Band bands[] = {{"squares-tt-fig", false}, {"slant45n-gap-tt-line", true}, {"dots45-tt-bin", true},
+                        {"slant45-tt-fig", true},  {"tt-contacts-pads", false},    {"tt-lines-pads", false}};
+  uint64_t seed = 71;
+  for (const Band& band : bands) {
+    Pattern pattern;
+    CHECK(parse_pattern(band.name, pattern));
+    check_band(left_part(worst_density_band(pattern, 17, 43), 96 * q), true, seed, band.name, band.slanted);
+    seed += 2;
+  }
 }
 
 TEST(groups_random_two_layers) {

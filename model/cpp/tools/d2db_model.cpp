@@ -1,5 +1,6 @@
 // Command-line front end of the model
 #include <algorithm>
+#include <atomic>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -20,15 +21,18 @@ const char* kUsage =
     "usage: d2db_model COMMAND [options]\n"
     "  render --tables T --settings S --case C --out O.img\n"
     "  pieces --case C [--tritone]\n"
-    "  rate (--case C | --pattern P [--offset X,Y]) [--tritone] [--no-quad] [--no-pair]\n"
-    "  gate [--no-quad] [--no-pair] [--no-skips]\n"
-    "  sweep --pattern P [--step S]\n"
+    "  rate (--case C | --pattern P [--offset X,Y]) [--tritone] [--layer-one] [--no-quad] [--no-pair]\n"
+    "  gate [--no-quad] [--no-pair] [--no-skips] [--bar MPX]\n"
+    "  sweep --pattern P [--step S] [--layer-one]\n"
     "  gen --pattern P --out C.case [--bands N] [--offset X,Y]\n"
     "  frames --img I [--band B] [--line L]\n"
     "  ports [--broken]\n"
     "  box-tables --tables T --settings S\n"
     "patterns: contacts squares slant45 slant45n dots45 dots45n squares-gap\n"
     "          slant45-gap slant45n-gap\n"
+    "tri-tone: each of these with -tt-fig, -tt-line or -tt-bin, and\n"
+    "          tt-contacts-pads tt-lines-pads (rate, sweep and gate enable\n"
+    "          tri-tone for them; pieces and render need --tritone or CONTROL bit 1)\n"
     ;
 
 struct Arguments {
@@ -45,7 +49,7 @@ struct Arguments {
 };
 
 Arguments parse(int argc, char** argv) {
-  static const char* flags[] = {"tritone", "broken", "no-quad", "no-pair", "no-skips"};
+  static const char* flags[] = {"tritone", "broken", "no-quad", "no-pair", "no-skips", "layer-one"};
   Arguments args;
   for (int i = 2; i < argc; i++) {
     std::string word = argv[i];
@@ -118,28 +122,57 @@ RateOptions rate_options(const Arguments& args) {
 const double kClocks[2] = {112.5, 125.0};
 const double kNeeded = 6.6;  // 6 Mpx/s and 10%
 
+// The band cycles must stay the eleventh field of a row, where the binning
+// bench reads them.
 void print_rate_header() {
-  std::printf("%-13s %7s %6s %6s %4s %6s %6s %4s %7s %7s %8s %8s %8s\n", "case", "offset", "quad", "empty",
-              "max", "pair", "empty", "max", "scan", "wait", "band", "Mpx/s", "Mpx/s");
-  std::printf("%-13s %7s %6s %6s %4s %6s %6s %4s %7s %7s %8s %8s %8s\n", "", "q", "tokens", "units", "", "tokens",
-              "units", "", "cycles", "cycles", "cycles", "@112.5", "@125");
+  std::printf("%-20s %7s %6s %6s %4s %6s %6s %4s %7s %7s %8s %8s %8s %7s %7s %7s %7s\n", "case", "offset", "quad",
+              "empty", "max", "pair", "empty", "max", "scan", "wait", "band", "Mpx/s", "Mpx/s", "quad", "quad",
+              "pair", "pair");
+  std::printf("%-20s %7s %6s %6s %4s %6s %6s %4s %7s %7s %8s %8s %8s %7s %7s %7s %7s\n", "", "q", "tokens", "units",
+              "", "tokens", "units", "", "cycles", "cycles", "cycles", "@112.5", "@125", "layer1", "empty0", "layer1",
+              "empty0");
 }
 
 double mean(uint64_t total, uint64_t count) { return count ? double(total) / double(count) : 0.0; }
 
 void print_rate(const std::string& name, const std::string& offset, const RateStats& s) {
-  std::printf("%-13s %7s %6.2f %6llu %4u %6.2f %6llu %4u %7llu %7llu %8llu %8.3f %8.3f\n", name.c_str(),
-              offset.c_str(), mean(s.tokens[0], s.units[0]), (unsigned long long)s.empty_units[0],
+  std::printf("%-20s %7s %6.2f %6llu %4u %6.2f %6llu %4u %7llu %7llu %8llu %8.3f %8.3f %7llu %7llu %7llu %7llu\n",
+              name.c_str(), offset.c_str(), mean(s.tokens[0], s.units[0]), (unsigned long long)s.empty_units[0],
               s.max_tokens[0], mean(s.tokens[1], s.units[1]), (unsigned long long)s.empty_units[1],
               s.max_tokens[1], (unsigned long long)(s.scan_cycles[0] + s.scan_cycles[1]),
               (unsigned long long)(s.wait_cycles[0] + s.wait_cycles[1]), (unsigned long long)s.cycles,
-              s.mpx_per_s(kClocks[0]),
-              s.mpx_per_s(kClocks[1]));
+              s.mpx_per_s(kClocks[0]), s.mpx_per_s(kClocks[1]), (unsigned long long)s.layer1_units[0],
+              (unsigned long long)s.empty_layer0_units[0], (unsigned long long)s.layer1_units[1],
+              (unsigned long long)s.empty_layer0_units[1]);
+}
+
+const char* family(Pattern pattern) {
+  std::string name = pattern_name(pattern);
+  auto ends = [&](const std::string& end) {
+    return name.size() > end.size() && name.compare(name.size() - end.size(), end.size(), end) == 0;
+  };
+  if (!pattern_tritone(pattern)) return "binary";
+  if (ends("-tt-fig")) return "tt-fig";
+  if (ends("-tt-line")) return "tt-line";
+  if (ends("-tt-bin")) return "tt-bin";
+  return "tt-pads";
+}
+
+// --layer-one: every figure of the band moved into layer 1, which leaves
+// each pixel unit with an empty layer-0 unit
+std::vector<Record> in_layer_one(std::vector<Record> records) {
+  for (Record& r : records) {
+    Figure f = decode_record(r);
+    f.layer = 1;
+    r = encode_record(f);
+  }
+  return records;
 }
 
 int command_rate(const Arguments& args) {
   std::vector<std::pair<std::string, std::vector<Record>>> inputs;
   std::string offset = "-";
+  bool tritone = args.has("tritone");
   if (args.has("case")) {
     for (const CaseBand& band : read_case(args.get("case")))
       inputs.push_back({"band " + std::to_string(band.band), band.records});
@@ -150,24 +183,30 @@ int command_rate(const Arguments& args) {
     if (args.has("offset")) parse_offset(args.get("offset"), x, y);
     offset = std::to_string(x) + "," + std::to_string(y);
     inputs.push_back({pattern_name(pattern), worst_density_band(pattern, x, y)});
+    tritone = tritone || pattern_tritone(pattern);
+  }
+  if (args.has("layer-one")) {
+    for (auto& input : inputs) input.second = in_layer_one(input.second);
+    tritone = true;
   }
   print_rate_header();
   for (const auto& input : inputs)
-    print_rate(input.first, offset, measure_rate(input.second, args.has("tritone"), rate_options(args)));
+    print_rate(input.first, offset, measure_rate(input.second, tritone, rate_options(args)));
   return 0;
 }
 
-// Every worst-density pattern at eight offsets against the bin grid. The
-// clock is 112.5 MHz only if every pattern reaches 6.6 Mpx/s there, else
-// 125 MHz, and the gate passes when every pattern reaches 6.6 Mpx/s at the
-// chosen clock.
+// Every worst-density pattern, binary and tri-tone, at eight offsets
+// against the bin grid. The core clock stays at 112.5 MHz, and the gate
+// fails when any pattern is under the bar there.
 int command_gate(const Arguments& args) {
   const int offsets[][2] = {{0, 0}, {64, 0}, {128, 0}, {192, 0}, {0, 64}, {0, 128}, {96, 160}, {17, 43}};
   const int offset_count = int(sizeof offsets / sizeof offsets[0]);
-  const std::vector<Pattern>& patterns = all_patterns();
+  std::vector<Pattern> patterns = all_patterns();
+  for (Pattern p : tritone_patterns()) patterns.push_back(p);
   RateOptions options = rate_options(args);
+  double bar = args.has("bar") ? std::atof(args.get("bar").c_str()) : kNeeded;
+  if (!(bar > 0.0)) throw std::runtime_error("--bar must be a rate in Mpx/s");
 
-  // four jobs at a time
   struct Job {
     Pattern pattern;
     int offset;
@@ -176,53 +215,72 @@ int command_gate(const Arguments& args) {
   std::vector<Job> jobs;
   for (Pattern pattern : patterns)
     for (int o = 0; o < offset_count; o++) jobs.push_back({pattern, o, RateStats()});
-  for (size_t first = 0; first < jobs.size(); first += 4) {
-    std::vector<std::future<RateStats>> running;
-    for (size_t i = first; i < std::min(jobs.size(), first + 4); i++) {
-      const Job& job = jobs[i];
-      running.push_back(std::async(std::launch::async, [&job, &offsets, options] {
-        return measure_rate(worst_density_band(job.pattern, offsets[job.offset][0], offsets[job.offset][1]),
-                            false, options);
-      }));
-    }
-    for (size_t i = first; i < std::min(jobs.size(), first + 4); i++) jobs[i].stats = running[i - first].get();
-  }
 
+  // four workers
+  std::atomic<size_t> next(0);
+  std::vector<std::future<void>> workers;
+  for (int worker = 0; worker < 4; worker++)
+    workers.push_back(std::async(std::launch::async, [&] {
+      for (size_t i = next++; i < jobs.size(); i = next++) {
+        Job& job = jobs[i];
+        job.stats = measure_rate(worst_density_band(job.pattern, offsets[job.offset][0], offsets[job.offset][1]),
+                                 pattern_tritone(job.pattern), options);
+      }
+    }));
+  for (auto& w : workers) w.get();
+
+  auto offset_text = [&](const Job& job) {
+    return std::to_string(offsets[job.offset][0]) + "," + std::to_string(offsets[job.offset][1]);
+  };
   std::printf("every offset\n");
   print_rate_header();
-  for (const Job& job : jobs)
-    print_rate(pattern_name(job.pattern),
-               std::to_string(offsets[job.offset][0]) + "," + std::to_string(offsets[job.offset][1]), job.stats);
+  for (const Job& job : jobs) print_rate(pattern_name(job.pattern), offset_text(job), job.stats);
 
   std::printf("\nworst offset of each pattern\n");
   print_rate_header();
-  std::string worst_name;
-  RateStats worst;
+  std::vector<const Job*> worst_of_pattern;
   for (Pattern pattern : patterns) {
     const Job* pick = nullptr;
     for (const Job& job : jobs)
       if (job.pattern == pattern && (!pick || job.stats.mpx_per_s(1.0) < pick->stats.mpx_per_s(1.0))) pick = &job;
-    print_rate(pattern_name(pattern),
-               std::to_string(offsets[pick->offset][0]) + "," + std::to_string(offsets[pick->offset][1]),
-               pick->stats);
-    if (worst_name.empty() || pick->stats.mpx_per_s(1.0) < worst.mpx_per_s(1.0)) {
-      worst = pick->stats;
-      worst_name = pattern_name(pattern);
-    }
+    print_rate(pattern_name(pattern), offset_text(*pick), pick->stats);
+    worst_of_pattern.push_back(pick);
   }
 
-  double clock = worst.mpx_per_s(kClocks[0]) >= kNeeded ? kClocks[0] : kClocks[1];
-  double rate = worst.mpx_per_s(clock);
-  std::printf("\nworst pattern %s\n", worst_name.c_str());
-  for (double mhz : kClocks) {
-    double at = worst.mpx_per_s(mhz);
-    std::printf("  %.3f Mpx/s at %.1f MHz, %+.1f%% over the line rate of 6 Mpx/s, %+.1f%% against %.1f Mpx/s\n",
-                at, mhz, 100.0 * (at / 6.0 - 1.0), 100.0 * (at / kNeeded - 1.0), kNeeded);
+  std::printf("\nworst pattern of each family\n");
+  std::printf("%-8s %-20s %7s %9s %9s %8s\n", "family", "pattern", "offset", "Mpx/s", "Mpx/s", "over");
+  std::printf("%-8s %-20s %7s %9s %9s %8s\n", "", "", "q", "@112.5", "@125", "6 Mpx/s");
+  for (const char* name : {"binary", "tt-fig", "tt-line", "tt-bin", "tt-pads"}) {
+    const Job* pick = nullptr;
+    for (const Job* job : worst_of_pattern)
+      if (std::string(family(job->pattern)) == name &&
+          (!pick || job->stats.mpx_per_s(1.0) < pick->stats.mpx_per_s(1.0)))
+        pick = job;
+    if (!pick) continue;
+    double at = pick->stats.mpx_per_s(kClocks[0]);
+    std::printf("%-8s %-20s %7s %9.3f %9.3f %+7.1f%%\n", name, pattern_name(pick->pattern), offset_text(*pick).c_str(),
+                at, pick->stats.mpx_per_s(kClocks[1]), 100.0 * (at / 6.0 - 1.0));
   }
-  std::printf("clock %.1f MHz (112.5 MHz needs a margin of 10%% over 6 Mpx/s on every pattern)\n", clock);
-  bool pass = rate >= kNeeded;
-  std::printf("gate at %.1f MHz: %s, worst %.3f Mpx/s, margin %+.1f%% against %.1f Mpx/s\n", clock,
-              pass ? "PASS" : "FAIL", rate, 100.0 * (rate / kNeeded - 1.0), kNeeded);
+
+  const Job* worst = worst_of_pattern.front();
+  std::vector<std::string> under;
+  for (const Job* job : worst_of_pattern) {
+    if (job->stats.mpx_per_s(1.0) < worst->stats.mpx_per_s(1.0)) worst = job;
+    if (job->stats.mpx_per_s(kClocks[0]) < bar) under.push_back(pattern_name(job->pattern));
+  }
+  std::printf("\nworst pattern %s at %s q\n", pattern_name(worst->pattern), offset_text(*worst).c_str());
+  for (double mhz : kClocks) {
+    double at = worst->stats.mpx_per_s(mhz);
+    std::printf("  %.3f Mpx/s at %.1f MHz, %+.1f%% over the line rate of 6 Mpx/s, %+.1f%% against %.3f Mpx/s\n", at,
+                mhz, 100.0 * (at / 6.0 - 1.0), 100.0 * (at / bar - 1.0), bar);
+  }
+  std::printf("patterns under %.3f Mpx/s at 112.5 MHz: %zu of %zu", bar, under.size(), patterns.size());
+  for (const std::string& name : under) std::printf(" %s", name.c_str());
+  std::printf("\n");
+  bool pass = under.empty();
+  double rate = worst->stats.mpx_per_s(kClocks[0]);
+  std::printf("gate at 112.5 MHz: %s, worst %.3f Mpx/s, margin %+.1f%% against %.3f Mpx/s\n", pass ? "PASS" : "FAIL",
+              rate, 100.0 * (rate / bar - 1.0), bar);
   return pass ? 0 : 1;
 }
 
@@ -239,11 +297,15 @@ int command_sweep(const Arguments& args) {
 
   std::vector<RateStats> stats(offsets.size());
   RateOptions options = rate_options(args);
+  bool layer_one = args.has("layer-one");
+  bool tritone = pattern_tritone(pattern) || layer_one;
   std::vector<std::future<void>> workers;
   for (size_t worker = 0; worker < 4; worker++)
     workers.push_back(std::async(std::launch::async, [&, worker] {
-      for (size_t i = worker; i < offsets.size(); i += 4)
-        stats[i] = measure_rate(worst_density_band(pattern, offsets[i].first, offsets[i].second), false, options);
+      for (size_t i = worker; i < offsets.size(); i += 4) {
+        std::vector<Record> records = worst_density_band(pattern, offsets[i].first, offsets[i].second);
+        stats[i] = measure_rate(layer_one ? in_layer_one(records) : records, tritone, options);
+      }
     }));
   for (auto& w : workers) w.get();
 
@@ -269,6 +331,14 @@ int command_gen(const Arguments& args) {
   std::vector<CaseBand> bands;
   for (int b = 0; b < count; b++) bands.push_back({uint32_t(b), worst_density_band(pattern, x, y)});
   write_case(args.get("out"), bands);
+
+  // A case file holds records only, so the mode travels with the settings.
+  if (pattern_tritone(pattern)) {
+    size_t layer1 = 0;
+    for (const Record& r : bands.front().records) layer1 += decode_record(r).layer;
+    std::printf("%s: %zu records per band, %zu of layer 1; render with CONTROL bit 1 set and TFIG1_RE, TFIG1_IM\n",
+                pattern_name(pattern), bands.front().records.size(), layer1);
+  }
   return 0;
 }
 

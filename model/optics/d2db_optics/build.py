@@ -51,7 +51,7 @@ def main(argv=None):
     step("gate, Python emulation", ["-m", "d2db_optics.gate", "--emulate", "--report",
                                     os.path.join(args.out, "gate_emulated.txt")] + workers, log)
     step("worst-density cases, Python emulation", [
-        "-m", "d2db_optics.gate", "--emulate", "--names", ",".join(WORST),
+        "-m", "d2db_optics.gate", "--emulate", "--names", ",".join(WORST), "--masks", "binary,attpsm",
         "--report", os.path.join(args.out, "gate_worst_emulated.txt")] + workers, log)
     step("gate, bit-exact model", ["-m", "d2db_optics.gate", "--report",
                                    os.path.join(args.out, "gate_model.txt")] + workers, log)

@@ -7,10 +7,10 @@ import time
 
 import numpy as np
 
-from .build_tables import MASKS
+from .build_tables import MASKS, tri_tone
 from .emulate import bilinear, render_float
 from .files import read_case, valid_figures
-from .gate import ACCEPTANCE, DATA, ROOT, reference
+from .gate import ACCEPTANCE, DATA, ROOT, case_path, reference
 from .optics import Kernels
 from .tables import TYPES, dense_integrals, fitted_tables, sampled_tables
 
@@ -30,7 +30,7 @@ def evaluate(kernels, lookup, dc, case_path, mask, refs):
     square = 0.0
     count = 0
     for (number, records), (_, ref) in zip(read_case(case_path), refs):
-        figures, _ = valid_figures(records)
+        figures, _ = valid_figures(records, tri_tone(mask))
         error = render_float(lookup, dc, figures, t_bg, t_fig) - ref
         peak = max(peak, np.abs(error).max())
         square += np.sum(error ** 2)
@@ -57,7 +57,7 @@ def main(argv=None):
     summary = {}
     for mask in args.masks.split(","):
         for name in ACCEPTANCE:
-            case = os.path.join(args.cases, name + ".case")
+            case = case_path(args.cases, name, mask)
             refs = reference(args.kernels, case, mask, os.path.join(args.work, "refs"), args.step, args.workers)
             for scheme, (lookup, dc) in candidates.items():
                 peak, rms = evaluate(kernels, lookup, dc, case, mask, refs)

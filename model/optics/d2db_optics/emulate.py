@@ -4,22 +4,30 @@ import numpy as np
 
 from .clip import BIN_PX, MARGIN_PX, Q, bin_pieces, vertices
 from .files import BAND_LINES, STRIPE_PX, valid_figures
+from .raster import check_layers, layer_steps
 from .tables import lookup_float, lookup_int, to_parts
 
 T_ONE = 1 << 15
 
 
 def band_vertices(figures):
-    """One row (bin row, bin column, x, y, type, sign, piece xl, xr, y0, y1, al, ar) per vertex, q from the bin origin."""
+    """One row (bin row, bin column, x, y, type, sign, piece xl, xr, y0, y1, al, ar, layer) per vertex.
+
+    Coordinates are q from the bin origin.
+    """
     rows = []
     for (row, col), pieces in bin_pieces(figures).items():
         for piece in pieces:
             shape = (piece.xl, piece.xr, piece.y0, piece.y1, piece.al, piece.ar)
             for x, y, a, s in vertices(piece):
-                rows.append((row, col, x, y, a, s) + shape)
+                rows.append((row, col, x, y, a, s) + shape + (piece.layer,))
     if not rows:
-        return np.zeros((0, 12), np.int64)
+        return np.zeros((0, 13), np.int64)
     return np.array(rows, np.int64)
+
+
+def of_layer(verts, layer):
+    return verts[verts[:, 12] == layer]
 
 
 def meets_window(shape, cx, cy):
@@ -76,10 +84,12 @@ def table_sums(lookup, verts, kernels, dtype):
 
 
 def render_float(lookup, dc, figures, t_bg, t_fig):
-    """Normalized intensity with double-precision lookups (candidates, not bit-exact)."""
+    """Normalized intensity with double-precision lookups (candidates, not bit-exact); t_fig one value per layer."""
+    check_layers(figures, t_bg, t_fig)
     verts = band_vertices(figures)
-    sums = table_sums(lookup, verts, dc.size, complex)
-    amplitude = t_bg * dc[:, None, None] + (t_fig - t_bg) * sums
+    amplitude = t_bg * dc[:, None, None] + np.zeros((dc.size, BAND_LINES, STRIPE_PX), complex)
+    for layer, step in enumerate(layer_steps(t_bg, t_fig)):
+        amplitude += step * table_sums(lookup, of_layer(verts, layer), dc.size, complex)
     return np.sum(np.abs(amplitude) ** 2, axis=0) / np.sum(np.abs(dc) ** 2)
 
 
@@ -95,11 +105,17 @@ def _sat18(x):
     return np.clip(x, -(1 << 17), (1 << 17) - 1)
 
 
-def combine(sums, dc_parts, settings):
-    """Pixel combiner on wrapped 32-bit part sums (8, lines, pixels); returns codes."""
+def combine(sums, dc_parts, settings, layer1_sums=None):
+    """Pixel combiner on wrapped 32-bit part sums (8, lines, pixels) of layer 0 and layer 1; returns codes.
+
+    The layer-1 sums count only in tri-tone mode (CONTROL bit 1), as in the model.
+    """
     tbg = (settings["TBG_RE"], settings["TBG_IM"])
     tfig = (settings["TFIG0_RE"], settings["TFIG0_IM"])
     d = (_sat18(tfig[0] - tbg[0]), _sat18(tfig[1] - tbg[1]))
+    tfig1 = (settings.get("TFIG1_RE", 0), settings.get("TFIG1_IM", 0))
+    d1 = (_sat18(tfig1[0] - tbg[0]), _sat18(tfig1[1] - tbg[1]))
+    tri = bool(settings.get("CONTROL", 1) & 2) and layer1_sums is not None
     total = np.zeros(sums.shape[1:], np.int64)
     for k in range(sums.shape[0] // 2):
         sr = _sat18(sums[2 * k] >> 8)
@@ -107,6 +123,11 @@ def combine(sums, dc_parts, settings):
         dr, di = dc_parts[2 * k], dc_parts[2 * k + 1]
         ar = (tbg[0] * dr - tbg[1] * di) + (d[0] * sr - d[1] * si)
         ai = (tbg[0] * di + tbg[1] * dr) + (d[0] * si + d[1] * sr)
+        if tri:
+            s1r = _sat18(layer1_sums[2 * k] >> 8)
+            s1i = _sat18(layer1_sums[2 * k + 1] >> 8)
+            ar = ar + (d1[0] * s1r - d1[1] * s1i)
+            ai = ai + (d1[0] * s1i + d1[1] * s1r)
         ar = _sat18((ar + (1 << 14)) >> 15)
         ai = _sat18((ai + (1 << 14)) >> 15)
         power = ar * ar + ai * ai
@@ -122,13 +143,15 @@ def render_fixed(int_tables, figures, settings):
     def lookup(a, u, w):
         return lookup_int(parts[a], u, w, a)
 
+    def wrapped(verts):
+        # float64 sums of integers below 2^53 are exact; wrap them like the 32-bit accumulator
+        sums = table_sums(lookup, verts, 8, np.float64).astype(np.int64)
+        return ((sums + (1 << 31)) % (1 << 32)) - (1 << 31)
+
     verts = band_vertices(figures)
-    sums = table_sums(lookup, verts, 8, np.float64)
-    # float64 sums of integers below 2^53 are exact; wrap them like the 32-bit accumulator
-    sums = sums.astype(np.int64)
-    sums = ((sums + (1 << 31)) % (1 << 32)) - (1 << 31)
+    layer1 = of_layer(verts, 1)
     dc_parts = [settings[f"DC_{p}{k}"] for k in range(4) for p in ("RE", "IM")]
-    return combine(sums, dc_parts, settings)
+    return combine(wrapped(of_layer(verts, 0)), dc_parts, settings, wrapped(layer1) if layer1.size else None)
 
 
 def render_case_fixed(int_tables, bands, settings):

@@ -4,6 +4,9 @@ Every trapezoid is rasterized to its exact area in each cell of a fine grid,
 and the grid is convolved with the cell averages of the windowed kernels.
 The cell average makes fully covered cells exact, so the only discretization
 error comes from the kernel varying across partly covered cells.
+
+Each figure adds the step t_l - t_bg of its layer to the transmission, so
+overlapping figures add their steps, as the combiner's sum does.
 """
 
 import numpy as np
@@ -27,6 +30,21 @@ def _area_left(x_at_low, slope, low, high, left_edges, h):
         return (high - low) * np.clip(g_low, 0.0, h)
     g_high = g_low + slope * (high - low)
     return (_ramp_integral(g_high, h) - _ramp_integral(g_low, h)) / slope
+
+
+def layer_steps(t_bg, t_fig):
+    """Transmission step of each layer; t_fig is one value for layer 0 or one per layer."""
+    t_layers = np.atleast_1d(np.asarray(t_fig))
+    if t_layers.ndim != 1 or not 1 <= t_layers.size <= 2:
+        raise ValueError(f"expected one or two layer transmissions, got {t_fig!r}")
+    return t_layers - t_bg
+
+
+def check_layers(figures, t_bg, t_fig):
+    steps = layer_steps(t_bg, t_fig)
+    stray = sum(1 for fig in figures if fig.layer >= steps.size)
+    if stray:
+        raise ValueError(f"{stray} figures of layer {steps.size} or above, but only {steps.size} transmissions given")
 
 
 def coverage(figures, x_start, y_start, columns, rows, h):
@@ -112,12 +130,17 @@ class _Plan:
         self.spectra = [np.fft.fft2(k, s=self.shape) * phase for k in cell]
 
     def chunk(self, figures, t_bg, t_fig, x_lo):
-        grid = coverage(figures, x_lo - WINDOW, -WINDOW, self.columns, self.rows, self.h)
+        steps = layer_steps(t_bg, t_fig)
+        grid = np.zeros((self.rows, self.columns), complex if np.iscomplexobj(steps) else float)
+        for layer, step in enumerate(steps):
+            mine = [fig for fig in figures if fig.layer == layer]
+            if mine:
+                grid += step * coverage(mine, x_lo - WINDOW, -WINDOW, self.columns, self.rows, self.h)
         grid_spectrum = np.fft.fft2(grid, s=self.shape)
         power = np.zeros((BAND_LINES, self.chunk_px))
         for k, spectrum in enumerate(self.spectra):
             field = np.fft.ifft2(_decimate(grid_spectrum * spectrum, self.per_px))
-            amplitude = t_bg * self.dc[k] + (t_fig - t_bg) * field[:BAND_LINES, :self.chunk_px]
+            amplitude = t_bg * self.dc[k] + field[:BAND_LINES, :self.chunk_px]
             power += np.abs(amplitude) ** 2
         return power / np.sum(np.abs(self.dc) ** 2)
 
@@ -158,7 +181,9 @@ def _worker_limit(workers, h, chunk_px):
 
 
 def render_bands(kernels, bands, t_bg, t_fig, h=1.0 / 32, chunk_px=128, workers=1, x_range=(0, STRIPE_PX)):
-    """Normalized intensity of each band; bands is a list of figure lists."""
+    """Normalized intensity of each band; bands is a list of figure lists, t_fig one value per layer."""
+    for figures in bands:
+        check_layers(figures, t_bg, t_fig)
     starts = range(x_range[0], x_range[1], chunk_px)
     tasks = [(figures, t_bg, t_fig, x_lo, h, chunk_px) for figures in bands for x_lo in starts]
     workers = min(_worker_limit(workers, h, chunk_px), len(tasks))

@@ -4,7 +4,7 @@ import argparse
 import os
 import time
 
-from .build_tables import MASKS
+from .build_tables import MASKS, tri_tone
 from .files import read_case, valid_figures, write_ref
 from .optics import Kernels
 from .raster import render_bands
@@ -13,9 +13,9 @@ DEFAULT_KERNELS = os.path.join(os.path.dirname(__file__), "..", "data", "kernels
 
 
 def render_case(kernels, bands, mask, step=1.0 / 32, workers=1):
-    t_bg, t_fig = MASKS[mask]
-    figures = [valid_figures(records)[0] for _, records in bands]
-    images = render_bands(kernels, figures, t_bg, t_fig, h=step, workers=workers)
+    t_bg, t_layers = MASKS[mask]
+    figures = [valid_figures(records, tri_tone(mask))[0] for _, records in bands]
+    images = render_bands(kernels, figures, t_bg, t_layers, h=step, workers=workers)
     return [(number, image) for (number, _), image in zip(bands, images)]
 
 

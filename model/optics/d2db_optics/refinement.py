@@ -7,7 +7,7 @@ import time
 
 import numpy as np
 
-from .build_tables import MASKS
+from .build_tables import MASKS, tri_tone
 from .files import read_case, valid_figures
 from .gate import DATA, ROOT
 from .optics import Kernels
@@ -26,7 +26,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     kernels = Kernels.load(args.kernels)
     number, records = read_case(args.case)[args.band]
-    figures, _ = valid_figures(records)
+    figures, _ = valid_figures(records, tri_tone(args.mask))
     t_bg, t_fig = MASKS[args.mask]
     steps = [int(s) for s in args.steps.split(",")]
     images = {}

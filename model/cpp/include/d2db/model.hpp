@@ -247,6 +247,14 @@ void schedule_group(const std::vector<Piece>& pieces, const std::vector<Vertex>&
                     int px, int line, int lanes, const GroupOptions& options,
                     std::vector<GroupToken>& out);
 
+// The tokens of schedule_group() split into the pixel unit's layer units,
+// units[l] holding those of layer l in arrival order. The stream carries
+// units[1] only when it is not empty, then units[0], which is a single
+// empty token when it is empty.
+void schedule_layer_units(const std::vector<Piece>& pieces, const std::vector<Vertex>& vertices,
+                          int px, int line, int lanes, const GroupOptions& options,
+                          std::vector<GroupToken> units[2]);
+
 // Sums of lanes 0..lanes-1 of a unit from its tokens
 void render_group(const Tables& tables, const std::vector<GroupToken>& tokens, int lanes,
                   PixelSums out[4]);
@@ -287,14 +295,20 @@ struct RateStats {
   uint64_t cycles = 0;  // first load to last token
   // per group, 0 quad and 1 pair
   uint64_t units[2] = {}, tokens[2] = {}, empty_units[2] = {};
-  uint64_t scan_cycles[2] = {};  // added by the scan floor of ceil(pieces / 2)
+  uint64_t scan_cycles[2] = {};  // added by the scan floor of the unit's words
   uint64_t wait_cycles[2] = {};  // idle, the next bin not loaded
   uint32_t max_tokens[2] = {};
+  uint64_t layer1_units[2] = {};        // pixel units that send a layer-1 unit
+  uint64_t layer1_tokens[2] = {};
+  uint64_t empty_layer0_units[2] = {};  // layer-0 unit is the single empty token
   double mpx_per_s(double clock_mhz) const;
 };
 
 // Cycle model of the two groups on one band: claims, two bin buffers and
-// bin loads of 8 cycles per piece plus 8.
+// bin loads of 8 cycles per piece plus 8. A pixel unit costs
+// max(t1 + max(t0, 1), ceil(n1 / 2) + ceil(n0 / 2)) cycles, with t_l its
+// tokens and n_l the bin's pieces of layer l, so a band without layer-1
+// pieces costs what it did before tri-tone.
 RateStats measure_rate(const std::vector<Record>& records, bool tritone,
                        const RateOptions& options = RateOptions());
 

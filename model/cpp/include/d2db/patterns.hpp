@@ -20,14 +20,52 @@ enum class Pattern {
   squares_gap,    // squares and parallelograms 1 q short of abutting
   slant_pos_gap,
   slant_neg_gap,
+
+  // Tri-tone: each binary pattern with layer 1 on alternate figures
+  // (P-tt-fig), alternate rows of figures (P-tt-line) or alternate bins
+  // (P-tt-bin), in the order of the binary patterns above
+  contacts_tritone_figures,
+  contacts_tritone_lines,
+  contacts_tritone_bins,
+  squares_tritone_figures,
+  squares_tritone_lines,
+  squares_tritone_bins,
+  slant_pos_tritone_figures,
+  slant_pos_tritone_lines,
+  slant_pos_tritone_bins,
+  slant_neg_tritone_figures,
+  slant_neg_tritone_lines,
+  slant_neg_tritone_bins,
+  dots_pos_tritone_figures,
+  dots_pos_tritone_lines,
+  dots_pos_tritone_bins,
+  dots_neg_tritone_figures,
+  dots_neg_tritone_lines,
+  dots_neg_tritone_bins,
+  squares_gap_tritone_figures,
+  squares_gap_tritone_lines,
+  squares_gap_tritone_bins,
+  slant_pos_gap_tritone_figures,
+  slant_pos_gap_tritone_lines,
+  slant_pos_gap_tritone_bins,
+  slant_neg_gap_tritone_figures,
+  slant_neg_gap_tritone_lines,
+  slant_neg_gap_tritone_bins,
+
+  // layer-1 contacts or line ends on the 4 px grid around layer-0 pads
+  tritone_contacts_pads,  // tt-contacts-pads
+  tritone_lines_pads,     // tt-lines-pads
 };
 
 const char* pattern_name(Pattern pattern);
-bool parse_pattern(const std::string& name, Pattern& pattern);
-const std::vector<Pattern>& all_patterns();
+bool parse_pattern(const std::string& name, Pattern& pattern);  // binary and tri-tone names
+const std::vector<Pattern>& all_patterns();  // the nine binary patterns
+const std::vector<Pattern>& tritone_patterns();
+bool pattern_tritone(Pattern pattern);  // has layer-1 figures, needs CONTROL bit 1
 
 // One band covered well beyond R of every bin. The offset (q) shifts the
-// pattern against the bin grid.
+// pattern against the bin grid. Tri-tone patterns carry layer-1 records,
+// which are malformed unless the band renders with tri-tone enabled.
 std::vector<Record> worst_density_band(Pattern pattern, int offset_x = 0, int offset_y = 0);
 
 // Polygons with integer vertices in q
