@@ -1,11 +1,11 @@
 // Turns the pieces of each bin into vertex tokens for the two lane groups,
 // the quad (units of four pixels) and the pair (units of two). A bin is
-// written into one of two bin buffers while its coincident vertices are
-// paired, and both groups render from the buffers at their own pace: the
-// quad claims units from the front of a bin, the pair from the back, and a
-// group that finds nothing left claims in the next bin at once. Each group
-// scans two pieces per cycle, tests them against every lane window of its
-// unit, and an issuer sends the kept vertices one per cycle.
+// written into one of two bin buffers, its layer-0 pieces from the bottom
+// and its layer-1 pieces from the top, while its coincident vertices are
+// paired. The quad claims pixel units from the front of a bin and the pair
+// from the back, and each group scans the layer-1 region and then the
+// layer-0 region of its unit, two pieces per cycle, so that every pixel
+// unit leaves as an optional layer-1 unit followed by its layer-0 unit.
 module group_sched
   import d2db_pkg::*;
 (
@@ -44,7 +44,9 @@ module group_sched
     else        abort <= rend_abort;
 
   // ------------------------------------------------------------------
-  // Loading: bin n goes to buffer n mod 2 and is tagged with bit 1 of n
+  // Loading: bin n goes to buffer n mod 2 and is tagged with bit 1 of n.
+  // A buffer has 128 words, layer 0 from word 0 up and layer 1 from word
+  // 127 down, so address bit 6 is the layer.
 
   logic [1:0]       load_seq;
   logic             write_buf;
@@ -52,10 +54,17 @@ module group_sched
   logic             finishing;
   logic [6:0]       load_index;
   logic [7:0]       load_count;
-  piece_t           load_low;
-  logic             mem_write;
-  logic [6:0]       mem_write_addr;
-  logic [WORD_BITS-1:0] mem_write_data;
+  logic [6:0]       layer_count [2];  // pieces of each layer so far, mod 128
+  logic [1:0]       layer_seen;
+  logic [6:0]       load_last;        // last word of a pixel unit, so far
+  logic [5:0]       load_upper;       // last word of the layer-1 region
+  piece_t           load_low [2];     // slot 0 of each layer's open word
+  logic             layer_now;
+  logic [6:0]       layer_index;
+  logic [6:0]       piece_slot;       // {word offset in the region, slot}
+  logic             store;
+  logic [7:0]       store_addr;
+  logic [WORD_BITS-1:0] store_data;
   logic             load_done;
   logic             take_head;
   logic             take_piece;
@@ -66,31 +75,33 @@ module group_sched
   logic             cancel_done;
   logic             cancel_idle;
   logic             kill_write;
-  logic [5:0]       kill_word;
+  logic [6:0]       kill_word;
   logic [7:0]       kill_bits;
   logic             header_ok;
   logic             empty_done;      // a bin without pieces, a cycle after its header
 
+  // per buffer, with the region sizes of its bin
   logic [1:0]       full;
   logic [1:0]       tag;
   logic [2:0]       meta_row [2];
   logic [6:0]       meta_col [2];
-  logic [5:0]       meta_last_word [2];
-  logic             meta_empty [2];
-  logic             meta_odd [2];
-  logic             meta_single [2];   // one word
+  logic [6:0]       meta_last_word [2];   // last word of a pixel unit
+  logic [5:0]       meta_upper_last [2];  // last word of the layer-1 region
+  logic             meta_upper [2];       // layer-1 pieces present
+  logic             meta_upper_single [2];
+  logic             meta_lower_empty [2];
+  logic             meta_odd [2][2];      // [buffer][layer]
+  logic             meta_single [2];      // a pixel unit of one word
 
-  assign write_buf  = load_seq[0];
+  assign write_buf   = load_seq[0];
   assign piece_ready = loading ? cancel_ready : header_ok;
   assign take_head   = pc_valid && piece_ready && !loading && pc_head;
   assign take_piece  = pc_valid && piece_ready && loading;
-  assign last_piece = 8'(load_index) + 8'd1 == load_count;
-  assign load_done  = empty_done || (finishing && cancel_done);
-
-  // pieces pair up into one word, an odd last piece with an empty partner
-  assign mem_write      = take_piece && (load_index[0] || last_piece);
-  assign mem_write_addr = {write_buf, load_index[6:1]};
-  assign mem_write_data = load_index[0] ? {pc_piece, load_low} : {PIECE_BITS'(0), pc_piece};
+  assign last_piece  = 8'(load_index) + 8'd1 == load_count;
+  assign load_done   = empty_done || (finishing && cancel_done);
+  assign layer_now   = pc_piece.layer;
+  assign layer_index = layer_now ? layer_count[1] : layer_count[0];
+  assign piece_slot  = {layer_now ? ~layer_index[6:1] : layer_index[6:1], layer_index[0]};
 
   vertex_cancel u_cancel (
     .clk         (clk),
@@ -101,7 +112,7 @@ module group_sched
     .piece_ready (cancel_ready),
     .ready_next  (cancel_ready_next),
     .piece       (pc_piece),
-    .piece_index (load_index),
+    .piece_slot  (piece_slot),
     .piece_last  (last_piece),
     .done        (cancel_done),
     .kill_write  (kill_write),
@@ -143,22 +154,37 @@ module group_sched
     if (!rst_n) empty_done <= 1'b0;
     else empty_done <= take_head && pc_count == '0 && !abort;
 
+  // The region sizes are counted as the pieces arrive, so that the claims'
+  // values need no adder when the bin is complete. A pixel unit reads one
+  // word per started word of each region and one word at least in layer 0.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       loading    <= 1'b0;
       finishing  <= 1'b0;
       load_seq   <= '0;
       load_index <= '0;
+      layer_seen <= '0;
+      load_last  <= '0;
+      load_upper <= '0;
+      for (int l = 0; l < 2; l++) layer_count[l] <= '0;
     end else if (abort) begin
       loading    <= 1'b0;
       finishing  <= 1'b0;
       load_seq   <= '0;
     end else begin
-      if (take_head && pc_count != '0) begin
-        loading    <= 1'b1;
+      if (take_head) begin
+        loading    <= pc_count != '0;
         load_index <= '0;
+        layer_seen <= '0;
+        load_last  <= '0;
+        load_upper <= '0;
+        for (int l = 0; l < 2; l++) layer_count[l] <= '0;
       end else if (take_piece) begin
-        load_index <= load_index + 1'b1;
+        load_index             <= load_index + 1'b1;
+        layer_count[layer_now] <= layer_count[layer_now] + 1'b1;
+        layer_seen[layer_now]  <= 1'b1;
+        if (!layer_index[0] && (layer_now || layer_seen[0])) load_last <= load_last + 1'b1;
+        if (layer_now) load_upper <= layer_index[6:1];
         if (last_piece) begin
           loading   <= 1'b0;
           finishing <= 1'b1;
@@ -168,18 +194,38 @@ module group_sched
       if (load_done) load_seq <= load_seq + 1'b1;
     end
 
+  // Every piece is written as it arrives, slot 0 with a copy of itself in
+  // slot 1 and slot 1 together with the slot 0 piece of its layer, so a
+  // region's last word needs no write of its own. The write goes through
+  // a register because the layer selects both the address and the data.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) store <= 1'b0;
+    else        store <= take_piece;
+
   always_ff @(posedge clk) begin
-    if (take_head) begin
-      meta_row[write_buf]       <= pc_row;
-      meta_col[write_buf]       <= pc_col;
-      meta_last_word[write_buf] <= (pc_count == '0) ? '0 : 6'((pc_count - 8'd1) >> 1);
-      meta_empty[write_buf]     <= pc_count == '0;
-      meta_odd[write_buf]       <= pc_count[0];
-      meta_single[write_buf]    <= pc_count <= 8'd2;
-      load_count                <= pc_count;
-    end
-    if (take_piece && !load_index[0]) load_low <= pc_piece;
+    store_addr <= {write_buf, layer_now, piece_slot[6:1]};
+    store_data <= {pc_piece, piece_slot[0] ? load_low[layer_now] : pc_piece};
+    if (take_piece && !piece_slot[0]) load_low[layer_now] <= pc_piece;
   end
+
+  always_ff @(posedge clk)
+    if (take_head) begin
+      meta_row[write_buf] <= pc_row;
+      meta_col[write_buf] <= pc_col;
+      load_count          <= pc_count;
+    end
+
+  always_ff @(posedge clk)
+    if (load_done) begin
+      meta_last_word[write_buf]    <= load_last;
+      meta_upper_last[write_buf]   <= load_upper;
+      meta_upper[write_buf]        <= layer_seen[1];
+      meta_upper_single[write_buf] <= load_upper == '0;
+      meta_lower_empty[write_buf]  <= !layer_seen[0];
+      meta_odd[write_buf][0]       <= layer_count[0][0];
+      meta_odd[write_buf][1]       <= layer_count[1][0];
+      meta_single[write_buf]       <= load_last == '0;
+    end
 
   // ------------------------------------------------------------------
   // Claims. Pixel pair k of a bin is line k >> 2, pixels 2 (k & 3) and
@@ -357,25 +403,27 @@ module group_sched
     localparam int QUEUE_ADDR  = 4;
     localparam int QUEUE_DEPTH = 1 << QUEUE_ADDR;
 
-    logic [WORD_BITS-1:0] mem [128];
-    logic [7:0]           kill_mem [128];
+    logic [WORD_BITS-1:0] mem [256];
 
     always_ff @(posedge clk)
-      if (mem_write) mem[mem_write_addr] <= mem_write_data;
+      if (store) mem[store_addr] <= store_data;
 
-    always_ff @(posedge clk)
-      if (kill_write) kill_mem[{write_buf, kill_word}] <= kill_bits;
-
-    // scan of the claimed unit, every word of its bin
+    // Scan of the claimed unit: the layer-1 region from word 127 down, then
+    // the layer-0 region from word 0 up. A pixel unit without layer-0
+    // pieces still reads one word, which keeps nothing, to close its
+    // layer-0 unit.
     logic       scanning;
     logic       unit_buf;
     logic [4:0] unit_pair;
-    logic [5:0] word;
-    logic [5:0] last_word;
+    logic [6:0] word_next;      // the next word of the pixel unit, both regions
+    logic [6:0] last_word;
     logic       at_end;
-    logic       bin_empty;
-    logic       odd_count;
-    logic [5:0] word_next;      // word + 1
+    logic [6:0] address;
+    logic       upper;          // reading the layer-1 region
+    logic [5:0] upper_last;
+    logic       upper_end;      // last word of the layer-1 region
+    logic       lower_empty;
+    logic [1:0] odd_count;
     logic       has_credit;
     logic       issue;
     logic       at_end_next;
@@ -394,19 +442,43 @@ module group_sched
 
     always_ff @(posedge clk)
       if (claim[s]) begin
-        unit_buf  <= claim_buf[s];
-        unit_pair <= claim_pair[s];
-        word      <= '0;
-        word_next <= 6'd1;
-        last_word <= meta_last_word[claim_buf[s]];
-        bin_empty <= meta_empty[claim_buf[s]];
-        odd_count <= meta_odd[claim_buf[s]];
+        unit_buf    <= claim_buf[s];
+        unit_pair   <= claim_pair[s];
+        word_next   <= 7'd1;
+        last_word   <= meta_last_word[claim_buf[s]];
+        upper       <= meta_upper[claim_buf[s]];
+        address     <= {7{meta_upper[claim_buf[s]]}};
+        upper_last  <= meta_upper_last[claim_buf[s]];
+        upper_end   <= meta_upper[claim_buf[s]] && meta_upper_single[claim_buf[s]];
+        lower_empty <= meta_lower_empty[claim_buf[s]];
+        odd_count   <= {meta_odd[claim_buf[s]][1], meta_odd[claim_buf[s]][0]};
       end else if (issue) begin
-        word      <= word_next;
         word_next <= word_next + 1'b1;
+        upper_end <= upper && !upper_end && word_next[5:0] == upper_last;
+        if (upper_end) begin
+          upper   <= 1'b0;
+          address <= '0;
+        end else begin
+          address <= upper ? address - 1'b1 : address + 1'b1;
+        end
       end
 
     always_ff @(posedge clk) at_end <= at_end_next;
+
+    // The pair bits of each buffer are a distributed RAM of their own. Both
+    // are read and one is chosen a stage later, so that the read is no
+    // deeper than the 128 words of release 1.2, and yosys does not put a
+    // RAM of 256 words into a block RAM of its own in each group.
+    logic [7:0] kill_read [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_kill
+      logic [7:0] kill_mem [128];
+
+      always_ff @(posedge clk)
+        if (kill_write && write_buf == 1'(b)) kill_mem[kill_word] <= kill_bits;
+
+      always_ff @(posedge clk) kill_read[b] <= kill_mem[address];
+    end
 
     // The claims sit between the two groups and loop back into both within
     // a cycle, so they read copies of the scan state kept beside them.
@@ -428,10 +500,10 @@ module group_sched
 
     // read and tag
     typedef struct packed {
-      logic       unit_end;
-      logic       bin_empty;
+      logic       unit_end;     // of a layer unit
+      logic       layer;
+      logic       no_piece;
       logic       high_valid;
-      logic [7:0] kill;
       logic [4:0] pair;
       logic [2:0] row;
       logic [6:0] col;
@@ -439,6 +511,7 @@ module group_sched
 
     typedef struct packed {
       logic       unit_end;
+      logic       layer;
       logic [7:0] kill;
       logic [4:0] pair;
       logic [2:0] row;
@@ -449,24 +522,28 @@ module group_sched
     scan_tag_t r0_tag, r1_tag;
     unit_tag_t p2_tag, p3_tag, p4_tag;
     logic [WORD_BITS-1:0] r0_word, r1_word;
+    logic                 r0_buffer;
+    logic [7:0]           r1_kill;
 
     // The block RAM output is registered once more before any logic,
     // because its clock-to-output delay alone takes half the cycle.
     always_ff @(posedge clk) begin
-      r0_word <= mem[{unit_buf, word}];
+      r0_word <= mem[{unit_buf, address}];
       r1_word <= r0_word;
       r1_tag  <= r0_tag;
-      r0_tag.unit_end   <= at_end;
-      r0_tag.bin_empty  <= bin_empty;
-      r0_tag.high_valid <= !(at_end && odd_count);
-      r0_tag.kill       <= kill_mem[{unit_buf, word}];
+      r1_kill <= kill_read[r0_buffer];
+      r0_tag.unit_end   <= upper ? upper_end : at_end;
+      r0_tag.layer      <= upper;
+      r0_tag.no_piece   <= !upper && lower_empty;
+      r0_tag.high_valid <= !(upper ? upper_end && odd_count[1] : at_end && odd_count[0]);
+      r0_buffer         <= unit_buf;
       r0_tag.pair       <= unit_pair;
       r0_tag.row        <= meta_row[unit_buf];
       r0_tag.col        <= meta_col[unit_buf];
     end
 
     always_ff @(posedge clk) begin
-      p2_tag <= '{r1_tag.unit_end, r1_tag.kill, r1_tag.pair, r1_tag.row, r1_tag.col};
+      p2_tag <= '{r1_tag.unit_end, r1_tag.layer, r1_kill, r1_tag.pair, r1_tag.row, r1_tag.col};
       p3_tag <= p2_tag;
       p4_tag <= p3_tag;
     end
@@ -487,7 +564,6 @@ module group_sched
 
     // offsets of lane 0 from the four corners
     typedef struct packed {
-      logic               layer;
       logic [1:0]         al;
       logic [1:0]         ar;
       logic signed [11:0] dx_bl;
@@ -522,12 +598,10 @@ module group_sched
     for (genvar j = 0; j < 2; j++) begin : g_piece
       piece_t             r1_piece;
       logic               p2_valid_piece;
-      logic               p2_layer;
       logic [1:0]         p2_al, p2_ar;
       logic signed [13:0] p2_dx_bl, p2_dx_br, p2_dy_b, p2_dy_t, p2_height;
 
       logic               p3_valid_piece;
-      logic               p3_layer;
       logic [1:0]         p3_al, p3_ar;
       logic signed [13:0] p3_dx [4];     // bl, br, tl, tr
       logic signed [11:0] p3_dy_b, p3_dy_t;
@@ -544,10 +618,17 @@ module group_sched
 
       assign r1_piece = r1_word[PIECE_BITS*j +: PIECE_BITS];
 
+      // synthesis translate_off
+      always @(posedge clk or negedge rst_n)
+        if (rst_n && r1_valid && (j == 0 || r1_tag.high_valid) && !r1_tag.no_piece)
+          region_layer: assert (r1_piece.layer == r1_tag.layer)
+            else $error("group_sched %m: a piece of layer %0d read from the layer-%0d region",
+                        r1_piece.layer, r1_tag.layer);
+      // synthesis translate_on
+
       // differences from the unit's lane-0 centre
       always_ff @(posedge clk) begin
-        p2_valid_piece <= (j == 0 || r1_tag.high_valid) && !r1_tag.bin_empty;
-        p2_layer  <= r1_piece.layer;
+        p2_valid_piece <= (j == 0 || r1_tag.high_valid) && !r1_tag.no_piece;
         p2_al     <= r1_piece.al;
         p2_ar     <= r1_piece.ar;
         p2_dx_bl  <= centre_x - 14'(r1_piece.xl);
@@ -561,7 +642,6 @@ module group_sched
       // the window test, and the tests in W
       always_ff @(posedge clk) begin
         p3_valid_piece <= p2_valid_piece;
-        p3_layer      <= p2_layer;
         p3_al         <= p2_al;
         p3_ar         <= p2_ar;
         p3_dx[0]      <= p2_dx_bl;
@@ -586,7 +666,6 @@ module group_sched
       // both ends must pass. The right boundary likewise.
       always_ff @(posedge clk) begin
         p4_valid_piece <= p3_valid_piece;
-        p4_near.layer  <= p3_layer;
         p4_near.al     <= p3_al;
         p4_near.ar     <= p3_ar;
         p4_near.dx_bl  <= 12'(p3_dx[0]);
@@ -634,15 +713,17 @@ module group_sched
       end
     end
 
+    logic       r5_layer;
     logic [4:0] r5_pair;
     logic [2:0] r5_row;
     logic [6:0] r5_col;
 
     always_ff @(posedge clk) begin
-      r5_keep <= keep;
-      r5_pair <= p4_tag.pair;
-      r5_row  <= p4_tag.row;
-      r5_col  <= p4_tag.col;
+      r5_keep  <= keep;
+      r5_layer <= p4_tag.layer;
+      r5_pair  <= p4_tag.pair;
+      r5_row   <= p4_tag.row;
+      r5_col   <= p4_tag.col;
     end
 
     function automatic logic [2:0] lowest(logic [7:0] bits);
@@ -679,6 +760,7 @@ module group_sched
     // group, beside the token multiplexer.
 
     typedef struct packed {
+      logic       layer;
       logic [4:0] pair;
       logic [2:0] row;
       logic [6:0] col;
@@ -709,7 +791,7 @@ module group_sched
     logic                                  closing;
     logic                                  lane_ready;
 
-    assign incoming_data = '{r5_pair, r5_row, r5_col, r5_mask[1], r5_mask[0], r5_near[1], r5_near[0]};
+    assign incoming_data = '{r5_layer, r5_pair, r5_row, r5_col, r5_mask[1], r5_mask[0], r5_near[1], r5_near[0]};
     assign incoming_bits = incoming_data;
     assign incoming_more = several(r5_keep);
     assign head_data     = head_bits;
@@ -722,7 +804,7 @@ module group_sched
 
       // control state, one copy per slice
       logic                  abort_copy;
-      logic                  r5_valid_copy, r5_any_copy, r5_end_copy;
+      logic                  r5_valid_copy, r5_any_copy, r5_end_copy, r5_close_copy;
       logic                  held_valid, held_last, held_more;
       logic [QUEUE_ADDR-1:0] queue_wptr, queue_rptr;
       logic [QUEUE_ADDR:0]   queue_level;
@@ -753,9 +835,12 @@ module group_sched
           r5_valid_copy <= !abort_copy && p4_valid;
         end
 
+      // A layer-0 unit that keeps no vertex still sends an empty last token,
+      // and a layer-1 unit that keeps none is not sent at all.
       (* keep *) always_ff @(posedge clk) begin
-        r5_any_copy <= keeps != '0;
-        r5_end_copy <= p4_tag.unit_end;
+        r5_any_copy   <= keeps != '0;
+        r5_end_copy   <= p4_tag.unit_end;
+        r5_close_copy <= p4_tag.unit_end && !p4_tag.layer;
       end
 
       always_comb begin
@@ -765,14 +850,13 @@ module group_sched
         if (r5_valid_copy) begin
           if (held_valid && held_last) begin
             push = 1'b1;
-            hold = r5_any_copy || r5_end_copy;
+            hold = r5_any_copy || r5_close_copy;
           end else if (held_valid) begin
             push      = r5_any_copy || r5_end_copy;
             push_last = !r5_any_copy;
             hold      = r5_any_copy;
           end else begin
-            // a unit with no vertex at all still gets an empty last token
-            hold = r5_any_copy || r5_end_copy;
+            hold = r5_any_copy || r5_close_copy;
           end
         end else if (held_valid && held_last) begin
           push = 1'b1;
@@ -928,7 +1012,7 @@ module group_sched
       token.mask  = head_keep == '0 ? '0 : head_index[2] ? head_data.mask_1 : head_data.mask_0;
       token.px    = {head_data.col, head_data.pair[1:0], 1'b0};
       token.line  = {head_data.row, head_data.pair[4:2]};
-      token.layer = head_near.layer;
+      token.layer = head_data.layer;
       token.neg   = corner == 2'd1 || corner == 2'd2;
       token.vtype = corner[0] ? head_near.ar : head_near.al;
       case (corner)
@@ -971,12 +1055,17 @@ module group_sched
     );
 
     // The lanes have no abort of their own. Tokens already queued for them
-    // are still delivered, and a unit left open is then closed with an
-    // empty last token, so that the next band does not add to its sums.
-    // Its pixels belong to the dropped row and the band buffer discards
-    // them. The last token sent is the newest entry of the output queue.
-    logic unit_open;
+    // are still delivered, and a pixel unit left open is then closed, so
+    // that the next band does not add to its sums and no part queue keeps
+    // a layer-1 entry without its layer-0 partner. An open layer unit gets
+    // an empty last token of its own layer, and a pixel unit whose layer-1
+    // unit was sent gets an empty layer-0 unit after it. Its pixels belong
+    // to the dropped row and the band buffer discards them. The last token
+    // sent is the newest entry of the output queue.
+    logic unit_open;     // a layer unit has tokens out and no last
+    logic lower_owed;    // a layer-1 unit is out and its layer-0 unit has not begun
     logic send_close;
+    logic open_after, owed_after;
 
     assign send_close = closing && lead_room;
     assign out_push   = (send && !group_abort) || send_close;
@@ -989,29 +1078,40 @@ module group_sched
         out_in.last  = 1'b1;
         out_in.empty = 1'b1;
         out_in.mask  = '0;
+        out_in.layer = unit_open && last_sent.layer;
       end
     end
 
     always_ff @(posedge clk)
       if (out_push) out_mem[out_wptr[0]] <= out_in;
 
+    always_comb begin
+      open_after = unit_open;
+      owed_after = lower_owed;
+      if (send && !group_abort) begin
+        open_after = !token.last;
+        owed_after = token.layer;
+      end
+      if (send_close) begin
+        open_after = 1'b0;
+        owed_after = unit_open && lower_owed;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        unit_open <= 1'b0;
-        closing   <= 1'b0;
-        out_wptr  <= '0;
-        out_rptr  <= '0;
+        unit_open  <= 1'b0;
+        lower_owed <= 1'b0;
+        closing    <= 1'b0;
+        out_wptr   <= '0;
+        out_rptr   <= '0;
       end else begin
-        out_wptr <= out_wptr + 2'(out_push);
-        out_rptr <= out_rptr + 2'(out_pop);
-
-        if (group_abort) begin
-          closing <= unit_open;
-        end else begin
-          if (send)            unit_open <= !token.last;
-          else if (send_close) unit_open <= 1'b0;
-          if (send_close)      closing   <= 1'b0;
-        end
+        out_wptr   <= out_wptr + 2'(out_push);
+        out_rptr   <= out_rptr + 2'(out_pop);
+        unit_open  <= open_after;
+        lower_owed <= owed_after;
+        if (group_abort)     closing <= open_after || owed_after;
+        else if (send_close) closing <= owed_after;
       end
 
     assign group_idle[s] = !scanning && !r0_valid && !r1_valid && !p2_valid && !p3_valid && !p4_valid

@@ -1,9 +1,10 @@
 // Finds coincident vertices of opposite sign in the bin being loaded, as
 // abutting pieces produce, and marks both as cancelled. Every vertex looks
 // up a four-way hash table of open vertices keyed by position, type and
-// layer. A match of opposite sign cancels the pair and frees the entry,
-// anything else is entered if a way is free. A vertex that finds no room is
-// simply kept, so the result is always exact and at worst incomplete.
+// layer, so pairs never cross layers. A match of opposite sign cancels the
+// pair and frees the entry, anything else is entered if a way is free. A
+// vertex that finds no room is simply kept, so the result is always exact
+// and at worst incomplete.
 module vertex_cancel
   import d2db_pkg::*;
 (
@@ -16,12 +17,12 @@ module vertex_cancel
   output logic       piece_ready,
   output logic       ready_next,     // piece_ready of the next cycle
   input  piece_t     piece,
-  input  logic [6:0] piece_index,
+  input  logic [6:0] piece_slot,     // {word within its layer's region, slot}
   input  logic       piece_last,
   output logic       done,           // every kill of the bin is written
 
   output logic       kill_write,
-  output logic [5:0] kill_word,
+  output logic [6:0] kill_word,      // {layer, word of the layer's region}
   output logic [7:0] kill_bits,      // full byte, bit 4 j + corner
   output logic       idle
 );
@@ -39,7 +40,7 @@ module vertex_cancel
     logic [7:0]  epoch;     // 0 marks a free way
     key_t        key;
     logic        neg;
-    logic [8:0]  id;        // {piece index, corner}
+    logic [8:0]  id;        // {word in the layer's region, slot, corner}
   } entry_t;
 
   function automatic logic [8:0] rotate9(logic [8:0] value, int amount);
@@ -101,7 +102,7 @@ module vertex_cancel
   typedef struct packed {
     piece_t             piece;
     logic signed [11:0] height;
-    logic [6:0]         index;
+    logic [6:0]         slot;
     logic               last;
   } queued_t;
 
@@ -117,13 +118,13 @@ module vertex_cancel
   assign next       = queue_mem[queue_rptr[1:0]];
 
   always_ff @(posedge clk)
-    if (queue_push) queue_mem[queue_wptr[1:0]] <= '{piece, piece.y1 - piece.y0, piece_index, piece_last};
+    if (queue_push) queue_mem[queue_wptr[1:0]] <= '{piece, piece.y1 - piece.y0, piece_slot, piece_last};
 
   logic               held;
   logic signed [11:0] held_y0, held_y1;
   logic [1:0]         held_al, held_ar;
   logic               held_layer;
-  logic [6:0]         held_index;
+  logic [6:0]         held_slot;
   logic               held_last;
   logic signed [11:0] held_x [4];
   logic [1:0]         corner;
@@ -169,7 +170,7 @@ module vertex_cancel
       held_al    <= next.piece.al;
       held_ar    <= next.piece.ar;
       held_layer <= next.piece.layer;
-      held_index <= next.index;
+      held_slot  <= next.slot;
       held_last  <= next.last;
       corner     <= '0;
       held_x[0]  <= next.piece.xl;
@@ -187,7 +188,7 @@ module vertex_cancel
     key_t        key;
     logic        neg;
     logic [8:0]  id;
-    logic        word_end;   // last vertex of its word
+    logic        piece_end;  // last vertex of its piece
     logic        bin_end;    // last vertex of the bin
   } probe_t;
 
@@ -201,9 +202,9 @@ module vertex_cancel
     probe.key.vtype  = corner[0] ? held_ar : held_al;
     probe.key.layer  = held_layer;
     probe.neg        = corner == 2'd1 || corner == 2'd2;
-    probe.id         = {held_index, corner};
+    probe.id         = {held_slot, corner};
     probe.bucket     = bucket_of(probe.key, probe_y[8:0]);
-    probe.word_end   = corner == 2'd3 && (held_index[0] || held_last);
+    probe.piece_end  = corner == 2'd3;
     probe.bin_end    = corner == 2'd3 && held_last;
   end
 
@@ -336,24 +337,42 @@ module vertex_cancel
     if (!rst_n) forward <= '0;
     else forward <= s3_valid && s3_probe.bucket == s1_probe.bucket ? pair_way | enter_way : '0;
 
+  // The phase must run freely from reset and from every abort, so that a
+  // vertex can issue only on every other cycle of that count. A read that
+  // misses a write (issue_phase) needs a piece to reach an empty queue in
+  // one particular cycle, which a run may never bring, so the phase itself
+  // is checked as well (issue_even).
   // synthesis translate_off
+  logic even_cycle;
+
   always @(posedge clk or negedge rst_n)
-    if (rst_n)
+    if (!rst_n)          even_cycle <= 1'b1;
+    else if (rend_abort) even_cycle <= 1'b1;
+    else                 even_cycle <= !even_cycle;
+
+  always @(posedge clk or negedge rst_n)
+    if (rst_n) begin
       issue_phase: assert (!(issue && s3_valid))
         else $error("vertex_cancel %m: a vertex three cycles behind the one ahead misses its write");
+      issue_even: assert (!issue || even_cycle)
+        else $error("vertex_cancel %m: a vertex issued on an odd cycle of the phase");
+    end
   // synthesis translate_on
 
   // ------------------------------------------------------------------
-  // Kill bits, one stage after the decision. Those of the word in stage 4
-  // collect in a register and are written in the free cycle after its last
-  // vertex. A partner in an older word is set there by read-modify-write.
+  // Kill bits, one stage after the decision. The two pieces of a word can
+  // arrive far apart, with pieces of the other layer between them, so each
+  // layer collects its open word in a register of its own. The word is
+  // written in the free cycle after each of its pieces, whole, and a
+  // partner in an older word of the layer is set by read-modify-write.
 
   logic       s4_valid;
   logic       s4_cancel;
+  logic       s4_layer;
   logic [8:0] s4_id;
   logic [8:0] s4_partner;
   logic       s4_partner_older;
-  logic       s4_word_end;
+  logic       s4_piece_end;
   logic       s4_bin_end;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -362,32 +381,29 @@ module vertex_cancel
 
   always_ff @(posedge clk) begin
     s4_cancel        <= cancel;
+    s4_layer         <= s3_probe.key.layer;
     s4_id            <= s3_probe.id;
     s4_partner       <= partner;
     s4_partner_older <= partner_older;
-    s4_word_end      <= s3_probe.word_end;
+    s4_piece_end     <= s3_probe.piece_end;
     s4_bin_end       <= s3_probe.bin_end;
   end
 
-  logic [7:0] word_kill;
+  logic [7:0] word_kill [2];
   logic [7:0] word_kill_next;
-  logic [7:0] kill_mem [64];
-  logic [7:0] partner_old;
-  logic [5:0] s4_word;
   logic [2:0] s4_bit;
-  logic [5:0] partner_word;
   logic [2:0] partner_bit;
-  logic [5:0] flush_word;
+  logic [5:0] flush_word;     // in the region of flush_layer
+  logic       flush_layer;
+  logic       update;         // a partner in an older word of the layer
 
-  assign s4_word      = s4_id[8:3];
-  assign s4_bit       = s4_id[2:0];
-  assign partner_word = s4_partner[8:3];
-  assign partner_bit  = s4_partner[2:0];
-  assign partner_old  = kill_mem[partner_word];
+  assign s4_bit      = s4_id[2:0];
+  assign partner_bit = s4_partner[2:0];
+  assign update      = !flush && s4_valid && s4_cancel && s4_partner_older;
 
   always_comb begin
     // the first vertex of a word starts its byte afresh
-    word_kill_next = (s4_bit == 3'd0) ? '0 : word_kill;
+    word_kill_next = (s4_bit == 3'd0) ? '0 : word_kill[s4_layer];
     if (s4_valid && s4_cancel) begin
       word_kill_next[s4_bit] = 1'b1;
       if (!s4_partner_older) word_kill_next[partner_bit] = 1'b1;
@@ -402,50 +418,57 @@ module vertex_cancel
       flush      <= 1'b0;
       flush_done <= 1'b0;
     end else begin
-      flush      <= s4_valid && s4_word_end;
+      flush      <= s4_valid && s4_piece_end;
       flush_done <= s4_valid && s4_bin_end;
     end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) word_kill  <= word_kill_next;
-    if (s4_valid) flush_word <= s4_word;
-  end
-
-  logic       write_kill;
-  logic [5:0] write_word;
-  logic [7:0] write_bits;
-
-  always_comb begin
-    write_kill = 1'b0;
-    write_word = flush_word;
-    write_bits = word_kill;
-    if (flush) begin
-      write_kill = 1'b1;
-    end else if (s4_valid && s4_cancel && s4_partner_older) begin
-      write_kill = 1'b1;
-      write_word = partner_word;
-      write_bits = partner_old | (8'd1 << partner_bit);
-    end
-  end
-
   always_ff @(posedge clk)
-    if (write_kill) kill_mem[write_word] <= write_bits;
+    if (s4_valid) begin
+      word_kill[s4_layer] <= word_kill_next;
+      flush_word          <= s4_id[8:3];
+      flush_layer         <= s4_layer;
+    end
+
+  // One RAM per layer, each with write data of its own, so that the layer
+  // is no select on the read-modify-write path, which is as deep as with
+  // the 64 words of release 1.2.
+  logic [1:0] write_kill;
+  logic [5:0] write_word;
+  logic [1:0][7:0] write_bits;
+
+  assign write_word = flush ? flush_word : s4_partner[8:3];
+
+  for (genvar l = 0; l < 2; l++) begin : g_layer
+    logic [7:0] kill_mem [64];
+    logic [7:0] partner_old;
+
+    assign partner_old   = kill_mem[s4_partner[8:3]];
+    assign write_kill[l] = flush ? flush_layer == 1'(l) : update && s4_layer == 1'(l);
+    assign write_bits[l] = flush ? word_kill[l] : partner_old | (8'd1 << partner_bit);
+
+    always_ff @(posedge clk)
+      if (write_kill[l]) kill_mem[write_word] <= write_bits[l];
+  end
 
   // the copies in the scanners are written one cycle later, and done
   // follows their last write
+  logic [1:0][7:0] kill_layer_bits;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       kill_write <= 1'b0;
       done       <= 1'b0;
     end else begin
-      kill_write <= write_kill && !rend_abort;
+      kill_write <= write_kill != '0 && !rend_abort;
       done       <= flush && flush_done && !rend_abort;
     end
 
   always_ff @(posedge clk) begin
-    kill_word <= write_word;
-    kill_bits <= write_bits;
+    kill_word       <= {write_kill[1], write_word};
+    kill_layer_bits <= write_bits;
   end
+
+  assign kill_bits = kill_word[6] ? kill_layer_bits[1] : kill_layer_bits[0];
 
   assign idle = !sweeping && queue_wptr == queue_rptr && !held && !s1_valid && !s2_valid && !s3_valid
              && !s4_valid && !flush && !kill_write;

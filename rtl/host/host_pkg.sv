@@ -13,7 +13,7 @@ package host_pkg;
 
   // registers
   localparam logic [31:0] ID_VALUE      = 32'hD2DB_0001;
-  localparam logic [31:0] VERSION_VALUE = 32'h0000_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0002;
   localparam logic [31:0] UNDEFINED     = 32'hBAD0_ADD5;
 
   localparam logic [15:0] REG_ID            = 16'h0000;

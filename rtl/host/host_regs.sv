@@ -1,9 +1,10 @@
 // Register file of the host interface. Writes come from the message parser
 // and take effect two cycles later. A CONTROL write that would change the
-// tri-tone bit while a band renders is refused instead, and every CONTROL
-// write is answered a cycle after it took effect or was refused. Reads come
-// from the reply builder and return their data three cycles later, because
-// the wide read multiplexer is split over three register stages.
+// tri-tone bit while a band is loading, ready or rendering is refused
+// instead, and every CONTROL write is answered a cycle after it took effect
+// or was refused. Reads come from the reply builder and return their data
+// three cycles later, because the wide read multiplexer is split over three
+// register stages.
 module host_regs
   import host_pkg::*;
 (
@@ -22,8 +23,8 @@ module host_regs
   // counter increments, one count per unit per cycle
   input  logic [COUNTERS-1:0][1:0] count_add,
 
-  // CONTROL writes against rendering, registered in host_top
-  input  logic        rendering,
+  // CONTROL writes against the bands held, registered in host_top
+  input  logic        mode_locked,
   output logic        control_done,
   output logic        control_refused,
 
@@ -139,13 +140,14 @@ module host_regs
         endcase
     end
 
-  // The tri-tone bit may change only while no band renders. The check and
-  // the write happen at the same edge against rendering as band_ctrl drove it
-  // a cycle earlier, so a band that starts after the write sees the new
-  // value no later than its rend_start.
+  // The tri-tone bit may change only while both halves are free. The check
+  // sees the half states two cycles late. Messages are parsed in order and
+  // a register write takes several cycles to parse, so a BAND_BEGIN before
+  // the write has opened its half by then, and one after it opens its half
+  // after the write has taken effect.
   logic control_blocked;
 
-  assign control_blocked = rendering && wr_value[1] != tritone_enable;
+  assign control_blocked = mode_locked && wr_value[1] != tritone_enable;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

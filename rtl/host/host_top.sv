@@ -242,6 +242,15 @@ module host_top
     if (!leaf_n[LEAF_LOADER]) rendering_q <= 1'b0;
     else             rendering_q <= rendering;
 
+  // The decoder reads the tri-tone bit for every record of a loading band,
+  // and the render core adds layer-1 sums whenever a band holds them, so the
+  // bit stays as it is while any half is loading, ready or rendering.
+  logic mode_locked;
+
+  always_ff @(posedge clk_core or negedge leaf_n[LEAF_REGS])
+    if (!leaf_n[LEAF_REGS]) mode_locked <= 1'b0;
+    else mode_locked <= rendering || half0_state != 2'd0 || half1_state != 2'd0;
+
   // parser, loader and registers
   logic         reg_wr_en;
   logic [15:0]  reg_wr_addr;
@@ -376,7 +385,7 @@ module host_top
     .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
     .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
     .count_add(count_add),
-    .rendering(rendering_q), .control_done(control_done), .control_refused(control_refused),
+    .mode_locked(mode_locked), .control_done(control_done), .control_refused(control_refused),
     .tables_valid(tables_valid), .load_open(load_open), .rx_link(rx_link), .fresh(fresh),
     .half0_state(half0_state), .half1_state(half1_state), .band_expected(band_expected),
     .mdio_wr(mdio_wr), .flash_wr(flash_wr), .sub_wr_offset(sub_wr_offset), .sub_wr_data(sub_wr_data),

@@ -11,7 +11,6 @@ module lane_group
   import d2db_pkg::*;
 #(
   parameter int LANES       = 4,
-  parameter int LAYERS      = 1,
   parameter int RAM_LATENCY = 6     // request register to words
 ) (
   input  logic               clk,
@@ -21,7 +20,6 @@ module lane_group
   input  logic               in_last,
   input  logic               in_empty,
   input  logic [LANES-1:0]   in_mask,
-  input  logic               in_layer,
   input  logic               in_neg,
   input  logic [1:0]         in_vtype,
   input  logic signed [11:0] in_dy,
@@ -38,8 +36,7 @@ module lane_group
   input  logic               read_valid,
   input  logic [1:0]         read_lane,
   input  logic [1:0]         read_kernel,
-  input  logic               read_layer,
-  input  logic               read_pop,
+  input  logic [3:0]         read_entry,
   output logic [LANES-1:0][TABLE_PARTS-1:0][PART_BITS-1:0] result
 );
   localparam int LOOKUP_LATENCY = 5;
@@ -52,7 +49,6 @@ module lane_group
   logic               token_last;
   logic               token_empty;
   logic [LANES-1:0]   token_mask;
-  logic               token_layer;
   logic               token_neg;
   logic [1:0]         token_vtype;
   logic signed [11:0] token_dy;
@@ -66,16 +62,15 @@ module lane_group
     token_last  <= in_last;
     token_empty <= in_empty;
     token_mask  <= in_mask;
-    token_layer <= in_layer;
     token_neg   <= in_neg;
     token_vtype <= in_vtype;
     token_dy    <= in_dy;
     token_dx    <= in_dx;
   end
 
-  // Empty tokens, the illegal type code, layers without sums and lanes
-  // outside the mask read nothing, so they add zero.
-  wire read = token_valid && !token_empty && token_vtype != 2'b10 && (LAYERS > 1 || !token_layer);
+  // Empty tokens, the illegal type code and lanes outside the mask read
+  // nothing, so they add zero.
+  wire read = token_valid && !token_empty && token_vtype != 2'b10;
 
   // lookups
   logic [LANES-1:0][3:0]      slot_en;
@@ -198,13 +193,12 @@ module lane_group
   // accumulator control
   logic add_valid;
   logic add_last;
-  logic add_layer;
   logic add_neg;
 
-  render_delay #(.WIDTH(4), .DEPTH(ADD_DELAY - COPIES)) u_add_delay (
+  render_delay #(.WIDTH(3), .DEPTH(ADD_DELAY - COPIES)) u_add_delay (
     .clk, .rst_n,
-    .d({token_valid, token_last, token_layer, token_neg}),
-    .q({add_valid, add_last, add_layer, add_neg})
+    .d({token_valid, token_last, token_neg}),
+    .q({add_valid, add_last, add_neg})
   );
 
   // done follows the parts, which see add_valid after their copies
@@ -232,29 +226,27 @@ module lane_group
   logic [3:0]      column_clear;
   logic [3:0]      column_add_valid;
   logic [3:0]      column_add_last;
-  logic [3:0]      column_add_layer;
   logic [3:0]      column_add_neg;
   logic [3:0]      column_read;
   logic [3:0][1:0] column_lane;
   logic [3:0][1:0] column_kernel;
-  logic [3:0]      column_layer;
-  logic [3:0]      column_pop;
-  logic [3:0][11:0] column_control;
+  logic [3:0][3:0] column_entry;
+  logic [3:0][12:0] column_control;
 
-  render_spread #(.WIDTH(12)) u_control_spread (
+  render_spread #(.WIDTH(13)) u_control_spread (
     .clk,
-    .d({clear, add_valid, add_last, add_layer, add_neg, read_valid, read_lane, read_kernel, read_layer, read_pop}),
+    .d({clear, add_valid, add_last, add_neg, read_valid, read_lane, read_kernel, read_entry}),
     .q(column_control)
   );
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    assign {column_clear[c], column_add_valid[c], column_add_last[c], column_add_layer[c], column_add_neg[c],
-            column_read[c], column_lane[c], column_kernel[c], column_layer[c], column_pop[c]} = column_control[c];
+    assign {column_clear[c], column_add_valid[c], column_add_last[c], column_add_neg[c],
+            column_read[c], column_lane[c], column_kernel[c], column_entry[c]} = column_control[c];
   end
 
   // lanes
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    lane_interp #(.LANE(j), .LAYERS(LAYERS)) u_lane (
+    lane_interp #(.LANE(j)) u_lane (
       .clk,
       .words(port_data),
       .select_en(select_en[j]),
@@ -262,10 +254,9 @@ module lane_group
       .weight_u(select_weight[j][9:5]),
       .weight_w(select_weight[j][4:0]),
       .clear(column_clear),
-      .add_valid(column_add_valid), .add_last(column_add_last), .add_layer(column_add_layer),
-      .add_neg(column_add_neg),
+      .add_valid(column_add_valid), .add_last(column_add_last), .add_neg(column_add_neg),
       .read_valid(column_read), .read_lane(column_lane), .read_kernel(column_kernel),
-      .read_layer(column_layer), .read_pop(column_pop),
+      .read_entry(column_entry),
       .result(result[j])
     );
   end

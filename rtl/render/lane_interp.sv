@@ -1,6 +1,6 @@
 // One contribution lane. It picks its four slot words out of the memory
 // outputs by colour, interpolates all eight parts exactly and accumulates
-// the signed result over the tokens of a pixel unit. With the even-column,
+// the signed result over the tokens of a unit. With the even-column,
 // even-row point E and weights g, h of 0 to 16 taken from it, the bilinear
 // sum is
 //
@@ -13,13 +13,11 @@
 // multiplier rows are the most crowded part of the device. The sign of
 // the vertex is applied as R is added, and a lane that reads nothing adds
 // zero. Each part keeps the saturated sums of finished units in a small
-// queue of its own and puts one out when the combiner asks for its kernel
-// and layer.
+// queue of its own and puts out the entry that the combiner names.
 module lane_interp
   import d2db_pkg::*;
 #(
-  parameter int LANE   = 0,
-  parameter int LAYERS = 1
+  parameter int LANE = 0
 ) (
   input  logic               clk,
 
@@ -33,18 +31,16 @@ module lane_interp
   input  logic [3:0]         clear,           // synchronous
   input  logic [3:0]         add_valid,       // a cycle ahead of the add
   input  logic [3:0]         add_last,
-  input  logic [3:0]         add_layer,
   input  logic [3:0]         add_neg,
 
-  // results of finished units, read a kernel of a layer at a time
+  // results of finished units, one kernel of one queue entry at a time
   input  logic [3:0]         read_valid,
   input  logic [3:0][1:0]    read_lane,
   input  logic [3:0][1:0]    read_kernel,
-  input  logic [3:0]         read_layer,
-  input  logic [3:0]         read_pop,
+  input  logic [3:0][3:0]    read_entry,
   output logic [TABLE_PARTS-1:0][PART_BITS-1:0] result
 );
-  logic [LAYERS-1:0][TABLE_PARTS-1:0][SUM_BITS-1:0] sum;
+  logic [TABLE_PARTS-1:0][SUM_BITS-1:0] sum;
 
   // Weights g (16 - h) and g h, 0 to 256, with g h in two steps, and h. Only
   // h = 16 sets h[4], and then h[3:0] is zero. The shifted adds stand for a
@@ -98,19 +94,17 @@ module lane_interp
     logic [4:0]         h_2;
     logic               add_valid_7;
     logic               add_last_7;
-    logic               add_layer_7;
     logic               add_neg_7;
     logic               read_valid_0;
-    logic               read_layer_0;
-    logic               read_pop_0;
+    logic [3:0]         read_entry_0;
 
     (* keep *)
     always_ff @(posedge clk) begin
       clear_0 <= clear[C];
       {select_en_0, select_colour_0, weight_2[0], weight_2[1], h_2} <= column_select[C];
-      {add_valid_7, add_last_7, add_layer_7, add_neg_7} <= {add_valid[C], add_last[C], add_layer[C], add_neg[C]};
+      {add_valid_7, add_last_7, add_neg_7} <= {add_valid[C], add_last[C], add_neg[C]};
       read_valid_0    <= read_valid[C] && read_lane[C] == 2'(LANE) && read_kernel[C] == 2'(n / 2);
-      read_pop_0      <= read_pop[C];
+      read_entry_0    <= read_entry[C];
     end
 
     // point select, slot q = {Iw[0], Iu[0]}
@@ -179,39 +173,26 @@ module lane_interp
     end
 
     // R and -R fit 27 bits with their sign, so the 27-bit sums are exact,
-    // and -R goes in as ~R with a carry. The layers share one adder, since
-    // a token adds to one of them, and a start clears the other.
+    // and -R goes in as ~R with a carry.
     logic                starting_7;
-    logic [SUM_BITS-1:0] current;
-    wire  [SUM_BITS-1:0] total = (starting_7 ? '0 : current)
+    wire  [SUM_BITS-1:0] total = (starting_7 ? '0 : sum[n])
                                + (32'(signed'(value_7)) ^ {SUM_BITS{add_neg_7}}) + 32'(add_neg_7);
 
-    if (LAYERS == 1) begin : g_single
-      assign current = sum[0][n];
-    end else begin : g_double
-      assign current = add_layer_7 ? sum[1][n] : sum[0][n];
-    end
+    always_ff @(posedge clk)
+      if (add_valid_7) sum[n] <= total;
 
-    for (genvar l = 0; l < LAYERS; l++) begin : g_layer
-      always_ff @(posedge clk)
-        if (add_valid_7 && (LAYERS == 1 || 32'(add_layer_7) == l)) sum[l][n] <= total;
-        else if (add_valid_7 && starting_7)                         sum[l][n] <= '0;
-    end
-
-    // Finished units, sat18(S >>> 8) of every layer, in the order they
-    // finish. The credits of render_core keep the queue from overflowing,
-    // and reads and pops come in order behind the writes. A token after a
-    // last token starts a new unit.
-    logic [LAYERS*PART_BITS-1:0] queue [16];
-    logic [LAYERS*PART_BITS-1:0] scaled;
-    logic [3:0]                  write_ptr;
-    logic [3:0]                  read_ptr;
-    logic                        finished;
-    logic                        stored;
+    // Finished units, sat18(S >>> 8), in the order they finish. The queue
+    // keeps no read pointer: the combiner names the entry with its request,
+    // and the credits of render_core keep a unit from landing on an entry
+    // that is still to be read. A token after a last token starts a new unit.
+    logic [PART_BITS-1:0] queue [16];
+    logic [PART_BITS-1:0] scaled;
+    logic [3:0]           write_ptr;
+    logic                 finished;
+    logic                 stored;
 
     always_ff @(posedge clk)
-      for (int l = 0; l < LAYERS; l++)
-        scaled[PART_BITS*l +: PART_BITS] <= scale_part(sum[l][n][31:8]);
+      scaled <= scale_part(sum[n][31:8]);
 
     always_ff @(posedge clk)
       if (stored) queue[write_ptr] <= scaled;
@@ -222,21 +203,14 @@ module lane_interp
         finished   <= 1'b0;
         stored     <= 1'b0;
         write_ptr  <= '0;
-        read_ptr   <= '0;
       end else begin
         if (add_valid_7) starting_7 <= add_last_7;
         finished <= add_valid_7 && add_last_7;
         stored   <= finished;
-        if (stored)     write_ptr <= write_ptr + 4'd1;
-        if (read_pop_0) read_ptr  <= read_ptr + 4'd1;
+        if (stored) write_ptr <= write_ptr + 4'd1;
       end
 
-    wire [LAYERS*PART_BITS-1:0] head = queue[read_ptr];
-
     always_ff @(posedge clk)
-      read_layer_0 <= LAYERS > 1 && read_layer[C];
-
-    always_ff @(posedge clk)
-      result[n] <= read_valid_0 ? head[PART_BITS*32'(read_layer_0) +: PART_BITS] : '0;
+      result[n] <= read_valid_0 ? queue[read_entry_0] : '0;
   end
 endmodule

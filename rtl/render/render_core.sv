@@ -2,9 +2,9 @@
 // lane groups and the pixel combiner. Each group takes one token per cycle
 // from its own stream and owns one port of every memory (the quad port A,
 // the pair port B), and table writes share port A with the quad while
-// nothing renders. Finished units wait in queues of sixteen in the lanes,
-// and a group is only held off when its queue, counting the units still in
-// its pipeline, is full.
+// nothing renders. Finished layer units wait in queues of sixteen in the
+// lanes, and a group is only held off when its queue, counting the units
+// still in its pipeline, is full.
 module render_core
   import d2db_pkg::*;
 (
@@ -30,6 +30,8 @@ module render_core
   input  logic signed [17:0] tbg_im,
   input  logic signed [17:0] tfig0_re,
   input  logic signed [17:0] tfig0_im,
+  input  logic signed [17:0] tfig1_re,
+  input  logic signed [17:0] tfig1_im,
   input  logic [17:0]        weight [4],
 
   // pixels
@@ -41,7 +43,6 @@ module render_core
   output logic               memory_conflict,
   output logic               idle
 );
-  localparam int LAYERS     = 1;
   localparam int QUEUE_ADDR = 4;
   localparam int QUEUE_SIZE = 1 << QUEUE_ADDR;
 
@@ -118,7 +119,7 @@ module render_core
   logic [1:0]               group_read;
   logic [1:0]               group_lane;
   logic [1:0]               group_kernel;
-  logic [1:0]               group_pop;
+  logic [QUEUE_ADDR-1:0]    group_entry;
   logic [3:0][TABLE_PARTS-1:0][PART_BITS-1:0] quad_result;
   logic [1:0][TABLE_PARTS-1:0][PART_BITS-1:0] pair_result;
 
@@ -130,26 +131,26 @@ module render_core
     reset_leaf u_leaf (.clk, .arst_n(rst_n), .rst_n, .leaf_n(leaf_n[i]));
   end
 
-  lane_group #(.LANES(4), .LAYERS(LAYERS)) u_quad (
+  lane_group #(.LANES(4)) u_quad (
     .clk, .rst_n(leaf_n[0]),
     .in_valid(accept[0]), .in_last(vx_data[0].last), .in_empty(vx_data[0].empty),
-    .in_mask(vx_data[0].mask), .in_layer(vx_data[0].layer), .in_neg(vx_data[0].neg),
+    .in_mask(vx_data[0].mask), .in_neg(vx_data[0].neg),
     .in_vtype(vx_data[0].vtype), .in_dy(vx_data[0].dy), .in_dx(vx_data[0].dx),
     .port_en(group_en[0]), .port_addr(group_addr[0]), .port_data(group_data[0]),
     .conflict(group_conflict[0]), .done(group_done[0]),
     .read_valid(group_read[0]), .read_lane(group_lane), .read_kernel(group_kernel),
-    .read_layer(1'b0), .read_pop(group_pop[0]), .result(quad_result)
+    .read_entry(group_entry), .result(quad_result)
   );
 
-  lane_group #(.LANES(2), .LAYERS(LAYERS)) u_pair (
+  lane_group #(.LANES(2)) u_pair (
     .clk, .rst_n(leaf_n[1]),
     .in_valid(accept[1]), .in_last(vx_data[1].last), .in_empty(vx_data[1].empty),
-    .in_mask(vx_data[1].mask[1:0]), .in_layer(vx_data[1].layer), .in_neg(vx_data[1].neg),
+    .in_mask(vx_data[1].mask[1:0]), .in_neg(vx_data[1].neg),
     .in_vtype(vx_data[1].vtype), .in_dy(vx_data[1].dy), .in_dx(vx_data[1].dx),
     .port_en(group_en[1]), .port_addr(group_addr[1]), .port_data(group_data[1]),
     .conflict(group_conflict[1]), .done(group_done[1]),
     .read_valid(group_read[1]), .read_lane(group_lane), .read_kernel(group_kernel),
-    .read_layer(1'b0), .read_pop(group_pop[1]), .result(pair_result)
+    .read_entry(group_entry), .result(pair_result)
   );
 
   // Memory port registers. A table write takes port A of its memory and
@@ -238,51 +239,43 @@ module render_core
   // back: the parts answer in their own register, the six lanes of a part
   // are merged beside them, then the two parts of a column, the two
   // columns of a half and the halves, the reverse of the port copies. Only
-  // the selected part answers, so the merge is an OR. This combiner reads
-  // layer 0 only.
+  // the selected part answers, so the merge is an OR. A request names the
+  // queue entry, which the parts share with the unit queue of their group.
   logic [1:0]               unit_valid;
   logic [1:0]               unit_pop;
+  logic                     unit_pop_two;
   logic [1:0][15:0]         unit_place;
+  logic [1:0]               unit_two;
+  logic [1:0][QUEUE_ADDR-1:0] unit_entry;
   logic [QUEUE_ADDR:0]      credit [2];
   logic                     read_valid;
   logic                     read_group;
   logic [1:0]               read_lane;
   logic [1:0]               read_kernel;
+  logic [QUEUE_ADDR-1:0]    read_entry;
   logic [TABLE_PARTS-1:0][PART_BITS-1:0] merged;
   logic [3:0][2*PART_BITS-1:0] column_data;
   logic [1:0][2*PART_BITS-1:0] half_data;
   logic [2*PART_BITS-1:0]   kernel_data;
 
-  unit_queue #(.ADDR(QUEUE_ADDR)) u_quad_queue (
-    .clk, .rst_n,
-    .close(closing[0]), .close_place({vx_data[0].px, vx_data[0].line}), .done(group_done[0]),
-    .valid(unit_valid[0]), .pop(unit_pop[0]), .place(unit_place[0])
-  );
-
-  unit_queue #(.ADDR(QUEUE_ADDR)) u_pair_queue (
-    .clk, .rst_n,
-    .close(closing[1]), .close_place({vx_data[1].px, vx_data[1].line}), .done(group_done[1]),
-    .valid(unit_valid[1]), .pop(unit_pop[1]), .place(unit_place[1])
-  );
-
-  // The pop travels behind the request registers, so the parts move on only
-  // after the unit's last read.
-  logic [1:0] pop_request;
+  for (genvar g = 0; g < 2; g++) begin : g_unit
+    unit_queue #(.ADDR(QUEUE_ADDR)) u_queue (
+      .clk, .rst_n,
+      .close(closing[g]), .close_place({vx_data[g].px, vx_data[g].line}), .close_layer(vx_data[g].layer),
+      .done(group_done[g]),
+      .valid(unit_valid[g]), .place(unit_place[g]), .two(unit_two[g]), .entry(unit_entry[g]),
+      .pop(unit_pop[g]), .pop_two(unit_pop_two)
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      group_read  <= '0;
-      pop_request <= '0;
-      group_pop   <= '0;
-    end else begin
-      group_read  <= {read_valid && read_group, read_valid && !read_group};
-      pop_request <= unit_pop;
-      group_pop   <= pop_request;
-    end
+    if (!rst_n) group_read <= '0;
+    else        group_read <= {read_valid && read_group, read_valid && !read_group};
 
   always_ff @(posedge clk) begin
     group_lane   <= read_lane;
     group_kernel <= read_kernel;
+    group_entry  <= read_entry;
     for (int n = 0; n < TABLE_PARTS; n++)
       merged[n] <= quad_result[0][n] | quad_result[1][n] | quad_result[2][n] | quad_result[3][n]
                  | pair_result[0][n] | pair_result[1][n];
@@ -293,10 +286,10 @@ module render_core
     kernel_data <= half_data[0] | half_data[1];
   end
 
-  // A token is only taken while the queue has room for every unit still in
-  // flight. The credit count is that room, and vx_ready is a register of its
-  // own that says the count is not zero. It stays low in reset and in the
-  // first cycle after it.
+  // A token is only taken while the queue has room for every layer unit
+  // still in flight. The credit count is that room, and vx_ready is a
+  // register of its own that says the count is not zero. It stays low in
+  // reset and in the first cycle after it. A pop returns one credit or two.
   logic [1:0] has_credit;
 
   for (genvar g = 0; g < 2; g++) begin : g_credit
@@ -307,25 +300,25 @@ module render_core
     wire is_one  = credit[g] == (QUEUE_ADDR + 1)'(1);
     wire is_zero = credit[g] == '0;
 
+    // Both sums come from registers, so a closing token only selects.
+    wire [QUEUE_ADDR:0] returned = credit[g] + (unit_pop[g] ? (QUEUE_ADDR + 1)'(unit_pop_two) + 1'b1 : '0);
+    wire [QUEUE_ADDR:0] taken    = credit[g] + (unit_pop[g] ? (QUEUE_ADDR + 1)'(unit_pop_two) : '1);
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         credit[g]     <= (QUEUE_ADDR + 1)'(QUEUE_SIZE);
         has_credit[g] <= 1'b0;
       end else begin
-        case ({closing[g], unit_pop[g]})
-          2'b10:   credit[g] <= credit[g] - 1'b1;
-          2'b01:   credit[g] <= credit[g] + 1'b1;
-          default: ;
-        endcase
+        credit[g] <= closing[g] ? taken : returned;
         has_credit[g] <= !((is_one && closing[g] && !unit_pop[g]) || (is_zero && !unit_pop[g]));
       end
   end
 
   combiner u_combiner (
     .clk, .rst_n(leaf_n[2]),
-    .unit_valid, .unit_pop, .unit_place,
-    .read_valid, .read_group, .read_lane, .read_kernel, .kernel_data,
-    .dc_re, .dc_im, .tbg_re, .tbg_im, .tfig0_re, .tfig0_im, .weight,
+    .unit_valid, .unit_place, .unit_two, .unit_entry, .unit_pop, .unit_pop_two,
+    .read_valid, .read_group, .read_lane, .read_kernel, .read_entry, .kernel_data,
+    .dc_re, .dc_im, .tbg_re, .tbg_im, .tfig0_re, .tfig0_im, .tfig1_re, .tfig1_im, .weight,
     .px_valid, .px_x, .px_line, .px_code
   );
 
@@ -334,20 +327,24 @@ module render_core
     if (!rst_n) memory_conflict <= 1'b0;
     else        memory_conflict <= |group_conflict;
 
-  // Idle counts the pixels owed for closed units against those that have
-  // left, and a unit whose last token has not come yet keeps its group
-  // open.
+  // Idle counts the pixels owed for closed pixel units (their layer-0
+  // units) against those that have left. A group stays open from its first
+  // token of a pixel unit to the last token of its layer-0 unit, so a
+  // layer-1 unit alone keeps the core busy.
   logic [7:0] owed;
   logic [1:0] open;
+  logic [1:0] pixel_closing;
+
+  assign pixel_closing = closing & ~{vx_data[1].layer, vx_data[0].layer};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       owed <= '0;
       open <= '0;
     end else begin
-      owed <= owed + (closing[0] ? 8'd4 : 8'd0) + (closing[1] ? 8'd2 : 8'd0) - 8'(px_valid);
+      owed <= owed + (pixel_closing[0] ? 8'd4 : 8'd0) + (pixel_closing[1] ? 8'd2 : 8'd0) - 8'(px_valid);
       for (int g = 0; g < 2; g++)
-        if (accept[g]) open[g] <= !closing[g];
+        if (accept[g]) open[g] <= !pixel_closing[g];
     end
 
   assign idle = owed == '0 && open == 2'b00;

@@ -116,11 +116,8 @@ module d2db_chip
   logic [17:0]   tbg_im;
   logic [17:0]   tfig0_re;
   logic [17:0]   tfig0_im;
-  // layer 1 transmission, used by the tri-tone upgrade
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0]   tfig1_re;
   logic [17:0]   tfig1_im;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][17:0] weight;
   logic [31:0]   line_watchdog;
   logic [31:0]   pause_limit;
@@ -323,7 +320,8 @@ module d2db_chip
     .vx_valid, .vx_ready, .vx_data,
     .tw_valid, .tw_type, .tw_iu, .tw_iw, .tw_data,
     .dc_re, .dc_im, .tbg_re($signed(tbg_re)), .tbg_im($signed(tbg_im)),
-    .tfig0_re($signed(tfig0_re)), .tfig0_im($signed(tfig0_im)), .weight(weights),
+    .tfig0_re($signed(tfig0_re)), .tfig0_im($signed(tfig0_im)),
+    .tfig1_re($signed(tfig1_re)), .tfig1_im($signed(tfig1_im)), .weight(weights),
     .px_valid, .px_x, .px_line, .px_code,
     .memory_conflict, .idle(core_idle)
   );
