@@ -109,12 +109,16 @@ FLOORPLAN   := flow/floorplan.py
 # runs with timing-driven rip-up, because without it the core clock's
 # critical nets were left on detours round the congestion in the middle
 # of the device (runs/pnr, twelfth run).
+SPEED_GRADE := $(lastword $(DEVICE))
+
 route: $(FLOW)/d2db.json
-	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) flow/placement_cells.py scripts/route_check.py \
-	  --out $(FLOW)/seed$(SEED)/d2db.config -- \
-	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && rm -f $(FLOW)/seed$(SEED)/d2db.config $(FLOW)/seed$(SEED)/pnr.log && \
-	    PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
+	$(STAGE) pnr-$(SEED) --in $(FLOW)/d2db.json $(LPF) $(FLOORPLAN) flow/placement_cells.py flow/route_delays.py scripts/route_check.py \
+	  --out $(FLOW)/seed$(SEED)/d2db.config $(FLOW)/seed$(SEED)/reset_delays.json -- \
+	  bash -c 'mkdir -p $(FLOW)/seed$(SEED) && rm -f $(FLOW)/seed$(SEED)/d2db.config $(FLOW)/seed$(SEED)/pnr.log $(FLOW)/seed$(SEED)/reset_delays.json && \
+	    PLACED_CELLS=$(FLOW)/seed$(SEED)/placed_cells.json RESET_DELAYS=$(FLOW)/seed$(SEED)/reset_delays.json SPEED_GRADE=$(SPEED_GRADE) \
+	    nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
 	    --seed $(SEED) --placer static --router router2 --tmg-ripup --pre-place $(FLOORPLAN) --pre-route flow/placement_cells.py \
+	    --post-route flow/route_delays.py \
 	    --textcfg $(FLOW)/seed$(SEED)/d2db.config \
 	    --report $(FLOW)/seed$(SEED)/report.json --detailed-timing-report \
 	    --placed-svg $(FLOW)/seed$(SEED)/placement.svg \
@@ -146,6 +150,31 @@ flash-image:
 	@test -f $(UPDATE_BIT) -a -f $(GOLDEN_BIT) || { echo "flash-image: $(UPDATE_BIT) or $(GOLDEN_BIT) is missing"; exit 1; }
 	$(PYTHON) scripts/flash_image.py build --update $(UPDATE_BIT) --golden $(GOLDEN_BIT) --out $(FLASH)/d2db_flash.bin
 	$(PYTHON) scripts/check_flash_image.py $(FLASH)/d2db_flash.bin
+
+# Golden image: release 1.2's bitstream, rebuilt from its own commit with its
+# own Makefile and flow, and accepted only with the length and CRC-32 of the
+# release record. A release passes GOLDEN_BIT=$(GOLDEN_IMAGE) to flash-image.
+GOLDEN_COMMIT := ca8d14a
+GOLDEN_SEED   := 1
+GOLDEN_LENGTH := 1687346
+GOLDEN_CRC    := 0xf3e38f0d
+GOLDEN        := $(abspath $(BUILD))/golden
+GOLDEN_TREE   := $(GOLDEN)/tree
+GOLDEN_IMAGE  := $(GOLDEN)/d2db.bit
+
+.PHONY: golden
+golden:
+	rm -f $(GOLDEN_IMAGE) $(GOLDEN)/check.txt
+	@mkdir -p $(GOLDEN)
+	git worktree remove --force $(GOLDEN_TREE) 2> /dev/null || rm -rf $(GOLDEN_TREE)
+	git worktree prune
+	git worktree add --detach $(GOLDEN_TREE) $(GOLDEN_COMMIT)
+	$(PYTHON) scripts/release.py tools | tee $(GOLDEN)/tools.tsv
+	TMPDIR=/tmp $(MAKE) -C $(GOLDEN_TREE) bit SEED=$(GOLDEN_SEED) BUILD=$(GOLDEN)/build; \
+	  status=$$?; git worktree remove --force $(GOLDEN_TREE); exit $$status
+	set -o pipefail; $(PYTHON) scripts/check_flash_image.py --bitstream $(GOLDEN)/build/flow/d2db.bit \
+	  --length $(GOLDEN_LENGTH) --crc $(GOLDEN_CRC) | tee $(GOLDEN)/check.txt
+	cp $(GOLDEN)/build/flow/d2db.bit $(GOLDEN_IMAGE)
 
 # Murphi models, outside CI (Debian package rumur)
 model:

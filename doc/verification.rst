@@ -176,7 +176,7 @@ failures is reported there with the ``%Error`` lines in the log. A test
 fails when it reaches its simulated-time or wall-clock limit, and a test
 whose binary is missing fails in the runner.
 
-The RTL build also binds three checks of ``tb/top/checks.sv`` into the
+The RTL build also binds four checks of ``tb/top/checks.sv`` into the
 design, which the netlist build goes without because the netlist keeps no
 unit hierarchy:
 
@@ -195,6 +195,14 @@ unit hierarchy:
   band being loaded, and no two acts follow each other.
 * The FIFO address check: every asynchronous FIFO's copy of its read
   address equals its read pointer in every cycle.
+* The layer unit check. It follows the tokens that the render core takes
+  from each group and fails the test when a token carries another layer
+  or place than its unit, when a layer-1 unit keeps no vertex, or when the
+  unit after a layer-1 unit is not the layer-0 unit of the same place. It
+  tells the testbench of every closed unit, of where each abort found the
+  two groups, and of every run of cycles in which a read of bin fetch waited
+  behind a write of the binner. A test also fails when a group is left with
+  a layer-1 unit and no layer-0 unit at its end.
 
 Tests
 -----
@@ -341,16 +349,18 @@ Tests
        so the reboot is refused. A full update then passes.
      - R9
    * - ``tritone_refused``
-     - CONTROL bit 1 set while band 0 renders, and cleared while band 2
-       renders, each as the first entry of a REG_WRITE whose other entries
-       write PAUSE_LIMIT. Both messages get a REFUSED reply (REG_WRITE,
-       reason 1, its hfn), REFUSED and CONTROL_REFUSED +2, CONTROL reads
+     - CONTROL bit 1 set while band 0 loads with nothing rendering, set
+       again while band 0 renders, and cleared while band 2 renders, each
+       as the first entry of a REG_WRITE whose other entries write
+       PAUSE_LIMIT. All three messages get a REFUSED reply (REG_WRITE,
+       reason 1, its hfn), REFUSED and CONTROL_REFUSED +3, CONTROL reads
        back unchanged and PAUSE_LIMIT takes its new value. A write of
        CONTROL's own value while band 0 renders is carried out. Bit 1
        written while both halves are free takes effect. Layer-1 figures
-       show what the decoder used: malformed in bands 0 and 1, stored in
-       band 2. Every pixel exact.
-     - "Requests that meet" of the interface description
+       show what the decoder used: malformed in bands 0 and 1, rendered
+       with ``t_1`` in band 2. Every pixel exact.
+     - "Requests that meet" and "Tri-tone masks" of the interface
+       description, R39, R41
    * - ``reset_link_between``
      - A link reset of 0.2 to 3 us after the last line of band 0 and at
        least 2 us before the wide sync of band 1. Bands 1 and 2 exact,
@@ -365,6 +375,70 @@ Tests
        and bands 1 and 2 are exact.
      - "BAND_BEGIN while no half is free and no band can start" in
        ``doc/interface.rst``, design review R30
+   * - ``tritone_bands``
+     - Three tri-tone bands at a line period of 5,200 clocks, with ``t_1``
+       drawn from the seed. Each part of ``t_1`` takes an end of its range
+       one time in four, so that ``d_1`` saturates for some seeds. About
+       half the figures of every kind are in layer 1. Each layer has
+       figures across both stripe edges, across bin column and row edges
+       with every pair of side types, across a bin corner and both band
+       edges, and figures that share a side with one of their own layer and
+       with one of the other. Bin (0, 0) of band 1 holds exactly 128
+       pieces, 65 of layer 1 and 63 of layer 0. Band 2 loads while band 0
+       renders, and some read of bin fetch must have waited behind a write
+       of the binner. Comparator and host pauses as in ``stalls``. Every
+       pixel exact, no malformed record, no fault.
+     - "Layers" of the render core specification, "Tri-tone masks" of the
+       specification
+   * - ``tritone_disabled``
+     - Two bands of the same kind with tri-tone off and ``t_1`` unlike
+       ``t_bg``. Every layer-1 record is malformed (the testbench's count,
+       the model's and FIG_MALFORMED agree), and every pixel is that of
+       layer 0 alone.
+     - "Figure record", R39
+   * - ``tritone_malformed``
+     - With tri-tone on, a band with every malformed rule, records whose
+       coordinates are out of order (``y1 < y0``, ``xl > xr``, crossing
+       sides) and every degenerate case, in layer 0 and again in layer 1,
+       a layer-1 figure far outside the stripe and degenerate ones at the
+       coordinate limits, all shuffled among good figures of both layers
+       and sent in messages of nine records. FIG_MALFORMED and
+       FIG_DEGENERATE exact, pixels of both bands exact, no fault.
+     - "Figure record", acceptance of the tri-tone upgrade
+   * - ``tritone_fault_between``
+     - Band 0 holds the gap patch (below) in bin row 2. PAUSE_LIMIT is cut
+       to four link clocks, and a pause starts as soon as the render core
+       has closed a layer-1 unit there. The layer unit check must report
+       that the abort found a group between the two layer units of a
+       pixel, or the test fails. Band 0 exact up to the fault and faulted
+       after it, PAUSE_TIMEOUTS +1, band 1 (with bin (0, 0) full of both
+       layers) exact.
+     - R36
+   * - ``tritone_reset_sram``
+     - As ``tritone_fault_between``, with an SRAM-domain reset of 0.2 to 3
+       us instead of the pause. The abort must land between the layer units
+       of a pixel, rows 0 and 1 of band 0 exact and the rest faulted, and
+       band 1, sent after the reset, exact.
+     - R36, "Resets" of the SRAM controller specification
+   * - ``tritone_reset_core``
+     - A core reset of 0.2 to 3 us while the render core is between the
+       layer units of a pixel in the gap patch, band 1 ready behind band 0.
+       The host holds a REG_WRITE of LINE_WATCHDOG and PAUSE_LIMIT and a
+       REG_READ during the reset and starts the write in the first RXC
+       cycle after the release. Both are carried out, CONTROL reads 0, and
+       after a new load band 2 is exact with tri-tone on.
+     - "Resets" of the interface description
+   * - ``tritone_toggle``
+     - A binary band, a tri-tone band and a binary band, with CONTROL bit 1
+       written between them while both halves are free. The binary bands
+       carry layer-1 records, which are counted as malformed. Every band
+       exact, no refusal.
+     - "Tri-tone masks" of the interface description
+   * - ``tritone_version``
+     - VERSION read before the load that sets tri-tone. Anything but 2
+       fails the test at once, as the host must then send no tri-tone band.
+       A tri-tone band follows and is exact.
+     - R37
    * - ``worst_density``
      - Worst-density bands back to back at the real line period of 10,240
        clocks (6 Mpx/s). By default contacts, abutting squares and abutting
@@ -373,9 +447,14 @@ Tests
        against the bin grid. The long set runs it for the separate
        45-degree figures (``dots45``, ``dots45n``) and for the
        parallelograms 1 q short of abutting (``slant45-gap``,
-       ``slant45n-gap``). Every pixel exact, no underrun, no overflow, no
-       band fault. Not in CI.
-     - R4, R7, R11
+       ``slant45n-gap``). ``--tritone`` sets CONTROL bit 1 for the tri-tone
+       patterns of the model, and the long set runs ``slant45n-gap-tt-fig``,
+       ``slant45n-gap-tt-line``, ``slant45n-gap-tt-bin``,
+       ``tt-contacts-pads``, ``tt-lines-pads`` and ``dots45-tt-fig``. Every
+       pixel exact, no underrun, no overflow, no band fault and no
+       malformed record, so a tri-tone pattern without ``--tritone`` fails.
+       Not in CI.
+     - R4, R7, R11, "Rates and margins" of the specification
 
 The memory rule of the render core (each memory sees at most one address
 from the lanes of a group in a cycle) is covered by ``MEMORY_CONFLICTS``
@@ -383,6 +462,50 @@ staying zero and by the RTL's assertion in every test. The device's own
 fallback to the golden image cannot be simulated; the flash tests show only
 that the golden image and the jump record never change and that PROGRAMN is
 never driven for an image that fails its check.
+
+Faults between layer units
+--------------------------
+
+An abort must close the pixel unit, never only its layer unit (R36). The
+dangerous moment is short: the scheduler has sent the last token of a
+pixel's layer-1 unit and not yet the first token of its layer-0 unit. The
+three tests that aim at it therefore build that moment and wait for it
+instead of hoping that a fault finds it.
+
+The gap patch (``stim::add_layer_gap``) covers bin row 2, columns 40 to 55.
+A strip of abutting layer-0 slivers lies 930 to 958 q above the bottom of
+the row, inside the region of each of its bins but just above the window
+of the row's top line, which ends at 928 q. Layer-1 contacts on a 4 px pitch
+near the bottom of the row are kept by every pixel unit. Each bin there
+holds about 110 layer-0 and 6 layer-1 pieces, so every pixel unit sends a
+short layer-1 unit and then scans about 55 words before it sends an empty
+layer-0 unit. Nothing else of the band comes near the patch.
+
+The test waits until the render core closes a layer-1 unit in the patch, in
+a group whose previous layer-0 unit came at least 300 ns after its layer-1
+unit. That second condition matters. The light bins before the patch fill
+the unit queues, and until the combiner has caught up the render core takes
+both layer units of a pixel in one burst, so the scheduler's gap does not
+show at its inputs. The fault is raised at once. An SRAM reset reaches the
+scheduler about 3 cycles later and a pause timeout, with PAUSE_LIMIT at four
+link clocks, about 25 cycles later, both well inside the gap. The layer
+unit check reports where the abort found each group, and
+``tritone_fault_between`` and ``tritone_reset_sram`` fail unless at least
+one group had closed a layer-1 unit and not yet its layer-0 unit.
+
+``make -C tb/top abort-mutant`` (``tb/top/abort_mutant.py``) shows that
+``tritone_fault_between`` catches a scheduler that gets this wrong. It
+copies ``rtl/`` into the build folder and applies the named edit
+``abort_closes_layer_unit_only`` to the copy of ``group_sched.sv``: after
+an abort, only an open layer unit gets its empty last token, and the empty
+layer-0 unit owed after a layer-1 unit is never sent. The script stops with
+an error when either changed line does not occur exactly once. It builds
+the testbench from the copy (``RTL_DIR``) and runs ``tritone_fault_between``
+with its options from ``tests.list``. It passes only when the abort landed
+between the layer units and the run failed in one of the two ways of R36:
+the render core's layer assertion or a wrong pixel in the next band, or
+lines of the next band faulted because the core waits for a partner that
+never comes. It takes about three minutes.
 
 Model checks of the render core
 -------------------------------
@@ -476,6 +599,7 @@ Running
    make -C tb/top coverage     # line coverage of rtl/ over the CI set
    make -C tb/top netlist      # smoke and id on the synthesized netlist
    make -C tb/top reset4       # four-state reset run in Icarus
+   make -C tb/top abort-mutant # the scheduler's abort mutant, which tritone_fault_between must catch
    build/tb/rtl/d2db_tb --test smoke --seed 5 -v
 
 ``make ci``, the test command of the README, and ``make release`` run
@@ -497,7 +621,7 @@ minutes: running the stages side by side was enough (``runs/tb``), and
 
 The runner prints one line per test and ends with ``N passed, N failed``.
 Logs are in ``build/tb/logs``. ``BUILD`` and ``MODEL_BUILD`` move the build
-folders, ``JOBS`` sets the number of tests run at once (15) and ``VJOBS``
+folders, ``RTL_DIR`` builds the testbench from another copy of the RTL, ``JOBS`` sets the number of tests run at once (15) and ``VJOBS``
 the compile jobs of the Verilator build (8). ``tb/top/tests.list`` names
 every run with its sets (``ci``, ``long``, ``netlist``), its wall-clock
 limit and its options.

@@ -108,11 +108,48 @@ def check(image, layout):
     return errors
 
 
+def check_bitstream(bits, length, crc):
+    """Every way a bitstream differs from a recorded length and CRC-32."""
+    errors = list(fi.bitstream_problems(bits, 0, len(bits)))
+    if len(bits) != length:
+        errors.append(f"length is {len(bits):,} bytes, the record says {length:,}")
+    if fi.crc32(bits) != crc:
+        errors.append(f"CRC-32 is 0x{fi.crc32(bits):08x}, the record says 0x{crc:08x}")
+    return errors
+
+
+def main_bitstream(args):
+    try:
+        with open(args.bitstream, "rb") as f:
+            bits = f.read()
+    except OSError as error:
+        print(f"check_flash_image: FAIL: {error}")
+        return 1
+    errors = check_bitstream(bits, args.length, args.crc)
+    print(f"check_flash_image: {args.bitstream}: {len(bits):,} bytes, CRC-32 0x{fi.crc32(bits):08x}; "
+          f"record {args.length:,} bytes, CRC-32 0x{args.crc:08x}")
+    for error in errors:
+        print(f"check_flash_image: FAIL: {error}")
+    if errors:
+        return 1
+    print("check_flash_image: bitstream equals the record")
+    return 0
+
+
 def main(argv=None):
     p = argparse.ArgumentParser(description=__doc__)
-    p.add_argument("image")
+    p.add_argument("image", nargs="?")
     p.add_argument("--layout", help="layout file, default IMAGE with .layout")
+    p.add_argument("--bitstream", help="check one bitstream against --length and --crc instead of an image")
+    p.add_argument("--length", type=int, help="recorded length of the bitstream in bytes")
+    p.add_argument("--crc", type=lambda text: int(text, 0), help="recorded CRC-32 of the bitstream")
     args = p.parse_args(argv)
+    if args.bitstream:
+        if args.image or args.length is None or args.crc is None:
+            p.error("--bitstream takes --length and --crc and no image")
+        return main_bitstream(args)
+    if not args.image:
+        p.error("an image is needed unless --bitstream is given")
     layout_path = args.layout or os.path.splitext(args.image)[0] + ".layout"
     try:
         with open(args.image, "rb") as f:

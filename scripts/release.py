@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Run the stages of CI or of a release side by side and report every one."""
 import argparse
+import hashlib
 import os
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -65,6 +67,7 @@ def release_plan():
         Stage("model-build", "make -C model/cpp -j 4", cores=4, limit=1800),
         Stage("pins", "make pins", limit=600),
         Stage("synth", "make synth", limit=3600),
+        Stage("golden", "make golden", limit=2 * 3600),
         Stage("netlist", "make -C tb/top netlist JOBS=4", ["model-build"], cores=4, limit=3 * 3600),
         Stage("tb-build", "make -C tb/top build VJOBS=4", ["model-build"], cores=4, limit=3600),
     ]
@@ -74,7 +77,8 @@ def release_plan():
         stages.append(Stage(f"timing-{seed}", f"make pnr SEED={seed}", [f"route-{seed}"], limit=1800))
     stages += [
         Stage("bit", "make bit", [f"route-{committed_seed()}"], limit=1800),
-        Stage("flash-image", "make flash-image", ["bit"], limit=600),
+        # make expands the quoted name, so the golden image follows BUILD
+        Stage("flash-image", "make flash-image GOLDEN_BIT='$(GOLDEN_IMAGE)'", ["bit", "golden"], limit=600),
         Stage("tb-long", "make -C tb/top long JOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
         Stage("coverage", "make -C tb/top coverage JOBS=4 VJOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
         Stage("reset4", "make -C tb/top reset4", limit=3600),
@@ -87,6 +91,46 @@ def release_plan():
 
 
 PLANS = {"ci": ci_plan, "release": release_plan}
+
+TOOLS = [
+    ("yosys", ["yosys", "-V"]),
+    ("nextpnr-ecp5", ["nextpnr-ecp5", "--version"]),
+    ("ecppack", ["ecppack", "--version"]),
+    ("verilator", ["verilator", "--version"]),
+    ("iverilog", ["iverilog", "-V"]),
+]
+
+
+def trellis_database():
+    """The Trellis database ecppack reads, with its commit or, failing that, a digest of its ECP5 files."""
+    ecppack = shutil.which("ecppack")
+    if not ecppack:
+        return None
+    folder = Path(ecppack).resolve().parent.parent / "share" / "trellis" / "database"
+    if not (folder / "ECP5").is_dir():
+        return None
+    commit = subprocess.run(["git", "-C", str(folder), "rev-parse", "HEAD"], capture_output=True, text=True)
+    if (folder / ".git").exists() and commit.returncode == 0:
+        return f"{folder} commit {commit.stdout.strip()}"
+    digest = hashlib.sha256()
+    for path in sorted((folder / "ECP5").rglob("*")):
+        if path.is_file():
+            digest.update(str(path.relative_to(folder)).encode())
+            digest.update(path.read_bytes())
+    return f"{folder} (no git metadata) ECP5 content sha256 {digest.hexdigest()[:16]}"
+
+
+def tool_versions():
+    rows = []
+    for name, command in TOOLS:
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+            text = (result.stdout + result.stderr).strip().splitlines()
+            rows.append((name, text[0].strip() if result.returncode == 0 and text else "no version"))
+        except (OSError, subprocess.TimeoutExpired):
+            rows.append((name, "not found"))
+    rows.append(("trellis database", trellis_database() or "not found"))
+    return rows
 ENDINGS = {"fail": "failed", "timed out": "timed out", "stopped": "was stopped", "not run": "did not run"}
 
 
@@ -126,6 +170,7 @@ class Runner:
         self.start = time.time()
         self.env = child_environment()
         self.stopping = False
+        self.tools = tool_versions() if plan == "release" else []
 
     def clock(self):
         return "[%5d s]" % (time.time() - self.start)
@@ -247,6 +292,10 @@ class Runner:
             handle.write("\t".join(header) + "\n")
             for row in rows:
                 handle.write("\t".join(cell.replace("\t", " ") for cell in row) + "\n")
+            if self.tools:
+                handle.write("\ntool\tversion\n")
+                for name, version in self.tools:
+                    handle.write(f"{name}\t{version}\n")
 
         shown = [[r[0], r[1], r[3], r[4], r[5], r[6], r[7]] for r in rows]
         titles = ["stage", "result", "start s", "time s", "exit", "log", "note"]
@@ -255,6 +304,10 @@ class Runner:
         print("  ".join(t.ljust(w) for t, w in zip(titles, widths + [0])).rstrip())
         for row in shown:
             print("  ".join(str(c).ljust(w) for c, w in zip(row, widths + [0])).rstrip())
+        if self.tools:
+            print()
+            for name, version in self.tools:
+                print(f"{name.ljust(18)}{version}")
         passed = sum(1 for s in self.stages if s.result == "pass")
         missing = sum(1 for s in self.stages if s.result == "not run")
         print(f"{self.plan} took {time.time() - self.start:.0f} s, summary in {shown_path(summary)}")
@@ -266,7 +319,7 @@ class Runner:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("plan", choices=sorted(PLANS))
+    parser.add_argument("plan", choices=sorted(PLANS) + ["tools"], help="a plan, or tools to list the tool versions")
     parser.add_argument("--out", help="folder for the logs and summary.tsv (build/PLAN)")
     parser.add_argument("--cores", type=int, default=15)
     parser.add_argument("--print-logs", action="store_true", help="print each stage's log when it ends")
@@ -278,6 +331,12 @@ def main():
                         help="stop a stage after SECONDS instead of its own limit")
     parser.add_argument("--poll", type=float, default=1.0, help=argparse.SUPPRESS)
     args = parser.parse_args()
+
+    if args.plan == "tools":
+        rows = tool_versions()
+        for name, version in rows:
+            print(f"{name}\t{version}")
+        return 1 if any(version in ("not found", "no version") for _, version in rows) else 0
 
     stages = PLANS[args.plan]()
     names = {s.name for s in stages}

@@ -250,6 +250,28 @@ def arrivals(path):
     return found
 
 
+def reset_paths(path):
+    """Routed arrivals at flop resets from another clock, as flow/route_delays.py writes them."""
+    if not path.exists():
+        raise PlanError(f"no {path} (the route stage writes it with --post-route flow/route_delays.py)")
+    report = json.loads(path.read_text())
+    if report.get("error"):
+        raise PlanError(f"{path}: the post-route script failed: {report['error'].strip().splitlines()[-1]}")
+    found = []
+    for entry in report["paths"]:
+        found.append({"launch": clock_name(entry["source_clock"]) if entry["source_clock"] else None,
+                      "capture": clock_name(entry["sink_clock"]) if entry["sink_clock"] else None,
+                      "source": entry["source"], "sink": entry["sink"], "delay": entry["delay"],
+                      "unsupported": entry["unsupported"]})
+    if not found:
+        raise PlanError(f"{path} lists no reset path")
+    return found
+
+
+def below(instance, cell):
+    return f".{instance}." in f".{cell}"
+
+
 def edge(text):
     clock, which = text.rsplit(" ", 1)
     return ("posedge " if which == "rise" else "negedge ") + clock
@@ -294,6 +316,17 @@ def main():
         print(f"missing   {error}")
         fail("detailed report")
         ends = None
+
+    # The detailed report files every arrival on a net under one launch
+    # clock, so a reset request that shares a LUT with the destination's own
+    # reset is filed under the wrong clock pair. Reset rows are measured from
+    # the routed nets instead.
+    try:
+        resets = reset_paths(folder / "reset_delays.json")
+    except (PlanError, OSError, ValueError, KeyError) as error:
+        print(f"missing   {error}")
+        fail("reset delays")
+        resets = None
 
     for line in log["unparsed"]:
         print(f"unparsed  {line}")
@@ -405,6 +438,27 @@ def main():
             attributed[id(max(candidates, key=lambda c: len(c["instance"])))].append(e)
         else:
             loose[pair].append(e)
+    measured = defaultdict(list)
+    loose_resets = defaultdict(list)
+    unbounded_resets = 0
+    for r in resets or []:
+        if r["unsupported"]:
+            print(f"reset     {r['source']} -> {r['sink']}: a {r['unsupported']} on the way, not measured")
+            fail(r["sink"])
+            continue
+        if r["launch"] is None:
+            unbounded_resets += 1
+            continue
+        pair = (r["launch"], r["capture"])
+        if pair[0] == pair[1]:
+            continue
+        candidates = [c for c in rows.get(pair, []) if c["kind"] == "reset" and c["bound"] is not None
+                      and below(c["instance"], r["sink"])]
+        if candidates:
+            measured[id(max(candidates, key=lambda c: len(c["instance"])))].append(r)
+        else:
+            loose_resets[pair].append(r)
+
     for c in crossings:
         name = f"{c['from']} -> {c['to']}"
         head = f"crossing  {name:24s} {c['instance'][:36]:36s} {c['kind']:12s}"
@@ -412,6 +466,20 @@ def main():
             print(f"{head} not bounded ({'pin' if c['from'] == 'pin' else c['kind']})")
             continue
         hits = attributed.get(id(c), [])
+        if c["kind"] == "reset":
+            routed = measured.get(id(c), [])
+            if not routed:
+                print(f"{head} no routed reset path  bound {c['bound']:5.2f}  FAIL")
+                fail(name)
+                continue
+            worst = max(routed, key=lambda r: r["delay"])
+            delay = worst["delay"]
+            verdict = "ok" if delay < c["bound"] else "OVER"
+            print(f"{head} {delay:5.2f} ns  bound {c['bound']:5.2f}  {verdict}  ({len(routed)} routed resets, "
+                  f"worst {worst['source']} -> {worst['sink']})")
+            if verdict != "ok":
+                fail(name)
+            continue
         if ends is None:
             worst_path = log["delay"].get((f"posedge {c['from']}", f"posedge {c['to']}"))
             text = f"{worst_path:5.2f} ns worst of the pair" if worst_path is not None else "no path in the log"
@@ -432,6 +500,22 @@ def main():
         print(f"{head} {delay:5.2f} ns  bound {c['bound']:5.2f}  {verdict}  ({len(hits)} ends)")
         if verdict != "ok":
             fail(name)
+    for pair, routed in sorted(loose_resets.items()):
+        bounded = [c["bound"] for c in rows.get(pair, []) if c["bound"] is not None]
+        worst = max(routed, key=lambda r: r["delay"])
+        if not bounded:
+            print(f"reset     {pair[0]} -> {pair[1]}: {len(routed)} routed resets, no row in the plan "
+                  f"(for example {worst['sink']})")
+            fail(pair)
+            continue
+        verdict = "ok" if worst["delay"] < min(bounded) else "OVER"
+        print(f"reset     {pair[0] + ' -> ' + pair[1]:24s} {len(routed)} routed resets matching no row "
+              f"{worst['delay']:5.2f} ns  bound {min(bounded):5.2f}  {verdict}  ({worst['sink']})")
+        if verdict != "ok":
+            fail(pair)
+    if resets is not None:
+        print(f"reset     {unbounded_resets} flop resets from pins or PLL locks, not bounded")
+
     for pair, hits in sorted(loose.items()):
         bounded = [c["bound"] for c in rows.get(pair, []) if c["bound"] is not None]
         delay = max(e["max"] for e in hits)

@@ -459,3 +459,98 @@ figure well: on 0ea0ac8, seed 1 placed at 116.1 MHz and routed at
 Each starts at a register with a large fanout and has several LUT levels
 or a 32-bit carry chain behind it, and most of the delay is routing within
 a part's region or the lookup. Hold was not checked out of context.
+
+Tri-tone upgrade
+----------------
+
+The tri-tone render core (layer units in the lanes, layer-1 entries in the
+unit queues, two more combiner multipliers, the request naming its queue
+entry) was run with ``flow/ooc/render/ooc.sh`` on seeds 1 to 3 side by side,
+on the working tree on top of 2b0edf2 with yosys 0.69+post and nextpnr-ecp5
+0.11.1. To tell the change from the tools, we ran the same script on a
+worktree of ca8d14a, whose render RTL is that of 4f7f935. It gives the
+figures of the last section to the hundredth, so the tools have not moved.
+
+.. code-block:: text
+
+   BUILD=<folder> flow/ooc/render/ooc.sh 1 2 3          # in each tree
+
+The floorplan script of the tree pins only the five combiner multipliers of
+release 1.2 by name, so the two layer-1 multipliers (``u_mult_re1`` and
+``u_mult_im1``) were left to the placer. A third run placed the same netlist
+with a copy of the script that pins all seven side by side in row 10
+(background, re, im, re1, im1, square, weight). That copy is not in the
+repository.
+
+===========================  =====================  =====================  ==========
+netlist                      placed, MHz            routed, MHz            router2
+===========================  =====================  =====================  ==========
+ca8d14a (RTL of 4f7f935)     144.1, 155.2, 144.1    151.8, 155.9, 158.4    107-118 s
+tri-tone, five pinned        145.4, 167.7, 146.8    165.7, 166.6, 166.2    253-280 s
+tri-tone, seven pinned       163.1, 164.7, 163.1    155.3, 159.2, 168.2    not kept
+===========================  =====================  =====================  ==========
+
+Every seed meets 150 MHz in both tri-tone runs, and no seed loses against
+ca8d14a. The critical paths are in logic that the upgrade did not touch:
+
+.. code-block:: text
+
+   five pinned, seed 1   differ_low -> conflict OR tree -> memory_conflict   6.03 ns, 4.74 routing
+   five pinned, seed 2   write_iw_1 -> table write row -> write_row_2        6.00 ns, 3.70 routing
+   five pinned, seed 3   differ_low -> conflict OR tree -> memory_conflict   6.02 ns, 4.54 routing
+   seven pinned, seed 1  DP16KD DOA -> word select point[1]                  6.44 ns, 5.34 routing
+   seven pinned, seed 2  DP16KD DOA -> word select point[1]                  6.28 ns, 5.18 routing
+   seven pinned, seed 3  write_iw_1 -> table write row -> write_row_2        5.95 ns, 3.59 routing
+
+The paths of 4f7f935 (``h d``, the accumulator start, the lookup's u
+weight) are off the top, but their logic is unchanged, so we read the gain
+as placement and not as a property of the new RTL. The new registers arrive
+well inside the period on the routed five-pinned seeds: the combiner's
+layer-1 term (``term1_5``) at 5.40 to 5.54 ns against 5.46 to 5.56 ns for
+the layer-0 term beside it, the unit queues' head registers at 2.5 ns at
+most, ``vx_ready`` and the credits at 4.30 to 4.72 ns (4.95 to 5.39 ns on
+ca8d14a) and the idle counters at 4.99 to 5.75 ns (3.94 to 4.68 ns on
+ca8d14a). The idle counter is the one path that got longer. It takes one
+more input, the layer of the closing token, in the LUT that forms the
+pixel closing, and its margin at 150 MHz is 0.9 ns.
+
+Pinning the two new multipliers did not help: seeds 1 and 2 route lower,
+on a block RAM read that lies far from the point registers, and seed 3
+higher. Both spreads lie within the seed spread seen on release 1.2.
+
+Growth
+~~~~~~
+
+Each module was synthesized alone on both trees with the chip's options:
+
+.. code-block:: text
+
+   yosys -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
+             read_slang rtl/common/d2db_pkg.sv rtl/common/reset_leaf.sv rtl/top/ecp5_cells.sv
+                        rtl/render/*.sv --top TOP [-G LANES=4 | -G LANES=2]
+             hierarchy -check -top TOP; synth_ecp5 -abc9 -nowidelut -top TOP; stat"
+
+===========  ===================  ==============  ==========  ================  ==========  ==========
+module       LUT4                 CCU2C           DPR16X4     flip-flops        DP16KD      MULT18X18D
+===========  ===================  ==============  ==========  ================  ==========  ==========
+quad lanes   13,724 -> 13,586     4,441 -> 4,441  160 -> 160  19,193 -> 19,150  0 -> 0      64 -> 64
+pair lanes   6,709 -> 6,648       2,248 -> 2,248  80 -> 80    9,813 -> 9,786    0 -> 0      32 -> 32
+combiner     754 -> 914           198 -> 275      24 -> 24    950 -> 1,164      0 -> 0      5 -> 7
+limited sum  21,187 -> 21,148     6,887 -> 6,964  264 -> 264  29,956 -> 30,100  0 -> 0      101 -> 103
+growth       -0.2%                +1.1%           0.0%        +0.5%             none        +2.0%
+unit queue   7 -> 6               8 -> 11         4 -> 5      14 -> 32          0 -> 0      0 -> 0
+render core  21,864 -> 21,811     6,942 -> 7,025  272 -> 274  36,984 -> 37,176  128 -> 128  101 -> 103
+===========  ===================  ==============  ==========  ================  ==========  ==========
+
+Lanes and combiner, the blocks that may grow by a tenth, grow by at most
+2.0% in any count, the two multipliers. The lanes shrink a little, because
+their parts lose the read pointer, the pop and the layer bit of the
+accumulator control. The unit queue gains a distributed RAM for the layer
+bit and 18 flip-flops for its registered head.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+Hold was not checked out of context. The core was not placed and routed
+in the chip. The seven-pinned floorplan is a copy outside the repository,
+and its placement figures were not run for more seeds.

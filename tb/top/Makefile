@@ -12,8 +12,10 @@ MODEL_BUILD ?= $(ROOT)/build/model
 MODEL_LIB := $(MODEL_BUILD)/libd2db_model.a
 MODEL_INC := $(ROOT)/model/cpp/include
 
-RTL_PKGS  := $(ROOT)/rtl/common/d2db_pkg.sv $(filter-out $(ROOT)/rtl/common/d2db_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv)))
-RTL_SRC   := $(RTL_PKGS) $(filter-out $(RTL_PKGS) $(ROOT)/rtl/top/d2db_top.sv $(ROOT)/rtl/top/ecp5_cells.sv,$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))
+# RTL_DIR builds the testbench from another copy of the RTL
+RTL_DIR   ?= $(ROOT)/rtl
+RTL_PKGS  := $(RTL_DIR)/common/d2db_pkg.sv $(filter-out $(RTL_DIR)/common/d2db_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*/*_pkg.sv)))
+RTL_SRC   := $(RTL_PKGS) $(filter-out $(RTL_PKGS) $(RTL_DIR)/top/d2db_top.sv $(RTL_DIR)/top/ecp5_cells.sv,$(sort $(wildcard $(RTL_DIR)/*/*.sv)))
 PRIMS     := $(ROOT)/tb/prims/ecp5_prims.sv
 
 TB_MODELS := $(HERE)/host.cpp $(HERE)/sram.cpp $(HERE)/link.cpp $(HERE)/flash.cpp $(HERE)/mdio.cpp $(HERE)/stimulus.cpp
@@ -32,7 +34,7 @@ SIM_COV   := $(BUILD)/cov/d2db_tb
 SIM_NET   := $(BUILD)/netlist/d2db_tb
 SELFTEST  := $(BUILD)/selftest/d2db_tb_selftest
 
-.PHONY: all build binaries selftest ci long coverage netlist reset4 clean
+.PHONY: all build binaries selftest ci long coverage netlist reset4 abort-mutant clean
 
 all: build selftest
 
@@ -60,6 +62,10 @@ ci: $(SIM) $(SELFTEST)
 long: $(SIM) $(SELFTEST)
 	$(PYTHON) $(HERE)/run_tests.py --set long --jobs $(JOBS) --sim $(SIM) --selftest $(SELFTEST) --logs $(BUILD)/logs
 
+# the scheduler's abort made to close only the layer unit; tritone_fault_between must fail on it
+abort-mutant: $(MODEL_LIB)
+	$(PYTHON) $(HERE)/abort_mutant.py --out $(BUILD)/abort_mutant --model-build $(MODEL_BUILD) --jobs $(VJOBS)
+
 # line coverage of the RTL over the CI set
 $(SIM_COV): $(RTL_SRC) $(PRIMS) $(HERE)/checks.sv $(TB_SRC) $(TB_HDR) $(MODEL_LIB)
 	@mkdir -p $(BUILD)/cov
@@ -75,10 +81,10 @@ coverage: $(SIM_COV) $(SELFTEST)
 # smoke test on the synthesized netlist
 # The cells that the RTL instantiates with parameters are declared for
 # synthesis in ecp5_cells.sv, as in the chip's synthesis.
-$(BUILD)/netlist/d2db_chip_netlist.v: $(RTL_SRC) $(ROOT)/rtl/top/ecp5_cells.sv $(HERE)/netlist.ys
+$(BUILD)/netlist/d2db_chip_netlist.v: $(RTL_SRC) $(RTL_DIR)/top/ecp5_cells.sv $(HERE)/netlist.ys
 	@mkdir -p $(BUILD)/netlist
 	cd $(ROOT) && yosys -q -l $(BUILD)/netlist/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-	  read_slang $(RTL_SRC) $(ROOT)/rtl/top/ecp5_cells.sv --top d2db_chip; \
+	  read_slang $(RTL_SRC) $(RTL_DIR)/top/ecp5_cells.sv --top d2db_chip; \
 	  script $(HERE)/netlist.ys; write_verilog -noattr $@" > /dev/null
 
 YOSYS_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5

@@ -13,6 +13,78 @@
 #include "verilated_vcd_c.h"
 #endif
 
+namespace {
+LayerNotes* active_notes = nullptr;
+}
+
+// called by the layer unit check of checks.sv
+extern "C" void tb_layer_note(int group, int what, int place, int tokens) {
+  if (active_notes) active_notes->note(group, what, place, tokens);
+}
+
+void LayerNotes::note(int group, int what, int place, int tokens) {
+  static const char* const group_names[2] = {"quad", "pair"};
+  int px = place >> 6, line = place & 63;
+  if (what == LAYER0 || what == LAYER1 || what == PARTNER)
+    DEBUG("layer units: the %s closed a layer-%d unit of (%d, %d), %d tokens", group_names[group],
+          what == LAYER1 ? 1 : 0, px, line, tokens);
+  switch (what) {
+    case RESET:
+      waiting[0] = waiting[1] = false;
+      break;
+    case LAYER0:
+      layer0_units++;
+      break;
+    case LAYER1:
+      layer1_units++;
+      waiting[group] = true;
+      last_group = group;
+      last_px = px;
+      last_line = line;
+      layer1_closed[group] = Log::get().now;
+      break;
+    case PARTNER:
+      partners++;
+      waiting[group] = false;
+      partner_wait[group] = Log::get().now - layer1_closed[group];
+      break;
+    case ABORT_BEFORE:
+      aborts_before++;
+      INFO("abort: the %s has closed the layer-1 unit of (%d, %d) and sent no layer-0 token", group_names[group], px,
+           line);
+      break;
+    case ABORT_INSIDE:
+      aborts_inside++;
+      INFO("abort: the %s has closed the layer-1 unit of (%d, %d) and is inside its layer-0 unit", group_names[group],
+           px, line);
+      break;
+    case ABORT_LAYER1:
+      aborts_layer1++;
+      INFO("abort: the %s is inside the layer-1 unit of (%d, %d), %d tokens", group_names[group], px, line, tokens);
+      break;
+    case ABORT_PLAIN:
+      aborts_plain++;
+      INFO("abort: the %s has no layer-1 unit waiting", group_names[group]);
+      break;
+    case READ_HELD:
+      held_runs++;
+      held_cycles += uint64_t(tokens);
+      break;
+  }
+}
+
+std::string LayerNotes::summary() const {
+  char text[320];
+  std::snprintf(text, sizeof text,
+                "layer units: %llu layer-1 units, %llu layer-0 partners, %llu layer-0 units alone; aborts found %llu "
+                "groups between the layer units (%llu before a layer-0 token), %llu inside a layer-1 unit, %llu with "
+                "none waiting; bin fetch's reads held behind writes in %llu runs, %llu cycles",
+                (unsigned long long)layer1_units, (unsigned long long)partners, (unsigned long long)layer0_units,
+                (unsigned long long)between(), (unsigned long long)aborts_before, (unsigned long long)aborts_layer1,
+                (unsigned long long)aborts_plain, (unsigned long long)held_runs, (unsigned long long)held_cycles);
+  return text;
+}
+
 Bench::Bench(const Options& o)
     : options(o), context(new VerilatedContext), sched(), cmp(sched), flash(o.seed * 31 + 5), rng(o.seed) {
   Log::get().verbose = o.verbose;
@@ -42,6 +114,7 @@ Bench::Bench(const Options& o)
   cmp.rng.reseed(o.seed * 7 + 2);
   cmp.line_period = o.line_period;
   wall_start_ = std::chrono::steady_clock::now();
+  active_notes = &layers;
   connect();
 }
 
@@ -56,6 +129,7 @@ Bench::~Bench() {
   if (!options.coverage_file.empty()) context->coveragep()->write(options.coverage_file.c_str());
 #endif
   dut->final();
+  if (active_notes == &layers) active_notes = nullptr;
 }
 
 void Bench::connect() {
@@ -507,6 +581,11 @@ bool Bench::finish() {
   if (v[0] != 0) ERROR("MEMORY_CONFLICTS is %u", v[0]);
   if (context->gotError()) ERROR("%d simulation assertions failed (%%Error lines above)", context->errorCount());
   if (v[1] != 0xD2DB0001u) ERROR("ID reads 0x%08x at the end", v[1]);
+  for (int g = 0; g < 2; g++)
+    if (layers.waiting[g])
+      ERROR("layer units: the %s has a layer-1 unit without its layer-0 unit at the end", g ? "pair" : "quad");
+  if (layers.layer1_units || layers.between() || layers.aborts_layer1 || layers.aborts_plain)
+    INFO("%s", layers.summary().c_str());
   if (cmp.crc_errors) ERROR("%llu link CRC errors", (unsigned long long)cmp.crc_errors);
   if (host.frames_bad) ERROR("%llu bad frames from the board", (unsigned long long)host.frames_bad);
   INFO("sram: %llu reads, %llu writes, %llu contentions", (unsigned long long)sram->reads,

@@ -47,6 +47,7 @@ struct Options {
   bool random_init = false;
   int directed = 0;  // case of the band specification for the directed test
   std::string patterns;  // worst-density patterns of the model, comma-separated
+  bool tritone = false;  // worst-density bands with CONTROL bit 1 set
   double settle_us = 1000;  // after the last queued frame, before the first line sync
   std::string vcd_file;  // builds with --trace only
   double vcd_from_us = 0, vcd_to_us = 1e9;
@@ -54,6 +55,30 @@ struct Options {
 };
 
 enum Domain { CORE, SRAM_DOMAIN, TX, RX, LINK };
+
+// What the layer unit check of checks.sv reports from the render core's
+// token inputs. The netlist build has no such check, so nothing arrives
+// there and a test that needs these counts fails.
+struct LayerNotes {
+  enum What {
+    RESET, LAYER0, LAYER1, PARTNER, ABORT_BEFORE, ABORT_INSIDE, ABORT_LAYER1, ABORT_PLAIN, READ_HELD,
+  };
+  uint64_t layer0_units = 0, layer1_units = 0, partners = 0, empty_partners = 0;
+  uint64_t aborts_before = 0, aborts_inside = 0, aborts_layer1 = 0, aborts_plain = 0;
+  uint64_t held_runs = 0, held_cycles = 0;
+  bool waiting[2] = {false, false};
+
+  // the newest layer-1 unit, and per group the time from the close of its
+  // last layer-1 unit to the close of the layer-0 unit after it
+  int last_group = -1;
+  int last_px = 0, last_line = 0;
+  Time layer1_closed[2] = {0, 0};
+  Time partner_wait[2] = {0, 0};
+
+  uint64_t between() const { return aborts_before + aborts_inside; }
+  void note(int group, int what, int place, int tokens);
+  std::string summary() const;
+};
 
 class Bench {
  public:
@@ -71,6 +96,7 @@ class Bench {
   Flash flash;
   MdioPhy phy;
   Rng rng;
+  LayerNotes layers;
   int g_core = 0, g_sram = 0, g_tx = 0, g_link = 0, g_rx = 0, g_cmp = 0;
   bool timed_out = false;
 

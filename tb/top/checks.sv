@@ -145,3 +145,124 @@ bind async_fifo fifo_address_check #(.ADDR(ADDR)) u_address_check (
   .rbin  (rbin),
   .raddr (raddr)
 );
+
+// Layer units at the render core's token inputs, as the scheduler must send
+// them: every token of a unit carries the unit's layer and place, a layer-1
+// unit keeps a vertex, and the next unit of its group is the layer-0 unit
+// of the same place. The testbench hears of every closed unit, of where
+// each abort found the groups and of bin fetch's reads held back by the
+// binner's writes, so that a test can show where its fault landed.
+module layer_unit_check
+  import d2db_pkg::*;
+(
+  input logic       clk,
+  input logic       rst_n,
+  input logic [1:0] vx_valid,
+  input logic [1:0] vx_ready,
+  input vertex_t    vx_data [2],
+  input logic       abort,
+  input logic       read_held
+);
+  import "DPI-C" function void tb_layer_note(input int group, input int what, input int place, input int tokens);
+
+  // what the testbench is told, as in bench.hpp
+  localparam int NOTE_RESET        = 0;
+  localparam int NOTE_LAYER0       = 1;  // a layer-0 unit of a pixel unit without layer 1
+  localparam int NOTE_LAYER1       = 2;  // a layer-1 unit closed
+  localparam int NOTE_PARTNER      = 3;  // the layer-0 unit after a layer-1 unit closed
+  localparam int NOTE_ABORT_BEFORE = 4;  // abort: layer-1 unit closed, no layer-0 token yet
+  localparam int NOTE_ABORT_INSIDE = 5;  // abort: layer-1 unit closed, layer-0 unit open
+  localparam int NOTE_ABORT_LAYER1 = 6;  // abort: layer-1 unit open
+  localparam int NOTE_ABORT_PLAIN  = 7;  // abort: no layer-1 unit waiting
+  localparam int NOTE_READ_HELD    = 8;  // a run of held reads ended, tokens = its cycles
+
+  logic [1:0]  open;
+  logic [1:0]  open_layer;
+  logic [1:0]  open_vertex;
+  logic [15:0] open_place [2];
+  int          open_tokens [2];
+  logic [1:0]  waiting;
+  logic [15:0] waiting_place [2];
+  logic        abort_q;
+  int          held_cycles;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      open        <= '0;
+      waiting     <= '0;
+      abort_q     <= 1'b0;
+      held_cycles <= 0;
+      tb_layer_note(-1, NOTE_RESET, 0, 0);
+    end else begin
+      abort_q <= abort;
+
+      // where the abort finds each group
+      if (abort && !abort_q)
+        for (int g = 0; g < 2; g++)
+          tb_layer_note(g, waiting[g] ? (open[g] ? NOTE_ABORT_INSIDE : NOTE_ABORT_BEFORE)
+                                      : (open[g] && open_layer[g] ? NOTE_ABORT_LAYER1 : NOTE_ABORT_PLAIN),
+                        int'(waiting[g] ? waiting_place[g] : open_place[g]), open_tokens[g]);
+
+      for (int g = 0; g < 2; g++)
+        if (vx_valid[g] && vx_ready[g]) begin
+          automatic vertex_t     token  = vx_data[g];
+          automatic logic [15:0] place  = {token.px, token.line};
+          automatic logic        first  = !open[g];
+          automatic int          tokens = first ? 1 : open_tokens[g] + 1;
+          automatic logic        vertex = !token.empty || (!first && open_vertex[g]);
+
+          if (token.empty && !token.last)
+            $error("layer units: group %0d, an empty token without last", g);
+          if (!first && token.layer != open_layer[g])
+            $error("layer units: group %0d, a unit of layer %0d carries a token of layer %0d",
+                   g, open_layer[g], token.layer);
+          if (!first && place != open_place[g])
+            $error("layer units: group %0d, a unit at (%0d, %0d) carries a token for (%0d, %0d)",
+                   g, open_place[g][15:6], open_place[g][5:0], token.px, token.line);
+          if (first && waiting[g] && token.layer)
+            $error("layer units: group %0d, a layer-1 unit follows the layer-1 unit at (%0d, %0d)",
+                   g, waiting_place[g][15:6], waiting_place[g][5:0]);
+          if (first && waiting[g] && place != waiting_place[g])
+            $error("layer units: group %0d, the layer-0 unit at (%0d, %0d) follows the layer-1 unit at (%0d, %0d)",
+                   g, token.px, token.line, waiting_place[g][15:6], waiting_place[g][5:0]);
+
+          if (first) begin
+            open_layer[g] <= token.layer;
+            open_place[g] <= place;
+          end
+          open_tokens[g] <= tokens;
+          open_vertex[g] <= vertex;
+          open[g]        <= !token.last;
+
+          if (token.last) begin
+            if (token.layer) begin
+              if (!vertex)
+                $error("layer units: group %0d, the layer-1 unit at (%0d, %0d) keeps no vertex",
+                       g, token.px, token.line);
+              waiting[g]       <= 1'b1;
+              waiting_place[g] <= place;
+              tb_layer_note(g, NOTE_LAYER1, int'(place), tokens);
+            end else begin
+              waiting[g] <= 1'b0;
+              tb_layer_note(g, waiting[g] ? NOTE_PARTNER : NOTE_LAYER0, int'(place), tokens);
+            end
+          end
+        end
+
+      if (read_held) held_cycles <= held_cycles + 1;
+      else if (held_cycles != 0) begin
+        tb_layer_note(-1, NOTE_READ_HELD, 0, held_cycles);
+        held_cycles <= 0;
+      end
+    end
+endmodule
+
+bind d2db_chip layer_unit_check u_layer_check (
+  .clk       (clk_core),
+  .rst_n     (core_leaf_n[LEAF_RENDER]),
+  .vx_valid  (vx_valid),
+  .vx_ready  (vx_ready),
+  .vx_data   (vx_data),
+  .abort     (sched_abort),
+  .read_held (rd_valid && !rd_ready && wr_valid)
+);

@@ -302,7 +302,8 @@ void Host::next_symbol() {
 }
 
 void Host::resync(uint16_t next) {
-  INFO("host: the board's last hfn went back from %u, queued frames renumbered from %u", newest.last_hfn, next);
+  INFO("host: the board's last hfn is %u after %u, queued frames renumbered from %u", uint16_t(next - 1),
+       newest.last_hfn, next);
   hfn_ = next;
   for (Frame& f : outbox_) {
     f.hfn = hfn_++;
@@ -447,8 +448,13 @@ void Host::frame_checks(const std::vector<uint8_t>& bytes) {
     }
     Status s;
     s.last_hfn = get16(body);
-    // a board that restarted its count after a reset: renumber what is queued
-    if (have_status && int16_t(uint16_t(get16(body) - newest.last_hfn)) < 0) resync(uint16_t(get16(body) + 1));
+    // A board that restarted its count after a reset: renumber what is
+    // queued. A frame sent across the reset with its old number can later
+    // show as newer than anything queued, which needs the same.
+    uint16_t head = outbox_.empty() ? hfn_ : outbox_.front().hfn;
+    if (have_status && (int16_t(uint16_t(get16(body) - newest.last_hfn)) < 0 ||
+                        int16_t(uint16_t(head - get16(body))) <= 0))
+      resync(uint16_t(get16(body) + 1));
     s.free = body[2];
     s.flags = body[3];
     s.expected_band = get16(body + 4);

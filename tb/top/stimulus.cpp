@@ -74,9 +74,9 @@ void add_rectangle(std::vector<Record>& out, int64_t x0, int64_t y0, int64_t x1,
 
 // One legal trapezoid with the given side types: width at y0 is chosen so the
 // sides never cross.
-static Record trapezoid(int64_t xl, int64_t y0, int64_t h, int al, int ar, int64_t extra) {
+static Record trapezoid(int64_t xl, int64_t y0, int64_t h, int al, int ar, int64_t extra, int layer = 0) {
   int64_t need = std::max<int64_t>(0, (slope(al) - slope(ar)) * h);
-  return record(xl, xl + need + extra, y0, y0 + h, al, ar, 0);
+  return record(xl, xl + need + extra, y0, y0 + h, al, ar, layer);
 }
 
 void add_kinds(std::vector<Record>& out, Rng& rng, int each) {
@@ -207,6 +207,79 @@ void add_bad(std::vector<Record>& out, Rng& rng, int& malformed, int& degenerate
     out.push_back(record(x, x, y, y + 4 * PX, NEG, POS));
     out.push_back(record(x + 6 * PX, x + 14 * PX, y, y + 4 * PX, POS, NEG));
   }
+}
+
+void add_edges(std::vector<Record>& out, Rng& rng, int layer) {
+  const int types[3] = {VERT, POS, NEG};
+  auto any_type = [&]() { return types[rng.range(0, 2)]; };
+  auto bin_edge = [&](int64_t bins) { return 8 * PX * rng.range(1, bins - 1) + rng.range(-PX, PX); };
+
+  // both stripe edges
+  out.push_back(trapezoid(-rng.range(PX, 10 * PX), rng.range(0, BAND_Q - 12 * PX), rng.range(PX, 10 * PX), any_type(),
+                          any_type(), rng.range(4 * PX, 14 * PX), layer));
+  out.push_back(trapezoid(STRIPE_Q - rng.range(2 * PX, 10 * PX), rng.range(0, BAND_Q - 12 * PX),
+                          rng.range(PX, 10 * PX), any_type(), any_type(), rng.range(4 * PX, 14 * PX), layer));
+
+  // every side type across a bin column edge, a bin row edge and a corner
+  for (int a = 0; a < 3; a++)
+    for (int b = 0; b < 3; b++) {
+      int64_t x = bin_edge(128), y = bin_edge(8);
+      int64_t h = rng.range(2 * PX, 9 * PX);
+      out.push_back(trapezoid(x - rng.range(PX, 5 * PX), y - h / 2, h, types[a], types[b], rng.range(2 * PX, 6 * PX),
+                              layer));
+    }
+  {
+    int64_t x = bin_edge(128), y = bin_edge(8);
+    out.push_back(record(x - rng.range(1, 3 * PX), x + rng.range(1, 3 * PX), y - rng.range(1, 3 * PX),
+                         y + rng.range(1, 3 * PX), VERT, VERT, layer));
+  }
+
+  // both band edges, and a pad taller than the band
+  out.push_back(trapezoid(rng.range(0, STRIPE_Q - 30 * PX), -rng.range(PX, 8 * PX), rng.range(3 * PX, 12 * PX),
+                          any_type(), any_type(), rng.range(PX, 10 * PX), layer));
+  out.push_back(trapezoid(rng.range(0, STRIPE_Q - 30 * PX), BAND_Q - rng.range(0, 5 * PX), rng.range(3 * PX, 12 * PX),
+                          any_type(), any_type(), rng.range(PX, 10 * PX), layer));
+  int64_t x = rng.range(0, 1000) * PX + rng.range(0, PX - 1);
+  out.push_back(record(x, x + rng.range(10, 20) * PX, -10 * PX, BAND_Q + 10 * PX, VERT, VERT, layer));
+}
+
+// Abutting figures share their corners. Within a layer the shared corners
+// cancel at load time; across layers they must not.
+void add_abutting(std::vector<Record>& out, Rng& rng) {
+  for (int n = 0; n < 6; n++) {
+    int64_t x = rng.range(10 * PX, STRIPE_Q - 40 * PX), y = rng.range(-4 * PX, BAND_Q - 8 * PX);
+    int64_t w = rng.range(PX, 6 * PX), h = rng.range(PX, 6 * PX);
+    int first = int(rng.range(0, 1)), second = n % 2 ? first : 1 - first;
+    out.push_back(record(x, x + w, y, y + h, VERT, VERT, first));
+    out.push_back(record(x + w, x + 2 * w, y, y + h, VERT, VERT, second));
+    out.push_back(record(x, x + w, y + h, y + 2 * h, VERT, VERT, 1 - second));
+
+    // a 45-degree side shared by a triangle and a parallelogram
+    int64_t s = rng.range(2 * PX, 6 * PX);
+    out.push_back(record(x + 20 * PX, x + 20 * PX, y, y + s, VERT, POS, first));
+    out.push_back(record(x + 20 * PX, x + 20 * PX + w, y, y + s, POS, POS, second));
+  }
+}
+
+void move_to_layer_one(std::vector<Record>& recs, Rng& rng, double share) {
+  for (Record& r : recs)
+    if (rng.chance(share)) r = with_bit(r, 84);
+}
+
+// A strip of abutting layer-0 slivers lies 930 to 958 q above the bottom of
+// the row, inside the region of every bin of the row but just above the
+// window of its top line (which ends at 928 q), so every pixel unit of the
+// row culls all of them after scanning them. Layer-1 contacts on a 4 px
+// pitch near the bottom of the row are kept by every unit. The slivers
+// also fill the regions of the two rows above, where they cancel to the
+// strip's ends.
+void add_layer_gap(std::vector<Record>& out, int row, int first, int last) {
+  const int64_t bin = 8 * PX, margin = 7 * PX + PX;
+  int64_t bottom = row * bin;
+  for (int64_t x = first * bin - margin; x < (last + 1) * bin + margin; x += 13)
+    out.push_back(record(x, x + 13, bottom + 930, bottom + 958, VERT, VERT, 0));
+  for (int64_t x = first * bin - margin + 96; x < (last + 1) * bin + margin; x += 4 * PX)
+    out.push_back(record(x, x + PX, bottom + 96, bottom + 160, VERT, VERT, 1));
 }
 
 void pack_word(const int32_t part[8], uint8_t out[18]) {

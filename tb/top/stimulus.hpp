@@ -37,6 +37,14 @@ void add_lines(std::vector<Record>& out, int64_t pitch_q, int64_t width_q, int64
 // malformed records of every rule and degenerate ones, counts returned
 void add_bad(std::vector<Record>& out, Rng& rng, int& malformed, int& degenerate);
 
+// tri-tone
+void add_edges(std::vector<Record>& out, Rng& rng, int layer);  // stripe, bin and band edges, every side type
+void add_abutting(std::vector<Record>& out, Rng& rng);          // pairs sharing a side, in one layer and across
+void move_to_layer_one(std::vector<Record>& recs, Rng& rng, double share);
+// bin row `row`, columns first..last: every pixel unit keeps layer-1 vertices
+// and a layer-0 unit that keeps nothing after a scan of over 100 pieces
+void add_layer_gap(std::vector<Record>& out, int row, int first, int last);
+
 // a table file image and settings; the saturated corner of every table equals D_k
 std::vector<uint8_t> synthetic_tables(uint64_t seed, const int32_t dc_re[4], const int32_t dc_im[4]);
 void pack_word(const int32_t part[8], uint8_t out[18]);

@@ -85,6 +85,31 @@ uint32_t sum_pieces(Bench& b, std::initializer_list<uint16_t> list) {
   return n;
 }
 
+// Tri-tone in the reference and in the CONTROL value that every load ends
+// with, and a layer-1 transmission drawn from the seed. A part is extreme
+// one time in four, so that d_1 = sat18(t_1 - t_bg) saturates in some runs.
+void use_tritone(Bench& b, Rng& r) {
+  auto part = [&]() -> int32_t {
+    if (r.chance(0.25)) return r.chance(0.5) ? 131071 : -131072;
+    return int32_t(r.range(-131072, 131071));
+  };
+  b.settings->tfig1_re = part();
+  b.settings->tfig1_im = part();
+  b.settings->control |= 2;
+  b.control |= 2;
+  for (auto& [address, value] : b.settings_writes) {
+    if (address == register_address("TFIG1_RE")) value = uint32_t(b.settings->tfig1_re);
+    if (address == register_address("TFIG1_IM")) value = uint32_t(b.settings->tfig1_im);
+  }
+  INFO("tri-tone, t_1 = (%d, %d), t_bg = (%d, %d)", b.settings->tfig1_re, b.settings->tfig1_im, b.settings->tbg_re,
+       b.settings->tbg_im);
+}
+
+void set_tritone(Bench& b, bool on) {
+  b.settings->control = on ? b.settings->control | 2 : b.settings->control & ~2u;
+  b.control = on ? b.control | 2 : b.control & ~2u;
+}
+
 // ---------------------------------------------------------------------------
 
 bool test_id(Bench& b) {
@@ -749,6 +774,7 @@ bool test_worst_density(Bench& b) {
       for (auto [x, y] : {std::pair<int, int>{0, 0}, {17, 43}, {96, 160}}) plan.push_back({pattern, x, y});
     }
   }
+  if (b.options.tritone) set_tritone(b, true);
   if (!start(b)) return false;
   std::map<int, uint32_t> base = b.counters();
   uint16_t count = uint16_t(plan.size());
@@ -774,7 +800,8 @@ bool test_worst_density(Bench& b) {
                             {BAND_FAULTS, 0},
                             {RX_OVERFLOWS, 0},
                             {UNDERRUNS, 0},
-                            {BIN_OVERFLOWS, 0}},
+                            {BIN_OVERFLOWS, 0},
+                            {FIG_MALFORMED, 0}},
                            "worst density") &&
          ok;
 }
@@ -792,15 +819,15 @@ bool wait_halves_free(Bench& b) {
   return false;
 }
 
-// A CONTROL write while a half renders must be refused with reason 1 and
-// leave CONTROL as it was. The host pads a message by repeating its last
+// A CONTROL write that changes bit 1 while a half is loading, ready or
+// rendering must be refused with reason 1 and leave CONTROL as it was. The host pads a message by repeating its last
 // entry, so CONTROL goes first and a PAUSE_LIMIT write fills the message;
 // that one must still be carried out.
 bool refused_control_write(Bench& b, uint32_t value, uint32_t before, uint32_t pause_limit) {
   bool ok = true;
   uint32_t status = b.read1(STATUS_REG);
-  if (((status >> 4) & 3) != 3 && ((status >> 6) & 3) != 3) {
-    ERROR("test sequence: no half renders (STATUS 0x%08x) before the CONTROL write", status);
+  if (((status >> 4) & 0xF) == 0) {
+    ERROR("test sequence: both halves free (STATUS 0x%08x) before the CONTROL write", status);
     ok = false;
   }
   size_t refusals = b.host.refusals.size();
@@ -825,17 +852,17 @@ bool refused_control_write(Bench& b, uint32_t value, uint32_t before, uint32_t p
     ERROR("PAUSE_LIMIT reads %u, the entries after a refused CONTROL write wrote %u", v[2], pause_limit);
     ok = false;
   }
-  if (((v[1] >> 4) & 3) != 3 && ((v[1] >> 6) & 3) != 3) {
-    ERROR("test sequence: no half renders (STATUS 0x%08x) after the refused write", v[1]);
+  if (((v[1] >> 4) & 0xF) == 0) {
+    ERROR("test sequence: both halves free (STATUS 0x%08x) after the refused write", v[1]);
     ok = false;
   }
   return ok;
 }
 
-// Tri-tone enable written while a band renders is refused like a table
-// write; written while band control is idle it takes effect. Layer-1
-// figures show which value the decoder uses: malformed while tri-tone is
-// off, stored while it is on.
+// The tri-tone mode written while band 0 loads with nothing rendering, and
+// while a band renders, is refused; written with both halves free it takes
+// effect. Layer-1 figures show which value the decoder uses: malformed
+// while tri-tone is off, rendered at t_1 while it is on.
 bool test_tritone_refused(Bench& b) {
   if (!start(b)) return false;
   std::map<int, uint32_t> base = b.counters();
@@ -855,12 +882,9 @@ bool test_tritone_refused(Bench& b) {
   b.render(0, with_layer1(140));
   b.render(1, with_layer1(141));
 
-  // This release keeps the layer-0 sums only, so layer-1 figures add
-  // nothing; the reference gets a layer-1 step of zero to match.
+  // band 2 renders with tri-tone on, layer 1 at its own transmission
   d2db::Settings off = *b.settings, on = *b.settings;
   on.control |= 2;
-  on.tfig1_re = on.tbg_re;
-  on.tfig1_im = on.tbg_im;
   *b.settings = on;
   b.render(2, with_layer1(142));
   *b.settings = off;
@@ -868,15 +892,24 @@ bool test_tritone_refused(Bench& b) {
     if (!model_clean(b, n)) return false;
   uint32_t malformed = b.bands[0].malformed + b.bands[1].malformed + b.bands[2].malformed;
 
+  // refused while band 0 loads, before its BAND_END
+  const std::vector<Record>& first = b.bands[0].records;
+  auto parts = chunks(first, 30);
+  b.host.band_begin(0);
+  b.host.figures(0, b.host.protocol.first_seq, parts[0]);
+  if (!b.drain(2000 * US)) return false;
+  bool ok = refused_control_write(b, b.control | 2, b.control & 3, 3003);
+  for (size_t i = 1; i < parts.size(); i++) b.host.figures(0, uint16_t(b.host.protocol.first_seq + i), parts[i]);
+  b.host.band_end(0, uint32_t(first.size()), records_crc(first), uint16_t(parts.size()));
+
   // refused while band 0 renders; band 1 is decoded afterwards, still off
-  b.host.send_band(0, b.bands[0].records);
   if (!settle(b)) return false;
   b.plan_band(0, Expect::good);
   b.plan_band(1, Expect::good);
   b.cmp.begin(b.cmp.start_delay);
   if (!b.run_until([&]() { return b.cmp.frames >= 2; }, 3 * line_time(b) + 500 * US, "the first lines of band 0"))
     return false;
-  bool ok = refused_control_write(b, b.control | 2, b.control & 3, 3001);
+  ok = refused_control_write(b, b.control | 2, b.control & 3, 3001) && ok;
 
   // a write that keeps bit 1 is carried out
   size_t refusals = b.host.refusals.size();
@@ -914,8 +947,8 @@ bool test_tritone_refused(Bench& b) {
   ok = b.run_link(link_timeout(b, 1)) && ok;
   ok = check_plan(b) && ok;
   return b.expect_counters(base,
-                           {{REFUSED_COUNT, 2},
-                            {CONTROL_REFUSED, 2},
+                           {{REFUSED_COUNT, 3},
+                            {CONTROL_REFUSED, 3},
                             {LOAD_FAILURES, 0},
                             {LOADS, 0},
                             {FIG_MALFORMED, malformed},
@@ -1053,6 +1086,520 @@ bool test_begin_held(Bench& b) {
                             {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures + b.bands[2].figures},
                             {REFUSED_COUNT, 0}},
                            "BAND_BEGIN held") &&
+         ok;
+}
+
+// ---------------------------------------------------------------------------
+// tri-tone bands
+
+// the reference of one band in the given mode, the settings left as they were
+Bench::Band& render_as(Bench& b, uint16_t number, const std::vector<Record>& recs, bool tritone) {
+  d2db::Settings saved = *b.settings;
+  b.settings->control = tritone ? saved.control | 2 : saved.control & ~2u;
+  Bench::Band& band = b.render(number, recs);
+  *b.settings = saved;
+  return band;
+}
+
+void shuffle(std::vector<Record>& recs, Rng& r) {
+  for (size_t i = recs.size() - 1; i > 0; i--) std::swap(recs[i], recs[size_t(r.range(0, int64_t(i)))]);
+}
+
+// Every kind of figure, about half of them in layer 1, both layers across
+// the stripe, bin and band edges, abutting figures in one layer and across
+// the two, all in random order.
+std::vector<Record> tritone_band(Bench& b, uint64_t salt, int random = 16) {
+  Rng r(b.options.seed * 1000 + salt);
+  std::vector<Record> recs;
+  stim::add_kinds(recs, r, 1);
+  stim::add_random(recs, r, random);
+  stim::move_to_layer_one(recs, r, 0.5);
+  stim::add_edges(recs, r, 0);
+  stim::add_edges(recs, r, 1);
+  stim::add_abutting(recs, r);
+  shuffle(recs, r);
+  return recs;
+}
+
+int layer_one_records(const std::vector<Record>& recs) {
+  int n = 0;
+  for (const Record& rec : recs) n += stim::bit_of(rec, 84);
+  return n;
+}
+
+// drop the figures that reach any bin of the box
+void clear_bins(std::vector<Record>& recs, int row_first, int row_last, int col_first, int col_last) {
+  std::vector<Record> kept;
+  for (const Record& rec : recs) {
+    d2db::Record m;
+    std::memcpy(m.bytes, rec.data(), 16);
+    int r0, r1, c0, c1;
+    bool reaches = d2db::bins_touched(d2db::decode_record(m), r0, r1, c0, c1) && r0 <= row_last &&
+                   r1 >= row_first && c0 <= col_last && c1 >= col_first;
+    if (!reaches) kept.push_back(rec);
+  }
+  recs = kept;
+}
+
+// Bin (0, 0) filled to its 128 pieces, 65 of layer 1 and 63 of layer 0, so
+// both layer regions of its bin buffer end in a half-used word. The small
+// figures sit left of and below the stripe corner, where no other bin's
+// region reaches.
+void fill_corner_bin(std::vector<Record>& recs) {
+  clear_bins(recs, 0, 0, 0, 0);
+  for (int k = 0; k < 128; k++) {
+    int layer = k % 2 == 0 || k == 127;
+    recs.push_back(stim::record(-6 * 64 + (k % 12) * 32, -6 * 64 + (k % 12) * 32 + 20, -6 * 64 + (k / 12) * 32,
+                                -6 * 64 + (k / 12) * 32 + 20, stim::VERT, stim::VERT, layer));
+  }
+}
+
+// a tri-tone band that the model renders whole, with layer-1 figures in it
+bool tritone_clean(Bench& b, uint16_t band) {
+  if (!model_clean(b, band)) return false;
+  const Bench::Band& r = b.bands[band];
+  int layer1 = layer_one_records(r.records);
+  INFO("band %u: %zu records, %d of layer 1, %u pieces, %u malformed, %u degenerate", band, r.records.size(), layer1,
+       r.pieces, r.malformed, r.degenerate);
+  if (layer1 == 0) {
+    ERROR("test data: band %u has no layer-1 figure", band);
+    return false;
+  }
+  return true;
+}
+
+// The gap patch of stim::add_layer_gap in bin row 2, columns 40 to 55,
+// with nothing else near it, so every pixel unit there waits between its
+// layer units for the scan of over 100 layer-0 pieces.
+constexpr int GAP_ROW = 2, GAP_FIRST = 40, GAP_LAST = 55;
+
+std::vector<Record> gap_band(Bench& b, uint64_t salt) {
+  std::vector<Record> recs = tritone_band(b, salt);
+  clear_bins(recs, GAP_ROW - 1, GAP_ROW + 2, GAP_FIRST - 3, GAP_LAST + 3);
+  stim::add_layer_gap(recs, GAP_ROW, GAP_FIRST, GAP_LAST);
+  return recs;
+}
+
+// Runs until the render core has taken the last token of a layer-1 unit in
+// the gap patch, short of its last bins, in a group whose previous layer-0
+// unit came at least 300 ns after its layer-1 unit. The scheduler scans
+// for about 50 cycles before it sends the empty layer-0 unit, so a fault
+// raised now reaches it while the group waits between the two layer units.
+// The pixel units of the light bins before the patch fill the unit queues,
+// and until the combiner has caught up the render core takes both layer
+// units of a pixel in one burst; the wait of the previous unit shows that
+// it no longer does.
+bool wait_in_gap(Bench& b, Time timeout) {
+  uint64_t seen = b.layers.layer1_units;
+  auto in_gap = [&]() {
+    const LayerNotes& n = b.layers;
+    if (n.layer1_units == seen) return false;
+    seen = n.layer1_units;
+    return n.last_line / 8 == GAP_ROW && n.last_px >= GAP_FIRST * 8 && n.last_px < (GAP_LAST - 2) * 8 &&
+           n.partner_wait[n.last_group] >= 300 * NS;
+  };
+  if (!b.run_until(in_gap, timeout, "a layer-1 unit in the gap patch")) return false;
+  INFO("the %s closed the layer-1 unit of (%d, %d)", b.layers.last_group ? "pair" : "quad", b.layers.last_px,
+       b.layers.last_line);
+  return true;
+}
+
+// the fault, reset or abort reached the scheduler between a pixel's layer units
+bool landed_between(Bench& b, uint64_t before, const char* what) {
+  uint64_t landed = b.layers.between() - before;
+  if (landed == 0) {
+    ERROR("%s: no group was between the layer units of a pixel when the abort reached the scheduler (%s)", what,
+          b.layers.summary().c_str());
+    return false;
+  }
+  INFO("%s: the abort found %llu group(s) between the layer units of a pixel", what, (unsigned long long)landed);
+  return true;
+}
+
+// Tri-tone bands with random t_1, SRAM reads held behind the loading of the
+// next band, comparator pauses and host pauses. Band 1 also fills bin
+// (0, 0) to its last piece with both layers.
+bool test_tritone_bands(Bench& b) {
+  b.cmp.line_period = 5200;
+  Rng r(b.options.seed * 61);
+  use_tritone(b, r);
+  if (!start(b)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  for (uint16_t n = 0; n < 3; n++) {
+    std::vector<Record> recs = tritone_band(b, 300 + n, 40);
+    if (n == 1) fill_corner_bin(recs);
+    b.render(n, recs);
+    if (!tritone_clean(b, n)) return false;
+  }
+  b.host.send_band(0, b.bands[0].records, {}, 7);
+  b.host.send_band(1, b.bands[1].records, {}, 11);
+  for (int i = 0; i < 12 && !b.host.idle(); i++) {
+    b.host.hold = true;
+    b.run_for(Time(b.rng.range(5, 40)) * US);
+    b.host.hold = false;
+    b.run_for(Time(b.rng.range(5, 30)) * US);
+  }
+  if (!settle(b)) return false;
+  for (uint16_t n = 0; n < 3; n++) b.plan_band(n, Expect::good);
+
+  // pauses inside the slack of a line, and one that holds a line back
+  uint64_t first = b.cmp.clock + uint64_t(b.cmp.start_delay) + 1;
+  for (int line = 1; line < 3 * 64; line += int(b.rng.range(2, 9))) {
+    if (line == 70 || line == 71) continue;
+    uint64_t at = first + uint64_t(line) * uint64_t(b.cmp.line_period) + uint64_t(b.rng.range(10, 120));
+    b.cmp.pauses.push_back({at, int(b.rng.range(20, 700))});
+  }
+  b.cmp.pauses.push_back({first + 70 * uint64_t(b.cmp.line_period) + 4000, 1500});
+  b.cmp.begin(b.cmp.start_delay);
+
+  // band 2 loads while band 0 renders, so bin fetch's reads meet its writes
+  b.run_for(200 * US);
+  b.host.send_band(2, b.bands[2].records, {}, 5);
+  bool ok = b.run_link(link_timeout(b, 3));
+  ok = check_plan(b) && ok;
+  if (b.layers.held_runs == 0) {
+    ERROR("no read of bin fetch was held behind a write of the binner");
+    ok = false;
+  }
+  if (b.layers.layer1_units == 0) {
+    ERROR("the render core took no layer-1 unit");
+    ok = false;
+  }
+  return b.expect_counters(base,
+                           {{BANDS_RENDERED, 3},
+                            {BAND_FAULTS, 0},
+                            {FIG_MALFORMED, 0},
+                            {PIECES, sum_pieces(b, {0, 1, 2})},
+                            {RX_OVERFLOWS, 0},
+                            {PAUSE_TIMEOUTS, 0},
+                            {UNDERRUNS, 0}},
+                           "tri-tone bands") &&
+         ok;
+}
+
+// Layer-1 figures while tri-tone is off are malformed and counted, and the
+// image is that of layer 0 alone, although t_1 differs from t_bg.
+bool test_tritone_disabled(Bench& b) {
+  Rng r(b.options.seed * 62);
+  use_tritone(b, r);
+  set_tritone(b, false);
+  if (!start(b)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  int layer1 = 0;
+  for (uint16_t n = 0; n < 2; n++) {
+    std::vector<Record> recs = tritone_band(b, 310 + n);
+    b.render(n, recs);
+    if (!model_clean(b, n)) return false;
+    int count = layer_one_records(recs), classified = 0;
+    for (const Record& rec : recs) classified += stim::classify(rec, false) == 1;
+    if (count == 0 || classified != count || b.bands[n].malformed != uint32_t(count)) {
+      ERROR("test data: band %u has %d layer-1 records, %d malformed by the testbench, %u by the model", n, count,
+            classified, b.bands[n].malformed);
+      return false;
+    }
+    layer1 += count;
+  }
+  if ((b.read1(CONTROL) & 2) != 0) {
+    ERROR("test sequence: tri-tone is on");
+    return false;
+  }
+  b.host.send_band(0, b.bands[0].records, {}, 30);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::good);
+  b.plan_band(1, Expect::good);
+  bool ok = b.run_link(link_timeout(b, 2));
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{FIG_MALFORMED, layer1},
+                            {FIG_DEGENERATE, b.bands[0].degenerate + b.bands[1].degenerate},
+                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures},
+                            {PIECES, sum_pieces(b, {0, 1})},
+                            {BAND_FAULTS, 0},
+                            {BANDS_RENDERED, 2}},
+                           "tri-tone disabled") &&
+         ok;
+}
+
+// With tri-tone on, malformed records of every rule, records with their
+// coordinates out of order and degenerate records, in layer 1 and in layer
+// 0, spread through a band in small messages.
+bool test_tritone_malformed(Bench& b) {
+  Rng r(b.options.seed * 63);
+  use_tritone(b, r);
+  if (!start(b)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  std::vector<Record> recs = tritone_band(b, 320, 8);
+  int malformed = 0, degenerate = 0;
+  std::vector<Record> bad;
+  stim::add_bad(bad, r, malformed, degenerate);
+  recs.insert(recs.end(), bad.begin(), bad.end());
+  bad.clear();
+  stim::add_bad(bad, r, malformed, degenerate);
+  for (Record& rec : bad) rec = stim::with_bit(rec, 84);
+  recs.insert(recs.end(), bad.begin(), bad.end());
+
+  // far outside the stripe, and degenerate at the coordinate limits
+  recs.push_back(stim::record((1 << 19) - 1 - 4 * 64, (1 << 19) - 1, 40 * 64, 45 * 64, stim::VERT, stim::VERT, 1));
+  recs.push_back(stim::record(-(1 << 19), -(1 << 19), 5 * 64, 9 * 64, stim::NEG, stim::NEG, 1));
+  recs.push_back(stim::record(-(1 << 19), (1 << 19) - 1, (1 << 19) - 1, (1 << 19) - 1, stim::VERT, stim::VERT, 1));
+  shuffle(recs, r);
+
+  b.render(0, recs);
+  b.render(1, tritone_band(b, 321));
+  if (!model_clean(b, 0) || !tritone_clean(b, 1)) return false;
+  int m = 0, d = 0, bad_layer1 = 0;
+  for (const Record& rec : recs) {
+    int c = stim::classify(rec, true);
+    m += c == 1;
+    d += c == 2;
+    bad_layer1 += c != 0 && stim::bit_of(rec, 84);
+  }
+  INFO("band 0: %zu records, %d malformed and %d degenerate, %d of them in layer 1", recs.size(), m, d, bad_layer1);
+  if (uint32_t(m) != b.bands[0].malformed || uint32_t(d) != b.bands[0].degenerate || bad_layer1 < 12) {
+    ERROR("test data: %d malformed and %d degenerate by the testbench (%d in layer 1), %u and %u by the model", m, d,
+          bad_layer1, b.bands[0].malformed, b.bands[0].degenerate);
+    return false;
+  }
+  b.host.send_band(0, recs, {}, 9);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::good);
+  b.plan_band(1, Expect::good);
+  bool ok = b.run_link(link_timeout(b, 2));
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{FIG_MALFORMED, m + int(b.bands[1].malformed)},
+                            {FIG_DEGENERATE, d + int(b.bands[1].degenerate)},
+                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures},
+                            {PIECES, sum_pieces(b, {0, 1})},
+                            {BAND_FAULTS, 0},
+                            {BANDS_RENDERED, 2}},
+                           "tri-tone malformed") &&
+         ok;
+}
+
+// A pause timeout reaches the scheduler while a group has closed the
+// layer-1 unit of a pixel unit and not its layer-0 unit. PAUSE_LIMIT is
+// cut to four link clocks so that the fault follows the pause within a
+// few tens of core cycles, and the pause starts as soon as the render core
+// has closed a layer-1 unit in the gap patch. Band 1 must be exact.
+bool test_tritone_fault_between(Bench& b) {
+  Rng r(b.options.seed * 64);
+  use_tritone(b, r);
+  if (!start(b)) return false;
+  b.render(0, gap_band(b, 330));
+  std::vector<Record> next = tritone_band(b, 331);
+  fill_corner_bin(next);
+  b.render(1, next);
+  if (!tritone_clean(b, 0) || !tritone_clean(b, 1)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  b.host.send_band(0, b.bands[0].records);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  b.write({{PAUSE_LIMIT, 4}});
+  if (b.read1(PAUSE_LIMIT) != 4) {
+    ERROR("test sequence: PAUSE_LIMIT not taken");
+    return false;
+  }
+  b.plan_band(0, Expect::good_then_fault);
+  b.plan_band(1, Expect::good);
+  b.cmp.begin(b.cmp.start_delay);
+
+  uint64_t before = b.layers.between();
+  bool ok = wait_in_gap(b, 20 * line_time(b));
+  if (ok) {
+    b.cmp.pauses.push_back({b.cmp.clock + 1, 40});
+    b.run_for(5 * US);
+    ok = landed_between(b, before, "pause timeout");
+  }
+  b.write({{PAUSE_LIMIT, 3000}});
+  ok = b.run_link(link_timeout(b, 2)) && ok;
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{PAUSE_TIMEOUTS, 1}, {BAND_FAULTS, 1}, {BANDS_RENDERED, 1}, {FIG_MALFORMED, 0}},
+                           "fault between layer units") &&
+         ok;
+}
+
+// An SRAM-domain reset alone, asserted as the render core closes a layer-1
+// unit in the gap patch. Band control faults the rendering band, whose
+// complete rows are still sent, and band 1, sent after the reset, must be
+// exact.
+bool test_tritone_reset_sram(Bench& b) {
+  Rng r(b.options.seed * 65);
+  use_tritone(b, r);
+  if (!start(b)) return false;
+  b.render(0, gap_band(b, 340));
+  std::vector<Record> next = tritone_band(b, 341);
+  fill_corner_bin(next);
+  b.render(1, next);
+  if (!tritone_clean(b, 0) || !tritone_clean(b, 1)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  b.host.send_band(0, b.bands[0].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::good_then_fault);
+  b.plan_band(1, Expect::good);
+  b.cmp.begin(b.cmp.start_delay);
+
+  uint64_t before = b.layers.between();
+  if (!wait_in_gap(b, 20 * line_time(b))) return false;
+  Time length = Time(r.range(200, 3000)) * NS;
+  INFO("sram reset for %.2f us", double(length) / US);
+  b.pulse_reset(SRAM_DOMAIN, length);
+  bool ok = landed_between(b, before, "sram reset");
+  b.run_for(20 * US);
+  b.host.send_band(1, b.bands[1].records);
+  ok = b.run_link(link_timeout(b, 2)) && ok;
+  ok = check_plan(b) && ok;
+  if (b.cmp.plan[0].good < 16) {
+    ERROR("band 0 sent %d exact lines, rows 0 and 1 were complete before the reset", b.cmp.plan[0].good);
+    ok = false;
+  }
+  return b.expect_counters(base, {{BAND_FAULTS, 1}, {BANDS_RENDERED, 1}}, "sram reset between layer units") && ok;
+}
+
+// A core reset while the render core is between the layer units of a
+// pixel, band 1 ready behind the rendering band. The host starts a
+// REG_WRITE in the first RXC cycle after the release and a REG_READ after
+// it; both must be carried out. After a new load band 2 must be exact.
+bool test_tritone_reset_core(Bench& b) {
+  Rng r(b.options.seed * 66);
+  use_tritone(b, r);
+  if (!start(b)) return false;
+  b.render(0, gap_band(b, 350));
+  b.render(1, tritone_band(b, 351));
+  b.render(2, tritone_band(b, 352));
+  for (uint16_t n = 0; n < 3; n++)
+    if (!tritone_clean(b, n)) return false;
+  b.host.send_band(0, b.bands[0].records);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::any).loose_numbering = true;
+  b.plan_band(1, Expect::any).loose_numbering = true;
+  b.plan_band(2, Expect::good);
+  b.cmp.begin(b.cmp.start_delay);
+  if (!wait_in_gap(b, 20 * line_time(b))) return false;
+
+  // the write and the read wait in the host while the core is in reset
+  Time length = Time(r.range(200, 3000)) * NS;
+  INFO("core reset for %.2f us", double(length) / US);
+  b.host.hold = true;
+  b.hold_reset(CORE, true);
+  b.run_for(length);
+  uint32_t watchdog = uint32_t(b.cmp.line_period * 3 / 2 + r.range(1, 99));
+  b.host.reg_write({{LINE_WATCHDOG, watchdog}, {PAUSE_LIMIT, 2345}});
+  int ticket = b.host.reg_read({LINE_WATCHDOG, PAUSE_LIMIT, VERSION, CONTROL});
+  b.hold_reset(CORE, false);
+  Time released = b.now();
+  b.host.hold = false;
+  b.host.credits_enabled = false;
+  b.host.start_now();
+  bool ok = b.run_until([&]() { return !b.host.wire_idle(); }, 100 * NS, "the REG_WRITE to start");
+  INFO("the REG_WRITE starts %.1f ns after the release", double(b.now() - released) / NS);
+  ok = b.run_until([&]() { return b.host.replies.count(ticket) != 0; }, 300 * US, "the read after the reset") && ok;
+  b.host.credits_enabled = true;
+  if (ok) {
+    auto& v = b.host.replies[ticket];
+    if (v.size() < 4 || v[0].second != watchdog || v[1].second != 2345 || (v[3].second & 3) != 0) {
+      ERROR("after the core reset LINE_WATCHDOG %u, PAUSE_LIMIT %u, CONTROL 0x%x; written %u and 2345, CONTROL reset",
+            v.size() > 0 ? v[0].second : 0, v.size() > 1 ? v[1].second : 0, v.size() > 3 ? v[3].second : 0,
+            watchdog);
+      ok = false;
+    }
+  }
+
+  // the core reset cleared the settings, the tables and CONTROL
+  ok = b.configure(2) && ok;
+  ok = b.load_tables() && ok;
+  if ((b.read1(CONTROL) & 3) != 3) {
+    ERROR("CONTROL does not show tri-tone after the load");
+    ok = false;
+  }
+  if (!settle(b)) return false;
+  b.host.send_band(2, b.bands[2].records);
+  ok = b.run_link(link_timeout(b, 3)) && ok;
+  ok = check_plan(b) && ok;
+  std::map<int, uint32_t> now = b.counters();
+  if (now[BANDS_RENDERED] != 1 || now[FIG_MALFORMED] != 0) {
+    ERROR("after the core reset BANDS_RENDERED %u and FIG_MALFORMED %u, expected 1 and 0", now[BANDS_RENDERED],
+          now[FIG_MALFORMED]);
+    ok = false;
+  }
+  return ok;
+}
+
+// Binary, tri-tone and binary bands, with CONTROL bit 1 written while both
+// halves are free. The binary bands carry layer-1 records, which must be
+// counted as malformed.
+bool test_tritone_toggle(Bench& b) {
+  Rng r(b.options.seed * 67);
+  use_tritone(b, r);
+  set_tritone(b, false);
+  if (!start(b)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  uint32_t malformed = 0;
+  for (uint16_t n = 0; n < 3; n++) {
+    render_as(b, n, tritone_band(b, 360 + n), n == 1);
+    if (!(n == 1 ? tritone_clean(b, n) : model_clean(b, n))) return false;
+    malformed += b.bands[n].malformed;
+  }
+  if (b.bands[0].malformed == 0 || b.bands[2].malformed == 0) {
+    ERROR("test data: a binary band without layer-1 records");
+    return false;
+  }
+  bool ok = true;
+  for (uint16_t n = 0; n < 3; n++) {
+    if (n > 0) {
+      ok = wait_halves_free(b) && ok;
+      uint32_t value = n == 1 ? b.control | 2 : b.control & ~2u;
+      b.write({{CONTROL, value}});
+      uint32_t control = b.read1(CONTROL);
+      if ((control & 3) != (value & 3)) {
+        ERROR("CONTROL reads 0x%x after a write of 0x%x with both halves free", control, value);
+        ok = false;
+      }
+    }
+    b.host.send_band(n, b.bands[n].records);
+    if (!settle(b)) return false;
+    b.plan_band(n, Expect::good);
+    b.cmp.begin(b.cmp.start_delay);
+    ok = b.run_link(link_timeout(b, 1)) && ok;
+  }
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{FIG_MALFORMED, malformed},
+                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures + b.bands[2].figures},
+                            {PIECES, sum_pieces(b, {0, 1, 2})},
+                            {REFUSED_COUNT, 0},
+                            {CONTROL_REFUSED, 0},
+                            {BAND_FAULTS, 0},
+                            {BANDS_RENDERED, 3}},
+                           "tri-tone toggled") &&
+         ok;
+}
+
+// The host reads VERSION before it enables tri-tone, and sends no tri-tone
+// band to an image below 2.
+bool test_tritone_version(Bench& b) {
+  Rng r(b.options.seed * 68);
+  use_tritone(b, r);
+  if (!start(b, false)) return false;
+  uint32_t version = b.read1(VERSION);
+  if (version != 2) {
+    ERROR("VERSION reads %u, a tri-tone band needs 2", version);
+    return false;
+  }
+  if (!b.load_tables()) return false;
+  std::map<int, uint32_t> base = b.counters();
+  b.render(0, tritone_band(b, 370));
+  if (!tritone_clean(b, 0)) return false;
+  b.host.send_band(0, b.bands[0].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::good);
+  bool ok = b.run_link(link_timeout(b, 1));
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base, {{BANDS_RENDERED, 1}, {BAND_FAULTS, 0}, {FIG_MALFORMED, 0}}, "tri-tone version") &&
          ok;
 }
 
@@ -1749,6 +2296,14 @@ const std::vector<Test> kTests = {
     {"tritone_refused", test_tritone_refused, "tri-tone enable refused while a band renders, taken while idle"},
     {"reset_link_between", test_reset_link_between, "link reset between two bands, the next band whole"},
     {"begin_held", test_begin_held, "a third BAND_BEGIN held while no band can start, freed by a dead band"},
+    {"tritone_bands", test_tritone_bands, "tri-tone bands with random t_1, SRAM reads held, comparator pauses"},
+    {"tritone_disabled", test_tritone_disabled, "layer-1 figures with tri-tone off counted as malformed"},
+    {"tritone_malformed", test_tritone_malformed, "malformed, out-of-order and degenerate records of both layers"},
+    {"tritone_fault_between", test_tritone_fault_between, "pause timeout between a pixel's layer units"},
+    {"tritone_reset_sram", test_tritone_reset_sram, "sram reset between a pixel's layer units"},
+    {"tritone_reset_core", test_tritone_reset_core, "core reset in a tri-tone band, a write in the first cycle after"},
+    {"tritone_toggle", test_tritone_toggle, "binary, tri-tone and binary bands, CONTROL bit 1 written between"},
+    {"tritone_version", test_tritone_version, "VERSION 2 read before a tri-tone band"},
 };
 
 }  // namespace

@@ -5,6 +5,11 @@ usage: cases.py figures SEED BANDS DIR    figure path records and their case
        cases.py random SEED CASE          two bands of figures for the render bench
        cases.py full SEED CASE            the same with some bins filled to 128 pieces
        cases.py pairing SEED CASE         figures on a pixel grid, abutting and repeated
+       cases.py binary SEED CASE          random figures, all in layer 0
+       cases.py tritone SEED CASE         random figures, half of them in layer 1
+       cases.py regions SEED CASE         bins filled with given counts of each layer
+       cases.py tt-pairing SEED CASE      the pairing figures, half in layer 1, and
+                                          figures abutting across the layers
        cases.py render DIR LISTING0 LISTING1
                                           SRAM image of two halves from model
                                           listings (band 0, or band 1 when both
@@ -92,8 +97,18 @@ def figures(seed, bands, out):
                 f.write(r.to_bytes(16, "little"))
 
 
-def random_case(seed, path):
-    """Two bands of well-formed random figures for the render bench."""
+def write_case(path, bands):
+    with open(path, "wb") as f:
+        f.write(b"D2DBCASE" + struct.pack("<II", 1, len(bands)))
+        for band, records in enumerate(bands):
+            f.write(struct.pack("<II", band, len(records)))
+            for r in records:
+                f.write(r.to_bytes(16, "little"))
+
+
+def random_case(seed, path, share=0.1):
+    """Two bands of well-formed random figures for the render bench, with the
+    given share in layer 1."""
     rng = random.Random(seed)
     with open(path, "wb") as f:
         f.write(b"D2DBCASE" + struct.pack("<II", 1, 2))
@@ -106,16 +121,19 @@ def random_case(seed, path):
                 if x + al * h > x + w + ar * h or (w == 0 and al == ar):
                     al = ar = 0
                     w = max(w, 1)
-                records.append(record(x, x + w, y, y + h, al, ar, rng.random() < 0.1))
+                records.append(record(x, x + w, y, y + h, al, ar, rng.random() < share))
             f.write(struct.pack("<II", band, len(records)))
             for r in records:
                 f.write(r.to_bytes(16, "little"))
 
 
-def pairing_case(seed, path):
+def pairing_case(seed, path, share=0.1, across=False):
     """Rectangles and 45-degree parallelograms with corners on the pixel grid,
     so that many abut, and some repeated or stacked on an earlier one, so that
-    a point gathers several vertices of one sign before the other sign comes."""
+    a point gathers several vertices of one sign before the other sign comes.
+    share is the part in layer 1. With across, some repeats go to the other
+    layer, so that vertices meet a partner of the other layer, which must not
+    pair."""
     rng = random.Random(seed)
     with open(path, "wb") as f:
         f.write(b"D2DBCASE" + struct.pack("<II", 1, 2))
@@ -126,6 +144,8 @@ def pairing_case(seed, path):
                     x, w, y, h, al, ar, layer = rng.choice(shapes)
                     if rng.random() < 0.5:
                         y += h
+                    if across and rng.random() < 0.3:
+                        layer = not layer
                     shapes.append((x, w, y, h, al, ar, layer))
                     continue
                 x, y = 64 * rng.randint(-8, 1032), 64 * rng.randint(-8, 72)
@@ -134,7 +154,7 @@ def pairing_case(seed, path):
                 if al * h > w + ar * h or (w == 0 and al == ar):
                     al = ar = 0
                     w = max(w, 64)
-                shapes.append((x, w, y, h, al, ar, rng.random() < 0.1))
+                shapes.append((x, w, y, h, al, ar, rng.random() < share))
             f.write(struct.pack("<II", band, len(shapes)))
             for x, w, y, h, al, ar, layer in shapes:
                 f.write(record(x, x + w, y, y + h, al, ar, layer).to_bytes(16, "little"))
@@ -161,6 +181,41 @@ def full_case(seed, path):
             f.write(struct.pack("<II", band, len(records)))
             for r in records:
                 f.write(r.to_bytes(16, "little"))
+
+
+# pieces of layer 0 and layer 1 in each filled bin; the last one overflows,
+# so the binner keeps its first 128 pieces
+REGION_COUNTS = [(127, 1), (1, 127), (63, 65), (65, 63), (125, 3), (3, 125), (128, 0), (0, 128),
+                 (0, 127), (127, 0), (64, 64), (33, 95), (0, 1), (1, 0), (2, 1), (1, 2), (0, 3),
+                 (67, 63)]
+
+
+def regions_case(seed, path):
+    """Bins filled with exactly the pieces of REGION_COUNTS, the two layers in
+    random order. Every figure is a small rectangle or parallelogram on a
+    16 q grid around the centre of one bin, so it gives one piece in each
+    bin of the 3 x 3 around it, and neighbouring cells of one layer abut."""
+    rng = random.Random(seed)
+    bands = []
+    for band in range(2):
+        records = []
+        for n, counts in enumerate(rng.sample(REGION_COUNTS, len(REGION_COUNTS))):
+            # bins three apart, so that no two spots share a bin
+            col, row = 1 + 4 * (n % 30), 1 + 4 * (n // 30) + 3 * band
+            cx, cy = 512 * col + 256 - 32, 512 * row + 256 - 32
+            layers = [0] * counts[0] + [1] * counts[1]
+            rng.shuffle(layers)
+            for layer in layers:
+                i, j = rng.randint(0, 3), rng.randint(0, 3)
+                w, h = 16 * rng.randint(1, 4 - i), 16 * rng.randint(1, 4 - j)
+                al = ar = 0
+                if rng.random() < 0.3 and h <= w:
+                    al, ar = rng.choice(((1, 1), (-1, -1), (0, 1), (-1, 0)))
+                    w = max(w, h)
+                x, y = cx + 16 * i, cy + 16 * j
+                records.append(record(x, x + w, y, y + h, al, ar, layer))
+        bands.append(records)
+    write_case(path, bands)
 
 
 def read_listing(path, band):
@@ -204,6 +259,14 @@ if __name__ == "__main__":
         pairing_case(int(sys.argv[2]), sys.argv[3])
     elif sys.argv[1] == "full":
         full_case(int(sys.argv[2]), sys.argv[3])
+    elif sys.argv[1] == "binary":
+        random_case(int(sys.argv[2]), sys.argv[3], share=0.0)
+    elif sys.argv[1] == "tritone":
+        random_case(int(sys.argv[2]), sys.argv[3], share=0.5)
+    elif sys.argv[1] == "regions":
+        regions_case(int(sys.argv[2]), sys.argv[3])
+    elif sys.argv[1] == "tt-pairing":
+        pairing_case(int(sys.argv[2]), sys.argv[3], share=0.5, across=True)
     elif sys.argv[1] == "render":
         render(sys.argv[2], sys.argv[3], sys.argv[4])
     else:

@@ -5,7 +5,9 @@
 //                  of 4 N alive flags, then units M and M lines px line lanes
 // output, per unit: one line of tokens "mask layer neg type dy dx;" (empty
 //                  when the unit has none)
-// --cull-per-group selects the model's deliberately wrong mask
+// --cull-per-group selects the model's deliberately wrong mask, and
+// --layer-units prints the unit's layer units from schedule_layer_units,
+// layer 1 and then layer 0, with "|" between them
 //
 // With --alive, the input is bin N and N piece lines per bin, and the output
 // the 4 N alive flags of the model's own pairing, one line per bin.
@@ -20,8 +22,14 @@ int main(int argc, char** argv) {
   d2db::GroupOptions options;
   options.cull_per_group = argc > 1 && std::string(argv[1]) == "--cull-per-group";
   bool alive_only = argc > 1 && std::string(argv[1]) == "--alive";
+  bool layer_units = argc > 1 && std::string(argv[1]) == "--layer-units";
   std::string word;
   std::vector<d2db::GroupToken> tokens;
+  std::vector<d2db::GroupToken> layer_tokens[2];
+  auto print = [](const std::vector<d2db::GroupToken>& list) {
+    for (const d2db::GroupToken& t : list)
+      std::printf("%d %d %d %d %d %d;", t.mask, t.layer, t.sign < 0, t.type, t.dy, t.dx);
+  };
   while (std::cin >> word) {
     if (word != "bin") {
       std::fprintf(stderr, "model_tokens: expected bin, got %s\n", word.c_str());
@@ -57,9 +65,15 @@ int main(int argc, char** argv) {
     for (size_t u = 0; u < units; u++) {
       int px = 0, line = 0, lanes = 0;
       std::cin >> px >> line >> lanes;
-      d2db::schedule_group(pieces, vertices, px, line, lanes, options, tokens);
-      for (const d2db::GroupToken& t : tokens)
-        std::printf("%d %d %d %d %d %d;", t.mask, t.layer, t.sign < 0, t.type, t.dy, t.dx);
+      if (layer_units) {
+        d2db::schedule_layer_units(pieces, vertices, px, line, lanes, options, layer_tokens);
+        print(layer_tokens[1]);
+        std::printf("|");
+        print(layer_tokens[0]);
+      } else {
+        d2db::schedule_group(pieces, vertices, px, line, lanes, options, tokens);
+        print(tokens);
+      }
       std::printf("\n");
     }
     if (!std::cin) {

@@ -1,7 +1,7 @@
 """Reference of the group scheduler: the hash pairing of vertex_cancel, the
-lane masks of the window test and the schedule rules, rule by rule. Also the
-per-lane lookups that every unit must add up to, and a cycle estimate of the
-claim order."""
+lane masks of the window test, the schedule rules, rule by rule, and the
+split of a pixel unit into layer units. Also the per-lane lookups that every
+unit must add up to, and a cycle estimate of the claim order."""
 from collections import Counter
 
 SLOPE = {0: 0, 1: 1, 3: -1}
@@ -131,6 +131,13 @@ def schedule_group(pieces, alive, px, line, lanes, skips=True, cull_per_group=Fa
     return out
 
 
+def layer_units(tokens):
+    """A pixel unit's tokens as its two layer units, each in arrival order. The
+    stream sends the layer-1 unit only when it is not empty, and the layer-0
+    unit always, as one empty token when it is empty."""
+    return [t for t in tokens if t[1] == 1], [t for t in tokens if t[1] == 0]
+
+
 def lookup_key(layer, code, dx, dy):
     """Identifies a lookup's value; None where the lookup is zero."""
     s = SLOPE[code]
@@ -172,8 +179,13 @@ def direct_sums(pieces, px, line, lanes):
 
 
 def unit_cost(tokens, pieces):
-    """Issue cycles of a unit: one per token, two pieces scanned per cycle, one at least."""
-    return max(len(tokens), (len(pieces) + 1) // 2, 1)
+    """Cycles of a pixel unit: one per token, with one for an empty layer-0
+    unit, or its scanned words if more. The scanner reads each layer's region
+    two pieces a word, and the layer-0 region one word at least."""
+    upper, lower = layer_units(tokens)
+    counts = [sum(1 for p in pieces if p[6] == layer) for layer in (0, 1)]
+    words = (counts[1] + 1) // 2 + max((counts[0] + 1) // 2, 1)
+    return max(len(upper) + max(len(lower), 1), words)
 
 
 def claim_schedule(costs, load_cycles):

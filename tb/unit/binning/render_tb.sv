@@ -1,5 +1,6 @@
 // Bench of the render path: bin fetch and group scheduler on an SRAM model
-// with latency, random stalls and an optional abort in the first band
+// with latency, random stalls and an optional abort in the first band, at a
+// given cycle or when one group's output holds a pixel unit in a given state
 module render_tb;
   import d2db_pkg::*;
 
@@ -7,7 +8,8 @@ module render_tb;
   logic rst_n = 1'b0;
   always #5 clk = ~clk;
 
-  logic        rend_start = 1'b0, rend_half = 1'b0, rend_abort = 1'b0;
+  logic        rend_start = 1'b0, rend_half = 1'b0, rend_abort, rend_abort_at = 1'b0;
+  logic        rend_abort_when = 1'b0;
   logic [15:0] rend_band = '0;
   logic        rend_fetched, rend_idle, sched_idle;
   logic        core_idle = 1'b1;
@@ -30,10 +32,12 @@ module render_tb;
   logic [1:0]  vx_valid, vx_ready;
   vertex_t     vx_data [2];
 
+  assign rend_abort = rend_abort_at || rend_abort_when;
+
   bin_fetch  u_fetch (.*);
   group_sched u_sched (.idle(sched_idle), .*);
 
-  int latency, stall_rd, stall_rsp, stall_vx, abort_at, out;
+  int latency, stall_rd, stall_rsp, stall_vx, abort_at, abort_when, abort_group, out;
   longint cycle = 0;
   logic [35:0] sram [1 << 19];
   logic [7:0]  counts [2048];
@@ -72,9 +76,81 @@ module render_tb;
       end
     end
 
+  // Pixel unit state of each group's output queue, from the tokens pushed
+  // into it: 0 between pixel units, 1 a layer-1 unit open, 2 the layer-1
+  // unit closed and its layer-0 unit not begun, 3 that layer-0 unit open,
+  // 4 a layer-0 unit open without a layer-1 unit. The state in the cycle in
+  // which a group takes the abort (X) and every token it pushes after that
+  // until the next band (P) are logged, so that its closing tokens can be
+  // checked against the abort rule.
+  logic [1:0] pushed, room, slice_ready, taking_abort;
+  vertex_t    pushed_token [2];
+  vertex_t    newest [2];
+  int         state [2] = '{0, 0};
+  logic [1:0] after_abort = '0;
+  logic [1:0] hold = '0;
+  logic       armed = 1'b0, fired = 1'b0;
+  int         held_for = 0;
+
+  assign pushed[0]       = u_sched.g_group[0].out_push;
+  assign pushed[1]       = u_sched.g_group[1].out_push;
+  assign pushed_token[0] = u_sched.g_group[0].out_in;
+  assign pushed_token[1] = u_sched.g_group[1].out_in;
+  assign room[0]         = u_sched.g_group[0].lead_room;
+  assign room[1]         = u_sched.g_group[1].lead_room;
+  assign slice_ready[0]  = u_sched.g_group[0].lane_ready;
+  assign slice_ready[1]  = u_sched.g_group[1].lane_ready;
+  assign taking_abort[0] = u_sched.g_group[0].group_abort;
+  assign taking_abort[1] = u_sched.g_group[1].group_abort;
+
+  function automatic int next_state(int now, vertex_t t);
+    if (t.layer) return t.last ? 2 : 1;
+    if (t.last) return 0;
+    return now == 2 || now == 3 ? 3 : 4;
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int k = 0; k < 2; k++) begin
+        if (taking_abort[k]) begin
+          $fdisplay(out, "X %0d %0d %0d %0d", k, state[k], newest[k].px, newest[k].line);
+          after_abort[k] = 1'b1;
+        end
+        if (pushed[k]) begin
+          if (after_abort[k])
+            $fdisplay(out, "P %0d %0d %0d %0d %0d %0d %0d", k, pushed_token[k].last, pushed_token[k].empty,
+                      pushed_token[k].mask, pushed_token[k].layer, pushed_token[k].px, pushed_token[k].line);
+          state[k]  = next_state(state[k], pushed_token[k]);
+          newest[k] = pushed_token[k];
+        end
+      end
+
+  // With abort_when, the abort is given once the state of abort_group is
+  // abort_when and that group can push no token, its output queue full
+  // and its slice stalled. The slice is then held, so the group takes the
+  // abort in exactly that state.
   always @(posedge clk) begin
-    vx_ready[0] <= $urandom_range(99) >= stall_vx;
-    vx_ready[1] <= $urandom_range(99) >= stall_vx;
+    automatic int g = abort_group;
+    rend_abort_when <= 1'b0;
+    if (armed && !fired) begin
+      hold[g] <= state[g] == abort_when;
+      if (state[g] == abort_when && hold[g] && !vx_ready[g] && !room[g] && !slice_ready[g]) begin
+        rend_abort_when <= 1'b1;
+        fired           <= 1'b1;
+        held_for        <= 4;
+        $fdisplay(out, "A %0d", cycle);
+        $fdisplay(out, "F %0d %0d", g, abort_when);
+      end
+    end else if (held_for > 0) begin
+      held_for <= held_for - 1;
+    end else begin
+      hold <= '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    vx_ready[0] <= !hold[0] && $urandom_range(99) >= stall_vx;
+    vx_ready[1] <= !hold[1] && $urandom_range(99) >= stall_vx;
   end
 
   longint tokens;
@@ -106,6 +182,8 @@ module render_tb;
     if (!$value$plusargs("stall_rsp=%d", stall_rsp)) stall_rsp = 10;
     if (!$value$plusargs("stall_vx=%d", stall_vx)) stall_vx = 20;
     if (!$value$plusargs("abort_at=%d", abort_at)) abort_at = -1;
+    if (!$value$plusargs("abort_when=%d", abort_when)) abort_when = 0;
+    if (!$value$plusargs("abort_group=%d", abort_group)) abort_group = 0;
     $readmemh("sram.hex", sram);
     $readmemh("counts.hex", counts);
     out = $fopen("render_out.txt", "w");
@@ -121,15 +199,21 @@ module render_tb;
       rend_start <= 1'b0;
       start = cycle;
       $fdisplay(out, "S %0d %0d", b, cycle);
-      if (b == 0 && abort_at >= 0) begin
+      after_abort = '0;
+      if (b == 0 && abort_when > 0) begin
+        // from abort_at on, the first time the state is reached
         repeat (abort_at) @(posedge clk);
-        rend_abort <= 1'b1;
+        armed <= 1'b1;
+      end else if (b == 0 && abort_at >= 0) begin
+        repeat (abort_at) @(posedge clk);
+        rend_abort_at <= 1'b1;
         $fdisplay(out, "A %0d", cycle);
         @(posedge clk);
-        rend_abort <= 1'b0;
+        rend_abort_at <= 1'b0;
       end
       @(posedge clk);
-      while (!rend_idle) @(posedge clk);
+      while (!rend_idle || rend_abort_when) @(posedge clk);
+      armed <= 1'b0;
       $fdisplay(out, "E %0d %0d %0d %0d", b, cycle, cycle - start, tokens);
     end
     $fclose(out);

@@ -1,11 +1,20 @@
 // Unit testbench of render_core against the C++ model
 //
-//   render_tb random --seed N --units N [--tables FILE --settings FILE | --table-bits N]
+//   render_tb random --seed N --units N [--layers 1|2] [--random-tfig1]
+//                    [--tables FILE --settings FILE | --table-bits N]
+//   render_tb orphan --seed N --units N
+//   render_tb settle --seed N --units N
 //   render_tb sweep --type CODE [--dx LOW HIGH] [--dy LOW HIGH]
 //   render_tb latency
 //
-// Every unit of both groups is checked sum by sum against render_group()
-// and every pixel code against combine_pixel(). A sweep sends every lane-0
+// Every layer unit of both groups is checked sum by sum against
+// render_group() and every pixel code against combine_pixel() with the sums
+// of both layers. With --layers 2 a pixel unit is a layer-1 unit, sent with
+// probability one half, and the layer-0 unit that closes it. An orphan run
+// drops one layer-0 unit of a pixel unit with layer 1, which the core's
+// layer_partner assertion must stop. A settle run changes t_1 while the core
+// is idle and sends a short pixel unit with layer 1 to each group at once;
+// the first pixel must wait for the settle count. A sweep sends every lane-0
 // offset of the range, all lanes masked in, through both groups; the memory
 // rule assertion in lane_group stops the run on a conflict.
 #include <verilated.h>
@@ -66,7 +75,7 @@ uint32_t get_word(const VlWide<N>& wide, int index) { return wide[index]; }
 
 struct Unit {
   std::vector<Token> tokens;
-  unsigned px = 0, line = 0;
+  unsigned px = 0, line = 0, layer = 0;
 };
 
 struct Failure {
@@ -97,6 +106,8 @@ class Bench {
     set_bits(top_.settings, 18 * 9, 18, uint64_t(settings.tbg_im));
     set_bits(top_.settings, 18 * 10, 18, uint64_t(settings.tfig0_re));
     set_bits(top_.settings, 18 * 11, 18, uint64_t(settings.tfig0_im));
+    set_bits(top_.settings, 18 * 16, 18, uint64_t(settings.tfig1_re));
+    set_bits(top_.settings, 18 * 17, 18, uint64_t(settings.tfig1_im));
     for (int i = 0; i < 4; i++) tick();
     top_.rst_n = 1;
     for (int i = 0; i < 4; i++) tick();
@@ -138,18 +149,32 @@ class Bench {
       if (offer[g]->last) {
         open_[g].px = offer[g]->px;
         open_[g].line = offer[g]->line;
+        open_[g].layer = offer[g]->layer;
         pending_[g].push_back(open_[g]);
         open_[g] = Unit();
       }
     }
+    check_idle();
+  }
+
+  // t_1 changes while nothing is in flight, so every pixel owed is judged
+  // with the settings it is rendered with
+  void set_tfig1(int32_t re, int32_t im) {
+    settings_.tfig1_re = re;
+    settings_.tfig1_im = im;
+    set_bits(top_.settings, 18 * 16, 18, uint64_t(re));
+    set_bits(top_.settings, 18 * 17, 18, uint64_t(im));
   }
 
   bool accepted(int g) const { return accepted_[g]; }
   bool idle() const { return top_.idle; }
-  size_t waiting() const { return pending_[0].size() + pending_[1].size() + expected_.size(); }
+  size_t waiting() const {
+    return pending_[0].size() + pending_[1].size() + expected_.size() + partner_[0].size() + partner_[1].size();
+  }
   uint64_t cycles() const { return cycles_; }
   uint64_t tokens() const { return tokens_; }
   uint64_t units() const { return units_; }
+  uint64_t layered() const { return layered_; }
   uint64_t pixels() const { return pixels_; }
   uint64_t conflicts() const { return conflicts_; }
   size_t distinct_codes() const { return codes_seen_.size(); }
@@ -188,6 +213,19 @@ class Bench {
     }
   }
 
+  // Idle must never be high while a token of a pixel unit, a closed layer-1
+  // unit without its partner, a unit's sums or a pixel is still owed.
+  void check_idle() {
+    if (!top_.idle) return;
+    for (int g = 0; g < 2; g++)
+      if (!open_[g].tokens.empty() || !pending_[g].empty() || !partner_[g].empty()) {
+        fail("idle with group %d busy: %zu open tokens, %zu units pending, %zu layer-1 units unpaired\n", g,
+             open_[g].tokens.size(), pending_[g].size(), partner_[g].size());
+        return;
+      }
+    if (!expected_.empty()) fail("idle with %zu pixels owed\n", expected_.size());
+  }
+
   void finish(int g) {
     if (pending_[g].empty()) {
       fail("group %d finished a unit it never closed\n", g);
@@ -214,29 +252,60 @@ class Bench {
     PixelSums sums[4];
     render_group(tables_, tokens, lanes, sums);
 
-    for (int j = 0; j < lanes; j++) {
+    // One accumulator per part, whatever the layer of the unit
+    for (int j = 0; j < lanes; j++)
       for (int n = 0; n < kParts; n++) {
         uint32_t rtl = g ? get_word(top_.pair_sums, j * 8 + n) : get_word(top_.quad_sums, j * 8 + n);
-        if (rtl != uint32_t(sums[j].s[0][n]))
-          fail("group %d unit %llu (px %u line %u, %zu tokens) lane %d part %d: sum %08x, model %08x\n", g,
-               (unsigned long long)units_, unit.px, unit.line, unit.tokens.size(), j, n, rtl,
-               uint32_t(sums[j].s[0][n]));
+        uint32_t model = uint32_t(sums[j].s[unit.layer][n]);
+        if (rtl != model)
+          fail("group %d unit %llu (layer %u, px %u line %u, %zu tokens) lane %d part %d: sum %08x, model %08x\n",
+               g, (unsigned long long)units_, unit.layer, unit.px, unit.line, unit.tokens.size(), j, n, rtl,
+               model);
       }
+
+    // A layer-1 unit waits for the layer-0 unit that closes its pixel unit.
+    if (unit.layer) {
+      Partner partner;
+      partner.px = unit.px;
+      partner.line = unit.line;
+      for (int j = 0; j < lanes; j++) partner.sums[j] = sums[j];
+      partner_[g].push_back(partner);
+      return;
+    }
+    const Partner* partner = nullptr;
+    if (!partner_[g].empty()) {
+      partner = &partner_[g].front();
+      if (partner->px != unit.px || partner->line != unit.line)
+        fail("group %d: layer-1 unit at px %u line %u closed by a layer-0 unit at px %u line %u\n", g, partner->px,
+             partner->line, unit.px, unit.line);
+      layered_++;
+    }
+    for (int j = 0; j < lanes; j++) {
+      PixelSums pixel = sums[j];
+      if (partner)
+        for (int n = 0; n < kParts; n++) pixel.s[1][n] = partner->sums[j].s[1][n];
       unsigned key = (unit.px + unsigned(j)) * 64 + unit.line;
       if (expected_.count(key)) fail("pixel x %u line %u expected twice\n", unit.px + j, unit.line);
-      expected_[key] = combine_pixel(sums[j], settings_);
+      expected_[key] = combine_pixel(pixel, settings_);
     }
+    if (partner) partner_[g].pop_front();
   }
+
+  struct Partner {
+    unsigned px = 0, line = 0;
+    PixelSums sums[4];
+  };
 
   Vrender_tb top_;
   const Tables& tables_;
   Settings settings_;
   Unit open_[2];
   std::deque<Unit> pending_[2];
+  std::deque<Partner> partner_[2];
   std::map<unsigned, uint16_t> expected_;
   std::map<uint16_t, uint64_t> codes_seen_;
   bool accepted_[2] = {false, false};
-  uint64_t cycles_ = 0, tokens_ = 0, units_ = 0, pixels_ = 0, conflicts_ = 0;
+  uint64_t cycles_ = 0, tokens_ = 0, units_ = 0, layered_ = 0, pixels_ = 0, conflicts_ = 0;
 };
 
 // The place of unit u of a group, unique among all units in flight
@@ -267,32 +336,64 @@ class RandomSource {
     }
   }
 
-  Token token(int g) {
+  Token token(int g, unsigned layer) {
     Token t;
     int code = range(0, 39);
     t.type = code < 13 ? 0 : code < 26 ? 1 : code < 39 ? 3 : 2;
     t.dx = offset();
     t.dy = offset();
     t.neg = chance(0.5);
-    t.layer = chance(0.1);
+    t.layer = layer;
     unsigned all = g ? 3u : 15u;
     t.mask = chance(0.5) ? all : unsigned(range(0, 15)) & all;
     if (g == 1) t.mask |= unsigned(range(0, 3)) << 2 & (chance(0.2) ? 12u : 0u);
     return t;
   }
 
-  std::vector<Token> unit(int g, uint64_t u) {
-    std::vector<Token> tokens;
-    if (chance(0.06)) {
-      Token t;
-      t.empty = true;
-      t.mask = g ? 3u : 15u;
-      tokens.push_back(t);
+  Token empty(int g, unsigned layer) {
+    Token t;
+    t.empty = true;
+    t.layer = layer;
+    t.mask = chance(0.5) ? (g ? 3u : 15u) : 0u;
+    return t;
+  }
+
+  // One layer unit. A layer-1 unit keeps at least one vertex, and like any
+  // unit it may be closed early by an empty token, as an abort does.
+  void layer_unit(int g, unsigned layer, std::vector<Token>& tokens) {
+    if (layer == 0 && chance(0.06)) {
+      tokens.push_back(empty(g, 0));
     } else {
       int length = chance(0.05) ? range(100, 300) : range(1, 40);
-      for (int i = 0; i < length; i++) tokens.push_back(token(g));
+      for (int i = 0; i < length; i++) tokens.push_back(token(g, layer));
+      if (chance(0.03)) tokens.push_back(empty(g, layer));
     }
     tokens.back().last = true;
+  }
+
+  // One pixel unit: with two layers, a layer-1 unit half of the time, then
+  // always the layer-0 unit, which is empty more often after a layer-1 unit.
+  std::vector<Token> unit(int g, uint64_t u, int layers) {
+    std::vector<Token> tokens;
+    if (layers == 2 && chance(0.5)) {
+      layer_unit(g, 1, tokens);
+      if (chance(0.2)) {
+        tokens.push_back(empty(g, 0));
+        tokens.back().last = true;
+      } else {
+        layer_unit(g, 0, tokens);
+      }
+    } else {
+      layer_unit(g, 0, tokens);
+    }
+    for (Token& t : tokens) place(g, u, t);
+    return tokens;
+  }
+
+  // A layer-1 unit whose layer-0 unit never comes
+  std::vector<Token> orphan(int g, uint64_t u) {
+    std::vector<Token> tokens;
+    layer_unit(g, 1, tokens);
     for (Token& t : tokens) place(g, u, t);
     return tokens;
   }
@@ -328,6 +429,8 @@ Settings random_settings(uint64_t seed) {
   s.tbg_im = value(rng) >> 5;
   s.tfig0_re = value(rng) >> 5;
   s.tfig0_im = value(rng) >> 5;
+  s.tfig1_re = value(rng) >> 5;
+  s.tfig1_im = value(rng) >> 5;
   return s;
 }
 
@@ -347,8 +450,10 @@ int report(Bench& bench, double seconds, const char* what) {
   bool drained = drain(bench);
   if (!drained) bench.fail("core did not drain: %zu units or pixels outstanding, idle %d\n", bench.waiting(), bench.idle());
   if (bench.conflicts()) bench.fail("memory_conflict pulsed %llu times\n", (unsigned long long)bench.conflicts());
-  std::printf("%s: %llu cycles, %llu tokens, %llu units, %llu pixels, %zu distinct codes, %.0f cycles/s\n", what,
-              (unsigned long long)bench.cycles(), (unsigned long long)bench.tokens(), (unsigned long long)bench.units(),
+  std::printf("%s: %llu cycles, %llu tokens, %llu layer units, %llu pixel units with layer 1, %llu pixels, "
+              "%zu distinct codes, %.0f cycles/s\n",
+              what, (unsigned long long)bench.cycles(), (unsigned long long)bench.tokens(),
+              (unsigned long long)bench.units(), (unsigned long long)bench.layered(),
               (unsigned long long)bench.pixels(), bench.distinct_codes(), double(bench.cycles()) / seconds);
   if (bench.fail.count) {
     std::printf("FAIL: %d mismatches\n", bench.fail.count);
@@ -364,7 +469,8 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string mode = argc > 1 ? argv[1] : "random";
   uint64_t seed = 1, units = 2000;
-  int type = 0, dx_low = -2048, dx_high = 2047, dy_low = -512, dy_high = 511, length = 32, bits = 18;
+  int type = 0, dx_low = -2048, dx_high = 2047, dy_low = -512, dy_high = 511, length = 32, bits = 18, layers = 1;
+  bool random_tfig1 = false;
   std::string tables_path, settings_path;
   for (int i = 2; i < argc; i++) {
     std::string a = argv[i];
@@ -376,6 +482,8 @@ int main(int argc, char** argv) {
     else if (a == "--type") type = std::stoi(next());
     else if (a == "--length") length = std::stoi(next());
     else if (a == "--table-bits") bits = std::stoi(next());
+    else if (a == "--layers") layers = std::stoi(next());
+    else if (a == "--random-tfig1") random_tfig1 = true;
     else if (a == "--dx") { dx_low = std::stoi(next()); dx_high = std::stoi(next()); }
     else if (a == "--dy") { dy_low = std::stoi(next()); dy_high = std::stoi(next()); }
     else if (a[0] != '+') { std::fprintf(stderr, "unknown option %s\n", a.c_str()); return 2; }
@@ -383,7 +491,20 @@ int main(int argc, char** argv) {
 
   Tables tables = tables_path.empty() ? random_tables(seed, bits) : load_tables(tables_path);
   Settings settings = settings_path.empty() ? random_settings(seed + 1000) : load_settings(settings_path);
-  settings.control = 0;
+  if (layers != 1 && layers != 2) {
+    std::fprintf(stderr, "--layers must be 1 or 2\n");
+    return 2;
+  }
+  if (mode == "orphan" || mode == "settle") layers = 2;
+
+  // Transmissions of layer 1 within the unit circle, as a mask has them
+  if (random_tfig1) {
+    std::mt19937_64 rng(seed + 2000);
+    std::uniform_int_distribution<int32_t> value(-(1 << 15), (1 << 15) - 1);
+    settings.tfig1_re = value(rng);
+    settings.tfig1_im = value(rng);
+  }
+  settings.control = layers == 2 ? 2u : 0u;
   Bench bench(tables, settings);
   bench.load_tables();
   auto start = std::chrono::steady_clock::now();
@@ -391,18 +512,25 @@ int main(int argc, char** argv) {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
   };
 
-  if (mode == "random") {
+  if (mode == "random" || mode == "orphan") {
     RandomSource random(seed);
     std::vector<Token> stream[2];
     size_t next[2] = {0, 0};
     uint64_t made[2] = {0, 0};
     double gap[2] = {random.range(0, 30) / 100.0, random.range(0, 30) / 100.0};
     bool showing[2] = {false, false};
+
+    // A full queue holds a group off for 16 units of the combiner, about
+    // 600 cycles, so a group that waits far longer has lost its credits.
+    const uint64_t kStall = 20000;
+    uint64_t waited[2] = {0, 0};
     while (made[0] < units || made[1] < units || next[0] < stream[0].size() || next[1] < stream[1].size()) {
       const Token* offer[2] = {nullptr, nullptr};
       for (int g = 0; g < 2; g++) {
         if (next[g] == stream[g].size() && made[g] < units) {
-          stream[g] = random.unit(g, made[g]++);
+          bool orphan = mode == "orphan" && g == 0 && made[g] == units / 2;
+          stream[g] = orphan ? random.orphan(g, made[g]) : random.unit(g, made[g], layers);
+          made[g]++;
           next[g] = 0;
         }
         if (next[g] < stream[g].size() && (showing[g] || !random.chance(gap[g]))) {
@@ -411,14 +539,18 @@ int main(int argc, char** argv) {
         }
       }
       bench.cycle(offer);
-      for (int g = 0; g < 2; g++)
+      for (int g = 0; g < 2; g++) {
         if (bench.accepted(g)) {
           next[g]++;
           showing[g] = false;
+          waited[g] = 0;
+        } else if (offer[g] && ++waited[g] == kStall) {
+          bench.fail("group %d took no token for %llu cycles\n", g, (unsigned long long)kStall);
         }
-      if (bench.fail.count > 20) break;
+      }
+      if (bench.fail.count > 20 || waited[0] >= kStall || waited[1] >= kStall) break;
     }
-    return report(bench, seconds(), "random");
+    return report(bench, seconds(), mode.c_str());
   }
 
   if (mode == "sweep") {
@@ -478,6 +610,46 @@ int main(int argc, char** argv) {
       }
     }
     return report(bench, seconds(), "latency");
+  }
+
+  if (mode == "settle") {
+    // The combiner holds its first pixel after a change until the settings
+    // have been steady for 63 cycles, and a pixel then needs 30 more cycles
+    // from its start to px_valid. Without the hold the first pixel of these
+    // units leaves about 63 cycles after the change.
+    const uint64_t kEarliest = 63 + 30;
+    RandomSource random(seed);
+    std::mt19937_64 rng(seed + 3000);
+    std::uniform_int_distribution<int32_t> value(-(1 << 15), (1 << 15) - 1);
+    uint64_t earliest = ~uint64_t(0);
+    for (uint64_t round = 0; round < units && bench.fail.count == 0; round++) {
+      if (!drain(bench)) break;
+      bench.set_tfig1(value(rng), value(rng));
+      uint64_t changed = bench.cycles(), before = bench.pixels();
+      std::vector<Token> stream[2];
+      for (int g = 0; g < 2; g++)
+        for (unsigned layer : {1u, 0u}) {
+          Token t = random.token(g, layer);
+          t.last = true;
+          place(g, round, t);
+          stream[g].push_back(t);
+        }
+      size_t next[2] = {0, 0};
+      while (bench.pixels() == before && bench.cycles() < changed + 1000) {
+        const Token* offer[2] = {nullptr, nullptr};
+        for (int g = 0; g < 2; g++)
+          if (next[g] < stream[g].size()) offer[g] = &stream[g][next[g]];
+        bench.cycle(offer);
+        for (int g = 0; g < 2; g++)
+          if (bench.accepted(g)) next[g]++;
+      }
+      uint64_t wait = bench.cycles() - changed;
+      earliest = std::min(earliest, wait);
+      if (wait < kEarliest) bench.fail("round %llu: first pixel %llu cycles after a change of t_1\n",
+                                       (unsigned long long)round, (unsigned long long)wait);
+    }
+    std::printf("settle: first pixel at least %llu cycles after a change of t_1\n", (unsigned long long)earliest);
+    return report(bench, seconds(), "settle");
   }
 
   std::fprintf(stderr, "unknown mode %s\n", mode.c_str());

@@ -17,7 +17,7 @@ module render_tb
   input  logic [5:0]   tw_iw,
   input  logic [143:0] tw_data,
 
-  input  logic [287:0] settings,   // dc_re[4], dc_im[4], tbg, tfig0, weight[4], 18 bits each
+  input  logic [323:0] settings,   // dc_re[4], dc_im[4], tbg, tfig0, weight[4], tfig1, 18 bits each
 
   output logic         px_valid,
   output logic [9:0]   px_x,
@@ -51,6 +51,7 @@ module render_tb
     .dc_re, .dc_im,
     .tbg_re(settings[18*8 +: 18]), .tbg_im(settings[18*9 +: 18]),
     .tfig0_re(settings[18*10 +: 18]), .tfig0_im(settings[18*11 +: 18]),
+    .tfig1_re(settings[18*16 +: 18]), .tfig1_im(settings[18*17 +: 18]),
     .weight,
     .px_valid, .px_x, .px_line, .px_code, .memory_conflict, .idle
   );
