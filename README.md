@@ -67,6 +67,14 @@ now a CI stage, and the top-level testbench, which gains the CI test
 figures exactly (`runs/pnr`, eighteenth run). Figures name the commit or run that produced
 them, and a record in `runs/` holds the details where one is named.
 
+The commits after 2b0edf2 add tri-tone masks (layer units in the
+scheduler and render core, the combiner's layer-1 term, VERSION 2), the
+golden-image rebuild and check (`make golden`) and routed reset-row
+delays. Their figures are those of the unit benches, the model and the
+accuracy gate in `runs/`; the chip has not been placed and routed with
+them, no release run has been made on them, and the tables below are
+release 1.2's until it has.
+
 ### Met
 
 | target | figure | commit, record |
