@@ -66,7 +66,7 @@ count over 90, also give one TRUNC token to band_ctrl.
 type          body length
 ============  ==========================================================
 REG_WRITE     a multiple of 6
-REG_READ      even, at most 496 bytes (248 reads)
+REG_READ      even
 TABLE_WRITE   4 + 18 x count
 LOAD_BEGIN    0
 LOAD_END      8
