@@ -402,9 +402,9 @@ REFUSED reasons:
 reason  refused because                                      also counts in
 ======  ===================================================  ================
 1       a band is rendering (table or settings write,        LOAD_FAILURES,
-        LOAD_BEGIN, or a CONTROL write that changes bit 1)   inside a load;
-                                                             CONTROL_REFUSED
-                                                             for CONTROL
+        LOAD_BEGIN), or a half is loading, ready or          inside a load;
+        rendering or a band renders (a CONTROL write that    CONTROL_REFUSED
+        changes bit 1)                                       for CONTROL
 2       no load is open                                      --
 3       LOAD_END count or CRC does not match                 LOAD_FAILURES
 4       LOAD_END of a load that has already failed           --

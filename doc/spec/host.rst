@@ -91,9 +91,10 @@ tables are marked invalid. A mismatching LOAD_END, or a table or settings
 write outside a load or while a band renders, is refused with a REFUSED
 reply and counted. A write refused inside a load also fails that load.
 Bands keep loading while a load is open, but wait to render. The tri-tone
-setting (CONTROL bit 1) may likewise change only while no band renders. A
-CONTROL write that would change it during a render is refused and counted
-in CONTROL_REFUSED, and none of its bits take effect.
+setting (CONTROL bit 1) may change only while both halves are free and no
+band renders. A CONTROL write that would change it while a half is loading,
+ready or rendering, or a band renders, is refused and counted in
+CONTROL_REFUSED, and none of its bits take effect.
 
 Bands
 -----
@@ -133,7 +134,8 @@ address     name            kind  content
 0x0001      VERSION         RO    release number
 0x0002      CONTROL         RW    0 render enable, 1 tri-tone enable,
                                   2 clear counters (self-clearing); a
-                                  change of bit 1 is refused while a band
+                                  change of bit 1 is refused while a half
+                                  is loading, ready or rendering or a band
                                   renders
 0x0003      STATUS          RO    0 tables valid, 1 load open, 2 rx link,
                                   3 no frame since reset,

@@ -84,8 +84,9 @@ Messages
 REG_WRITE entries are carried out in order. An entry for 0x0100 to 0x011F
 is a settings write. It is refused if a band is rendering or no load is
 open, and an accepted one enters the load CRC. An entry for CONTROL whose
-bit 1 (tri-tone enable) differs from the current setting is refused while a
-band is rendering, and then changes none of the three bits. Other CONTROL
+bit 1 (tri-tone enable) differs from the current setting is refused while
+either half is loading, ready or rendering, or a band renders, and then
+changes none of the three bits. Other CONTROL
 writes are carried out while a band renders, so a host can still clear
 render enable or the counters. Entries to read-only or undefined addresses
 have no effect. A refused entry is skipped and the entries after it are
@@ -133,10 +134,10 @@ match a load that has not failed.
 ========  ==================================================  ==============
 reason    refusal                                             counted in
 ========  ==================================================  ==============
-1         a band is rendering: a table or settings            REFUSED, and
-          write, LOAD_BEGIN, or a CONTROL write that          LOAD_FAILURES
-          changes bit 1                                       for a table or
-                                                              settings write
+1         a band is rendering (a table or settings write,     REFUSED, and
+          LOAD_BEGIN), or a half is loading, ready or         LOAD_FAILURES
+          rendering or a band renders (a CONTROL write        for a table or
+          that changes bit 1)                                 settings write
                                                               in a load, or
                                                               CONTROL_REFUSED
                                                               for CONTROL
