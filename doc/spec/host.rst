@@ -22,7 +22,8 @@ bytes    field   meaning
 =======  ======  =========================================================
 0        type    message type
 1        --      zero
-3:2      hfn     host frame number, incremented by one for every frame
+3:2      hfn     host frame number, one more for every frame except
+                 after lost frames (see "Credits")
 5:4      band    band number (band messages), else zero
 7:6      seq     sequence number within the band (FIGURES), else zero
 =======  ======  =========================================================
@@ -77,7 +78,8 @@ counted once, by the host. Until a frame has entered the buffer after a core
 reset, STATUS flags bit 3 is set, last hfn is 0, and the host may send up to
 ``free`` frames whatever their hfn. A frame that finds no free slot is
 dropped and counted as an overflow. A host that has seen no new status for
-its own time-out treats its unacknowledged frames as lost.
+its own time-out treats its unacknowledged frames as lost and numbers its
+next frame ``last_hfn + 1``.
 
 Table loads
 -----------
