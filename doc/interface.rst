@@ -1451,10 +1451,6 @@ Open points
 These are places where the design as built and the specification disagree,
 or where the specification leaves a point open.
 
-* **Settings read-back.** The message specification says an 18-bit setting
-  reads back sign-extended (DC, TBG, TFIG) or zero-extended (WEIGHT). The
-  host implementation and ``host_regs`` return the 32 bits that were
-  written. The units use bits 17:0 either way.
 * **Settings after a core reset.** The settings that drive the units reset
   to 0, but reads are served from a RAM copy that has no reset, so after a
   core reset they return the values written before it. The specification
