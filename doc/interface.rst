@@ -572,9 +572,10 @@ synchronizers, so every width below is counted in link clocks to within one.
   by itself. That is before the first wide sync after a link reset, and
   after line 63 of a band. The frame carries the band number after the
   last one, or 0 before the first wide sync after a link reset. The first
-  such sync after a wide sync counts one lost sync, because the comparator
-  has then moved into a band whose wide sync was lost, and band control
-  drops that band so that the band after it can render in time.
+  of these frames carries line 0, and each later narrow sync one more. The
+  first such sync after a wide sync counts one lost sync, because the
+  comparator has then moved into a band whose wide sync was lost, and band
+  control drops that band so that the band after it can render in time.
 
 Pause is a level. No frame starts while it is high, and a frame that has
 started always runs to its CRC word. Line syncs go on being decoded during a
@@ -1459,7 +1460,3 @@ or where the specification leaves a point open.
   the decoder ignore the band number bits. ``link_return`` ignores them only
   after a wide sync it has seen, so after a link reset that ends inside a
   wide sync or its band number they are measured as pulses (see "Resets").
-* **Band number of local frames after a link reset.** The link
-  specification numbers a local band after a link reset with the last
-  number kept. The band register of ``link_return`` resets with the link
-  domain, so those frames carry band number 0.

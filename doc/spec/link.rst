@@ -107,10 +107,11 @@ every width below is measured in link clocks to within one clock.
 * A high pulse of 4 to 7 clocks is a narrow sync. It requests the next line
   of the open band. A narrow sync when no band is open (before the first wide
   sync after a link reset, or after line 63) opens a local band, numbered one
-  after the last band or, after a link reset, with the last number kept. The
-  link answers each of its lines with a faulted frame by itself, so both
-  boards stay aligned. The first such sync after a band means that the wide
-  sync of the next band was lost, so it is reported as one lost sync. Band
+  after the last band or 0 after a link reset. Its first frame carries line
+  0, and each later narrow sync one more. The link answers each of its lines
+  with a faulted frame by itself, so both boards stay aligned. The first such
+  sync after a band means that the wide sync of the next band was lost, so
+  it is reported as one lost sync. Band
   control then faults the band it would have served, and the band after it
   can render before its own wide sync arrives.
 * When the line watchdog expires the line count still advances by one, so
