@@ -594,14 +594,20 @@ Latency
 ~~~~~~~
 
 When the link is idle and nothing waits, the frame of a narrow sync starts
-13 to 18 link clocks after the sync falls at the pin, and the frame of line 0
-starts 13 to 16 link clocks after the last band number bit ends. The start
-of a frame here is the rising edge of ``link_clk`` that samples its first
-bit. A frame can still start up to 4.25 link clocks after pause rises at the
-pin, because of the synchronizer and the output registers. These figures
-were measured in RTL simulation with the comparator on its own clock
-(measured 13.3 to 17.1, 13.3 to 15.7 and 4.2 link clocks) and include no
-pad delays.
+13 to 18.5 link clocks after the sync falls at the pin, and the frame of
+line 0 starts 12 to 17.5 link clocks after the last band number bit ends. A
+narrow sync with no band open is answered by the link alone, and its frame
+starts 6 to 10.5 link clocks after the fall. The start of a frame here is
+the rising edge of ``link_clk`` that samples its first bit. The windows hold
+at every phase of the comparator's clock. The synchronizer and the decoder
+take 2 to 3 link clocks from the fall of a narrow sync, or 1 to 2 from the
+end of bit 0, the round trip to band control through both FIFOs 9 or 10 more
+(2 when the link answers alone), the wait for the end of an idle word 0 to
+3, and the output registers 2.25. A frame can still start up to 4.25 link
+clocks after pause rises at the pin, because of the synchronizer and the
+output registers. These figures include no pad delays. The extremes measured
+in RTL simulation over random phases are in the run record "SRAM controller,
+band buffer and link: timing runs", "Link latency".
 
 What a line carries
 ~~~~~~~~~~~~~~~~~~~

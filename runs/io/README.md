@@ -187,6 +187,39 @@ per pin, which the pad's T input takes directly.
 | before | packing error | clk_sram |
 | after | 108 of 108 | clk_sram_cap, 45 degrees |
 
+## Link latency
+
+The frame start windows of "Latency" in the interface were measured on the
+top-level testbench of commit 406c2ae. A copy of `tb/top`, not kept, had the
+comparator model log every sync sent while the link was idle, with the time
+from the fall at the pin (narrow sync) or from the end of band bit 0 (wide
+sync) to the rising edge of `link_clk` that sampled bit 15 of the frame's
+first word, in periods of `link_clk` as they stood then. Three tests of the
+copy sent the syncs: two rendered bands, 300 wide syncs in a row, one per
+band number, and narrow syncs alone, which the link answers by itself. Every
+clock group drifts by up to 300 ppm, so the comparator's phase against
+`clk_link`, and the core clock's against both, sweep through every value many
+times in each run.
+
+    d2db_tb --test lat_bands --seed N --time-limit 1000     (N = 1 to 5)
+    d2db_tb --test lat_wide  --seed N --time-limit 1000     (N = 1, 2)
+    d2db_tb --test lat_local --seed N --time-limit 1000     (N = 1, 2)
+
+| sync | syncs | measured (link clocks) | worked out from the RTL | interface |
+|---|---|---|---|---|
+| narrow, band open | 630 | 13.30 to 18.25 | 13.25 to 18.25 | 13 to 18.5 |
+| line 0, from the end of bit 0 | 610 | 12.24 to 17.24 | 12.25 to 17.25 | 12 to 17.5 |
+| narrow, no band open | 640 | 6.26 to 10.25 | 6.25 to 10.25 | 6 to 10.5 |
+
+The RTL figures count the comparator's clock at the link rate. A wide sync's
+bit 0 ends 68 comparator clocks after its fall, which the drift moves by up
+to 0.04 link clocks, hence the 12.24. All nine runs passed with no error.
+The link's own frames carried band 0 lines 0 to 63, then band 1 lines 0 to
+63, and so on.
+
+Pad delays, the routed delays of the two FIFO crossings and metastable
+synchronizer flops are outside these runs.
+
 ## Not checked here
 
 * The pad timing itself (I/O cell to pin, pin to I/O cell) is not timed by
