@@ -1177,8 +1177,11 @@ after, except where the table says otherwise.
        decoded during the reset are dropped without a report, a frame in
        progress is finished and idle words follow until new requests are
        answered. The link keeps its band number and line count, and its
-       answers are faulted until a band renders again. Both band buffer
-       slots are freed.
+       answers are faulted until a band renders again. A sync dropped during
+       the reset still advances the line count. The frame in progress counts
+       in LINES_SENT or LINES_FAULTED if its last bit leaves the pins more
+       than 3 link clocks after the core units leave reset, and in neither
+       otherwise. Both band buffer slots are freed.
    * - sram
      - The pins show deselect cycles from the next ``clk_sram`` edge. A
        command already in the I/O registers at the assertion still reaches

@@ -217,6 +217,19 @@ to 0.04 link clocks, hence the 12.24. All nine runs passed with no error.
 The link's own frames carried band 0 lines 0 to 63, then band 1 lines 0 to
 63, and so on.
 
+The frame end after a core reset ("Resets" in the interface, core row) was
+checked with a fourth test of the copy, `core_end`, on seeds 1 and 2 with 60
+trials each. A trial holds the core reset over the end of a frame that the
+link sends by itself, releases it 1 to 6.5 link clocks before the frame's
+last bit leaves the pins, and reads LINES_FAULTED. Measured from the third
+core clock edge after the release, where the link's reset leaf lets go, the
+78 frames that ended 2.97 link clocks or less after it were not counted, and
+the 42 that ended 3.02 or more were counted. Each frame that was not counted
+also fired the `event lost` assertion of `link_ctrl`, so both runs report 39
+failed assertions. A fifth test, `core_sync`, held the core reset for 10 us
+over a narrow sync six times, and each time the next frame's line number was
+two above the last one before the reset.
+
 Pad delays, the routed delays of the two FIFO crossings and metastable
 synchronizer flops are outside these runs.
 
