@@ -315,18 +315,21 @@ period at 125 MHz, so the bounds hold for either core clock of the rate rule.
 
 The bound is compared with nextpnr's routed arrival at the first
 synchronizer flop, from the source clock edge and including clock to output,
-as its detailed timing report gives it. ``scripts/report_timing.py`` reads
-this table, matches every routed endpoint of each clock pair to a row by its
-instance path (reset rows take the asynchronous reset inputs, the others the
-data inputs), checks each endpoint against its row's bound and each row's
-bound against the rule above. It fails on an endpoint over its bound, a
-clock pair that has no row, a bounded row that matches no endpoint and a
-bound longer than the rule allows. Endpoints that yosys renamed so that no
-row matches are checked against the smallest bound of their clock pair. A
-reset row may match nothing, because the detailed report files a request
-that shares a net with the destination's own reset under the destination
-clock, and nextpnr's worst path of each pair, which the report also checks,
-covers it. Instance paths are below ``d2db_chip``.
+as its detailed timing report gives it. That report files every arrival on a
+net under one launch clock, so a reset request that shares a LUT with the
+destination's own reset would land under the wrong clock pair. Reset rows
+are therefore measured from the routed nets. The route stage runs
+``flow/route_delays.py`` after routing, which adds the routed net delays to
+the cell delays of the speed grade from every source flop to every
+asynchronous flop reset. ``scripts/report_timing.py`` reads this table,
+matches every routed data endpoint and every reset path of each clock pair
+to a row by its instance path, checks each against its row's bound and each
+row's bound against the rule above. It fails on an endpoint or reset path
+over its bound, a clock pair that has no row, a bounded row that matches no
+endpoint, a reset row with no routed reset path, a reset path through a cell
+the script cannot time, and a bound longer than the rule allows. Endpoints
+that yosys renamed and reset paths that match no row are checked against the
+smallest bound of their clock pair. Instance paths are below ``d2db_chip``.
 
 =========  =========  ===================================  ============  ====  =====
 from       to         instance                             synchronizer  bits  bound
