@@ -190,6 +190,7 @@ module band_ctrl
   logic [SENT_DEPTH-1:0] sent_valid;  // slot answers not yet sent, entry 0 oldest
   logic [SENT_DEPTH-1:0] sent_slot;
   logic [1:0]        flush_hold;
+  logic [1:0]        slot_fault;      // slot holds rows of a band whose render was aborted
   logic              bands_idle;
 
   // SRAM state, fill results and render state, registered here because
@@ -225,13 +226,15 @@ module band_ctrl
   // A band that could still bring pixels, so a request that finds no row
   // for it is an underrun rather than a placeholder or a faulted band. The
   // band is alive when any of these places holds it, and the terms are
-  // registered apart and joined in the answer.
+  // registered apart and joined in the answer. A band that band_ctrl has
+  // faulted itself is left out of every term, including the slots that
+  // still hold its rows.
   function automatic logic [5:0] alive_terms(input logic [15:0] band);
     alive_terms[0] = !earlier(band, expected);
     for (int h = 0; h < 2; h++)
       alive_terms[1+h] = half_state[h] != HALF_FREE && half_band[h] == band && !half_fault[h];
     for (int k = 0; k < 2; k++)
-      alive_terms[3+k] = !bb_free[k] && bb_slot_band[k] == band;
+      alive_terms[3+k] = !bb_free[k] && bb_slot_band[k] == band && !slot_fault[k];
     alive_terms[5] = render_busy && !render_aborted && render_band == band;
   endfunction
 
@@ -1067,6 +1070,21 @@ module band_ctrl
       bb_flush   <= flush_now;
       flush_hold <= bb_flush;
     end
+
+  // slots of an aborted render
+  //
+  // Bin fetch can still claim a slot a few cycles after the abort, so the
+  // band is compared until the next start. The mark clears when the slot is
+  // freed or flushed, because a claim can take a flushed slot in the same
+  // cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slot_fault <= '0;
+    else
+      for (int k = 0; k < 2; k++)
+        slot_fault[k] <= !bb_free[k] && !bb_flush[k]
+                      && (slot_fault[k]
+                          || ((abort_now || render_aborted) && render_band == bb_slot_band[k]));
 
   // ---------------------------------------------------------------------
   // status and counters

@@ -56,6 +56,8 @@ MUTANTS = {
         "bb_full[slot] && bb_slot_band[slot] == request_band", "bb_full[slot]"),
     'no_dead_abort': (
         "((load_dead_q && !load_fresh_q) || !sram_live)", "(!sram_live)"),
+    'aborted_slot_alive': (
+        "bb_slot_band[k] == band && !slot_fault[k];", "bb_slot_band[k] == band;"),
     'ready_at_close': (
         "                               ? HALF_FREE : HALF_READY;",
         "                               ? HALF_FREE : HALF_READY;\n"

@@ -9,7 +9,7 @@ module tb_band_ctrl;
   import d2db_pkg::*;
 
   localparam int LINE_GAP = 40;    // cycles between line requests
-  localparam int SEND_GAP = 12;    // cycles from an answer to line_sent
+  localparam int SEND_GAP = 12;    // cycles from an answer to line_sent, by default
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -131,6 +131,9 @@ module tb_band_ctrl;
   // number sram_drop_done (counted from 0), or never when negative
   int           sram_drop_done = -1;
   int           sram_drop_cycles = 40;
+  // or in the cycle in which band sram_drop_band claims row sram_drop_row
+  int           sram_drop_band = -1;
+  int           sram_drop_row = 0;
   int           sram_down_left = 0;
 
   always @(negedge clk) begin
@@ -287,6 +290,10 @@ module tb_band_ctrl;
       flight_band.push_back(r_band);
       flight_row.push_back(r_next);
       flight_left.push_back(row_time.exists(r_band) ? row_time[r_band] : row_time_default);
+      if (r_band == sram_drop_band && r_next == sram_drop_row) begin
+        sram_up        = 1'b0;
+        sram_down_left = sram_drop_cycles;
+      end
       r_next++;
       if (r_next == 8) rend_fetched = 1'b1;
     end
@@ -421,6 +428,8 @@ module tb_band_ctrl;
   int  good_lines [int];
   int  fault_lines [int];
   int  first_fault [int];
+  logic [1:0] held_at_fault [int];   // slots holding the band at its first faulted line
+  int  send_gap = SEND_GAP;
   int  sent_wait [$];
   int  sent_slot [$];
 
@@ -468,7 +477,13 @@ module tb_band_ctrl;
     lines_requested++;
     if (lrsp_fault) begin
       fault_lines[band]++;
-      if (first_fault[band] > line) first_fault[band] = line;
+      if (first_fault[band] > line) begin
+        logic [1:0] held;
+        for (int k = 0; k < 2; k++)
+          held[k] = !bb_free[k] && int'(bb_slot_band[k]) == band;
+        first_fault[band]   = line;
+        held_at_fault[band] = held;
+      end
     end else begin
       int k;
       k = int'(lrsp_slot);
@@ -479,7 +494,7 @@ module tb_band_ctrl;
                        slots[k].bad ? " with stray pixels" : ""));
       else
         good_lines[band]++;
-      sent_wait.push_back(SEND_GAP);
+      sent_wait.push_back(send_gap);
       sent_slot.push_back(k);
     end
   endtask
@@ -554,9 +569,12 @@ module tb_band_ctrl;
     good_lines.delete();
     fault_lines.delete();
     first_fault.delete();
+    held_at_fault.delete();
     starts.delete();
     overflow_band   = -1;
     sram_drop_done  = -1;
+    sram_drop_band  = -1;
+    send_gap        = SEND_GAP;
     done_count      = 0;
     host_hold_band  = -1;
     host_hold_kind  = 3'd0;
@@ -769,6 +787,28 @@ module tb_band_ctrl;
       fail($sformatf("%s: halves left in states %0d and %0d", name, dut.half_state[0], dut.half_state[1]));
     want = '{4: 64, 5: 64};
     check_bands(name, want);
+
+    // The SRAM goes down while band 0 renders with rows 0 and 1 claimed.
+    // Lines leave slowly, so row 1 is still in slot 1 when line 16 finds
+    // no row: band 0 faults there without an underrun, and band 1, which
+    // was loading, is faulted whole.
+    name = "sram_down_slots";
+    reset_all();
+    sram_drop_band = 0;
+    sram_drop_row  = 1;
+    send_gap       = 100;
+    for (int b = 0; b < 4; b++) queue_band(b, 5);
+    for (int b = 0; b < 4; b++) script.push_back('{b, "", 0});
+    repeat (300) @(negedge clk);
+    run_comparator();
+    finish_case(name);
+    want = '{0: 16, 1: 0, 2: 64, 3: 64};
+    check_bands(name, want);
+    check_count(name, "UNDERRUNS", underruns, 0);
+    check_count(name, "BAND_FAULTS", band_faults, 2);
+    check_count(name, "BANDS_RENDERED", rendered, 2);
+    if (!held_at_fault.exists(0) || !held_at_fault[0][1])
+      fail($sformatf("%s: slot 1 no longer held band 0 at its first faulted line", name));
 
     // lost wide sync: only band 1 is lost, band 2 renders in time
     name = "lost_wide_sync";
