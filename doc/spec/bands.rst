@@ -97,8 +97,11 @@ most one every three cycles.
 * Otherwise the line is sent from slot ``line[3]`` if that slot is full and
   its band and row are exactly the requested band and ``line[5:3]``. If not,
   the band faults. This is an underrun when the band could still have brought
-  pixels (it holds a half, a slot, the render path, or has not begun yet), and
-  a plain faulted band when it was a placeholder or had faulted before.
+  pixels (it has not begun yet, or it holds a half, a slot or the render path
+  and band_ctrl has not faulted it). It is a plain faulted band when it was a
+  placeholder or had faulted before, in the line server or in band_ctrl. A
+  band whose render an SRAM reset aborted is such a band, even while slots
+  still hold its rows.
 * A line number other than the next one faults the band.
 
 Every slot answer is followed by one ``line_sent``, in answer order, unless a
@@ -558,14 +561,17 @@ against band_ctrl alone (``tb/unit/band_ctrl/run.sh``).
     12                                                  frame that was still being sent
 ==  ==================================================  ===================================================
 
-Cases 15 and 16 are not in the unit testbench, which has no link watchdog and
-no SRAM reset. Case 18 is the unit testbench's ``reset_between``. The unit
-testbench adds three cases of its own: a link and comparator reset at line
-20 of band 1 after which the comparator goes on with band 2 (band 2 whole),
-a pause time-out taken in the same cycle as the first request of band 1
-(all whole), and ``load_open`` low for a single cycle (the band starts in
-the cycle after it and no later). In every cycle it also checks that no band
+Case 15 is not in the unit testbench, which has no link watchdog, and case
+16 is there only as an SRAM reset in the cycle of a bin_done. Case 18 is the
+unit testbench's ``reset_between``. The unit testbench adds cases of its
+own, among them a link and comparator reset at line 20 of band 1 after which
+the comparator goes on with band 2 (band 2 whole), a pause time-out taken in
+the same cycle as the first request of band 1 (all whole), ``load_open`` low
+for a single cycle (the band starts in the cycle after it and no later), and
+an SRAM reset while band 0 renders with its lines leaving slowly, so that a
+slot still holds a row of band 0 at its first missing row (band 0 faulted
+there, no underrun). In every cycle it also checks that no band
 starts in the cycle after one with ``load_open`` high and that ``rendering``
 is high whenever a band starts or renders. ``tb/unit/band_ctrl/mutants.py`` runs the unit testbench
-against seventeen copies of band_ctrl with one rule broken each, and fails
+against eighteen copies of band_ctrl with one rule broken each, and fails
 unless every copy is caught.
