@@ -54,7 +54,7 @@ def main():
     src = sys.argv[1] if len(sys.argv) > 1 else ROOT
     host_files = (['rtl/common/d2db_pkg.sv', 'rtl/host/host_pkg.sv', 'rtl/common/cdc_sync.sv',
                    'rtl/common/cdc_pulse.sv', 'rtl/common/cdc_handshake.sv',
-                   'rtl/common/reset_sync.sv', 'tb/prims/ecp5_prims.sv']
+                   'rtl/common/reset_sync.sv', 'rtl/common/reset_leaf.sv', 'tb/prims/ecp5_prims.sv']
                   + sorted('rtl/host/' + f for f in os.listdir(os.path.join(src, 'rtl', 'host'))
                            if f.endswith('.sv') and f != 'host_pkg.sv'))
     checks = [
