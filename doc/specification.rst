@@ -383,8 +383,9 @@ one source cycle before the pointer or answer that releases its word leaves,
 and is read no sooner than two destination cycles after that arrives, so it
 has no path of its own to bound. nextpnr has no timing arc through a
 block RAM from one port's clock to the other's, nor through the distributed
-RAM inside each asynchronous FIFO. Pins have no source clock, so their
-synchronizers are listed without a bound.
+RAM inside each asynchronous FIFO and the frame FIFO's ring of frame ends.
+Pins have no source clock, so their synchronizers are listed without a
+bound.
 
 In the seventh full run (commit a99b20c, run record "Full place and route of
 the whole design"), ``scripts/report_timing.py`` with this table finds every

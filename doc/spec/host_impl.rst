@@ -424,8 +424,9 @@ buffer free pointer, 4 bits     core to rx  Gray code, two-flop synchronizer
 rx counter events, 5            rx to core  toggle, two-flop synchronizer
 RXC watch bit                   rx to core  two-flop synchronizer
 MAC_ADDR, 48 bits               core to rx  four-phase handshake
-frame FIFO pointers, 12 bits    both        Gray code, two-flop synchronizer
-frame FIFO bytes                core to tx  read only behind the pointer
+frame FIFO count, 12 bits       core to tx  Gray code, two-flop synchronizer
+frame FIFO bytes, frame ends    core to tx  read only behind the count
+frame FIFO pointer, 12 bits     tx to core  Gray code, two-flop synchronizer
 TX_FRAMES event                 tx to core  toggle, two-flop synchronizer
 core reset                      core to rx  asynchronous assert, synchronous
                                 and tx      release
@@ -435,6 +436,10 @@ MDIO, MISO, PHY interrupt       pin to      two-flop synchronizer
 ==============================  ==========  ===================================
 
 The slot descriptor is written one RXC cycle before the pointer moves, and
-a slot's bytes several cycles before. MAC_ADDR changes reach the receive
-MAC within a few cycles, and a frame whose destination passes during a
-change may be checked against either address.
+a slot's bytes several cycles before. The frame FIFO counts the frames
+written and keeps the end of each in a ring of 16 entries, written one core
+cycle before the count moves. The count changes one bit per frame however
+long the frame is, and the tx side reads up to the end of the newest frame
+it has seen. MAC_ADDR changes reach the receive MAC within a few cycles,
+and a frame whose destination passes during a change may be checked
+against either address.

@@ -1,8 +1,10 @@
 // Dual-clock frame FIFO from the core to the tx domain. Bytes become visible
 // to the reader only when the last byte of their frame is written, so the
-// transmitter never waits in the middle of a frame. A reset of either side
-// flushes both, and wr_live drops so that the writer abandons a frame it has
-// begun.
+// transmitter never waits in the middle of a frame. We cross a Gray count of
+// committed frames and keep the end of each frame in a small ring, from which
+// the reader takes the end of the newest frame it has seen. A reset of either
+// side flushes both, and wr_live drops so that the writer abandons a frame it
+// has begun.
 module tx_fifo #(
   parameter int ADDR = 11
 ) (
@@ -21,7 +23,8 @@ module tx_fifo #(
   output logic [7:0] rd_data,
   output logic       rd_last
 );
-  localparam int DEPTH = 1 << ADDR;
+  localparam int DEPTH     = 1 << ADDR;
+  localparam int RING_ADDR = 4;
 
   function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] b);
     return b ^ (b >> 1);
@@ -34,7 +37,8 @@ module tx_fifo #(
     return b;
   endfunction
 
-  logic [8:0] mem [DEPTH];
+  logic [8:0]    mem [DEPTH];
+  logic [ADDR:0] frame_end [1 << RING_ADDR];
 
   // shared flush
   logic both_n;
@@ -47,6 +51,8 @@ module tx_fifo #(
 
   // write side
   logic [ADDR:0] wbin;
+  logic [ADDR:0] frames;
+  logic [ADDR:0] frames_after;
   logic [ADDR:0] commit_gray;
   logic [ADDR:0] rgray_w;
   logic [ADDR:0] rgray_r;
@@ -58,8 +64,9 @@ module tx_fifo #(
 
   // The read pointer is decoded and the ready flag formed a cycle late,
   // which only makes the FIFO look fuller than it is.
-  assign push       = wr_valid && wr_ready;
-  assign wbin_after = wbin + {{ADDR{1'b0}}, push};
+  assign push         = wr_valid && wr_ready;
+  assign wbin_after   = wbin + {{ADDR{1'b0}}, push};
+  assign frames_after = frames + 1'b1;
 
   always_ff @(posedge wr_clk or negedge wr_live)
     if (!wr_live) begin
@@ -73,13 +80,22 @@ module tx_fifo #(
   always_ff @(posedge wr_clk)
     if (push) mem[wbin[ADDR-1:0]] <= {wr_last, wr_data};
 
+  // The end of the n-th frame goes to entry n of the ring, and the count
+  // follows a cycle later, so the entry has settled when the reader sees the
+  // count. The reader takes an end a few cycles after its count arrives,
+  // while the entry is written again only sixteen frames later.
+  always_ff @(posedge wr_clk)
+    if (push && wr_last) frame_end[frames_after[RING_ADDR-1:0]] <= to_gray(wbin + 1'b1);
+
   always_ff @(posedge wr_clk or negedge wr_live)
     if (!wr_live) begin
       wbin        <= '0;
+      frames      <= '0;
       commit_gray <= '0;
-    end else if (push) begin
-      wbin <= wbin + 1'b1;
-      if (wr_last) commit_gray <= to_gray(wbin + 1'b1);
+    end else begin
+      if (push) wbin <= wbin + 1'b1;
+      if (push && wr_last) frames <= frames_after;
+      commit_gray <= to_gray(frames);
     end
 
   // Read side. A read passes the block RAM and a plain register behind it
@@ -89,6 +105,9 @@ module tx_fifo #(
   logic [ADDR-1:0] rbin;
   logic [ADDR:0]   rbin_plus;
   logic [ADDR:0]   rgray_plus;
+  logic [ADDR:0]   commit_sync;
+  logic [ADDR:0]   frames_seen;
+  logic [ADDR:0]   frames_taken;
   logic [ADDR:0]   commit_r;
   logic            filled;
   logic            ram_valid;
@@ -103,7 +122,21 @@ module tx_fifo #(
   logic            pop;
   logic            fetch;
 
-  cdc_sync #(.WIDTH(ADDR + 1)) u_commit (.clk(rd_clk), .rst_n(rd_live), .d(commit_gray), .q(commit_r));
+  cdc_sync #(.WIDTH(ADDR + 1)) u_commit (.clk(rd_clk), .rst_n(rd_live), .d(commit_gray), .q(commit_sync));
+
+  // end of the newest committed frame
+  always_ff @(posedge rd_clk or negedge rd_live)
+    if (!rd_live) begin
+      frames_seen  <= '0;
+      frames_taken <= '0;
+      commit_r     <= '0;
+    end else begin
+      frames_seen <= from_gray(commit_sync);
+      if (frames_seen != frames_taken) begin
+        frames_taken <= frames_seen;
+        commit_r     <= frame_end[frames_seen[RING_ADDR-1:0]];
+      end
+    end
 
   assign pop        = rd_valid && rd_ready;
   assign fetch      = filled && (room || pop);
