@@ -858,8 +858,8 @@ Settings
 
 Settings are written only inside a table load and while no band renders
 (see "Table loads" of the message specification). Their units use bits
-17:0, as signed values except the weights, which are unsigned. Every
-setting resets to 0.
+17:0, as signed values except the weights, which are unsigned. A read
+returns the 32 bits last written, and every setting resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -1451,14 +1451,6 @@ Open points
 These are places where the design as built and the specification disagree,
 or where the specification leaves a point open.
 
-* **Settings read-back.** The message specification says an 18-bit setting
-  reads back sign-extended (DC, TBG, TFIG) or zero-extended (WEIGHT). The
-  host implementation and ``host_regs`` return the 32 bits that were
-  written. The units use bits 17:0 either way.
-* **Settings after a core reset.** The settings that drive the units reset
-  to 0, but reads are served from a RAM copy that has no reset, so after a
-  core reset they return the values written before it. The specification
-  gives a reset value of 0.
 * **Band number bits after a missed wide sync.** The link specification has
   the decoder ignore the band number bits. ``link_return`` ignores them only
   after a wide sync it has seen, so after a link reset that ends inside a

@@ -123,8 +123,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at 16-bit word addresses. Reading an undefined
-address returns 0xBAD0ADD5. An 18-bit setting takes bits 17:0 of a write and
-reads back sign-extended (DC, TBG, TFIG) or zero-extended (WEIGHT).
+address returns 0xBAD0ADD5. A setting reads back the 32 bits last written,
+or 0 if it has not been written since the last reset, and its unit uses
+bits 17:0.
 
 ==========  ==============  ====  ============================================
 address     name            kind  content

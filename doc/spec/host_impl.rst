@@ -241,11 +241,11 @@ Registers
 ---------
 
 Settings registers keep all 32 bits for reading back, and their units use
-bits 17:0. CONTROL bit 2 reads as 0, and a refused CONTROL write leaves
-bits 1:0 and the counters as they were. A write to BAND_NEXT is passed to
-band_ctrl as ``band_next_write`` with ``band_next_value``, and band_ctrl
-takes it only while it is idle. Reading BAND_NEXT returns
-``band_expected``.
+bits 17:0. A setting reads as 0 from a reset until it is written. CONTROL
+bit 2 reads as 0, and a refused CONTROL write leaves bits 1:0 and the
+counters as they were. A write to BAND_NEXT is passed to band_ctrl as
+``band_next_write`` with ``band_next_value``, and band_ctrl takes it only
+while it is idle. Reading BAND_NEXT returns ``band_expected``.
 
 =============  ======================  =========================
 register       reset value             note

@@ -94,6 +94,7 @@ module host_regs
 
   logic [17:0] settings [SETTINGS];
   logic [31:0] shadow [32];
+  logic [31:0] shadow_valid;
   logic [31:0] mac_lo;
   logic [15:0] mac_hi;
   logic        clear;
@@ -197,9 +198,14 @@ module host_regs
     end
 
   // Settings drive their units from 18-bit registers, and a RAM copy of the
-  // whole 32-bit words serves the reads.
+  // whole 32-bit words serves the reads. The RAM cannot be reset, so a flag
+  // per word keeps it reading as 0 until it is written after a reset.
   always_ff @(posedge clk)
     if (wr_target == W_SETTING) shadow[wr_low] <= wr_value;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                      shadow_valid         <= '0;
+    else if (wr_target == W_SETTING) shadow_valid[wr_low] <= 1'b1;
 
   // MDIO and flash writes are passed on a cycle later
   always_ff @(posedge clk or negedge rst_n)
@@ -331,7 +337,7 @@ module host_regs
       fixed_q   <= fixed_value;
       mdio_q    <= mdio_rd_data;
       flash_q   <= flash_rd_data;
-      setting_q <= shadow[rd_low];
+      setting_q <= shadow_valid[rd_low] ? shadow[rd_low] : '0;
     end
 
   always_ff @(posedge clk or negedge rst_n)

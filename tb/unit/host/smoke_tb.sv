@@ -496,8 +496,9 @@ module smoke_tb;
     // register round trip
     reg_write(16'h0007, 32'd30);
     reg_write(16'h0011, 32'hCAFE_F00D);
-    reg_read('{16'h0000, 16'h0001, 16'h0011, 16'h0007, 16'h0042, 16'h0005, 16'h0006}, values);
-    if (values.size() == 7) begin
+    reg_read('{16'h0000, 16'h0001, 16'h0011, 16'h0007, 16'h0042, 16'h0005, 16'h0006,
+               16'h0108, 16'h0113}, values);
+    if (values.size() == 9) begin
       expect_eq("ID", values[0], 32'hD2DB0001);
       expect_eq("VERSION", values[1], 32'h1);
       expect_eq("PAUSE_LIMIT", values[2], 32'hCAFEF00D);
@@ -505,6 +506,8 @@ module smoke_tb;
       expect_eq("undefined", values[4], 32'hBAD0ADD5);
       expect_eq("MAC_ADDR_LO", values[5], 32'hDB000001);
       expect_eq("MAC_ADDR_HI", values[6], 32'h000002D2);
+      expect_eq("TBG_RE at power-up", values[7], 0);
+      expect_eq("WEIGHT3 at power-up", values[8], 0);
     end
     expect_eq("pause_limit port", pause_limit, 32'hCAFEF00D);
 
@@ -883,13 +886,14 @@ module smoke_tb;
     arst_core_n = 0;
     #200000;
     arst_core_n = 1;
-    reg_read('{16'h0000, 16'h0200, 16'h0007}, values);
+    reg_read('{16'h0000, 16'h0200, 16'h0007, 16'h0108}, values);
     allow_cut = 0;
     expect_eq("aborted frame seen", tx_aborted, 1);
-    if (values.size() == 3) begin
+    if (values.size() == 4) begin
       expect_eq("ID right after core reset", values[0], 32'hD2DB0001);
       expect_eq("RX_FRAMES after core reset", values[1], 1);
       expect_eq("STATUS_PERIOD back to its reset value", values[2], 100);
+      expect_eq("TBG_RE back to its reset value", values[3], 0);
     end
 
     expect_eq("transmit symbols", tx_bad, 0);
