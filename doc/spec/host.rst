@@ -126,8 +126,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at 16-bit word addresses. Reading an undefined
-address returns 0xBAD0ADD5. A setting reads back the 32 bits written, 0
-after a reset, and its unit uses bits 17:0.
+address returns 0xBAD0ADD5. A setting reads back the 32 bits last written,
+or 0 if it has not been written since the last reset, and its unit uses
+bits 17:0.
 
 ==========  ==============  ====  ============================================
 address     name            kind  content
