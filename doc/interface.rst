@@ -565,9 +565,8 @@ synchronizers, so every width below is counted in link clocks to within one.
   significant bit first, each bit held for 4 clocks. We sample bit 15 six
   clocks after the fall and each further bit 4 clocks later. The band is
   then open and line 0 is requested, 67 clocks after the fall.
-* A pulse of any other width is ignored, and so are the band number bits
-  that follow a wide sync the decoder has seen. Bits whose wide sync it
-  missed are measured as pulses (see "Resets", link).
+* A pulse of any other width is ignored, and so are the band number bits,
+  also those of a wide sync cut by a link reset (see "Resets", link).
 * A narrow sync with no band open gets a faulted frame that the link sends
   by itself. That is before the first wide sync after a link reset, and
   after line 63 of a band. The frame carries the band number after the
@@ -1192,12 +1191,23 @@ after, except where the table says otherwise.
        number and line count are lost, and SYNC_LOST counts one.
        LINE_WATCHDOG and PAUSE_LIMIT are 0 in the link, so both checks are
        off, until they have crossed again a few cycles after the release.
+
+       After the release the link takes no sync until the sync pair has
+       been low for 68 link clocks (to within one clock), counted from the
+       release or from the last high level after it. That is longer than
+       any low run inside a band number, so the bits of a band number cut
+       by the reset never read as syncs. On a quiet pair, a sync that
+       begins up to 67 link clocks after the release of ``arst_link_n`` at
+       the pin is ignored and gets no frame, and one that begins 69 or more
+       clocks after it is taken.
+
        What the reset costs depends on where it falls in the sync stream.
 
        * Within the gap after the frame of line 63 of band n has ended and
-         before the wide sync of band n + 1 begins: nothing. Band n + 1 is
-         served whole if it is rendered in time, and no counter but
-         SYNC_LOST changes.
+         before the wide sync of band n + 1 begins, released early enough
+         for that wide sync to be taken: nothing. Band n + 1 is served
+         whole if it is rendered in time, and no counter but SYNC_LOST
+         changes.
        * After the line sync of line 63 of band n and before its frame has
          ended: that frame is cut or never sent, and band n loses only line
          63. Band n + 1 is served as above.
@@ -1210,20 +1220,13 @@ after, except where the table says otherwise.
          these lines. Band n + 1 and later bands keep their numbers and are
          served whole if rendered in time, also when the comparator skips
          the rest of band n and goes on with the wide sync of band n + 1.
-       * Still asserted when the wide sync of band n + 1 begins, or
-         released inside that sync or its band number: the wide sync is
-         lost, and band n + 1 with it.
-         The next pulse that reads as a narrow sync finds no band open and
+       * Still asserted when the wide sync of band n + 1 begins, released
+         too late before it for it to be taken, or released inside that
+         sync or its band number: the wide sync is lost, and band n + 1
+         with it. The next narrow sync that is taken finds no band open and
          counts one more in SYNC_LOST. Band control then drops band n + 1,
          and the link answers the lines of that band with faulted frames by
-         itself. Band n + 2 is served whole if it is rendered in time. The
-         decoder measures every pulse from the release on, so the band
-         number bits after the release are taken as pulses too. A lone high
-         bit can read as that narrow sync, and a run of four to six high
-         bits as a wide sync whose band number is read from the bits after
-         it and the quiet line that follows. Lines requested under such a
-         number are answered by the rules of "What a line carries", which
-         can fault or abandon a band other than n + 1.
+         itself. Band n + 2 is served whole if it is rendered in time.
 
        Rendered rows of other bands stay in the band buffer.
 
@@ -1406,10 +1409,9 @@ resource, with the outcome or a note that the order is free.
    * - Link reset and the start of a band, at the link or in the renderer
      - A link reset faults the band being served if it has lines answered
        and lines left, and the band after it if the reset falls over that
-       band's wide sync. Band number bits read as a wide sync after the
-       release can cost other bands ("Resets", link). The reset does not
-       touch a band that is loading or starting to render in any other way,
-       and its render goes on.
+       band's wide sync or ends too shortly before it ("Resets", link). The
+       reset does not touch a band that is loading or starting to render in
+       any other way, and its render goes on.
    * - Flash register writes while a command runs
      - Ignored, FLASH_BUFFER_DATA included. Reads return the live values. A
        REBOOT written then neither drives PROGRAMN nor sets reboot refused.
@@ -1459,10 +1461,6 @@ or where the specification leaves a point open.
   to 0, but reads are served from a RAM copy that has no reset, so after a
   core reset they return the values written before it. The specification
   gives a reset value of 0.
-* **Band number bits after a missed wide sync.** The link specification has
-  the decoder ignore the band number bits. ``link_return`` ignores them only
-  after a wide sync it has seen, so after a link reset that ends inside a
-  wide sync or its band number they are measured as pulses (see "Resets").
 * **Band number of local frames after a link reset.** The link
   specification numbers a local band after a link reset with the last
   number kept. The band register of ``link_return`` resets with the link

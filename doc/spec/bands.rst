@@ -182,9 +182,9 @@ are settled as follows.
   has some lines answered and some left, band_ctrl faults it at once, since
   none of its later lines can come with pixels, and its rows in the slots
   are dropped. Otherwise nothing changes. In particular a reset between two
-  bands, after the last line of one has been answered and before the wide
-  sync of the next, costs no band, because that wide sync brings the band
-  number again. After a reset in mid-band the link opens no band until the
+  bands, after the last line of one has been answered and ending early
+  enough for the link to take the wide sync of the next, costs no band,
+  because that wide sync brings the band number again. After a reset in mid-band the link opens no band until the
   next wide sync, so the rest of the band goes out as faulted lines that
   the link answers itself, and its first narrow sync raises ``sync_lost``,
   which finds the band already faulted. Later bands are not shifted,

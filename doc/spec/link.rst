@@ -214,6 +214,13 @@ A reset of the link domain alone does the following.
   open, so the link answers them itself with faulted frames, and the first
   of them raises ``sync_lost``. The settings are zero until they are sent
   again.
+* The release may fall inside a band number, whose bits look like syncs, so
+  the decoder takes no pulse until the synchronized pair has been low for
+  68 clocks in a row. A band number holds at most 64 low clocks before a
+  high bit (bits 15 to 1 zero), the synchronizer can stretch them to 65
+  samples, and its reset value adds two low samples after the release.
+  Syncs that begin within about 68 clocks of the release are therefore
+  ignored (bounds in the device interface, "Resets").
 * All three FIFOs are flushed. ``lreq_valid`` is low until the link is out of
   reset, and answers given meanwhile are dropped.
 * The core side sees ``link_up`` fall one to two core cycles after the
@@ -222,10 +229,10 @@ A reset of the link domain alone does the following.
   it has lines answered and lines left, and drops that band's rows from the
   band buffer once none of its lines is on its way out, so no pixel is sent
   twice or from a reused slot. A reset between two bands, after the last
-  line of one has been requested and before the wide sync of the next,
-  faults nothing: the next wide sync brings its band number, and that band
-  is served whole if it is rendered in time. Only a frame cut by the reset
-  is lost.
+  line of one has been requested and ending early enough before the wide
+  sync of the next for that sync to be taken, faults nothing: the next wide
+  sync brings its band number, and that band is served whole if it is
+  rendered in time. Only a frame cut by the reset is lost.
 * The band buffer is not touched. Its memory is only read by the link.
 
 A reset of the core domain alone frees both band buffer slots and flushes

@@ -4,8 +4,10 @@
 // requests the next line of the open band. A wide sync is followed by four
 // low clocks and the band number, sixteen bits of four clocks each, and
 // requests line 0 of that band once the last bit has been sampled. Pulses of
-// any other width are ignored. A narrow sync with no band open opens a local
-// band whose lines the link answers faulted by itself.
+// any other width are ignored, and so are all pulses after a reset until the
+// pair has stayed low longer than any run of zeros in a band number. A narrow
+// sync with no band open opens a local band whose lines the link answers
+// faulted by itself.
 module link_return (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,6 +38,22 @@ module link_return (
 
   assign pause = pause_s;
 
+  // After a reset the pair may be in the middle of a band number, whose bits
+  // look like syncs. We take no pulse until the pair has been low for 68
+  // samples: a band number holds at most 64 low clocks before a high bit,
+  // the synchronizer can stretch them by one, and its reset value adds two.
+  logic [6:0] quiet_time;
+  logic       listening;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      quiet_time <= '0;
+      listening  <= 1'b0;
+    end else if (!listening) begin
+      quiet_time <= sync_s ? 7'd0 : quiet_time + 1'b1;
+      if (!sync_s && quiet_time == 7'd67) listening <= 1'b1;
+    end
+
   // pulse width; the band number bits are not pulses
   logic       serial;
   logic       sync_d;
@@ -44,7 +62,7 @@ module link_return (
   logic       narrow;
   logic       wide;
 
-  assign fell   = sync_d && !sync_s;
+  assign fell   = listening && sync_d && !sync_s;
   assign narrow = high_time >= 5'd4 && high_time <= 5'd7;
   assign wide   = high_time >= 5'd16 && high_time <= 5'd23;
 
