@@ -312,8 +312,16 @@ module link_ctrl (
   always_ff @(posedge clk_core)
     if (link_up && lrsp_valid && !answer_ready)
       $error("link_ctrl: answer with no request outstanding");
+
+  // The events FIFO drops events while either side is in reset, so the
+  // check waits for a copy of its live flag. link_live_n drives resets and
+  // stays out of logic.
+  logic events_live_n;
+
+  reset_sync u_events_live (.clk(clk_link), .arst_n(both_n), .rst_n(events_live_n));
+
   always_ff @(posedge clk_link)
-    if (event_push && !event_room)
+    if (events_live_n && event_push && !event_room)
       $error("link_ctrl: event lost");
 `endif
 endmodule
