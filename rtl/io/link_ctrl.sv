@@ -309,16 +309,19 @@ module link_ctrl (
     end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk_core)
-    if (link_up && lrsp_valid && !answer_ready)
-      $error("link_ctrl: answer with no request outstanding");
-
-  // The events FIFO drops events while either side is in reset, so the
-  // check waits for a copy of its live flag. link_live_n drives resets and
-  // stays out of logic.
+  // A FIFO drops its writes while either side is in reset, so each check
+  // waits for a copy of its FIFO's live flag. link_up lags a link reset by
+  // two core cycles, in which an answer is dropped too. link_live_n drives
+  // resets and stays out of logic.
+  logic answers_live_n;
   logic events_live_n;
 
+  reset_sync u_answers_live (.clk(clk_core), .arst_n(both_n), .rst_n(answers_live_n));
   reset_sync u_events_live (.clk(clk_link), .arst_n(both_n), .rst_n(events_live_n));
+
+  always_ff @(posedge clk_core)
+    if (answers_live_n && lrsp_valid && !answer_ready)
+      $error("link_ctrl: answer with no request outstanding");
 
   always_ff @(posedge clk_link)
     if (events_live_n && event_push && !event_room)
