@@ -62,7 +62,7 @@ module link_return (
   logic       narrow;
   logic       wide;
 
-  assign fell   = listening && sync_d && !sync_s;
+  assign fell   = sync_d && !sync_s;
   assign narrow = high_time >= 5'd4 && high_time <= 5'd7;
   assign wide   = high_time >= 5'd16 && high_time <= 5'd23;
 
@@ -72,8 +72,8 @@ module link_return (
       high_time <= '0;
     end else begin
       sync_d <= sync_s;
-      if (!sync_s || serial)     high_time <= '0;
-      else if (high_time != '1) high_time <= high_time + 1'b1;
+      if (!sync_s || serial || !listening) high_time <= '0;
+      else if (high_time != '1)           high_time <= high_time + 1'b1;
     end
 
   // band number after a wide sync; bit 15 is sampled 6 clocks after the
