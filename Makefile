@@ -34,7 +34,7 @@ export CXX            := $(CCACHE) g++
 endif
 endif
 
-.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds bit flash-image release model clean
+.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds bit flash-image release model clean
 
 all: ci
 
@@ -68,6 +68,9 @@ tb-ci:
 
 unit-skid:
 	BUILD=$(BUILD) tb/unit/skid/run.sh
+
+unit-tx-fifo:
+	BUILD=$(BUILD) tb/unit/tx_fifo/run.sh
 
 # planted faults: each row of tests/faults/table.tsv must make its check fail
 faults:
