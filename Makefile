@@ -34,7 +34,7 @@ export CXX            := $(CCACHE) g++
 endif
 endif
 
-.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds bit flash-image release model clean
+.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo unit-link-return faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds bit flash-image release model clean
 
 all: ci
 
@@ -71,6 +71,9 @@ unit-skid:
 
 unit-tx-fifo:
 	BUILD=$(BUILD) tb/unit/tx_fifo/run.sh
+
+unit-link-return:
+	BUILD=$(BUILD) tb/unit/link_return/run.sh
 
 # planted faults: each row of tests/faults/table.tsv must make its check fail
 faults:
