@@ -46,6 +46,7 @@ def ci_plan():
         Stage("model-test", "make model-test", ["model-build"], limit=900),
         Stage("py-test", "make py-test", ["model-build"], limit=900),
         Stage("unit-skid", "make unit-skid", cores=2, limit=600),
+        Stage("unit-tx-link", "make -k unit-tx-fifo unit-link-return", cores=3, limit=600),
         Stage("io-smoke", "make io-smoke", limit=600),
         Stage("pack", "make pack", ["synth"], limit=900),
         Stage("tb-ci", "make -C tb/top ci JOBS=10", ["tb-build"], cores=10, limit=2400),
