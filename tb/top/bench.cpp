@@ -25,9 +25,11 @@ extern "C" void tb_layer_note(int group, int what, int place, int tokens) {
 void LayerNotes::note(int group, int what, int place, int tokens) {
   static const char* const group_names[2] = {"quad", "pair"};
   int px = place >> 6, line = place & 63;
-  if (what == LAYER0 || what == LAYER1 || what == PARTNER)
+  if (what == LAYER0 || what == LAYER1 || what == PARTNER) {
+    newest_line = line;
     DEBUG("layer units: the %s closed a layer-%d unit of (%d, %d), %d tokens", group_names[group],
           what == LAYER1 ? 1 : 0, px, line, tokens);
+  }
   switch (what) {
     case RESET:
       waiting[0] = waiting[1] = false;
@@ -386,6 +388,20 @@ void Bench::pulse_reset(Domain d, Time length) {
   hold_reset(d, false);
 }
 
+bool Bench::release_at(Domain d, size_t request, int clocks, Time timeout) {
+  auto at = [&]() { return cmp.requests[request].rise + uint64_t(clocks); };
+  if (!run_until([&]() { return cmp.requests.size() > request && cmp.clock >= at(); }, timeout,
+                 "the release point of a reset"))
+    return false;
+  if (cmp.clock != at()) {
+    ERROR("test sequence: the release point came %llu comparator clocks late",
+          (unsigned long long)(cmp.clock - at()));
+    return false;
+  }
+  hold_reset(d, false);
+  return true;
+}
+
 // ---------------------------------------------------------------------------
 // host access
 
@@ -575,6 +591,8 @@ bool Bench::run_link(Time timeout) {
 bool Bench::dut_programn() const { return dut->programn_drive; }
 
 void Bench::dut_phy_int(bool high) { dut->phy_int_n = high; }
+
+int Bench::assertions_failed() const { return context->errorCount(); }
 
 bool Bench::finish() {
   std::vector<uint32_t> v = read({host::MEMORY_CONFLICTS, host::ID});

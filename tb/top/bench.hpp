@@ -52,6 +52,7 @@ struct Options {
   std::string vcd_file;  // builds with --trace only
   double vcd_from_us = 0, vcd_to_us = 1e9;
   std::string inject;  // pixel, counter or read: a wrong expectation that must fail the test
+  int release_clock = -1;  // comparator clocks from a wide sync's rise to a link release, -1 draws one
 };
 
 enum Domain { CORE, SRAM_DOMAIN, TX, RX, LINK };
@@ -72,6 +73,7 @@ struct LayerNotes {
   // last layer-1 unit to the close of the layer-0 unit after it
   int last_group = -1;
   int last_px = 0, last_line = 0;
+  int newest_line = -1;  // band line of the newest unit of either layer
   Time layer1_closed[2] = {0, 0};
   Time partner_wait[2] = {0, 0};
 
@@ -130,6 +132,8 @@ class Bench {
   void power_on_reset();
   void hold_reset(Domain d, bool asserted);
   void pulse_reset(Domain d, Time length);
+  // a held reset released the given comparator clocks after a request's sync rose
+  bool release_at(Domain d, size_t request, int clocks, Time timeout);
 
   // host access
   bool wait_status(Time timeout);
@@ -150,6 +154,7 @@ class Bench {
   bool run_link(Time timeout);
 
   bool dut_programn() const;
+  int assertions_failed() const;  // $error and failed assertions of the RTL so far
   void dut_phy_int(bool high);
 
   // end of a test: idle checks every test shares

@@ -1,5 +1,6 @@
 #include "link.hpp"
 
+#include <algorithm>
 #include <cstring>
 
 void Comparator::begin(int delay_clocks) {
@@ -8,10 +9,10 @@ void Comparator::begin(int delay_clocks) {
   line_ = 0;
 }
 
-void Comparator::force_sync_now() {
+void Comparator::force_sync_now(bool optional) {
   if (!syncing) return;
   period_count_ = 0;
-  next_optional_ = true;
+  next_optional_ = optional;
 }
 
 // Requests the board had not answered when its link domain went into reset,
@@ -75,7 +76,10 @@ void Comparator::tick() {
 
   // line syncs
   if (syncing) {
-    if (period_count_ >= 0 && period_count_ % line_period == 0) {
+    bool due = period_count_ >= 0 && period_count_ % line_period == 0;
+    if (waiting_limit > 0)
+      due = period_count_ >= 0 && wave_.empty() && quiet_ >= sync_gap && outstanding() <= waiting_limit;
+    if (due) {
       period_count_ = 0;
       start_sync();
     }
@@ -86,6 +90,7 @@ void Comparator::tick() {
     level = wave_.front();
     wave_.pop_front();
   }
+  quiet_ = level ? 0 : std::min(quiet_ + 1, 1 << 20);
   if (sync_pin) *sync_pin = level;
 }
 
@@ -98,7 +103,8 @@ void Comparator::start_sync() {
   }
   BandPlan& p = plan[size_t(next_plan)];
   bool wide = line_ == 0 && !p.wide_as_narrow;
-  bool lost = p.lost_lines.count(line_) != 0 || board_deaf_;
+  bool dropped = p.lost_lines.count(line_) != 0;
+  bool lost = dropped || board_deaf_;
 
   // A narrow sync while the board has no band open (before the first wide
   // sync after a link reset, and after line 63) is answered by the link
@@ -117,12 +123,12 @@ void Comparator::start_sync() {
   if (lost) p.lost++;
   bool optional = (next_optional_ || core_down_ || (orphan && !orphans_answered)) && !lost;
   if (optional) p.optional++;
-  requests.push_back(Request{next_plan, line_, lost, optional, sched_.now()});
+  requests.push_back(Request{next_plan, line_, lost, optional, sched_.now(), clock});
   next_optional_ = false;
   wave_.clear();
-  if (!lost) {
+  if (!dropped && (!board_deaf_ || drive_in_reset)) {
     if (line_ == 0 && !p.wide_as_narrow) {
-      int width = int(rng.range(17, 22));
+      int width = p.wide_width ? p.wide_width : int(rng.range(17, 22));
       for (int i = 0; i < width; i++) wave_.push_back(true);
       for (int i = 0; i < 4; i++) wave_.push_back(false);
       for (int b = 15; b >= 0; b--)
@@ -135,7 +141,7 @@ void Comparator::start_sync() {
     }
   }
   DEBUG("comparator: sync band %u line %d%s", p.band, line_, lost ? " (lost)" : "");
-  if (++line_ == 64) {
+  if (++line_ == p.lines) {
     line_ = 0;
     next_plan++;
     if (size_t(next_plan) >= plan.size()) syncing = false;
@@ -210,6 +216,7 @@ void Comparator::word_received(uint16_t w) {
 
 void Comparator::frame_received() {
   frames++;
+  received.push_back(Received{words_[1], words_[2]});
   uint16_t crc = 0xFFFF;
   for (int i = 1; i <= 1026; i++) crc = crc16_word(crc, words_[size_t(i)]);
   if (crc != words_[1027]) {

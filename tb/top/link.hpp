@@ -23,6 +23,8 @@ struct BandPlan {
   bool wide_as_narrow = false;       // the wide sync arrives as a narrow one
   std::set<int> lost_lines;          // syncs that never reach the board
   bool loose_numbering = false;      // band and line of faulted lines not checked
+  int lines = 64;                    // syncs sent for the band, its wide sync first
+  int wide_width = 0;                // high clocks of the wide sync, 0 for 17 to 22 at random
   // results
   int frames = 0, good = 0, faulted = 0;
   int lost = 0;      // syncs the board cannot have seen
@@ -38,6 +40,12 @@ struct Request {
   bool lost;
   bool optional;
   Time time;
+  uint64_t rise;  // comparator clock in which the sync rose
+};
+
+struct Received {
+  uint16_t band;
+  uint16_t word2;  // fault flag and line
 };
 
 class Comparator {
@@ -64,9 +72,17 @@ class Comparator {
   // The link answers a narrow sync with no band open with a faulted line,
   // as the band specification settles; false accepts no frame as well.
   bool orphans_answered = true;
+  // With a limit, a sync goes out once no more requests than the limit wait
+  // for their frames and the pair has been low for sync_gap clocks, in place
+  // of one sync per line period.
+  int waiting_limit = 0;
+  int sync_gap = 250;
+  // Syncs that start while the board's link domain is in reset still go out
+  // on the pair, as from a comparator that does not see the reset.
+  bool drive_in_reset = false;
 
   void begin(int delay_clocks);
-  void force_sync_now();      // the next comparator clock starts a sync
+  void force_sync_now(bool optional = true);  // the next comparator clock starts a sync
   void link_reset(bool asserted);
   void core_reset(bool asserted);  // requests in flight or made meanwhile may go unanswered
   bool finished() const;      // every request of the plan answered
@@ -80,10 +96,12 @@ class Comparator {
 
   // results
   std::vector<Request> requests;
+  std::vector<Received> received;
   size_t answered = 0;
   uint64_t frames = 0, crc_errors = 0, format_errors = 0;
   uint64_t clock = 0;
   std::string summary() const;
+  bool receiving() const { return in_frame_; }
 
  private:
   void start_sync();
@@ -94,6 +112,7 @@ class Comparator {
   Scheduler& sched_;
   std::deque<bool> wave_;  // sync levels still to play, one per comparator clock
   int period_count_ = 0;
+  int quiet_ = 1 << 20;  // clocks the sync pair has been low
   int line_ = 0;
   bool board_deaf_ = false;
   bool next_optional_ = false;

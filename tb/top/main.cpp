@@ -13,6 +13,7 @@ static void usage() {
       "usage: d2db_tb --test NAME [--seed N] [--core-mhz F] [--cap-phase DEG] [--read-edge N] [--line-period CLOCKS]\n"
       "               [--tab FILE --set FILE] [--coverage FILE] [--time-limit MS] [--wall-limit S]\n"
       "               [--random-init] [--inject pixel|counter|read] [--patterns P,P...] [--tritone] [--vcd FILE] [-v]\n"
+      "               [--release-clock N]\n"
       "       d2db_tb --list\n");
 }
 
@@ -52,6 +53,7 @@ int main(int argc, char** argv) {
     else if (a == "--directed") o.directed = std::stoi(value());
     else if (a == "--patterns") o.patterns = value();
     else if (a == "--tritone") o.tritone = true;
+    else if (a == "--release-clock") o.release_clock = std::stoi(value());
     else if (a == "--list") {
       for (const Test& t : all_tests()) std::printf("%-22s %s\n", t.name, t.checks);
       return 0;

@@ -143,7 +143,7 @@ void comparator_frames() {
   p.band = 7;
   p.pixels = image.data();
   cmp.plan.push_back(p);
-  for (int line = 0; line < 6; line++) cmp.requests.push_back(Request{0, line, false, false, 0});
+  for (int line = 0; line < 6; line++) cmp.requests.push_back(Request{0, line, false, false, 0, 0});
 
   Time t = 0;
   auto frame = [&](int line, bool fault, const uint16_t* px) {
@@ -197,8 +197,8 @@ void comparator_frames() {
   expect(e >= 2, "faulted line with pixels reported, and not expected");
 
   // a frame that names a later request: the ones before it got no frame
-  cmp.requests.push_back(Request{0, 6, false, false, 0});
-  cmp.requests.push_back(Request{0, 7, false, false, 0});
+  cmp.requests.push_back(Request{0, 6, false, false, 0, 0});
+  cmp.requests.push_back(Request{0, 7, false, false, 0, 0});
   e = errors_of([&]() {
     feed_words(cmp, idle, t);
     feed_words(cmp, frame(7, false, image.data() + 7 * 1024), t);
@@ -207,8 +207,8 @@ void comparator_frames() {
   expect(e == 1 && cmp.outstanding() == 0, "a skipped request reported as missing");
 
   // an optional request the board skipped
-  cmp.requests.push_back(Request{0, 6, false, true, 0});
-  cmp.requests.push_back(Request{0, 7, false, false, 0});
+  cmp.requests.push_back(Request{0, 6, false, true, 0, 0});
+  cmp.requests.push_back(Request{0, 7, false, false, 0, 0});
   e = errors_of([&]() {
     feed_words(cmp, idle, t);
     feed_words(cmp, frame(7, false, image.data() + 7 * 1024), t);

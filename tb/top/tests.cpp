@@ -55,7 +55,7 @@ bool settle(Bench& b, Time extra = 0) {
 bool check_plan(Bench& b) {
   bool ok = true;
   for (const BandPlan& p : b.cmp.plan) {
-    int expected = 64 - p.lost;
+    int expected = p.lines - p.lost;
     if (p.frames > expected || p.frames < expected - p.optional) {
       ERROR("band %u: %d line frames, expected %d", p.band, p.frames, expected);
       ok = false;
