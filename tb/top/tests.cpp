@@ -809,14 +809,20 @@ bool test_worst_density(Bench& b) {
 // ---------------------------------------------------------------------------
 // tri-tone enable and a link reset between bands
 
-// both halves free, as STATUS bits 7:4 show them
-bool wait_halves_free(Bench& b) {
-  for (int i = 0; i < 200 && !b.timed_out; i++) {
-    if (((b.read1(STATUS_REG) >> 4) & 0xF) == 0) return true;
+// STATUS bits 7:4 polled until they satisfy done; what is null for a wait
+// that may run out without an error
+bool wait_half_states(Bench& b, const std::function<bool(uint32_t)>& done, int polls, const char* what) {
+  for (int i = 0; i < polls && !b.timed_out; i++) {
+    if (done((b.read1(STATUS_REG) >> 4) & 0xF)) return true;
     b.run_for(20 * US);
   }
-  ERROR("a band half is still busy");
+  if (what) ERROR("%s", what);
   return false;
+}
+
+// both halves free
+bool wait_halves_free(Bench& b) {
+  return wait_half_states(b, [](uint32_t states) { return states == 0; }, 200, "a band half is still busy");
 }
 
 // A CONTROL write that changes bit 1 while a half is loading, ready or
@@ -1087,6 +1093,326 @@ bool test_begin_held(Bench& b) {
                             {REFUSED_COUNT, 0}},
                            "BAND_BEGIN held") &&
          ok;
+}
+
+// ---------------------------------------------------------------------------
+// resets that meet a wide sync, the settings, a faulted band's rows and the
+// link's events
+
+// random figures whose bins all lie in bin rows 0 to last_row
+std::vector<Record> rows_band(Bench& b, uint64_t salt, int count, int last_row) {
+  Rng r(b.options.seed * 1000 + salt);
+  std::vector<Record> recs;
+  for (int tries = 0; int(recs.size()) < count && tries < 1000000; tries++) {
+    std::vector<Record> one;
+    stim::add_random(one, r, 1);
+    d2db::Record m;
+    std::memcpy(m.bytes, one[0].data(), 16);
+    int r0, r1, c0, c1;
+    if (d2db::bins_touched(d2db::decode_record(m), r0, r1, c0, c1) && r0 >= 0 && r1 <= last_row)
+      recs.push_back(one[0]);
+  }
+  if (int(recs.size()) < count) ERROR("test data: %zu figures found in bin rows 0 to %d", recs.size(), last_row);
+  return recs;
+}
+
+// Runs until the render core has closed a unit below bin row 0 and the
+// row's last pixels have had time to reach the band buffer. The next row
+// takes over 500 us. The netlist build reports no units, so this never
+// returns true there.
+bool wait_row_zero(Bench& b, Time timeout, const char* what) {
+  b.layers.newest_line = -1;
+  if (!b.run_until([&]() { return b.layers.newest_line >= 8; }, timeout, what)) return false;
+  b.run_for(20 * US);
+  return true;
+}
+
+// a band that renders with the other half free, up to its row 0
+bool wait_row_zero_alone(Bench& b, Time timeout) {
+  auto alone = [](uint32_t states) { return states == 0x3 || states == 0xC; };
+  return wait_half_states(b, alone, int(timeout / (20 * US)), nullptr) && wait_row_zero(b, timeout, nullptr);
+}
+
+// The link domain is held in reset as the comparator sends the wide sync
+// of band B, and released inside that sync or its band number. With
+// --release-clock 29 that is bit 14 of 0x1F4B, ahead of the ones in bits 12
+// to 8. Without it the band, the sync's width and the release point are
+// drawn from the seed. The decoder must not read the band number bits as
+// syncs. The two narrow syncs after it find no band open and get the
+// link's own faulted frames, band control drops B, and band C is whole.
+bool test_reset_link_in_number(Bench& b) {
+  Rng r(b.options.seed * 83);
+  const bool drawn = b.options.release_clock < 0;
+  const uint16_t cut = drawn ? uint16_t(r.range(1, 0xFFF0)) : 0x1F4B;
+  const uint16_t next = uint16_t(cut + 1);
+  const int width = drawn ? int(r.range(17, 22)) : 19;
+  const int release = drawn ? int(r.range(0, width + 4 + 63)) : b.options.release_clock;
+  b.power_on_reset();
+  if (!b.configure(cut) || !b.load_tables()) return false;
+  b.write({{LINE_WATCHDOG, 0}});
+  b.render(cut, short_band(b, 380, 40));
+  b.render(next, short_band(b, 381, 40));
+  if (!model_clean(b, cut) || !model_clean(b, next)) return false;
+  b.host.send_band(cut, b.bands[cut].records);
+  b.host.send_band(next, b.bands[next].records);
+  if (!settle(b)) return false;
+  std::map<int, uint32_t> base = b.counters();
+
+  // B's wide sync starts in the reset, and the narrow syncs follow its wave
+  b.cmp.waiting_limit = 2;
+  b.cmp.drive_in_reset = true;
+  BandPlan& lost = b.plan_band(cut, Expect::fault);
+  lost.lines = 3;
+  lost.wide_width = width;
+  b.hold_reset(LINK, true);
+  b.run_for(Time(r.range(500, 3000)) * NS);
+  size_t wide = b.cmp.requests.size(), seen = b.cmp.received.size();
+  b.cmp.begin(b.cmp.start_delay);
+  INFO("link reset released %d clocks after the rise of the %d-clock wide sync of band 0x%04x", release, width, cut);
+  if (!b.release_at(LINK, wide, release, 100 * US)) return false;
+  b.run_for(500 * NS);
+  b.cmp.tolerate_link_noise = false;
+  bool ok = b.run_link(500 * US);
+
+  // C can render once B is dropped
+  if (!wait_row_zero_alone(b, 1000 * US)) INFO("band 0x%04x shows no rendered row 0", next);
+  b.plan_band(next, Expect::good).lines = 8;
+  b.cmp.begin(b.cmp.start_delay);
+  ok = b.run_link(2000 * US) && ok;
+  ok = check_plan(b) && ok;
+
+  // after a link reset the link's own frames carry band 0
+  int own = 0;
+  for (size_t i = seen; i < b.cmp.received.size(); i++) {
+    const Received& f = b.cmp.received[i];
+    if (f.band == next && !(f.word2 >> 15)) continue;
+    if (f.band == 0 && (f.word2 >> 15)) {
+      own++;
+      continue;
+    }
+    ERROR("a frame of band 0x%04x line %d%s, expected only the link's own faulted frames of band 0 and band 0x%04x",
+          f.band, f.word2 & 63, f.word2 >> 15 ? " faulted" : "", next);
+    ok = false;
+  }
+  if (own != 2) {
+    ERROR("%d faulted frames of band 0, expected one for each of the two narrow syncs", own);
+    ok = false;
+  }
+  return b.expect_counters(base,
+                           {{SYNC_LOST, 2},
+                            {LINES_SENT, 8},
+                            {LINES_FAULTED, 2},
+                            {BAND_FAULTS, 0},
+                            {UNDERRUNS, 0}},
+                           "link reset in a band number") &&
+         ok;
+}
+
+// Every settings address written inside a load, each value with bits 17:0
+// set and bits 31:18 unlike any extension of bit 17. The 18 settings read
+// back the 32 bits written, and after a core reset of 3 to 40 cycles they
+// read 0.
+bool test_settings_after_reset(Bench& b) {
+  Rng r(b.options.seed * 84);
+  b.power_on_reset();
+  if (!b.configure()) return false;
+  b.settings_writes.clear();
+  for (uint16_t address = 0x0100; address <= 0x011F; address++) {
+    uint32_t value = uint32_t(r.next());
+    while ((value & 0x3FFFF) == 0 || (value >> 18) == 0 || (value >> 18) == 0x3FFF) value = uint32_t(r.next());
+    b.settings_writes.push_back({address, value});
+  }
+  if (!b.load_tables()) return false;
+
+  std::vector<uint16_t> defined;
+  for (uint16_t address = 0x0100; address <= 0x0113; address++)
+    if (address != 0x010E && address != 0x010F) defined.push_back(address);
+  bool ok = true;
+  auto expect_reads = [&](bool written, const char* when) {
+    std::vector<uint32_t> v = b.read(defined);
+    for (size_t i = 0; i < defined.size(); i++) {
+      uint32_t expected = written ? b.settings_writes[size_t(defined[i] - 0x0100)].second : 0;
+      if (v[i] != expected) {
+        ERROR("%s: setting 0x%04x reads 0x%08x, expected 0x%08x", when, defined[i], v[i], expected);
+        ok = false;
+      }
+    }
+  };
+  expect_reads(true, "after the load");
+
+  int cycles = int(r.range(3, 40));
+  INFO("core reset for %d cycles", cycles);
+  uint64_t statuses = b.host.status_count;
+  b.pulse_reset(CORE, Time(double(cycles) * 1e9 / b.options.core_mhz));
+  if (!b.run_until([&]() { return b.host.status_count > statuses && (b.host.newest.flags & 8); }, 400 * US,
+                   "the STATUS of the core reset"))
+    return false;
+  expect_reads(false, "after the core reset");
+  return ok;
+}
+
+// Band 0 has its figures in bin rows 0 and 1 alone, and band 1 is loading
+// or ready behind it. An SRAM reset of 1 to 8 us comes while the render core works on row 1,
+// with row 0 complete in the band buffer and no line requested. Band 2 is
+// sent after it. Lines 0 to 8 of band 0 are then requested with two frames
+// waiting, so slot 0 still holds row 0 when line 8 is answered. Lines 0 to
+// 7 are exact, line 8 is faulted, and band control counts no underrun for
+// a band it has faulted. Band 1 is faulted and band 2 exact.
+bool test_reset_sram_underrun(Bench& b) {
+  Rng r(b.options.seed * 86);
+  if (!start(b)) return false;
+  b.write({{LINE_WATCHDOG, 0}});
+  b.render(0, rows_band(b, 390, 40, 1));
+  b.render(1, short_band(b, 391, 40));
+  b.render(2, short_band(b, 392, 40));
+  for (uint16_t n = 0; n < 3; n++)
+    if (!model_clean(b, n)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  b.host.send_band(0, b.bands[0].records);
+  b.host.send_band(1, b.bands[1].records);
+  if (!wait_row_zero(b, 4000 * US, "the render of bin row 1 of band 0")) return false;
+  Time length = Time(r.range(1000, 8000)) * NS;
+  INFO("sram reset for %.2f us", double(length) / US);
+  b.pulse_reset(SRAM_DOMAIN, length);
+  b.host.send_band(2, b.bands[2].records);
+  if (!settle(b)) return false;
+
+  b.cmp.waiting_limit = 2;
+  BandPlan& first = b.plan_band(0, Expect::good_then_fault);
+  first.lines = 9;
+  bool ok = b.run_link(2000 * US);
+  if (first.good != 8 || first.faulted != 1) {
+    ERROR("band 0 sent %d exact and %d faulted lines, expected lines 0 to 7 exact and line 8 faulted", first.good,
+          first.faulted);
+    ok = false;
+  }
+  ok = b.expect_counters(base,
+                         {{UNDERRUNS, 0},
+                          {BAND_FAULTS, 1},
+                          {BANDS_RENDERED, 0},
+                          {LINES_SENT, 8},
+                          {LINES_FAULTED, 1}},
+                         "band 0 after the sram reset") &&
+       ok;
+
+  std::map<int, uint32_t> middle = b.counters();
+  if (!wait_row_zero_alone(b, 1000 * US)) INFO("band 2 shows no rendered row 0");
+  b.plan_band(1, Expect::fault).lines = 2;
+  b.plan_band(2, Expect::good).lines = 8;
+  b.cmp.begin(b.cmp.start_delay);
+  ok = b.run_link(2000 * US) && ok;
+  ok = check_plan(b) && ok;
+  return b.expect_counters(middle, {{UNDERRUNS, 0}, {BAND_FAULTS, 1}}, "bands 1 and 2 after the sram reset") && ok;
+}
+
+// Link events that meet a core reset. Band first is expected and never
+// sent, so its lines are faulted. A narrow sync comes in the middle of a
+// 90 us core reset and must get no frame. The frame of the next sync is
+// 1 to 60 us out when a second 90 us core reset starts, and must be
+// finished. Both syncs count in the line number, which the link keeps
+// through the resets. No simulation assertion may fail. After a new load
+// the next band is exact.
+bool test_reset_core_link_events(Bench& b) {
+  Rng r(b.options.seed * 87);
+  const uint16_t first = uint16_t(r.range(1, 0x7FF0));
+  const uint16_t next = uint16_t(first + 1);
+  b.power_on_reset();
+  if (!b.configure(first)) return false;
+  b.write({{LINE_WATCHDOG, 0}});
+  b.render(next, short_band(b, 393, 40));
+  if (!model_clean(b, next)) return false;
+
+  // the settings return to their reset values, so the watchdog is turned
+  // off again before the next sync
+  bool ok = true;
+  auto after_core_reset = [&]() {
+    uint64_t statuses = b.host.status_count;
+    if (!b.run_until([&]() { return b.host.status_count > statuses && (b.host.newest.flags & 8); }, 400 * US,
+                     "the STATUS of the core reset"))
+      return false;
+    b.write({{LINE_WATCHDOG, 0}});
+    uint32_t watchdog = b.read1(LINE_WATCHDOG);
+    if (watchdog != 0) ERROR("LINE_WATCHDOG reads %u after a write of 0", watchdog);
+    return watchdog == 0;
+  };
+  auto assertions = [&](int before, const char* when) {
+    if (b.assertions_failed() == before) return;
+    ERROR("%d simulation assertions failed %s", b.assertions_failed() - before, when);
+    ok = false;
+  };
+
+  // one sync at a time; the wide sync gets a faulted frame
+  b.cmp.line_period = 1 << 30;
+  b.plan_band(first, Expect::any).lines = 4;
+  size_t seen = b.cmp.received.size();
+  b.cmp.begin(b.cmp.start_delay);
+  if (!b.run_until([&]() { return b.cmp.received.size() > seen; }, 200 * US, "the frame of the wide sync"))
+    return false;
+  b.run_for(5 * US);
+
+  // a narrow sync in the middle of a core reset
+  int errors = b.assertions_failed();
+  Time into = Time(r.range(20, 60)) * US;
+  b.hold_reset(CORE, true);
+  b.run_for(into);
+  b.cmp.force_sync_now(false);
+  b.run_for(90 * US - into);
+  b.hold_reset(CORE, false);
+  assertions(errors, "with a narrow sync in a core reset");
+  ok = after_core_reset() && ok;
+  b.run_for(30 * US);
+
+  // a frame that ends inside a core reset
+  b.cmp.force_sync_now(false);
+  if (!b.run_until([&]() { return b.cmp.receiving(); }, 100 * US, "the frame of line 2")) return false;
+  b.run_for(Time(r.range(1, 60)) * US);
+  errors = b.assertions_failed();
+  b.hold_reset(CORE, true);
+  b.run_for(90 * US);
+  if (b.cmp.received.size() != seen + 2) {
+    ERROR("the frame of line 2 has not ended inside the core reset");
+    ok = false;
+  }
+  b.hold_reset(CORE, false);
+  assertions(errors, "with a frame ending in a core reset");
+  ok = after_core_reset() && ok;
+
+  std::map<int, uint32_t> base = b.counters();
+  b.cmp.force_sync_now(false);
+  if (!b.run_until([&]() { return b.cmp.finished(); }, 200 * US, "the frame of line 3")) return false;
+
+  // lines 0, 2 and 3, each faulted and numbered as the comparator counts
+  const int lines[3] = {0, 2, 3};
+  if (b.cmp.received.size() - seen != 3) {
+    ERROR("%zu frames for band %u, expected 3: line 1 gets none and the frame of line 2 is finished",
+          b.cmp.received.size() - seen, first);
+    ok = false;
+  }
+  for (size_t i = 0; i < 3 && seen + i < b.cmp.received.size(); i++) {
+    const Received& f = b.cmp.received[seen + i];
+    if (f.band != first || f.word2 != (0x8000 | lines[i])) {
+      ERROR("frame %zu carries band %u word 2 0x%04x, expected band %u line %d faulted", i, f.band, f.word2, first,
+            lines[i]);
+      ok = false;
+    }
+  }
+
+  // the next band after a new load
+  b.write({{BAND_NEXT, next}});
+  if (b.read1(BAND_NEXT) != next) {
+    ERROR("BAND_NEXT not taken after the core resets");
+    return false;
+  }
+  ok = b.load_tables() && ok;
+  b.host.send_band(next, b.bands[next].records);
+  if (!settle(b)) return false;
+  b.cmp.line_period = b.options.line_period;
+  b.cmp.waiting_limit = 2;
+  b.plan_band(next, Expect::good).lines = 8;
+  b.cmp.begin(b.cmp.start_delay);
+  ok = b.run_link(2000 * US) && ok;
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base, {{LINES_SENT, 8}, {LINES_FAULTED, 1}}, "after the core resets") && ok;
 }
 
 // ---------------------------------------------------------------------------
@@ -2296,6 +2622,10 @@ const std::vector<Test> kTests = {
     {"tritone_refused", test_tritone_refused, "tri-tone enable refused while a band renders, taken while idle"},
     {"reset_link_between", test_reset_link_between, "link reset between two bands, the next band whole"},
     {"begin_held", test_begin_held, "a third BAND_BEGIN held while no band can start, freed by a dead band"},
+    {"reset_link_in_number", test_reset_link_in_number, "link reset released in a wide sync's band number (--release-clock)"},
+    {"settings_after_reset", test_settings_after_reset, "settings read back as written, and as 0 after a core reset"},
+    {"reset_sram_underrun", test_reset_sram_underrun, "sram reset in a band's row 1, no underrun for the faulted band"},
+    {"reset_core_link_events", test_reset_core_link_events, "a sync and a frame's end in core resets, no assertion"},
     {"tritone_bands", test_tritone_bands, "tri-tone bands with random t_1, SRAM reads held, comparator pauses"},
     {"tritone_disabled", test_tritone_disabled, "layer-1 figures with tri-tone off counted as malformed"},
     {"tritone_malformed", test_tritone_malformed, "malformed, out-of-order and degenerate records of both layers"},
