@@ -15,8 +15,7 @@ map of ``d2db_top`` as built. The bit layouts of the figure record and the
 line frame are in "Coordinates and data formats" of the specification, and
 the host messages in "Host messages and registers". The banks and the
 reasons for each pin are in the pin and bank plan, and the PLL settings and
-resets in the specification, "Clocks and resets". Where the design and
-those documents disagree, the last section says so.
+resets in the specification, "Clocks and resets".
 
 Clocks
 ------
