@@ -108,7 +108,7 @@ from there. Write data reach clk_sram_cap from a falling-edge register on
 clk_sram, which gives that transfer T/2 + phi for setup and T/2 - phi for
 hold. Captured data return to a clk_sram register at the next clk_sram edge,
 T - phi later. The tristate control takes the same path, with a
-falling-edge register per pin fed by one rising-edge register per nine
+falling-edge register per pin fed by one rising-edge register per three
 pins, because the 36 pins lie along two sides of the device and a single
 register reached the far ones up to 0.3 ns after the capture edge.
 

@@ -1039,8 +1039,9 @@ module group_sched
     vertex_t    out_in;
     vertex_t    last_sent;
 
-    assign out_valid = out_wptr != out_rptr;
-    assign out_pop   = out_valid && lane_ready;
+    // out_valid is a register, so the slice's load enables need one LUT
+    // after the render core's ready, which crosses the device.
+    assign out_pop = out_valid && lane_ready;
 
     skid_buffer #(.WIDTH($bits(vertex_t))) u_lane_slice (
       .clk      (clk),
@@ -1105,9 +1106,11 @@ module group_sched
         closing    <= 1'b0;
         out_wptr   <= '0;
         out_rptr   <= '0;
+        out_valid  <= 1'b0;
       end else begin
         out_wptr   <= out_wptr + 2'(out_push);
         out_rptr   <= out_rptr + 2'(out_pop);
+        out_valid  <= out_wptr + 2'(out_push) != out_rptr + 2'(out_pop);
         unit_open  <= open_after;
         lower_owed <= owed_after;
         if (group_abort)     closing <= open_after || owed_after;

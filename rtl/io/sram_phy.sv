@@ -80,12 +80,12 @@ module sram_phy
   always_ff @(negedge clk_sram)
     data_fall <= data_2;
 
-  // The output enable has a register per nine DQ pins on the rising edge
+  // The output enable has a register per three DQ pins on the rising edge
   // and one per pin on the falling edge, so that each sits beside its pins.
   // A single falling-edge register for all 36 reached the far pins 0.3 ns
-  // too late for the capture clock. Synthesis would merge the copies, hence
-  // keep.
-  localparam int GROUP = 9;
+  // too late for the capture clock, and the pins of a nine-pin group span
+  // 20 rows. Synthesis would merge the copies, hence keep.
+  localparam int GROUP = 3;
 
   logic [SRAM_DATA/GROUP-1:0] drive_n_2;
 
