@@ -9,10 +9,11 @@ void Comparator::begin(int delay_clocks) {
   line_ = 0;
 }
 
-void Comparator::force_sync_now(bool optional) {
+void Comparator::force_sync_now(Forced kind) {
   if (!syncing) return;
   period_count_ = 0;
-  next_optional_ = optional;
+  next_optional_ = kind == Forced::optional;
+  next_ignored_ = kind == Forced::ignored;
 }
 
 // Requests the board had not answered when its link domain went into reset,
@@ -104,7 +105,7 @@ void Comparator::start_sync() {
   BandPlan& p = plan[size_t(next_plan)];
   bool wide = line_ == 0 && !p.wide_as_narrow;
   bool dropped = p.lost_lines.count(line_) != 0;
-  bool lost = dropped || board_deaf_;
+  bool lost = dropped || board_deaf_ || next_ignored_;
 
   // A narrow sync while the board has no band open (before the first wide
   // sync after a link reset, and after line 63) is answered by the link
@@ -125,6 +126,7 @@ void Comparator::start_sync() {
   if (optional) p.optional++;
   requests.push_back(Request{next_plan, line_, lost, optional, sched_.now(), clock});
   next_optional_ = false;
+  next_ignored_ = false;
   wave_.clear();
   if (!dropped && (!board_deaf_ || drive_in_reset)) {
     if (line_ == 0 && !p.wide_as_narrow) {

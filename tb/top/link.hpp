@@ -82,7 +82,10 @@ class Comparator {
   bool drive_in_reset = false;
 
   void begin(int delay_clocks);
-  void force_sync_now(bool optional = true);  // the next comparator clock starts a sync
+  // The next comparator clock starts a sync. An ignored one must get no
+  // frame, an optional one may get one.
+  enum class Forced { optional, required, ignored };
+  void force_sync_now(Forced kind = Forced::optional);
   void link_reset(bool asserted);
   void core_reset(bool asserted);  // requests in flight or made meanwhile may go unanswered
   bool finished() const;      // every request of the plan answered
@@ -116,6 +119,7 @@ class Comparator {
   int line_ = 0;
   bool board_deaf_ = false;
   bool next_optional_ = false;
+  bool next_ignored_ = false;
   bool core_down_ = false;
   bool board_open_ = false;   // the board has a band open for narrow syncs
   int board_lines_ = 0;       // syncs it has taken for that band

@@ -651,8 +651,9 @@ bool reset_test(Bench& b, Domain domain) {
   }
   b.run_for(length);
 
-  // an access right at the release
-  if (domain == LINK) b.cmp.force_sync_now();
+  // An access right at the release. The link's decoder must ignore a sync
+  // until the pair has been low for 68 clocks, so that one gets no frame.
+  if (domain == LINK) b.cmp.force_sync_now(Comparator::Forced::ignored);
   b.hold_reset(domain, false);
   b.host.hold = false;
   if (domain == RX) b.host.start_now();
@@ -1355,7 +1356,7 @@ bool test_reset_core_link_events(Bench& b) {
   Time into = Time(r.range(20, 60)) * US;
   b.hold_reset(CORE, true);
   b.run_for(into);
-  b.cmp.force_sync_now(false);
+  b.cmp.force_sync_now(Comparator::Forced::required);
   b.run_for(90 * US - into);
   b.hold_reset(CORE, false);
   assertions(errors, "with a narrow sync in a core reset");
@@ -1363,7 +1364,7 @@ bool test_reset_core_link_events(Bench& b) {
   b.run_for(30 * US);
 
   // a frame that ends inside a core reset
-  b.cmp.force_sync_now(false);
+  b.cmp.force_sync_now(Comparator::Forced::required);
   if (!b.run_until([&]() { return b.cmp.receiving(); }, 100 * US, "the frame of line 2")) return false;
   b.run_for(Time(r.range(1, 60)) * US);
   errors = b.assertions_failed();
@@ -1378,7 +1379,7 @@ bool test_reset_core_link_events(Bench& b) {
   ok = after_core_reset() && ok;
 
   std::map<int, uint32_t> base = b.counters();
-  b.cmp.force_sync_now(false);
+  b.cmp.force_sync_now(Comparator::Forced::required);
   if (!b.run_until([&]() { return b.cmp.finished(); }, 200 * US, "the frame of line 3")) return false;
 
   // lines 0, 2 and 3, each faulted and numbered as the comparator counts
