@@ -301,7 +301,8 @@ Tests
        the first cycle after it: for rx a whole REG_READ is sent inside the
        reset and must get no reply, and the next frame starts in the first
        RXC cycle after the release; for link a sync starts in the first
-       comparator clock after it; for tx TX_CTL must stay low from two clocks
+       comparator clock after it and must get no frame, because the
+       decoder listens only after 68 low clocks; for tx TX_CTL must stay low from two clocks
        after the assertion; for sram no command may reach the SRAM while the
        reset is asserted. The bands must show what the reset rules of the
        SRAM controller and link specifications say: the rendering band faults
@@ -366,6 +367,30 @@ Tests
        least 2 us before the wide sync of band 1. Bands 1 and 2 exact,
        SYNC_LOST +1, no faulted line, no band fault, no underrun.
      - "Link reset" of the band specification
+   * - ``reset_link_in_number``
+     - Bands 0x1F4B and 0x1F4C sent, the link held in reset and released
+       inside the band number of the first one's wide sync (seed 78 at
+       clock 29, seeds 82 and 83 at a drawn point of the sync and number,
+       with a drawn band). Two narrow syncs later get faulted frames from
+       the link itself, no frame names a band that was never sent, the
+       next band goes out with pixels, SYNC_LOST +2.
+     - "Resets" (link) and "Return pairs" of the interface description
+   * - ``settings_after_reset``
+     - All 18 settings written with bits set above bit 17, read back as
+       written, then a core reset of 3 to 40 cycles and every setting
+       reads 0.
+     - "Settings" and "Resets" (core) of the interface description
+   * - ``reset_sram_underrun``
+     - An SRAM reset 0.8 ms into a band's render with its first bin row in
+       the band buffer and at most two line requests waiting. Lines 0 to 7
+       exact, the rest faulted, BAND_FAULTS +1, UNDERRUNS 0.
+     - "Serving lines" of the band specification
+   * - ``reset_core_link_events``
+     - A 90 us core reset with a narrow sync inside it, and a core reset
+       while a frame goes out that ends inside it. No simulation assertion
+       fires, the frame is finished, the sync gets no frame, and the next
+       band renders.
+     - "Resets" (core) of the interface description
    * - ``begin_held``
      - CONTROL bit 0 clear and both halves ready, then a third band, a
        CONTROL write setting bit 0 and a register read. For 3 ms the read
@@ -646,6 +671,28 @@ through other values and checks that no output moves. It then plants four
 faults in copies of the module (a combinational ``in_ready``, the spare
 word overwritten or dropped, clear keeping the spare) and fails unless the
 bench catches each. It takes under a minute.
+
+Frame FIFO and line-sync decoder benches
+----------------------------------------
+
+``tb/unit/tx_fifo/run.sh`` (``make unit-tx-fifo``) runs ``tx_fifo`` with its
+synchronizers on two unrelated clocks, frames of 60 to 300 bytes written
+back to back while earlier ones are read. At every change of the value
+that crosses to the reader (``u_commit.d``) it forces the synchronizer's
+output, for one reader cycle, to each code that takes some of the changed
+bits from the new value and the rest from the old, and checks that every
+frame is read whole, in order and without a gap. On a commit pointer that
+jumps a whole frame, 966 of 4,212 such samples gap a frame. A planted
+wrong byte must be caught.
+
+``tb/unit/link_return/run.sh`` (``make unit-link-return``) drives
+``link_return`` as the comparator does and releases its reset at each of
+the 88 clocks from the rise of a wide sync to the end of its band number,
+for eight band numbers. The two narrow syncs that follow must be answered
+by the link itself, the next wide sync must open its band, and no request
+may name any other band. It also checks that every sync is taken with no
+reset, and that a planted wrong line number is caught. Both benches run
+in the CI stage ``unit-tx-link``.
 
 I/O smoke benches
 -----------------

@@ -34,7 +34,8 @@ The test command, run by CI:
     make ci
 
 It lints the RTL, checks the pin plan and the crossing bounds, runs the
-model's tests, the Python tests, the register slice's unit bench, the I/O
+model's tests, the Python tests, the unit benches of the register slice,
+the frame FIFO and the line-sync decoder, the I/O
 units' smoke benches and the short top-level testbench runs,
 synthesizes the whole design, packs it for the device and runs the
 planted-fault check. The stages run side by side and `build/ci/summary.tsv`
@@ -69,11 +70,17 @@ them, and a record in `runs/` holds the details where one is named.
 
 The commits after 2b0edf2 add tri-tone masks (layer units in the
 scheduler and render core, the combiner's layer-1 term, VERSION 2), the
-golden-image rebuild and check (`make golden`) and routed reset-row
-delays. Their figures are those of the unit benches, the model and the
-accuracy gate in `runs/`; the chip has not been placed and routed with
-them, no release run has been made on them, and the tables below are
-release 1.2's until it has.
+golden-image rebuild and check (`make golden`), routed reset-row delays,
+and mends of five faults found on legal input: the link's line-sync
+decoder now listens only after the sync pair has been low for 68 clocks
+after a link reset, the frame FIFO's commit crosses as a Gray count of
+frames, settings read 0 after a core reset, a band that band control
+aborted never counts an underrun, and link control's "event lost"
+assertion no longer fires on a core reset. The chip has been placed and
+routed with this RTL (`runs/pnr`, nineteenth run) and does not meet the
+core clock: 91.7 MHz on the best routed seed against 112.5 MHz, and with
+the mends no seed routes with the committed flow. No release run has been
+made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 ### Met
 
@@ -112,17 +119,44 @@ release 1.2's until it has.
 | a hold check that can fail | `report_timing.py` reads nextpnr's hold report per clock and bounds the PLL-phase transfers that nextpnr does not analyse; four planted cases give the expected verdicts | 06c1714, `runs/io/hold.md` |
 | every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of ca8d14a |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
+| the five mends, each with a test that fails before it | CI set 61 of 61, with `reset_link_in_number` (three seeds), `settings_after_reset`, `reset_sram_underrun` and `reset_core_link_events`, which fail on 406c2ae; `make unit-tx-fifo` (966 of 4,212 mixed crossing samples gap a frame on 406c2ae, none can arise after) and `make unit-link-return` (456 of 704 release points fail on 406c2ae, 0 after); band control bench and 18 of 18 mutants | 567e57d (CI set on 9 jobs, 390 s); the unit benches on 567e57d |
+| band control out of context at 150 MHz with the underrun mend | 200.2, 200.0 and 192.6 MHz, seeds 1 to 3 | `flow/ooc/host/ooc.sh band_ctrl` on 4cd7022 (the same script gives 196.8, 204.1 and 208.1 MHz on 406c2ae) |
+| link control out of context with the decoder mend | clk_link 161.7, 154.4 and 163.2 MHz, seeds 1 to 3 | `flow/ooc/io/ooc.sh` on 4b1f8bd (153.9, 166.6 and 159.1 MHz on 406c2ae) |
 | CI within 20 minutes on a clean clone with an empty HOME | 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 
 | target | best figure | cause |
 |---|---|---|
-| tri-tone upgrade: lanes and combiner grow by a tenth at most | 7.2% in LUTs and 9.5% in flip-flops; 9.995% of LUT positions once the 192 more distributed RAMs of the part queues count six positions each, within the tenth by two positions, less than the uncertainty of the combiner's estimate | 0ea0ac8, `doc/spec/render.rst` "Layers"; the part queues hold both layers' sums, so each needs 9 distributed RAMs instead of 5 |
+| clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 91.7 MHz on seed 2 of 406c2ae, 75.1 MHz on seed 3, seeds 1 and 4 not routed; with the mends and two timing fixes (567e57d) no seed routes with `--tmg-ripup` | `runs/pnr`, nineteenth run; the core clock fell by about a seventh across the scheduler, bin fetch, band control and the render core, and router2 no longer converges |
+| tri-tone upgrade: lanes and combiner grow by a tenth at most | not measured in a recorded run on the layer-unit design | `scripts/growth.py` compares per-unit synthesis with ca8d14a; its figures are not yet in `runs/` |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
 ## Known issues
 
+- The tri-tone RTL does not meet the core clock. On 406c2ae seed 2
+  routes at 91.7 MHz and seed 3 at 75.1 MHz (clk_sram 65.0 MHz there),
+  and seeds 1 and 4 do not route; with the mends and two timing fixes
+  (567e57d) no seed routes with `--tmg-ripup` (`runs/pnr`, nineteenth
+  run). Release 1.2 (ca8d14a) stays the image that meets every clock.
+- `tb/unit/host/smoke.sh` fails six checks (VERSION, the tri-tone lock and
+  the refusal counts) that predate the tri-tone commits, and
+  `tb/unit/host/mutants.py` looks for RTL text that is gone; neither is in
+  CI. The band control bench and its `outputs.py` check have no make target
+  either.
+- After an rx reset released in the middle of a frame, a tail byte of 0xD5
+  can start a frame in `mac_rx`, which then counts an FCS error, where the
+  interface drops such a frame without a count. Found by reading, not
+  tested.
+- The testbench's host model, after frames it treats as lost, adjusts its
+  copy of the last frame number instead of numbering its next frame
+  last + 1 as host messages, "Credits", tells a host to do.
+- The frame FIFO bench forces mixed samples only where the crossing value
+  changes more than one bit, so on the mended FIFO, whose count changes one
+  bit a frame, it forces none and checks the traffic alone. The FIFO's
+  ring of frame ends relies on the reader taking an end within sixteen
+  frames of its write, which its two-flop count crossing gives by a wide
+  margin but no assertion checks.
 - Seed 4 misses the core clock by 0.9% (111.5 MHz) on a write into one of
   the canceller's block RAMs, which the placer put 39 rows from the logic
   that forms its data (`runs/pnr`, sixteenth run); seeds 1 (committed), 2
@@ -142,10 +176,6 @@ release 1.2's until it has.
   offsets and 0.14% above at the worst offset of a finer sweep
   (`d2db_model sweep`, `runs/model`). The rate model leaves out the SRAM,
   the band buffer, the link and the gaps between bands.
-- The tri-tone upgrade's growth of lanes and combiner is 9.995% of LUT
-  positions by the arithmetic in `doc/spec/render.rst`, inside the tenth by
-  two positions, which is less than the uncertainty of the combiner's share
-  (counted, not built). It is therefore not shown to fit.
 - The RTL scheduler pairs coincident vertices in a four-way hash table. A
   miss only costs a skip. It pairs every band of the rate gate as the model
   does, but no proof covers other inputs (`runs/binning`).
@@ -163,11 +193,10 @@ release 1.2's until it has.
   (design review R30, `doc/interface.rst`). The CI test `begin_held` shows
   this outcome, and fails on a copy of band control that opens a band
   without a free half.
-- After a link reset, lines requested while no band is open are answered
-  faulted with band number 0, where the link specification keeps the last
-  number; and after a link reset that ends inside a wide sync or its band
-  number, the band number bits are measured as pulses
-  (`doc/interface.rst`, last section).
+- After a link reset the line-sync decoder takes no pulse until the sync
+  pair has been low for 68 link clocks, so a narrow sync that starts sooner
+  after the bits of a band number that the reset cut gets no frame; the
+  link row of the interface's reset table gives the window.
 - The units changed for timing in release 1.1 were compared with their
   earlier versions in lockstep benches on random inputs that were written
   for the change and are not in the repository; what stays is

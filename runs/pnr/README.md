@@ -1079,3 +1079,58 @@ seen before with `--tmg-ripup` on a seed whose timing the router cannot
 meet. Over eight seeds the two netlists differ by less than the spread of
 either (111.4 to 116.1 and 111.7 to 119.0 MHz), so the fixes did not move
 the core clock as a whole, and the release RTL stays.
+
+## Nineteenth run: the tri-tone RTL, and the five mends
+
+`make synth` and `make pnr-seeds` on a snapshot of main at 406c2ae, the
+first chip run of the tri-tone RTL (layer units in the scheduler and render
+core, the combiner's layer-1 term). Synthesis gives 33,269 LUT4, 9,373
+CCU2C, 723 DPR16X4, 51,970 TRELLIS_FF, 164 DP16KD and 103 MULT18X18D,
+against 32,961, 9,276, 665, 51,557, 164 and 101 for ca8d14a. Router2
+starts from 78,721 to 79,861 overused wires, at the top of the release
+RTL's range.
+
+| seed | placer estimate (MHz) | routed clk_core (MHz) | other clocks | `report_timing.py` |
+|---|---|---|---|---|
+| 1 | 76.4 | not routed: overuse fell to 274 at iteration 39, then rose to 4,213 by 71; stopped | | |
+| 2 | 74.3 | 91.7 (1,500 iterations) | clk_sram 156.5, clk_tx 170.4, clk_link 100.0, rgmii_rxc 203.3 | 1 failure (clk_core); 31 crossing rows within bounds, 10 not bounded (pins and block RAMs); no hold violation |
+| 3 | 69.5 | 75.1 (1,500 iterations) | clk_sram 65.0 | 3 failures (clk_core, clk_sram, the clk_sram rise to fall transfer at 7.70 ns against 3.33 ns); crossings as seed 2 |
+| 4 | 80.3 | not routed: overuse fell to 315 at iteration 32, then rose to 4,620 by 64; stopped | | |
+
+Both routed seeds end at the same path, from the pair's output queue in
+the scheduler through two LUTs to the clock enable of its lane slice's 45
+spare-data flops (10.90 and 13.31 ns):
+
+    routing  2.96  3.36  u_sched.g_group[1] output queue pointers -> LUT
+    routing  3.02  7.06  -> u_sched.g_group[1].u_lane_slice.spare_data CE LUT
+    routing  3.66 10.90  -> 45 spare_data flops (CE)
+
+The queue's valid was a compare of its two pointers, so the slice's load
+enables were three LUTs from the render core's ready, and synthesis put
+the first two by the render core. `scripts/slack_map.py` lists the next
+endpoints on seed 2: bin fetch's fill flags from the binner's RAM (10.82
+ns), band control's line-server enables (10.23 ns), the pair's
+`differ_low` (10.27 ns) and the scheduler's table address (9.10 ns), so
+the whole core clock had fallen by about a seventh, not one path. Seed
+3's clk_sram failure is the output-enable register of DQ 9 to 17 at
+(120, 73) reaching DQ 9's falling-edge register at (120, 53) through 7.30
+ns of routing.
+
+The second part of the run is 567e57d: the five mends (link decoder, frame
+FIFO crossing, settings read-back, underrun count, assertion), the queue's
+valid kept in a register, the output enable copied per three DQ pins, and
+the combiner's two new multipliers pinned beside the other five. Synthesis
+gives 33,617 LUT4, 9,550 CCU2C, 726 DPR16X4 and 52,070 TRELLIS_FF. The
+placer's estimates rose to 78.7, 81.5, 77.9 and 90.5 MHz, but no seed
+routed with `--tmg-ripup`: the overuse of every seed fell to 123 to 1,161
+wires by iteration 22 to 40 and then grew, to 31,550 to 45,630 wires with
+7,733 to 11,847 timing failures after 53 to 97 iterations (about two
+hours), when the runs were stopped. The same netlist was then routed
+without `--tmg-ripup` on the same placements (see below).
+
+So the tri-tone RTL does not meet clk_core on any seed, and its netlist
+sits where router2's timing-driven rip-up no longer converges. What failed
+and was not tried: the queue and output-enable fixes were not routed with
+the plan's flow, and no change that would lower the congestion itself (in
+the middle of the device, where the lanes, the scheduler and band control
+meet) has been made.
