@@ -1128,6 +1128,9 @@ wires by iteration 22 to 40 and then grew, to 31,550 to 45,630 wires with
 hours), when the runs were stopped. The same netlist was then routed
 without `--tmg-ripup` on the same placements (see below).
 
+`placement_tritone_seed2.png` is seed 2's placement of 406c2ae by unit
+(colours as before).
+
 So the tri-tone RTL does not meet clk_core on any seed, and its netlist
 sits where router2's timing-driven rip-up no longer converges. What failed
 and was not tried: the queue and output-enable fixes were not routed with
