@@ -79,7 +79,7 @@ aborted never counts an underrun, and link control's "event lost"
 assertion no longer fires on a core reset. The chip has been placed and
 routed with this RTL (`runs/pnr`, nineteenth run) and does not meet the
 core clock: 91.7 MHz on the best routed seed against 112.5 MHz, and with
-the mends no seed routes with the committed flow. No release run has been
+the mends no seed routes. No release run has been
 made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 ### Met
@@ -128,7 +128,7 @@ made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 | target | best figure | cause |
 |---|---|---|
-| clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 91.7 MHz on seed 2 of 406c2ae, 75.1 MHz on seed 3, seeds 1 and 4 not routed; with the mends and two timing fixes (567e57d) no seed routes with `--tmg-ripup` | `runs/pnr`, nineteenth run; the core clock fell by about a seventh across the scheduler, bin fetch, band control and the render core, and router2 no longer converges |
+| clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 91.7 MHz on seed 2 of 406c2ae, 75.1 MHz on seed 3, seeds 1 and 4 not routed; with the mends and two timing fixes (567e57d) no seed routes, with or without `--tmg-ripup` | `runs/pnr`, nineteenth run; the core clock fell by about a seventh across the scheduler, bin fetch, band control and the render core, and router2 no longer converges |
 | tri-tone upgrade: lanes and combiner grow by a tenth at most | not measured in a recorded run on the layer-unit design | `scripts/growth.py` compares per-unit synthesis with ca8d14a; its figures are not yet in `runs/` |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
@@ -137,8 +137,9 @@ made on these commits. Rows below that name ca8d14a are release 1.2's.
 - The tri-tone RTL does not meet the core clock. On 406c2ae seed 2
   routes at 91.7 MHz and seed 3 at 75.1 MHz (clk_sram 65.0 MHz there),
   and seeds 1 and 4 do not route; with the mends and two timing fixes
-  (567e57d) no seed routes with `--tmg-ripup` (`runs/pnr`, nineteenth
-  run). Release 1.2 (ca8d14a) stays the image that meets every clock.
+  (567e57d) no seed routes, with or without `--tmg-ripup`, so the mended
+  RTL has no routed crossing delays either (`runs/pnr`, nineteenth run).
+  Release 1.2 (ca8d14a) stays the image that meets every clock.
 - `tb/unit/host/smoke.sh` fails six checks (VERSION, the tri-tone lock and
   the refusal counts) that predate the tri-tone commits, and
   `tb/unit/host/mutants.py` looks for RTL text that is gone; neither is in

@@ -1125,8 +1125,13 @@ placer's estimates rose to 78.7, 81.5, 77.9 and 90.5 MHz, but no seed
 routed with `--tmg-ripup`: the overuse of every seed fell to 123 to 1,161
 wires by iteration 22 to 40 and then grew, to 31,550 to 45,630 wires with
 7,733 to 11,847 timing failures after 53 to 97 iterations (about two
-hours), when the runs were stopped. The same netlist was then routed
-without `--tmg-ripup` on the same placements (see below).
+hours), when the runs were stopped. The same placements were then routed
+without `--tmg-ripup`. Router2 again brought the overuse down, to 246 to
+1,099 wires by iteration 20 to 40, and again it grew, to 5,174 to 12,516
+wires by iteration 39 to 78 (about 30 minutes), when these runs were
+stopped too. So no routed figure, and no routed crossing delay, exists
+for 567e57d; the frame FIFO's new commit crossing is bounded only by the
+plan (`make timing-plan`).
 
 `placement_tritone_seed2.png` is seed 2's placement of 406c2ae by unit
 (colours as before).
