@@ -19,7 +19,7 @@ for bel in ctx.getBels():
 # block RAM rows on either side, odd parts the row y = 58 and the two rows
 # below it. The memories of slots 0 and 1 take the first block RAM row of a
 # part and those of slots 2 and 3 the second, so each lane's word select
-# for a slot reads from one row. The combiner's seven multipliers go next to
+# for a slot reads from one row. The combiner's five multipliers go next to
 # each other in the middle of row y = 10, which the parts leave free, so
 # that its adders sit beside them. The other units' block RAMs are left to
 # the placer.
@@ -36,7 +36,7 @@ def middle(kind, row, x0, x1, count):
     return [s[2] for s in row_sites[start:start + count]]
 
 
-combiner_mult = re.compile(r"u_combiner\.u_mult_(background|re1?|im1?|square|weight)\.u_dsp$")
+combiner_mult = re.compile(r"u_combiner\.u_mult_(background|re|im|square|weight)\.u_dsp$")
 lane_mult = re.compile(r"u_(quad|pair)\.g_lane\[(\d)\]\.u_lane\.g_part\[(\d)\]\.g_product\[(\d)\]\.u_mult\.u_dsp$")
 table_ram = re.compile(r"g_memory\[(\d+)\]\.u_memory\.g_block\[(\d)\]\.u_ram$")
 cells = {(part, kind): [] for part in range(8) for kind in sites}
@@ -69,13 +69,13 @@ for (part, kind), members in sorted(cells.items()):
         ctx.cells[member[-1]].setAttr("BEL", bel)
         placed += 1
 
-order = ["background", "re", "im", "re1", "im1", "square", "weight"]
+order = ["background", "re", "im", "square", "weight"]
 if sorted(combiner) != sorted(order):
     raise RuntimeError("floorplan: combiner multipliers %s" % sorted(combiner))
 for member, bel in zip(order, middle("MULT18X18D", 10, 0, 125, len(order))):
     ctx.cells[combiner[member]].setAttr("BEL", bel)
     placed += 1
 
-if placed != 8 * (16 + 12) + len(order):
-    raise RuntimeError("floorplan: %d cells placed, %d expected" % (placed, 8 * (16 + 12) + len(order)))
+if placed != 8 * (16 + 12) + 5:
+    raise RuntimeError("floorplan: %d cells placed, 229 expected" % placed)
 print("floorplan: %d block RAMs and multipliers placed" % placed)
