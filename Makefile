@@ -34,7 +34,7 @@ export CXX            := $(CCACHE) g++
 endif
 endif
 
-.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo unit-link-return faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds bit flash-image release model clean
+.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo unit-link-return faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds reroute pnr-reroute bit flash-image release model clean
 
 all: ci
 
@@ -140,6 +140,37 @@ pnr-seeds:
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# The same placement routed in a second run. A run that stops before routing
+# writes the placed design, and a run of its own routes it with the same
+# options. Router2 on the tri-tone netlist can settle at a few hundred
+# overused wires and then diverge, and whether it does depends on the order
+# in which it meets the nets, which differs between the two runs (runs/pnr,
+# twentieth run). The derived clocks of both runs must agree.
+REROUTE     = $(FLOW)/reroute$(SEED)
+
+reroute: $(FLOW)/d2db.json
+	$(STAGE) reroute-$(SEED) --in $(FLOW)/d2db.json $(LPF) flow/route_clocks.lpf $(FLOORPLAN) flow/placement_cells.py flow/route_delays.py \
+	    scripts/route_input.py scripts/route_check.py \
+	  --out $(REROUTE)/d2db.config $(REROUTE)/reset_delays.json -- \
+	  bash -c 'mkdir -p $(REROUTE) && rm -f $(REROUTE)/*.json $(REROUTE)/*.log $(REROUTE)/d2db.config && \
+	    nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
+	    --seed $(SEED) --placer static --router router2 --pre-place $(FLOORPLAN) --no-route \
+	    --placed-svg $(REROUTE)/placement.svg --write $(REROUTE)/placed.json \
+	    --log $(REROUTE)/place.log > /dev/null 2>&1 && \
+	    $(PYTHON) scripts/route_input.py $(REROUTE)/placed.json $(REROUTE)/route_input.json && \
+	    PLACED_CELLS=$(REROUTE)/placed_cells.json RESET_DELAYS=$(REROUTE)/reset_delays.json SPEED_GRADE=$(SPEED_GRADE) \
+	    nextpnr-ecp5 $(DEVICE) --json $(REROUTE)/route_input.json --lpf $(LPF) --lpf flow/route_clocks.lpf \
+	    --no-place --router router2 --tmg-ripup --pre-route flow/placement_cells.py \
+	    --post-route flow/route_delays.py \
+	    --textcfg $(REROUTE)/d2db.config \
+	    --report $(REROUTE)/report.json --detailed-timing-report \
+	    --log $(REROUTE)/pnr.log > /dev/null 2>&1; \
+	    $(PYTHON) scripts/route_check.py $(REROUTE) $$? --placed $(REROUTE)/place.log'
+
+pnr-reroute: reroute
+	$(PYTHON) scripts/placement_units_png.py $(REROUTE)/placed_cells.json $(REROUTE)/placement_units.png
+	$(PYTHON) scripts/report_timing.py $(REROUTE)
 
 # Packs the routed seed whatever its timing verdict, which pnr gives.
 bit: route
