@@ -43,6 +43,7 @@ lists each with its result and time. Full-size runs are separate targets:
 
     make release      # everything below, with the long set, coverage, netlist, four-state and settle runs
     make pnr-seeds    # place and route of seeds 1 to 4 with their timing verdicts
+    make pnr-reroute  # one seed (SEED=n) placed, then routed in a second nextpnr run
     make bit          # bitstream of the committed seed (1)
     make model        # Murphi models (needs the Debian package rumur)
     make model-gate   # worst-density rate gate of the model
@@ -59,8 +60,8 @@ This is release 1.2: commit ca8d14a, on which the release run was made,
 (`runs/release`). The core clock meets 112.5 MHz with every other clock,
 hold check and measured crossing on the committed seed 1 and on seeds 2
 and 3, which is the plan's place and route rule; seed 4 reaches 111.5 MHz.
-Release 1.1 was 97ca954 and release 1.0 a329910. The commits after
-ca8d14a leave the design's RTL, the constraints and the flow as they are.
+Release 1.1 was 97ca954 and release 1.0 a329910. The commits from
+ca8d14a to 2b0edf2 leave the design's RTL, the constraints and the flow as they are.
 They change documents, `scripts/slack_map.py` (a report reader that no
 build or test uses), the I/O smoke benches in `rtl/io/smoke`, which are
 now a CI stage, and the top-level testbench, which gains the CI test
@@ -76,11 +77,14 @@ decoder now listens only after the sync pair has been low for 68 clocks
 after a link reset, the frame FIFO's commit crosses as a Gray count of
 frames, settings read 0 after a core reset, a band that band control
 aborted never counts an underrun, and link control's "event lost"
-assertion no longer fires on a core reset. The chip has been placed and
-routed with this RTL (`runs/pnr`, nineteenth run) and does not meet the
-core clock: 91.7 MHz on the best routed seed against 112.5 MHz, and with
-the mends no seed routes. No release run has been
-made on these commits. Rows below that name ca8d14a are release 1.2's.
+assertion no longer fires on a core reset. With this RTL the committed
+flow (`make pnr-seeds`) routes no seed: router2 settles at 41 to 791
+overused wires and then diverges on all four (8cfe0d5, `runs/pnr`,
+twentieth run). The same placement of seed 2, routed in a second nextpnr
+run (`make pnr-reroute`), routes at 104.8 MHz against 112.5 MHz, with
+every other clock, the SRAM phase transfers, hold and the 31 measured
+crossing rows within their limits. No release run has been made on these
+commits. Rows below that name ca8d14a are release 1.2's.
 
 ### Met
 
@@ -128,18 +132,25 @@ made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 | target | best figure | cause |
 |---|---|---|
-| clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 91.7 MHz on seed 2 of 406c2ae, 75.1 MHz on seed 3, seeds 1 and 4 not routed; with the mends and two timing fixes (567e57d) no seed routes, with or without `--tmg-ripup` | `runs/pnr`, nineteenth run; the core clock fell by about a seventh across the scheduler, bin fetch, band control and the render core, and router2 no longer converges |
+| clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 104.8 MHz on seed 2 of 8cfe0d5 routed in a second run (`make pnr-reroute`); the committed flow routes none of seeds 1 to 4 of 8cfe0d5 or 567e57d; 91.7 MHz on seed 2 of 406c2ae | `runs/pnr`, nineteenth and twentieth runs; router2 diverges from a congested region around part 5's multipliers in the third column, and the late paths are in the scheduler, the lane slices, the parser and the canceller |
+| the whole chip routes with the tri-tone RTL on the committed flow | no seed of 8cfe0d5: least overuse 41, 289, 285 and 791 wires before router2 diverged | `runs/pnr`, twentieth run |
+| routed crossing delays of the mended RTL on the committed seed | measured only on seed 2's second-run route: 31 rows within bounds, the frame FIFO's commit count 1.39 ns against 8.00 ns | `runs/pnr`, twentieth run |
 | tri-tone upgrade: lanes and combiner grow by a tenth at most | not measured in a recorded run on the layer-unit design | `scripts/growth.py` compares per-unit synthesis with ca8d14a; its figures are not yet in `runs/` |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
 ## Known issues
 
-- The tri-tone RTL does not meet the core clock. On 406c2ae seed 2
-  routes at 91.7 MHz and seed 3 at 75.1 MHz (clk_sram 65.0 MHz there),
-  and seeds 1 and 4 do not route; with the mends and two timing fixes
-  (567e57d) no seed routes, with or without `--tmg-ripup`, so the mended
-  RTL has no routed crossing delays either (`runs/pnr`, nineteenth run).
-  Release 1.2 (ca8d14a) stays the image that meets every clock.
+- The tri-tone RTL does not meet the core clock, and the committed flow
+  does not route it. On 8cfe0d5 router2 brings every one of seeds 1 to
+  4 down to 41 to 791 overused wires and then diverges, with or without
+  timing in the router, a larger history weight or a larger bounding box.
+  Seed 2's placement routed in a second nextpnr run (`make pnr-reroute`)
+  reaches 104.8 MHz, which is the best figure of the mended RTL; that the
+  second run converges depends on the order in which it meets the nets,
+  not on anything better in principle (`runs/pnr`, twentieth run). The
+  core clock's late paths (the scheduler's room and gap, the lane slices'
+  load enables, the parser, the canceller) were not fixed. Release 1.2
+  (ca8d14a) stays the image that meets every clock.
 - `tb/unit/host/smoke.sh` fails six checks (VERSION, the tri-tone lock and
   the refusal counts) that predate the tri-tone commits, and
   `tb/unit/host/mutants.py` looks for RTL text that is gone; neither is in

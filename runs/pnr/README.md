@@ -1133,8 +1133,8 @@ stopped too. So no routed figure, and no routed crossing delay, exists
 for 567e57d; the frame FIFO's new commit crossing is bounded only by the
 plan (`make timing-plan`).
 
-`placement_tritone_seed2.png` is seed 2's placement of 406c2ae by unit
-(colours as before).
+The picture of seed 2's placement of 406c2ae that this run kept has given
+way to the twentieth run's.
 
 So the tri-tone RTL does not meet clk_core on any seed, and its netlist
 sits where router2's timing-driven rip-up no longer converges. What failed
@@ -1142,3 +1142,87 @@ and was not tried: the queue and output-enable fixes were not routed with
 the plan's flow, and no change that would lower the congestion itself (in
 the middle of the device, where the lanes, the scheduler and band control
 meet) has been made.
+
+## Twentieth run: where router2 diverges, and routing a written placement
+
+The mended netlist (`make synth` on 567e57d and on 8cfe0d5 give the same
+file) was placed again and routed with router2's congestion maps
+(`router2/heatmap`), to find out why no seed of the nineteenth run routed.
+Each row gives the least overused wires a run reached and the iteration,
+after which every run's overuse grew again until it was stopped:
+
+| placement and routing | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| committed flow, combiner's seven multipliers pinned (567e57d) | 466 (33) | 293 (33) | 1,161 (22) | 123 (40) |
+| the same, seeds 5 to 8 | 2,032 (20) | 0 (80) | 255 (38) | 710 (22) |
+| the same placements, router not timing-driven | 963 (21) | 164 (33) | 1,381 (17) | 459 (26) |
+| history weight 4 instead of 1 | | 925 (25) | | 1,661 (22) |
+| history weight 4, bounding-box margin 8 instead of 3 | | 3,018 (17) | | 584 (31) |
+| committed flow, two layer-1 multipliers left to the placer (8cfe0d5) | 41 (90) | 289 (31) | 285 (38) | 791 (21) |
+
+(The second row's columns are seeds 5 to 8. Seed 6 reached zero overuse
+and was stopped at iteration 668, still ripping up for timing.)
+
+Turning timing off in the router did not help, so the divergence is not
+the timing-driven rip-up alone. Its maps put the congestion that stays in
+one place: x = 72 to 103 and y = 48 to 71, around the multiplier row
+y = 58 of part 5 in the third column, on the long vertical (V06) and the
+double (H02, V02) wires, and on nets of the quad's part-5 lanes. That
+column also holds bin fetch, band control, the figure decoder and part of
+the scheduler. A larger history weight and a larger bounding box both
+made it worse. HeAP with a density of 0.75 was stopped after 18
+iterations at 2,154 and 3,078 overused wires.
+
+The floorplan of 74117e9 had pinned the combiner's two layer-1
+multipliers beside the other five, which the render specification says
+routed lower out of context, so 8cfe0d5 leaves them to the placer again.
+Within this run the pin made no clear difference (last row against the
+first).
+
+The same placements routed in a second nextpnr run, from the placed
+design that a run with `--no-route` writes (now `make reroute`), did
+better: seed 2 of 8cfe0d5 reached zero overuse at iteration 122, stayed
+there until the 1,500th iteration of timing-driven rip-up and routed,
+and did so twice. The second run meets the nets in another order, and
+that is the whole difference; nothing in it is better in principle. Seed
+3 reached 4 overused wires at iteration 158 and then diverged. Without
+`--tmg-ripup` the second run stops at the first iteration with no
+overuse: seeds 1 and 2 routed that way, at 67.8 and 75.7 MHz, and seed 3
+diverged, so the timing-driven rip-up is worth about 30 MHz here.
+
+Seed 2 of 8cfe0d5, routed in the second run with the flow's options
+(router2 2,490 s):
+
+| clock | target (MHz) | routed (MHz) |
+|---|---|---|
+| clk_core | 112.5 | 104.8 |
+| clk_sram | 150 | 167.8 |
+| clk_tx | 125 | 182.4 |
+| rgmii_rxc | 125 | 171.4 |
+| clk_link | 60 | 101.2 |
+
+    transfer  clk_sram rise -> clk_sram fall        72 ends  max  1.55 ns  setup limit  3.33
+    crossing  clk_core -> clk_tx       u_host.u_tx_fifo.u_commit            Gray pointer  1.39 ns  bound  8.00  ok  (12 ends)
+    timing: 8 clocks, 41 crossings, 3 transfers, 1 failures
+
+`report_timing.py` finds clk_core the only failure. The three SRAM phase
+transfers are within their limits, nextpnr reports no hold violation, 31
+crossing rows are within their bounds (the frame FIFO's new commit count
+at 1.39 ns against 8.00 ns among them), and the ten block RAM and pin rows
+carry no routed bound, as before. The placer had estimated 76.0 MHz. The
+late endpoints (`scripts/slack_map.py`) are the scheduler's `room` and
+`gap` (9.55 ns), the quad's lane slice load enables (9.39 ns), the
+parser's `rem_below12` (9.00 ns) and the canceller's write address
+(8.93 ns). `placement_tritone_reroute_seed2.png` shows this placement by
+unit.
+
+`make pnr-reroute` on a66b9ca, which runs the same commands for seeds 1
+to 4, did not give the same route of seed 2: its overuse stood at 14 to
+33 wires between iterations 295 and 411, so router2's result is not
+repeatable here either. Seeds 3 and 4 diverged (4,960 and 5,115 overused
+wires at iterations 115 and 64) and were stopped. Seed 1 reached zero
+overuse and was still ripping up for timing at iteration 1,070 when this
+record was written.
+
+What was not done: the core clock's late paths were not fixed, and no
+change was made that lowers the demand on the third column's wires.
