@@ -1216,13 +1216,23 @@ parser's `rem_below12` (9.00 ns) and the canceller's write address
 (8.93 ns). `placement_tritone_reroute_seed2.png` shows this placement by
 unit.
 
-`make pnr-reroute` on a66b9ca, which runs the same commands for seeds 1
-to 4, did not give the same route of seed 2: its overuse stood at 14 to
-33 wires between iterations 295 and 411, so router2's result is not
-repeatable here either. Seeds 3 and 4 diverged (4,960 and 5,115 overused
-wires at iterations 115 and 64) and were stopped. Seed 1 reached zero
-overuse and was still ripping up for timing at iteration 1,070 when this
-record was written.
+`make pnr-reroute` on a66b9ca runs the same commands from the committed
+files, on seeds 1 to 4 side by side. It routed seed 1 (router2 3,530 s):
+
+    route: .../reroute1 routed; nextpnr exit 1 for missed clocks, which the timing check reports:
+    clock     clk_core        96.39 MHz  target  112.51  FAIL
+    clock     clk_sram       202.59 MHz  target  150.01  PASS
+    transfer  clk_sram rise -> clk_sram fall        72 ends  max  2.17 ns  setup limit  3.33
+    crossing  clk_core -> clk_tx       u_host.u_tx_fifo.u_commit            Gray pointer  1.17 ns  bound  8.00  ok  (12 ends)
+    timing: 8 clocks, 41 crossings, 3 transfers, 1 failures
+
+with clk_tx 181.1, rgmii_rxc 185.4 and clk_link 99.4 MHz, no hold
+violation, and the same 31 crossing rows within bounds. Its seed 2 did
+not repeat the earlier route: its overuse stood at 5 to 33 wires between
+iterations 295 and 472 before it reached zero at iteration 521, so
+router2's result is not repeatable here; that run was still ripping up
+for timing when this record was written. Seeds 3 and 4 diverged (4,960
+and 5,115 overused wires at iterations 115 and 64) and were stopped.
 
 What was not done: the core clock's late paths were not fixed, and no
 change was made that lowers the demand on the third column's wires.
