@@ -20,7 +20,9 @@ The PHY delays RXC by a quarter period, so RXD and RX_CTL go straight into
 IDDRX1F cells clocked by RXC. Only gigabit operation is supported.
 
 The receive MAC accepts a preamble of any length of 0x55 bytes ending in
-0xD5. It runs the FCS over the whole frame and checks four things, which
+0xD5. The byte capture after the IDDRX1F cells has no reset, and a register
+beside the MAC notes whether the line is past its preamble, so the MAC knows
+after any reset of its own whether the frame on the line started in it. It runs the FCS over the whole frame and checks four things, which
 decide the frame's one counter in this order:
 
 1. FCS wrong, or RX_ER seen in the frame: RX_FCS_ERRORS.
@@ -217,7 +219,10 @@ domain  a reset of this domain alone
 ======  ===================================================================
 rx      The frame being received is dropped without a count. Frames already
         in the buffer stay and are carried out. Nothing is received until
-        the reset ends.
+        the reset ends. A frame whose start delimiter went by during the
+        reset is dropped up to the fall of RX_DV, even when its rest holds
+        bytes that read as a preamble and delimiter. A frame still in its
+        preamble when the reset ends is received.
 tx      The frame being sent is cut without its FCS. The frame FIFO is
         emptied on both sides and takes nothing until both sides are out of
         reset. A REFUSED being written is sent again, a STATUS being written

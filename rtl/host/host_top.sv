@@ -187,7 +187,7 @@ module host_top
   logic        rx_overflow;
 
   rgmii_rx u_rgmii_rx (
-    .rxc(rgmii_rxc), .rst_n(mac_rx_rst_n), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+    .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
     .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data), .rx_sfd(rx_sfd), .rx_preamble(rx_preamble)
   );
 

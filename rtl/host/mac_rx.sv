@@ -55,6 +55,16 @@ module mac_rx
     return b;
   endfunction
 
+  // The line is past its preamble from the first byte other than 0x55 until
+  // RX_DV falls. This runs through the MAC's reset, so that a frame whose
+  // delimiter went by in the reset is dropped even when its data holds
+  // 0x55 and 0xD5 bytes that look like a preamble and delimiter.
+  logic line_body;
+
+  always_ff @(posedge clk)
+    if (!rx_dv)            line_body <= 1'b0;
+    else if (!rx_preamble) line_body <= 1'b1;
+
   // frame walk
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -74,7 +84,9 @@ module mac_rx
       case (state)
         IDLE, PREAMBLE:
           if (rx_dv) begin
-            if (rx_sfd) begin
+            if (line_body) begin
+              state <= DISCARD;
+            end else if (rx_sfd) begin
               state       <= DATA;
               index       <= '0;
               position    <= 18'd1;

@@ -1,7 +1,6 @@
 // RGMII receive pins to bytes in the rx domain
 module rgmii_rx (
   input  logic       rxc,
-  input  logic       rst_n,
   input  logic       rx_ctl,
   input  logic [3:0] rxd,
   output logic       rx_dv,
@@ -30,20 +29,14 @@ module rgmii_rx (
 
   assign byte_in = {fall[3:0], rise_held[3:0]};
 
-  always_ff @(posedge rxc or negedge rst_n)
-    if (!rst_n) begin
-      rise_held   <= '0;
-      rx_dv       <= 1'b0;
-      rx_er       <= 1'b0;
-      rx_data     <= '0;
-      rx_sfd      <= 1'b0;
-      rx_preamble <= 1'b0;
-    end else begin
-      rise_held   <= rise;
-      rx_dv       <= rise_held[4];
-      rx_er       <= rise_held[4] ^ fall[4];
-      rx_data     <= byte_in;
-      rx_sfd      <= byte_in == 8'hD5;
-      rx_preamble <= byte_in == 8'h55;
-    end
+  // No reset, because the MAC must see the line as it is when its own reset
+  // ends, which may be in the middle of a frame.
+  always_ff @(posedge rxc) begin
+    rise_held   <= rise;
+    rx_dv       <= rise_held[4];
+    rx_er       <= rise_held[4] ^ fall[4];
+    rx_data     <= byte_in;
+    rx_sfd      <= byte_in == 8'hD5;
+    rx_preamble <= byte_in == 8'h55;
+  end
 endmodule
