@@ -249,6 +249,7 @@ void Host::start_frame(const Frame& f, bool repeat_copy) {
   std::vector<uint8_t> wire = wire_bytes(f, fault);
   size_t error_at = fault.rx_error ? wire.size() / 2 : size_t(-1);
   for (size_t i = 0; i < wire.size(); i++) wire_.push_back(Symbol{wire[i], true, i == error_at});
+  wire_length_ = wire.size();
   bytes_sent += wire.size();
   DEBUG("host: %s%s hfn %u, %zu bytes", f.what.c_str(), repeat_copy ? " (repeat)" : "", f.hfn, wire.size());
 }

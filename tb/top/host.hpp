@@ -151,6 +151,11 @@ class Host {
   void abort_wire();  // RXC stopped: the frame on the wire is cut
   void start_now() { gap_left_ = 0; }  // the next frame starts at the next byte
   bool wire_idle() const { return wire_.empty(); }
+  // Bytes from the preamble on of the newest frame put on the wire: those
+  // RXC has carried and those still to go. Both hold while that frame is
+  // the only one on the wire.
+  size_t wire_sent() const { return wire_length_ - wire_.size(); }
+  size_t wire_left() const { return wire_.size(); }
   // A frame straight onto the wire, past the outbox and the credits, reusing
   // the last hfn; for frames that the board must not take.
   void send_direct(uint8_t type, const std::vector<uint8_t>& body);
@@ -173,6 +178,7 @@ class Host {
   uint16_t hfn_ = 1;
   std::deque<Frame> outbox_;
   std::deque<Symbol> wire_;
+  size_t wire_length_ = 0;
   Symbol current_{0, false, false};
   int gap_left_ = 12;
   Time last_progress_ = 0;

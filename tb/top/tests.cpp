@@ -695,6 +695,90 @@ bool test_reset_tx(Bench& b) { return reset_test(b, TX); }
 bool test_reset_rx(Bench& b) { return reset_test(b, RX); }
 bool test_reset_link(Bench& b) { return reset_test(b, LINK); }
 
+// The reset falls 20 to 600 bytes into a REG_WRITE of 201 entries and rises
+// 1 to 100 byte times later, with more than 500 bytes of the frame still to
+// come on the wire. The first 200 entries write ID with values whose bytes
+// read as preambles and delimiters, the last one LINE_WATCHDOG. The cut
+// frame must be dropped whole and without a count, and the frames after it
+// taken. Six draws per run.
+bool reset_in_frame_test(Bench& b, Domain domain) {
+  if (!start(b, false)) return false;
+  const char* name = domain == CORE ? "core" : "rx";
+  const uint32_t watchdog_reset = 15360;
+  bool ok = true;
+  for (int draw = 0; draw < 6 && !b.timed_out; draw++) {
+    // A core reset cuts a board frame on the wire with TX_ER, so the
+    // periodic STATUS is stopped to keep the wire quiet across it. The host
+    // then sends without credits, as they come with the STATUS.
+    if (domain == CORE) {
+      b.write({{STATUS_PERIOD, 0}});
+      b.host.credits_enabled = false;
+    }
+    uint32_t watchdog = b.read1(LINE_WATCHDOG);
+    std::map<int, uint32_t> base = b.counters();
+
+    // the draw
+    std::vector<std::pair<uint16_t, uint32_t>> writes;
+    int delimiters = 0;
+    for (int i = 0; i < 200; i++) {
+      bool all = b.rng.chance(0.5);
+      delimiters += all;
+      writes.push_back({ID, all ? 0xD5D5D5D5u : 0x555555D5u});
+    }
+    writes.push_back({LINE_WATCHDOG, 100});
+    size_t into = size_t(b.rng.range(20, 600));
+    int held = int(b.rng.range(1, 100));
+    INFO("draw %d: %s reset from byte %zu of the REG_WRITE for %d byte times, %d of 200 ID entries 0xD5D5D5D5",
+         draw, name, into, held, delimiters);
+
+    // the reset inside the frame
+    uint64_t sent = b.host.frames_sent;
+    b.write(writes);
+    if (!b.run_until([&]() { return b.host.frames_sent > sent && b.host.wire_sent() >= into; }, 400 * US,
+                     "the REG_WRITE to reach the reset point"))
+      return false;
+    b.hold_reset(domain, true);
+    b.run_for(Time(held) * 8 * NS);
+    if (b.host.wire_left() <= 500) {
+      ERROR("test sequence: %zu bytes of the REG_WRITE left at the release, expected more than 500",
+            b.host.wire_left());
+      return false;
+    }
+    b.hold_reset(domain, false);
+    if (!b.run_until([&]() { return b.host.wire_idle(); }, 20 * US, "the end of the REG_WRITE")) return false;
+
+    // the next frame after the minimum gap
+    std::vector<uint32_t> v = b.read({LINE_WATCHDOG, ID});
+    uint32_t expected = domain == CORE ? watchdog_reset : watchdog;
+    if (v[0] != expected) {
+      ERROR("draw %d: LINE_WATCHDOG reads %u after the %s reset, expected %u", draw, v[0], name, expected);
+      ok = false;
+    }
+    if (v[1] != 0xD2DB0001u) {
+      ERROR("draw %d: ID reads 0x%08x after the %s reset", draw, v[1], name);
+      ok = false;
+    }
+
+    // The core reset clears every counter. RX_FRAMES counts the two reads
+    // after the rx reset; a read's own frame shows in it or not alike for
+    // both reads, so the difference holds either way.
+    std::map<int, int64_t> delta;
+    for (int address = COUNTER_BASE; address < COUNTER_BASE + COUNTER_COUNT; address++)
+      if (std::strcmp(counter_name(address), "?") != 0 && address != TX_FRAMES) delta[address] = 0;
+    if (domain == CORE)
+      delta.erase(RX_FRAMES);
+    else
+      delta[RX_FRAMES] = 2;
+    std::string when = "draw " + std::to_string(draw) + ", after the " + name + " reset inside a REG_WRITE";
+    if (domain == CORE) base.clear();
+    ok = b.expect_counters(base, delta, when.c_str()) && ok;
+  }
+  return ok;
+}
+
+bool test_reset_rx_in_frame(Bench& b) { return reset_in_frame_test(b, RX); }
+bool test_reset_core_in_frame(Bench& b) { return reset_in_frame_test(b, CORE); }
+
 // RXC stops in the middle of a FIGURES frame of band 1
 bool test_rxc_stop(Bench& b) {
   if (!start(b)) return false;
@@ -2611,6 +2695,8 @@ const std::vector<Test> kTests = {
     {"reset_tx", test_reset_tx, "tx reset in mid-traffic"},
     {"reset_rx", test_reset_rx, "rx reset in mid-traffic, a frame at the release"},
     {"reset_link", test_reset_link, "link reset in mid-traffic, a sync at the release"},
+    {"reset_rx_in_frame", test_reset_rx_in_frame, "rx reset inside a long REG_WRITE, the frame dropped uncounted"},
+    {"reset_core_in_frame", test_reset_core_in_frame, "core reset inside a long REG_WRITE, the rx error counters 0 after"},
     {"rxc_stop", test_rxc_stop, "RXC stops mid-frame"},
     {"frames", test_frames, "bad FCS, EtherType, address, runt, oversize, wrong lengths, RX_ER: dropped and counted"},
     {"load_errors", test_load_errors, "table writes outside a load, a refused write failing its load"},
