@@ -122,7 +122,7 @@ reset4: $(RTL_SRC) $(PRIMS) $(HERE)/tb_reset.sv
 	  echo "reset4: using the yosys rendition of the RTL"; \
 	  test -n "$(PRIM_NAMES)" || { echo "reset4: no primitive models found in $(PRIMS)"; exit 1; }; \
 	  cd $(ROOT) && yosys -q -l $(BUILD)/reset4/yosys.log -p "read_slang $(addprefix --blackboxed-module ,$(PRIM_NAMES)) \
-	    $(RTL_SRC) $(PRIMS) --top d2db_chip; hierarchy -top d2db_chip; proc; opt_clean; \
+	    $(RTL_SRC) $(PRIMS) --top d2db_chip; hierarchy -top d2db_chip; proc; bwmuxmap; opt_clean; \
 	    write_verilog -noattr $(BUILD)/reset4/d2db_chip_rtl.v" > /dev/null || exit 1; \
 	  iverilog -g2012 -o $(BUILD)/reset4/tb_reset.vvp -s tb_reset $(BUILD)/reset4/d2db_chip_rtl.v $(PRIMS) \
 	    $(HERE)/tb_reset.sv > $(BUILD)/reset4/build.log 2>&1 || { tail -20 $(BUILD)/reset4/build.log; exit 1; }; \
