@@ -213,6 +213,16 @@ golden:
 	  --length $(GOLDEN_LENGTH) --crc $(GOLDEN_CRC) | tee $(GOLDEN)/check.txt
 	cp $(GOLDEN)/build/flow/d2db.bit $(GOLDEN_IMAGE)
 
+# Growth of lanes and combiner since release 1.2, each unit synthesized alone
+# in both trees. The tri-tone upgrade may grow them by a tenth at most.
+GROWTH := $(abspath $(BUILD))/growth
+
+.PHONY: growth
+growth:
+	rm -rf $(GROWTH) && mkdir -p $(GROWTH)/before
+	git archive $(GOLDEN_COMMIT) rtl | tar -x -C $(GROWTH)/before
+	$(PYTHON) scripts/growth.py --before $(GROWTH)/before --after . --out $(GROWTH)/out --jobs 4
+
 # Murphi models, outside CI (Debian package rumur)
 model:
 	$(MAKE) -C formal/murphi

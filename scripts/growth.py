@@ -105,6 +105,7 @@ def main():
                else "lanes and combiner grow by more than a tenth in " + ", ".join(failed))
     lines.append(f"# {verdict}")
     report = "\n".join(lines) + "\n"
+    args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "growth.tsv").write_text(report)
     print(report, end="")
     return 1 if failed else 0

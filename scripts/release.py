@@ -83,6 +83,7 @@ def release_plan():
         Stage("tb-long", "make -C tb/top long JOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
         Stage("coverage", "make -C tb/top coverage JOBS=4 VJOBS=4", ["tb-build"], cores=4, limit=3 * 3600),
         Stage("reset4", "make -C tb/top reset4", limit=3600),
+        Stage("growth", "make growth", cores=4, limit=3600),
         Stage("settle-fault", "python3 scripts/settle_fault.py --settle 2 --jobs 4", cores=4, limit=3600),
         Stage("model", "RUMUR_FLAGS='--threads 2' make model", cores=2, limit=3600),
         Stage("model-gate", "make model-gate", ["model-build"], cores=4, limit=3600),
