@@ -311,6 +311,18 @@ Tests
        reset leaves both bands exact. After a core reset the host loads the
        tables again, because the reset clears them.
      - "Resets" of the SRAM controller and link specifications
+   * - ``reset_rx_in_frame``, ``reset_core_in_frame``
+     - Six draws each. The rx or the core reset is asserted 20 to 600 bytes
+       into a REG_WRITE of 201 entries and released 1 to 100 byte times
+       later, while more than 500 bytes of the frame are still to come. The
+       first 200 entries write ID with 0xD5D5D5D5 or 0x555555D5, so the rest
+       of the frame holds bytes that read as a preamble and delimiter, and
+       the last one writes LINE_WATCHDOG. The frame must be dropped whole,
+       no counter may change (after a core reset every counter but the
+       frame counts reads 0), and the reads that follow after a 12-byte gap
+       must be answered. Both fail on the MAC that tracked the line only
+       outside its reset, with RX_FCS_ERRORS 1.
+     - "Resets and RXC loss" of the host interface implementation
    * - ``rxc_stop``
      - RXC stops for 50 us in the middle of a FIGURES frame of band 1. Band 0
        exact, band 1 faulted, the rx link bit back afterwards, band 2 exact.

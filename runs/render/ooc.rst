@@ -554,3 +554,29 @@ What was not checked
 Hold was not checked out of context. The core was not placed and routed
 in the chip. The seven-pinned floorplan is a copy outside the repository,
 and its placement figures were not run for more seeds.
+
+Growth, make growth
+-------------------
+
+``make growth`` runs ``scripts/growth.py`` on release 1.2's RTL, taken from
+its commit with ``git archive``, and on the working tree, each unit alone
+with ``synth_ecp5 -abc9 -nowidelut``. It fails when lanes and combiner grow
+by more than a tenth in any count, and its Python tests give it figures
+over the limit in multipliers and in LUT positions, which it fails.
+
+On the RTL of d664568 it gives the figures of the table above for lanes,
+combiner, unit queue and render core, to the cell, and for the rest:
+
+.. code-block:: text
+
+   lanes and combiner  LUT positions  36545  36660   +0.31%
+   lanes and combiner  TRELLIS_FF     29956  30100   +0.48%
+   lanes and combiner  MULT18X18D       101    103   +1.98%
+   scheduler           LUT positions   5803   6477  +11.61%
+   chip                LUT positions  55503  57038   +2.77%
+   chip                TRELLIS_FF     51557  52071   +1.00%
+   # lanes and combiner within a tenth in every count
+
+The scheduler grows by 11.6% in LUT positions for its layer units, which
+the limit does not cover. Figures of units synthesized alone leave out
+what the chip's flattened synthesis shares or trims across their ports.

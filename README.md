@@ -45,6 +45,7 @@ lists each with its result and time. Full-size runs are separate targets:
     make pnr-seeds    # place and route of seeds 1 to 4 with their timing verdicts
     make pnr-reroute  # one seed (SEED=n) placed, then routed in a second nextpnr run
     make bit          # bitstream of the committed seed (1)
+    make growth       # growth of lanes and combiner since release 1.2
     make model        # Murphi models (needs the Debian package rumur)
     make model-gate   # worst-density rate gate of the model
 
@@ -72,12 +73,15 @@ them, and a record in `runs/` holds the details where one is named.
 The commits after 2b0edf2 add tri-tone masks (layer units in the
 scheduler and render core, the combiner's layer-1 term, VERSION 2), the
 golden-image rebuild and check (`make golden`), routed reset-row delays,
-and mends of five faults found on legal input: the link's line-sync
+and mends of six faults found on legal input: the link's line-sync
 decoder now listens only after the sync pair has been low for 68 clocks
 after a link reset, the frame FIFO's commit crosses as a Gray count of
 frames, settings read 0 after a core reset, a band that band control
-aborted never counts an underrun, and link control's "event lost"
-assertion no longer fires on a core reset. With this RTL the committed
+aborted never counts an underrun, link control's "event lost"
+assertion no longer fires on a core reset, and the receive MAC drops a
+frame whose start delimiter went by during its reset up to the fall of
+RX_DV, where data bytes of 0x55 and 0xD5 after the release used to start
+a frame that counted an FCS error (d664568). With this RTL the committed
 flow (`make pnr-seeds`) routes no seed: router2 settles at 41 to 791
 overused wires and then diverges on all four (8cfe0d5, `runs/pnr`,
 twentieth run). Routed in a second nextpnr run from the written placement
@@ -116,8 +120,8 @@ commits. Rows below that name ca8d14a are release 1.2's.
 | top-level testbench, short set, every pixel against the model | 47 of 47 pass at 112.5 MHz (46 before `begin_held`) | `make ci` on a clean clone of 379afa7; 46 of 46 on ca8d14a and in the coverage run of its release |
 | worst-density bands back to back at the real line period, including separate 45-degree figures and parallelograms 1 q short of abutting, both orientations | every pixel exact, no underrun or fault, 19 of 19 at 112.5 MHz | release run of ca8d14a, `runs/release` |
 | line coverage of the RTL by the testbench at least 90% | 94.4% (1,805 of 1,912 lines) over the CI set | release run of ca8d14a, `runs/release` |
-| smoke test on the synthesized netlist | `id` and `smoke` pass on the netlist of `d2db_chip` (51,557 TRELLIS_FF, 32,990 LUT4, 9,272 CCU2C): both bands of `smoke`, all 128 frames exact, 6,604 SRAM reads and as many writes, no contention | release run of ca8d14a |
-| four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us | release run of ca8d14a |
+| smoke test on the synthesized netlist | `id` and `smoke` pass on the netlist of `d2db_chip` (51,557 TRELLIS_FF, 32,990 LUT4, 9,272 CCU2C): both bands of `smoke`, all 128 frames exact, 6,604 SRAM reads and as many writes, no contention | release run of ca8d14a; `id` and `smoke` pass again on the netlist of d664568's RTL (`runs/tb`) |
+| four-state run: no unknown control output after reset | 19 of 19 control outputs known for 30 us | release run of ca8d14a; `make -C tb/top reset4` on 7afb140, after it had stopped at elaboration on the tri-tone RTL (`runs/tb`) |
 | tri-tone enable refused and counted while a band renders | `tritone_refused` passes | `make ci` on a clean clone of ca8d14a |
 | a link reset between two bands costs nothing | `reset_link_between` passes | `make ci` on a clean clone of ca8d14a |
 | flash image with golden fallback, built from the committed seed's bitstream and checked | update and golden images of 1,687,346 bytes (CRC 0xf3e38f0d) at 0x000000 and 0xc00000, jump record at 0xffff00, 0xc00000 to 0xffffff locked; `check_flash_image.py` passes | release run of ca8d14a |
@@ -125,6 +129,8 @@ commits. Rows below that name ca8d14a are release 1.2's.
 | every crossing listed with its synchronizer and bound | 41 rows in the clock and reset plan, checked by `make timing-plan`, which a planted over-long bound fails | `make ci` on a clean clone of ca8d14a |
 | each external interface has a timing budget | RGMII, MDIO, SPI flash, SRAM, LVDS, assumed figures marked | 06c1714 and 61be7fe, `doc/spec/budgets.rst` |
 | the five mends, each with a test that fails before it | CI set 61 of 61, with `reset_link_in_number` (three seeds), `settings_after_reset`, `reset_sram_underrun` and `reset_core_link_events`, which fail on 406c2ae; `make unit-tx-fifo` (966 of 4,212 mixed crossing samples gap a frame on 406c2ae, none can arise after) and `make unit-link-return` (456 of 704 release points fail on 406c2ae, 0 after); band control bench and 18 of 18 mutants | 567e57d (CI set on 9 jobs, 390 s); the unit benches on 567e57d |
+| tri-tone upgrade: lanes and combiner grow by a tenth at most (yosys estimate, each unit alone) | LUT positions +0.31% (36,545 to 36,660), flip-flops +0.48%, MULT18X18D +1.98% (101 to 103), distributed RAMs and block RAMs unchanged; the whole chip +2.77% in LUT positions | `make growth` on the RTL of d664568 against ca8d14a, `runs/render`, last section |
+| a frame cut by an rx or core reset is dropped without a count, also when the rest of it reads as a preamble and delimiter | `reset_rx_in_frame` and `reset_core_in_frame` (six draws each) pass, and pass on seeds 1 to 20; on the RTL of afd3b43 they fail with RX_FCS_ERRORS 1, in 1 to 6 draws of every seed | CI set 63 of 63 in `.ci/run` on a clean clone of cb5a2cb; the seed sweeps on the same tree, `runs/tb` |
 | band control out of context at 150 MHz with the underrun mend | 200.2, 200.0 and 192.6 MHz, seeds 1 to 3 | `flow/ooc/host/ooc.sh band_ctrl` on 4cd7022 (the same script gives 196.8, 204.1 and 208.1 MHz on 406c2ae) |
 | link control out of context with the decoder mend | clk_link 161.7, 154.4 and 163.2 MHz, seeds 1 to 3 | `flow/ooc/io/ooc.sh` on 4b1f8bd (153.9, 166.6 and 159.1 MHz on 406c2ae) |
 | CI within 20 minutes on a clean clone with an empty HOME | 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
@@ -136,7 +142,6 @@ commits. Rows below that name ca8d14a are release 1.2's.
 | clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 104.8 MHz on seed 2 of 8cfe0d5 and 96.4 MHz on seed 1 of a66b9ca, routed in a second run (`make pnr-reroute`); the committed flow routes none of seeds 1 to 4 of 8cfe0d5 or 567e57d; 91.7 MHz on seed 2 of 406c2ae | `runs/pnr`, nineteenth and twentieth runs; router2 diverges from a congested region around part 5's multipliers in the third column, and the late paths are in the scheduler, the lane slices, the parser and the canceller |
 | the whole chip routes with the tri-tone RTL on the committed flow | no seed of 8cfe0d5: least overuse 41, 289, 285 and 791 wires before router2 diverged | `runs/pnr`, twentieth run |
 | routed crossing delays of the mended RTL on the committed flow | measured only on second-run routes: 31 rows within bounds on seeds 1 and 2, the frame FIFO's commit count at 1.17 and 1.39 ns against 8.00 ns | `runs/pnr`, twentieth run |
-| tri-tone upgrade: lanes and combiner grow by a tenth at most | not measured in a recorded run on the layer-unit design | `scripts/growth.py` compares per-unit synthesis with ca8d14a; its figures are not yet in `runs/` |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
 ## Known issues
@@ -159,10 +164,6 @@ commits. Rows below that name ca8d14a are release 1.2's.
   `tb/unit/host/mutants.py` looks for RTL text that is gone; neither is in
   CI. The band control bench and its `outputs.py` check have no make target
   either.
-- After an rx reset released in the middle of a frame, a tail byte of 0xD5
-  can start a frame in `mac_rx`, which then counts an FCS error, where the
-  interface drops such a frame without a count. Found by reading, not
-  tested.
 - The testbench's host model, after frames it treats as lost, adjusts its
   copy of the last frame number instead of numbering its next frame
   last + 1 as host messages, "Credits", tells a host to do.

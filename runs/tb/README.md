@@ -504,3 +504,46 @@ BAND_BEGIN was answered", band 0's lines not faulted).
 
 `.ci/run` on a clean clone of 379afa7 with an empty HOME and nothing else
 running: 344 s, 13 of 13 stages, the CI set 47 of 47 in 280 s on 10 jobs.
+
+## A frame cut by a reset of the receive MAC
+
+An rx reset asserted inside a frame and released while the PHY was still
+sending it let the MAC leave reset in IDLE with RX_DV high. Where the
+rest of the frame held a 0x55 byte followed by 0xD5, the MAC took them for
+a preamble and delimiter, ran the remainder as a frame and counted an FCS
+error, where the interface drops a cut frame without a count. A core reset
+holds the MAC too and did the same. The byte capture after the IDDRX1F
+cells now has no reset, and a register beside the MAC, clocked through
+its reset, notes whether the line is past its preamble. The MAC leaves
+IDLE for DISCARD when RX_DV is high on a line already past its preamble,
+so it waits for RX_DV to fall (d664568). A frame still in its preamble at
+the release is received as before, which keeps the first-cycle access of
+`reset_rx` and `reset_core`.
+
+`reset_rx_in_frame` (seed 84) and `reset_core_in_frame` (seed 85) hold the
+reset inside a 201-entry REG_WRITE whose ID entries are 0xD5D5D5D5 or
+0x555555D5, six draws each, and check every counter and the reads that
+follow. On the RTL of afd3b43:
+
+    ERROR  73.659 us: draw 0, after the rx reset inside a REG_WRITE: counter RX_FCS_ERRORS changed by 1, expected 0
+    FAIL reset_rx_in_frame: seed 84, 0.38 ms simulated in 1.6 s, 2 errors
+    FAIL reset_core_in_frame: seed 85, 0.33 ms simulated in 1.6 s, 5 errors
+
+| RTL | reset_rx_in_frame, seeds 1 to 20 | reset_core_in_frame, seeds 1 to 20 |
+|---|---|---|
+| afd3b43 | 20 fail, RX_FCS_ERRORS 1 only | 20 fail, RX_FCS_ERRORS 1 only |
+| d664568 | 20 pass | 20 pass |
+
+LINE_WATCHDOG and ID always read right on both trees, so the cut frame was
+never carried out. On d664568 `reset_rx`, `reset_core`, `id` and `smoke`
+pass with their list seeds, and `make -C tb/top netlist` passes `id` and
+`smoke` on the synthesized netlist (52,071 TRELLIS_FF, 33,383 LUT4; smoke
+1,030 s). `.ci/run` on a clean clone of cb5a2cb with an
+empty HOME: 7 minutes 52 seconds, 14 of 14 stages, the CI set 63 of 63.
+
+The four-state run (`make -C tb/top reset4`) had stopped at elaboration
+since the tri-tone RTL: Icarus cannot read `band_ctrl.sv` as written, and
+the yosys rendition it falls back to held a `$bwmux` cell from the
+scheduler's layer counts, for which Icarus has no model. The rendition now
+runs `bwmuxmap` after `proc` (7afb140), and the run passes: 19 control
+outputs known for 30 us.
