@@ -387,6 +387,10 @@ and is read no sooner than two destination cycles after that arrives, so it
 has no path of its own to bound. nextpnr has no timing arc through a
 block RAM from one port's clock to the other's, nor through the distributed
 RAM inside each asynchronous FIFO and the frame FIFO's ring of frame ends.
+The ring holds sixteen ends and the reader takes one about four tx cycles
+after its count changes, while the writer needs at least 60 bytes a frame,
+so an entry is never read near its next write. A simulation assertion in
+``tx_fifo`` checks this in every test.
 Pins have no source clock, so their synchronizers are listed without a
 bound.
 

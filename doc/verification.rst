@@ -695,7 +695,12 @@ output, for one reader cycle, to each code that takes some of the changed
 bits from the new value and the rest from the old, and checks that every
 frame is read whole, in order and without a gap. On a commit pointer that
 jumps a whole frame, 966 of 4,212 such samples gap a frame. A planted
-wrong byte must be caught.
+wrong byte must be caught. A run of frames of one to three bytes brings the
+writer as close as it can come to the ring entry that the reader takes.
+An assertion in ``tx_fifo`` stops any run in which the reader takes an
+entry while the writer is fewer than two frame ends from writing it again,
+and it must pass these frames and stop a planted copy whose ring has two
+entries.
 
 ``tb/unit/link_return/run.sh`` (``make unit-link-return``) drives
 ``link_return`` as the comparator does and releases its reset at each of

@@ -180,4 +180,13 @@ module tx_fifo #(
       end
       count <= count + 2'(held_valid) - 2'(pop);
     end
+
+`ifndef SYNTHESIS
+  // A ring entry taken while the writer is one frame end short of writing
+  // it again could be read as it changes, so the take must trail the
+  // writer's count by less than the ring's size less one.
+  always_ff @(posedge rd_clk)
+    if (frames_seen != frames_taken && frames - frames_seen >= (ADDR + 1)'((1 << RING_ADDR) - 1))
+      $error("tx_fifo: frame end %0d taken from the ring with the writer at frame %0d", frames_seen, frames);
+`endif
 endmodule

@@ -46,5 +46,38 @@ else
   status=1
 fi
 
+# Frames of one to three bytes bring the writer closest to the ring entry
+# that the reader takes; the ring check must pass them, and must stop a copy
+# whose ring has two entries.
+"$out/obj/tb_tx_fifo" +seed=1 +plain +short > "$out/short.log" 2>&1 || true
+if grep -q "^PASS tx_fifo" "$out/short.log" && ! grep -q "%Error\|%Fatal" "$out/short.log"; then
+  echo "tx_fifo: frames of one to three bytes pass"
+else
+  grep "^FAIL\|%Error\|%Fatal" "$out/short.log" | head -5
+  echo "tx_fifo: frames of one to three bytes fail"
+  status=1
+fi
+
+ring2=$out/ring2
+mkdir -p "$ring2"
+sed 's/localparam int RING_ADDR = 4;/localparam int RING_ADDR = 1;/' "$dut" > "$ring2/tx_fifo.sv"
+if ! grep -q "RING_ADDR = 1;" "$ring2/tx_fifo.sv"; then
+  echo "tx_fifo: no RING_ADDR line to plant a two-entry ring in"
+  status=1
+elif ! verilator --binary --timing -j 3 -Wno-TIMESCALEMOD --top-module tb_tx_fifo --Mdir "$ring2/obj" -o tb_tx_fifo \
+    rtl/common/cdc_sync.sv rtl/common/reset_sync.sv "$ring2/tx_fifo.sv" $here/tb_tx_fifo.sv > "$ring2/build.log" 2>&1; then
+  echo "tx_fifo: the two-entry ring does not build"
+  status=1
+else
+  "$ring2/obj/tb_tx_fifo" +seed=1 +plain +short > "$ring2/run.log" 2>&1 || true
+  if grep -q "%Error.*taken from the ring with the writer at frame" "$ring2/run.log"; then
+    echo "tx_fifo: a two-entry ring is caught"
+  else
+    tail -5 "$ring2/run.log"
+    echo "tx_fifo: a two-entry ring was not caught"
+    status=1
+  fi
+fi
+
 [ $status = 0 ] && echo "tx_fifo: all passed" || echo "tx_fifo: failed"
 exit $status

@@ -67,6 +67,7 @@ module tb_tx_fifo;
 
   int          seed = 1;
   int          min_bytes = 4700;
+  bit          short_frames;
   int          frames;
   int          length [MAX_FRAMES];
   int unsigned rng;
@@ -401,6 +402,7 @@ module tb_tx_fifo;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bytes=%d", min_bytes));
     void'($value$plusargs("inject=%d", inject_frame));
+    short_frames = $test$plusargs("short");
 
     // the frames of the example in the fault description first, then random
     rng = 32'h2545F491 ^ (seed * 32'h9E3779B9);
@@ -409,7 +411,7 @@ module tb_tx_fifo;
     frames = 2;
     total_bytes = 164;
     while (total_bytes < min_bytes && frames < MAX_FRAMES) begin
-      length[frames] = 60 + rand32() % 241;
+      length[frames] = short_frames ? 1 + rand32() % 3 : 60 + rand32() % 241;
       total_bytes += length[frames];
       frames++;
     end

@@ -131,6 +131,7 @@ commits. Rows below that name ca8d14a are release 1.2's.
 | the five mends, each with a test that fails before it | CI set 61 of 61, with `reset_link_in_number` (three seeds), `settings_after_reset`, `reset_sram_underrun` and `reset_core_link_events`, which fail on 406c2ae; `make unit-tx-fifo` (966 of 4,212 mixed crossing samples gap a frame on 406c2ae, none can arise after) and `make unit-link-return` (456 of 704 release points fail on 406c2ae, 0 after); band control bench and 18 of 18 mutants | 567e57d (CI set on 9 jobs, 390 s); the unit benches on 567e57d |
 | tri-tone upgrade: lanes and combiner grow by a tenth at most (yosys estimate, each unit alone) | LUT positions +0.31% (36,545 to 36,660), flip-flops +0.48%, MULT18X18D +1.98% (101 to 103), distributed RAMs and block RAMs unchanged; the whole chip +2.77% in LUT positions | `make growth` on the RTL of d664568 against ca8d14a, `runs/render`, last section |
 | a frame cut by an rx or core reset is dropped without a count, also when the rest of it reads as a preamble and delimiter | `reset_rx_in_frame` and `reset_core_in_frame` (six draws each) pass, and pass on seeds 1 to 20; on the RTL of afd3b43 they fail with RX_FCS_ERRORS 1, in 1 to 6 draws of every seed | CI set 63 of 63 in `.ci/run` on a clean clone of cb5a2cb; the seed sweeps on the same tree, `runs/tb` |
+| the frame FIFO's ring of frame ends is never read near its next write | an assertion in `tx_fifo` holds in every top-level test of the CI set and in the unit bench, frames of one to three bytes included; a planted two-entry ring stops the bench | `make unit-tx-fifo` and the CI set, commit of this row (`runs/tb`) |
 | band control out of context at 150 MHz with the underrun mend | 200.2, 200.0 and 192.6 MHz, seeds 1 to 3 | `flow/ooc/host/ooc.sh band_ctrl` on 4cd7022 (the same script gives 196.8, 204.1 and 208.1 MHz on 406c2ae) |
 | link control out of context with the decoder mend | clk_link 161.7, 154.4 and 163.2 MHz, seeds 1 to 3 | `flow/ooc/io/ooc.sh` on 4b1f8bd (153.9, 166.6 and 159.1 MHz on 406c2ae) |
 | CI within 20 minutes on a clean clone with an empty HOME | 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
@@ -169,10 +170,7 @@ commits. Rows below that name ca8d14a are release 1.2's.
   last + 1 as host messages, "Credits", tells a host to do.
 - The frame FIFO bench forces mixed samples only where the crossing value
   changes more than one bit, so on the mended FIFO, whose count changes one
-  bit a frame, it forces none and checks the traffic alone. The FIFO's
-  ring of frame ends relies on the reader taking an end within sixteen
-  frames of its write, which its two-flop count crossing gives by a wide
-  margin but no assertion checks.
+  bit a frame, it forces none and checks the traffic alone.
 - Seed 4 misses the core clock by 0.9% (111.5 MHz) on a write into one of
   the canceller's block RAMs, which the placer put 39 rows from the logic
   that forms its data (`runs/pnr`, sixteenth run); seeds 1 (committed), 2

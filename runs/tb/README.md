@@ -547,3 +547,19 @@ the yosys rendition it falls back to held a `$bwmux` cell from the
 scheduler's layer counts, for which Icarus has no model. The rendition now
 runs `bwmuxmap` after `proc` (7afb140), and the run passes: 19 control
 outputs known for 30 us.
+
+## The frame FIFO's ring of frame ends
+
+The frame FIFO keeps the end of each committed frame in a ring of sixteen
+entries, and the reader takes the entry of the newest count it has seen.
+Nothing checked that the reader takes an entry before the writer comes
+back to it. `tx_fifo` now carries a simulation assertion that stops a run
+when the reader takes an entry while the writer's frame count is fifteen
+or more ahead of it, that is, fewer than two frame ends from writing the
+entry again. The unit bench gains a run of 256 frames of one to three
+bytes, which passes, and builds a copy with a two-entry ring, which the
+assertion stops:
+
+    %Error: tx_fifo.sv:191: Assertion failed in tb_tx_fifo.dut: tx_fifo: frame end 2 taken from the ring with the writer at frame 3
+    tx_fifo: frames of one to three bytes pass
+    tx_fifo: a two-entry ring is caught
