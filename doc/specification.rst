@@ -394,15 +394,14 @@ so an entry is never read near its next write. A simulation assertion in
 Pins have no source clock, so their synchronizers are listed without a
 bound.
 
-In the seventh full run (commit a99b20c, run record "Full place and route of
-the whole design"), ``scripts/report_timing.py`` with this table finds every
-crossing endpoint of the routed seeds 1, 3 and 4 within its bound. The
-longest is the core reset into the rx domain (``u_host.u_core_rst_rx``) at
-2.71, 3.82 and 5.43 ns against 8.00 ns. The 48 data endpoints of the MAC
-address handshake match no row, because yosys merges their source flops with
-``mac_sent`` in the host and renames the endpoints, so they are held to the
-pair's 8.00 ns and arrive by 3.21 ns. The SRAM queue's reset row from
-clk_sram matches 8 endpoints, the longest at 2.59 ns.
+In the twenty-first place-and-route run (the RTL of d664568, seed 1
+routed by ``make pnr-reroute``), ``scripts/report_timing.py`` with this
+table finds 31 rows with routed endpoints, every one within its bound. The
+closest to its bound is the SRAM queue's reset row from the core at
+2.43 ns against 6.67 ns, and the longest delay is the link settings
+handshake at 4.12 ns against 16.67 ns. The MAC address handshake's 49
+endpoints match their row, and the frame FIFO's commit count arrives by
+1.33 ns. The ten block RAM and pin rows carry no routed bound.
 
 Phase-related transfers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1213,8 +1213,8 @@ carry no routed bound, as before. The placer had estimated 76.0 MHz. The
 late endpoints (`scripts/slack_map.py`) are the scheduler's `room` and
 `gap` (9.55 ns), the quad's lane slice load enables (9.39 ns), the
 parser's `rem_below12` (9.00 ns) and the canceller's write address
-(8.93 ns). `placement_tritone_reroute_seed2.png` shows this placement by
-unit.
+(8.93 ns). A picture of this placement by unit was kept here until the
+twenty-first run replaced it.
 
 `make pnr-reroute` on a66b9ca runs the same commands from the committed
 files, on seeds 1 to 4 side by side. It routed seed 1 (router2 3,530 s):
@@ -1236,3 +1236,47 @@ and 5,115 overused wires at iterations 115 and 64) and were stopped.
 
 What was not done: the core clock's late paths were not fixed, and no
 change was made that lowers the demand on the third column's wires.
+
+## Twenty-first run: the receive MAC's mend, routed in a second run
+
+The receive MAC's reset mend (d664568) changes the rx domain only: the
+byte capture loses its reset and the MAC gains one register. Its netlist
+(`make synth` on 7afb140, whose RTL is d664568's) has 33,568 LUT4, 9,557
+CCU2C and 52,071 flip-flops, against 33,617 LUT4 and 52,070 flip-flops
+before, and places at 74% of TRELLIS_COMB. That is enough to move every
+placement. `make pnr-reroute` ran seeds 1 to 4 from the committed files:
+
+| seed | placer's estimate (MHz) | router2 | clk_core (MHz) |
+|---|---|---|---|
+| 1 | 85.4 | zero overuse at iteration 120, routed in 378 s | 112.13 |
+| 2 | 85.8 | least overuse 402 wires at iteration 28, diverged, stopped at 54 | |
+| 3 | 87.2 | least overuse 390 wires at iteration 38, diverged, stopped at 62 | |
+| 4 | 85.2 | zero overuse at iteration 49, rip-up for timing to iteration 1,500, 2,021 s | 103.99 |
+
+Seed 1 misses the core clock by 0.3%:
+
+    clock     clk_core       112.13 MHz  target  112.51  FAIL
+    clock     clk_sram       202.39 MHz  target  150.01  PASS
+    transfer  clk_sram rise -> clk_sram fall        72 ends  max  1.79 ns  setup limit  3.33  min  0.71 ns  hold margin  3.44
+    crossing  clk_core -> clk_tx       u_host.u_tx_fifo.u_commit            Gray pointer  1.33 ns  bound  8.00  ok  (12 ends)
+    timing: 8 clocks, 41 crossings, 3 transfers, 1 failures
+
+with clk_tx 172.8, rgmii_rxc 188.0 and clk_link 107.9 MHz. Seed 4 has
+clk_sram 163.8, clk_tx 190.8, rgmii_rxc 159.3 and clk_link 106.6 MHz, and
+its SRAM write transfer takes 3.05 ns of 3.33 ns. On both seeds nextpnr
+reports no hold violation, the PLL-phase hold bounds are met, and 31
+crossing rows are within their bounds. Only four registers of seed 1
+arrive after the period, all within 0.03 ns of it: a load enable of a
+scheduler slice's held token (`u_sched.g_group[1].g_slice[3].held_bits`,
+whose `hold` crosses 23 columns, 5.67 ns of wire), the same group's output
+queue memory, band control's `serve_done` and a scheduler point register.
+Seed 4's late endpoints are the scheduler's `meta_row` and `meta_col`
+load enables at 9.62 ns, from `take_head` through `write_buf` with 3.62 ns
+of wire from y = 63 to y = 28.
+
+The late paths are again in the scheduler, but none is the same as in the
+twentieth run (`room` and `gap`, the lane slice enables). Seed 1's
+margin is what the seventeenth run showed: a fix for one seed's path
+moves every placement, and the next path is of the same length elsewhere.
+No RTL change was made for them. `placement_tritone_reroute_seed1.png`
+shows seed 1's placement by unit.
