@@ -92,8 +92,9 @@ seeds 3 and 4 diverge there too. With the receive MAC's mend (the RTL of
 d664568, `make pnr-reroute` on 7afb140) seed 1 routes at 112.13 MHz, 0.3%
 short of the core clock, and seed 4 at 103.99 MHz, each with every other
 clock, transfer, hold and measured crossing within limits, and seeds 2
-and 3 diverge (`runs/pnr`, twenty-first run). No release run has been
-made on these commits. Rows below that name ca8d14a are release 1.2's.
+and 3 diverge. The committed flow routes seed 4 of the same RTL at
+107.28 MHz and no other (`runs/pnr`, twenty-first run). No release run
+has been made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 ### Met
 
@@ -135,17 +136,17 @@ made on these commits. Rows below that name ca8d14a are release 1.2's.
 | the five mends, each with a test that fails before it | CI set 61 of 61, with `reset_link_in_number` (three seeds), `settings_after_reset`, `reset_sram_underrun` and `reset_core_link_events`, which fail on 406c2ae; `make unit-tx-fifo` (966 of 4,212 mixed crossing samples gap a frame on 406c2ae, none can arise after) and `make unit-link-return` (456 of 704 release points fail on 406c2ae, 0 after); band control bench and 18 of 18 mutants | 567e57d (CI set on 9 jobs, 390 s); the unit benches on 567e57d |
 | tri-tone upgrade: lanes and combiner grow by a tenth at most (yosys estimate, each unit alone) | LUT positions +0.31% (36,545 to 36,660), flip-flops +0.48%, MULT18X18D +1.98% (101 to 103), distributed RAMs and block RAMs unchanged; the whole chip +2.77% in LUT positions | `make growth` on the RTL of d664568 against ca8d14a, `runs/render`, last section |
 | a frame cut by an rx or core reset is dropped without a count, also when the rest of it reads as a preamble and delimiter | `reset_rx_in_frame` and `reset_core_in_frame` (six draws each) pass, and pass on seeds 1 to 20; on the RTL of afd3b43 they fail with RX_FCS_ERRORS 1, in 1 to 6 draws of every seed | CI set 63 of 63 in `.ci/run` on a clean clone of cb5a2cb; the seed sweeps on the same tree, `runs/tb` |
-| the frame FIFO's ring of frame ends is never read near its next write | an assertion in `tx_fifo` holds in every top-level test of the CI set and in the unit bench, frames of one to three bytes included; a planted two-entry ring stops the bench | `make unit-tx-fifo` on 303afd9; the CI set in `.ci/run` on a clean clone of 303afd9 (`runs/tb`) |
+| the frame FIFO's ring of frame ends is never read near its next write | an assertion in `tx_fifo` holds in every top-level test of the CI set and in the unit bench, frames of one to three bytes included; a planted two-entry ring stops the bench | `make unit-tx-fifo` on 303afd9; the CI set in `.ci/run` on a clean clone of 91ae60e (`runs/tb`) |
 | band control out of context at 150 MHz with the underrun mend | 200.2, 200.0 and 192.6 MHz, seeds 1 to 3 | `flow/ooc/host/ooc.sh band_ctrl` on 4cd7022 (the same script gives 196.8, 204.1 and 208.1 MHz on 406c2ae) |
 | link control out of context with the decoder mend | clk_link 161.7, 154.4 and 163.2 MHz, seeds 1 to 3 | `flow/ooc/io/ooc.sh` on 4b1f8bd (153.9, 166.6 and 159.1 MHz on 406c2ae) |
-| CI within 20 minutes on a clean clone with an empty HOME | 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 12 minutes 47 seconds for `.ci/run` on a clean clone of 91ae60e, 14 of 14 stages, the CI set 63 of 63, beside four nextpnr runs; 7 minutes 52 seconds on cb5a2cb beside two; 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 
 | target | best figure | cause |
 |---|---|---|
 | clk_core 112.5 MHz with the tri-tone RTL, committed seed and one other | 112.13 MHz on seed 1 and 103.99 MHz on seed 4 of 7afb140, routed in a second run (`make pnr-reroute`), seeds 2 and 3 not routed; 104.8 MHz on seed 2 of 8cfe0d5 and 96.4 MHz on seed 1 of a66b9ca; the committed flow routes none of seeds 1 to 4 of 8cfe0d5 or 567e57d; 91.7 MHz on seed 2 of 406c2ae | `runs/pnr`, nineteenth to twenty-first runs; router2 diverges from a congested region around part 5's multipliers in the third column, and the late paths are in the scheduler, the lane slices, band control, the parser and the canceller, different on every seed |
-| the whole chip routes with the tri-tone RTL on the committed flow | no seed of 8cfe0d5: least overuse 41, 289, 285 and 791 wires before router2 diverged | `runs/pnr`, twentieth run |
+| the whole chip routes with the tri-tone RTL on the committed flow | seed 4 of 7afb140 routes (clk_core 107.28 MHz); seeds 1 to 3 diverge after least overuses of 312, 1,063 and 916 wires; no seed of 8cfe0d5 routed | `runs/pnr`, twentieth and twenty-first runs |
 | routed crossing delays of the mended RTL on the committed flow | measured only on second-run routes: 31 rows within bounds on every routed seed, the frame FIFO's commit count at 1.17 to 1.74 ns against 8.00 ns | `runs/pnr`, twentieth and twenty-first runs |
 | kernel energy outside the 14-pixel window < 0.1% | 0.133% | the optics as chosen (193 nm, NA 0.75, sigma 0.75, 36 nm pixel); not tuned to meet it |
 
@@ -159,7 +160,8 @@ made on these commits. Rows below that name ca8d14a are release 1.2's.
   104.8 MHz on seed 2 and 96.4 MHz on seed 1 of that RTL, and seeds 3 and
   4 diverge there too. With the receive MAC's mend (7afb140) the second
   run routes seed 1 at 112.13 MHz, on four late registers within 0.03 ns
-  of the period, and seed 4 at 103.99 MHz, and seeds 2 and 3 diverge
+  of the period, and seed 4 at 103.99 MHz, and seeds 2 and 3 diverge;
+  the committed flow routes only its seed 4, at 107.28 MHz
   (`runs/pnr`, twenty-first run). Whether a run
   converges depends on the order in which router2 meets the nets, not on
   anything better in principle, and a repeat of seed 2 did not give the

@@ -1280,3 +1280,15 @@ margin is what the seventeenth run showed: a fix for one seed's path
 moves every placement, and the next path is of the same length elsewhere.
 No RTL change was made for them. `placement_tritone_reroute_seed1.png`
 shows seed 1's placement by unit.
+
+The committed flow (`make pnr-seeds`, one nextpnr run a seed) on the same
+netlist places each seed as above and routes seed 4: zero overuse at
+iteration 86, rip-up for timing to iteration 1,500, router2 2,749 s,
+clk_core 107.28 MHz, with clk_sram 197.5, clk_tx 184.7, rgmii_rxc 167.4 and
+clk_link 106.5 MHz, the three SRAM transfers and hold within limits, and
+31 crossing rows within bounds (the commit count at 1.15 ns). Its late
+endpoints are the quad's `in_valid` (9.32 ns), the combiner's `d_im` and
+`d1_im`, the scheduler's `claim_at_end` and again `meta_row` and
+`meta_col`. Seeds 1 to 3 diverged after least overuses of 312, 1,063 and
+916 wires (iterations 35, 21 and 28) and were stopped. So the committed
+flow routes one seed of this RTL, where it routed none of 8cfe0d5's.

@@ -563,3 +563,8 @@ assertion stops:
     %Error: tx_fifo.sv:191: Assertion failed in tb_tx_fifo.dut: tx_fifo: frame end 2 taken from the ring with the writer at frame 3
     tx_fifo: frames of one to three bytes pass
     tx_fifo: a two-entry ring is caught
+
+`.ci/run` on a clean clone of 91ae60e with an empty HOME, beside four
+nextpnr runs: 12 minutes 47 seconds, 14 of 14 stages, the CI set 63 of 63,
+the Python tests 116 passed (five of them `make growth`'s), and the frame
+FIFO bench's two new checks passing.
