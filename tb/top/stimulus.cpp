@@ -2,6 +2,7 @@
 
 #include <unistd.h>
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <fstream>
@@ -207,6 +208,91 @@ void add_bad(std::vector<Record>& out, Rng& rng, int& malformed, int& degenerate
     out.push_back(record(x, x, y, y + 4 * PX, NEG, POS));
     out.push_back(record(x + 6 * PX, x + 14 * PX, y, y + 4 * PX, POS, NEG));
   }
+}
+
+namespace {
+
+struct Box {
+  int64_t x0, y0, x1, y1;
+};
+
+// the corners of a record, crossed or not
+Box extent(const Record& r) {
+  int64_t xl = get_field(r, 0, 20, true), xr = get_field(r, 20, 20, true);
+  int64_t y0 = get_field(r, 40, 20, true), y1 = get_field(r, 60, 20, true);
+  int64_t xl1 = xl + slope(int(get_field(r, 80, 2, false))) * (y1 - y0);
+  int64_t xr1 = xr + slope(int(get_field(r, 82, 2, false))) * (y1 - y0);
+  return {std::min({xl, xr, xl1, xr1}), std::min(y0, y1), std::max({xl, xr, xl1, xr1}), std::max(y0, y1)};
+}
+
+bool apart(const Box& a, const Box& b, int64_t margin) {
+  return a.x0 > b.x1 + margin || b.x0 > a.x1 + margin || a.y0 > b.y1 + margin || b.y0 > a.y1 + margin;
+}
+
+}  // namespace
+
+void add_crossings(std::vector<Record>& out, Rng& rng) {
+  struct Shape {
+    int64_t gap, h;
+    int al, ar;
+  };
+  const int types[3] = {VERT, POS, NEG};
+  std::vector<Shape> shapes;
+
+  // Top and bottom bounds of every pair. Diverging sides need a negative
+  // gap to meet at the top, so their top bounds cross at the bottom instead.
+  for (int al : types)
+    for (int ar : types)
+      for (int64_t h : {int64_t(1), rng.range(2, PX - 1), rng.range(PX, 6 * PX), rng.range(6 * PX, 16 * PX)}) {
+        int64_t need = (slope(al) - slope(ar)) * h;
+        std::vector<int64_t> gaps = {need - 1, need, need + 1, -1, 0};
+        std::sort(gaps.begin(), gaps.end());
+        gaps.erase(std::unique(gaps.begin(), gaps.end()), gaps.end());
+        for (int64_t gap : gaps) shapes.push_back({gap, h, al, ar});
+      }
+
+  // random gaps of the converging pairs, up to twice what they need
+  const std::pair<int, int> converging[3] = {{POS, NEG}, {POS, VERT}, {VERT, NEG}};
+  const int draws[3] = {16, 6, 6};
+  for (int k = 0; k < 3; k++)
+    for (int n = 0; n < draws[k]; n++) {
+      auto [al, ar] = converging[k];
+      int64_t h = rng.chance(0.25) ? rng.range(1, PX) : rng.range(PX, 12 * PX);
+      shapes.push_back({rng.range(0, 2 * (slope(al) - slope(ar)) * h), h, al, ar});
+    }
+
+  // placement, widest first, clear of each other and of what out holds
+  auto at = [](const Shape& s, int64_t x, int64_t y) { return record(x, x + s.gap, y, y + s.h, s.al, s.ar); };
+  auto area = [&](const Shape& s) {
+    Box span = extent(at(s, 0, 0));
+    return (span.x1 - span.x0 + 1) * (span.y1 - span.y0 + 1);
+  };
+  std::stable_sort(shapes.begin(), shapes.end(), [&](const Shape& a, const Shape& b) { return area(a) > area(b); });
+  std::vector<Box> taken;
+  for (const Record& r : out) taken.push_back(extent(r));
+  const int64_t margin = 2 * PX;
+  for (const Shape& s : shapes) {
+    Box span = extent(at(s, 0, 0));
+    Box spot{};
+    int64_t x = 0, y = 0;
+    // A crowded band keeps the last spot drawn. The model renders overlaps
+    // exactly, so only the separation of the pixels is lost.
+    for (int attempt = 0; attempt < 400; attempt++) {
+      x = rng.range(-span.x0, STRIPE_Q - 1 - span.x1);
+      y = rng.range(-span.y0, BAND_Q - 1 - span.y1);
+      spot = {span.x0 + x, span.y0 + y, span.x1 + x, span.y1 + y};
+      if (std::all_of(taken.begin(), taken.end(), [&](const Box& t) { return apart(spot, t, margin); })) break;
+    }
+    taken.push_back(spot);
+    out.push_back(at(s, x, y));
+  }
+
+  // widest gaps of +1 and -1 sides far below the band, and the tallest
+  // record the fields hold, its sides crossing at mid-height
+  const int64_t low = -(int64_t(1) << 19), high = (int64_t(1) << 19) - 1;
+  int64_t h = rng.range(int64_t(1) << 18, (int64_t(1) << 19) - 2 * BAND_Q);
+  for (int64_t gap : {2 * h - 1, 2 * h, 2 * h + 1}) out.push_back(record(low, low + gap, low, low + h, POS, NEG));
+  out.push_back(record(low, high, low, high, POS, NEG));
 }
 
 void add_edges(std::vector<Record>& out, Rng& rng, int layer) {

@@ -36,6 +36,10 @@ void add_contacts(std::vector<Record>& out, int64_t pitch_px, int64_t size_px, i
 void add_lines(std::vector<Record>& out, int64_t pitch_q, int64_t width_q, int64_t x0_px, int64_t x1_px);
 // malformed records of every rule and degenerate ones, counts returned
 void add_bad(std::vector<Record>& out, Rng& rng, int& malformed, int& degenerate);
+// every pair of side types at the crossing bounds, at the top and at the
+// bottom, and random gaps for the converging pairs, each record placed clear
+// of the figures already in out
+void add_crossings(std::vector<Record>& out, Rng& rng);
 
 // tri-tone
 void add_edges(std::vector<Record>& out, Rng& rng, int layer);  // stripe, bin and band edges, every side type

@@ -295,6 +295,58 @@ bool test_malformed(Bench& b) {
          ok;
 }
 
+// Two short bands, each with records at the crossing bounds of every pair
+// of side types and random gaps of the converging pairs, placed apart. The
+// model decides which are malformed or degenerate and the pixels of the
+// rest, and the testbench's own checks must agree with it.
+bool test_sides_cross(Bench& b) {
+  if (!start(b)) return false;
+  std::map<int, uint32_t> base = b.counters();
+  Rng r(b.options.seed * 53);
+  int malformed = 0, degenerate = 0;
+  for (uint16_t n = 0; n < 2; n++) {
+    std::vector<Record> recs = short_band(b, 40 + n, 8);
+    stim::add_crossings(recs, r);
+    for (size_t i = recs.size() - 1; i > 0; i--) std::swap(recs[i], recs[size_t(r.range(0, int64_t(i)))]);
+    b.render(n, recs);
+    if (!model_clean(b, n)) return false;
+
+    // the testbench against the model
+    int m = 0, d = 0;
+    for (const Record& rec : recs) {
+      int c = stim::classify(rec, false);
+      m += c == 1;
+      d += c == 2;
+    }
+    INFO("band %u: %zu records, %d malformed, %d degenerate, %zu rendered in %u pieces", n, recs.size(), m, d,
+         recs.size() - size_t(m + d), b.bands[n].pieces);
+    if (uint32_t(m) != b.bands[n].malformed || uint32_t(d) != b.bands[n].degenerate) {
+      ERROR("test data: band %u has %d malformed and %d degenerate records by the testbench, %u and %u by the model",
+            n, m, d, b.bands[n].malformed, b.bands[n].degenerate);
+      return false;
+    }
+    malformed += m;
+    degenerate += d;
+  }
+
+  b.host.send_band(0, b.bands[0].records);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::good);
+  b.plan_band(1, Expect::good);
+  bool ok = b.run_link(link_timeout(b, 2));
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{FIG_MALFORMED, malformed},
+                            {FIG_DEGENERATE, degenerate},
+                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures},
+                            {PIECES, sum_pieces(b, {0, 1})},
+                            {BAND_FAULTS, 0},
+                            {BANDS_RENDERED, 2}},
+                           "sides cross") &&
+         ok;
+}
+
 // A BAND_BEGIN lost to a bad FCS: the band becomes a placeholder and only
 // its own lines fault.
 bool test_begin_lost(Bench& b) {
@@ -2681,6 +2733,7 @@ const std::vector<Test> kTests = {
     {"smoke", test_smoke, "two short bands of every figure kind, exact pixels and counters"},
     {"stalls", test_stalls, "comparator pauses, host pauses, a band held back by credits"},
     {"malformed", test_malformed, "malformed and degenerate records counted, pixels exact"},
+    {"sides_cross", test_sides_cross, "sides crossing, meeting and clear at the top and bottom, every pair of types"},
     {"begin_lost", test_begin_lost, "lost BAND_BEGIN gives a placeholder band only"},
     {"begin_repeated", test_begin_repeated, "repeated BAND_BEGIN counted as a duplicate"},
     {"table_write_refused", test_table_write_refused, "table, load and settings writes refused while rendering"},
