@@ -287,6 +287,10 @@ void Bench::after_eval() {
   if (!b.cs_n && !a.sck && b.sck) flash.sck_rise(a.mosi);
   if (!b.cs_n && a.sck && !b.sck) flash.sck_fall();
   dut->flash_miso = flash.miso();
+  if (a.cs_n && !b.cs_n) flash_pins.cs_falls++;
+  if (!a.sck && b.sck) (b.cs_n ? flash_pins.stray_rises : flash_pins.sck_rises)++;
+  flash_pins.cs_n = b.cs_n;
+  flash_pins.sck = b.sck;
 
   // MDIO, pulled up when nobody drives
   if ((a.mdio_o != b.mdio_o && b.mdio_oe) || a.mdio_oe != b.mdio_oe) phy.line_changed(t);

@@ -82,6 +82,14 @@ struct LayerNotes {
   std::string summary() const;
 };
 
+// SPI pins at the flash: edges counted from the start, and the levels now
+struct FlashPins {
+  uint64_t cs_falls = 0;
+  uint64_t sck_rises = 0;     // with CS low
+  uint64_t stray_rises = 0;   // with CS high
+  bool cs_n = true, sck = false;
+};
+
 class Bench {
  public:
   explicit Bench(const Options& options);
@@ -96,6 +104,7 @@ class Bench {
   std::unique_ptr<Sram> sram;
   Comparator cmp;
   Flash flash;
+  FlashPins flash_pins;
   MdioPhy phy;
   Rng rng;
   LayerNotes layers;

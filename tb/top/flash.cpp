@@ -114,8 +114,11 @@ void Flash::cs(bool cs_n) {
   if (!powered) return;
   if (cs_n && selected_) {
     if (bits_ != 0) {
-      protocol_errors++;
-      ERROR("flash: chip select raised after %d bits of a byte", bits_);
+      if (!cut_expected) {
+        protocol_errors++;
+        ERROR("flash: chip select raised after %d bits of a byte", bits_);
+      }
+      bytes_.clear();
     }
     finish_command();
     selected_ = false;
@@ -213,6 +216,7 @@ void Flash::finish_command() {
       bool erase = op != 0x02;
       size_t need = erase ? 4 : 5;
       if (bytes_.size() < need) {
+        if (cut_expected) break;
         protocol_errors++;
         ERROR("flash: command 0x%02x with %zu bytes", op, bytes_.size());
         break;

@@ -45,6 +45,11 @@ class Flash {
   bool powered = true;
   int steps = 0;
 
+  // Set while a core reset may raise CS in the middle of a command. The part
+  // then drops a command cut inside a byte or short of its address, and the
+  // model does the same without reporting it.
+  bool cut_expected = false;
+
   // pins, in mode 0: MOSI sampled on rising SCK, MISO changes on falling SCK
   void cs(bool cs_n);
   void sck_rise(bool mosi);

@@ -2728,6 +2728,293 @@ bool test_flash_power_cut(Bench& b) {
   return ok;
 }
 
+// where a draw's core reset falls
+enum class FlashCut { crc, erase, erase_poll, program, program_poll, read_id };
+
+const char* flash_cut_name(FlashCut kind) {
+  switch (kind) {
+    case FlashCut::crc: return "a CRC read";
+    case FlashCut::erase: return "the write enable or command of an ERASE";
+    case FlashCut::erase_poll: return "the status poll of an ERASE";
+    case FlashCut::program: return "the write enable, command or data of a PROGRAM";
+    case FlashCut::program_poll: return "the status poll of a PROGRAM";
+    case FlashCut::read_id: return "a READ_ID";
+  }
+  return "?";
+}
+
+// A core reset inside each kind of flash transfer: a CRC read, the write
+// enable, command and status poll of an erase and of a program, and a
+// READ_ID. The reset falls up to 24 ns after a drawn SCK rise, inside that
+// bit, and lasts 20 ns to 3 us. CS must rise with it, and CS and SCK stay
+// still until the host's next command, a READ_ID written in the first RXC
+// cycle after the release. The registers read their reset values and
+// verified is clear, a reboot is refused, and a CRC then verifies again. An
+// erase or program that the part had taken completes, and nothing else in
+// the flash changes. Six draws per run, then a reboot that a core reset
+// releases.
+bool test_reset_core_in_flash(Bench& b) {
+  constexpr uint16_t FLASH_ADDRESS = FLASH + 1, FLASH_LENGTH = FLASH + 2, FLASH_DATA = FLASH + 3,
+                     FLASH_CRC = FLASH + 4, FLASH_CRC_EXPECTED = FLASH + 5, FLASH_BUFFER_INDEX = FLASH + 6,
+                     FLASH_BUFFER_DATA = FLASH + 7;
+  FlashLayout layout;
+  std::vector<uint8_t> golden;
+  if (!flash_setup(b, layout, golden)) return false;
+  Rng r(b.options.seed * 89 + 4);
+  for (uint32_t i = 0; i < 0x10000; i++) b.flash.mem[i] = uint8_t(r.next());
+  if (!start(b, false)) return false;
+
+  // A core reset cuts a board frame on the wire with TX_ER, so the periodic
+  // STATUS stays off and the host sends without credits, which come with it.
+  b.host.credits_enabled = false;
+  bool ok = true;
+
+  // CRC of the range the registers hold
+  auto verify = [&](const std::string& when, uint32_t address, uint32_t length) {
+    if (!flash_command(b, CMD_CRC)) return false;
+    std::vector<uint32_t> v = b.read({FLASH, FLASH_CRC});
+    uint32_t expected = Crc32::of(&b.flash.mem[address], length);
+    if (!(v[0] & 2) || v[1] != expected) {
+      ERROR("%s: CRC of %u bytes at 0x%06x reads 0x%08x with FLASH_CONTROL 0x%x, expected 0x%08x and verified set",
+            when.c_str(), length, address, v[1], v[0], expected);
+      return false;
+    }
+    return true;
+  };
+
+  // verified before the first draw
+  b.write({{STATUS_PERIOD, 0}, {FLASH_ADDRESS, 0}, {FLASH_LENGTH, 512},
+           {FLASH_CRC_EXPECTED, Crc32::of(b.flash.mem.data(), 512)}});
+  ok = verify("before the resets", 0, 512) && ok;
+
+  std::vector<FlashCut> kinds = {FlashCut::crc,     FlashCut::erase,        FlashCut::erase_poll,
+                                 FlashCut::program, FlashCut::program_poll, FlashCut::read_id};
+  for (size_t i = kinds.size(); i > 1; i--) std::swap(kinds[i - 1], kinds[size_t(r.range(0, int64_t(i - 1)))]);
+
+  for (size_t draw = 0; draw < kinds.size() && !b.timed_out; draw++) {
+    FlashCut kind = kinds[draw];
+    if (b.read1(STATUS_PERIOD) != 0) {
+      ERROR("draw %zu: STATUS_PERIOD is not 0 before the reset", draw);
+      return false;
+    }
+
+    // command and reset point
+    std::vector<std::pair<uint16_t, uint32_t>> command;
+    uint32_t target = 0, span = 0;
+    std::vector<uint8_t> data(Flash::PAGE, 0xFF);
+    int64_t first = 1, last = 32;
+    switch (kind) {
+      case FlashCut::crc:
+        command = {{FLASH_ADDRESS, uint32_t(r.range(0, 0x7FFF))}, {FLASH_LENGTH, 0x8000}, {FLASH, CMD_CRC}};
+        last = 32 + 8 * 300;
+        break;
+      case FlashCut::erase:
+      case FlashCut::erase_poll:
+        target = uint32_t(r.range(1, 15)) * Flash::SECTOR;
+        span = Flash::SECTOR;
+        command = {{FLASH_ADDRESS, target}, {FLASH, CMD_ERASE}};
+        first = kind == FlashCut::erase ? 1 : 41;
+        last = kind == FlashCut::erase ? 40 : 40 + 16 * 30;
+        break;
+      case FlashCut::program:
+      case FlashCut::program_poll:
+        target = 0x10000 + uint32_t(r.range(0, 255)) * Flash::PAGE;
+        span = Flash::PAGE;
+        for (auto& x : data) x = uint8_t(r.next());
+        command = {{FLASH_BUFFER_INDEX, 0}};
+        for (size_t w = 0; w < 64; w++) command.push_back({FLASH_BUFFER_DATA, get32(&data[w * 4])});
+        command.push_back({FLASH_ADDRESS, target});
+        command.push_back({FLASH, CMD_PROGRAM});
+        first = kind == FlashCut::program ? 1 : 2089;
+        last = kind == FlashCut::program ? 2088 : 2088 + 16 * 10;
+        break;
+      case FlashCut::read_id:
+        command = {{FLASH, CMD_READ_ID}};
+        break;
+    }
+    int64_t rise = r.range(first, last);
+    // Under three core cycles after the rise, so the reset finds the bit
+    // still shifting and not the end of a transfer.
+    Time delay = Time(r.range(0, 24)) * NS;
+    Time length = Time(r.range(20, 3000)) * NS;
+    std::vector<uint8_t> before = b.flash.mem;
+    int steps = b.flash.steps;
+    FlashPins start_pins = b.flash_pins;
+
+    b.write(command);
+    if (!b.run_until([&]() { return b.flash_pins.sck_rises >= start_pins.sck_rises + uint64_t(rise); },
+                     Time(rise) * 100 * NS + 400 * US, "the SCK rise drawn for the reset"))
+      return false;
+    b.run_for(delay);
+    uint64_t transfer = b.flash_pins.cs_falls - start_pins.cs_falls;
+    INFO("draw %zu: core reset in %s, %.0f ns after SCK rise %lld of the command (transfer %llu), held %.2f us",
+         draw, flash_cut_name(kind), double(delay) / NS, (long long)rise, (unsigned long long)transfer,
+         double(length) / US);
+    if (b.flash_pins.cs_n) {
+      ERROR("test sequence: CS is high at the reset point of draw %zu", draw);
+      return false;
+    }
+
+    // The assertion is asynchronous and reaches the pins in the same
+    // evaluation; one core cycle of grace before the pins are checked.
+    b.flash.cut_expected = true;
+    b.host.hold = true;
+    b.hold_reset(CORE, true);
+    b.run_for(10 * NS);
+    b.flash.cut_expected = false;
+    FlashPins at = b.flash_pins;
+    if (!at.cs_n || at.sck) {
+      ERROR("draw %zu: CS %s and SCK %s 10 ns into the core reset, expected CS high and SCK low", draw,
+            at.cs_n ? "high" : "low", at.sck ? "high" : "low");
+      ok = false;
+    }
+    b.run_for(length - 10 * NS);
+
+    // An erase or program the part has taken runs on, and no other command
+    // may reach it meanwhile, so the first access then starts none.
+    b.flash.tick(b.now());
+    bool part_busy = b.flash.busy();
+    bool taken = b.flash.steps > steps;
+    uint32_t check_address = uint32_t(r.range(0, 0x7FF)), check_length = uint32_t(r.range(256, 1024));
+    uint32_t expected = Crc32::of(&b.flash.mem[check_address], check_length);
+    std::vector<std::pair<uint16_t, uint32_t>> access = {
+        {FLASH_ADDRESS, check_address}, {FLASH_LENGTH, check_length}, {FLASH_CRC_EXPECTED, expected}};
+    if (!part_busy) access.push_back({FLASH, CMD_READ_ID});
+    access.push_back({STATUS_PERIOD, 0});
+    b.host.reg_write(access);
+    int ticket = b.host.reg_read({FLASH, FLASH_ADDRESS, FLASH_LENGTH, FLASH_CRC, FLASH_CRC_EXPECTED,
+                                  FLASH_BUFFER_INDEX});
+
+    // first access at the release
+    b.hold_reset(CORE, false);
+    Time released = b.now();
+    b.host.hold = false;
+    b.host.start_now();
+    if (!b.run_until([&]() { return !b.host.wire_idle(); }, 100 * NS, "the REG_WRITE to start")) return false;
+    Time started = b.now();
+
+    // The board takes a frame only once its FCS has arrived, so until the
+    // REG_WRITE has left the wire no command can have started.
+    if (!b.run_until([&]() { return b.host.wire_idle(); }, 5 * US, "the end of the REG_WRITE")) return false;
+    FlashPins quiet = b.flash_pins;
+    if (quiet.cs_falls != at.cs_falls || quiet.sck_rises != at.sck_rises || quiet.stray_rises != at.stray_rises ||
+        !quiet.cs_n || quiet.sck) {
+      ERROR("draw %zu: from the reset to the end of the next command's frame (%.0f ns after the release) CS fell "
+            "%llu times and SCK rose %llu times with CS low and %llu with CS high, ending CS %s SCK %s; expected no "
+            "edge, CS high and SCK low",
+            draw, double(b.now() - released) / NS, (unsigned long long)(quiet.cs_falls - at.cs_falls),
+            (unsigned long long)(quiet.sck_rises - at.sck_rises),
+            (unsigned long long)(quiet.stray_rises - at.stray_rises), quiet.cs_n ? "high" : "low",
+            quiet.sck ? "high" : "low");
+      ok = false;
+    }
+
+    // registers after the reset
+    if (!b.run_until([&]() { return b.host.replies.count(ticket) != 0; }, 300 * US, "the read after the reset"))
+      return false;
+    std::vector<uint32_t> v;
+    for (auto& entry : b.host.replies[ticket]) v.push_back(entry.second);
+    v.resize(6, 0xDEADBEEF);
+    uint32_t control_mask = part_busy ? 7u : 6u;
+    if ((v[0] & control_mask) != 0 || v[1] != check_address || v[2] != check_length || v[3] != 0 ||
+        v[4] != expected || v[5] != 0) {
+      ERROR("draw %zu: after the core reset FLASH_CONTROL 0x%x, ADDRESS 0x%x, LENGTH %u, CRC 0x%08x, CRC_EXPECTED "
+            "0x%08x, BUFFER_INDEX %u; expected verified and reboot refused clear%s, 0x%x, %u, 0, 0x%08x and 0",
+            draw, v[0], v[1], v[2], v[3], v[4], v[5], part_busy ? " and not busy" : "", check_address, check_length,
+            expected);
+      ok = false;
+    }
+
+    // READ_ID once the part is ready
+    if (part_busy) {
+      if (!b.run_until([&]() { b.flash.tick(b.now()); return !b.flash.busy(); }, 200 * US,
+                       "the part to finish its erase or program"))
+        return false;
+      b.run_for(5 * US);
+      b.write({{FLASH, CMD_READ_ID}});
+      b.run_for(5 * US);
+    }
+    INFO("draw %zu: the REG_WRITE started %.1f ns after the release, %s", draw, double(started - released) / NS,
+         part_busy ? "the READ_ID after the part's erase or program" : "with the READ_ID in it");
+    ok = flash_idle(b, 200 * US) && ok;
+    uint32_t id = b.read1(FLASH_DATA) & 0xFFFFFF;
+    if (id != 0x1840EFu) {
+      ERROR("draw %zu: READ_ID after the core reset gave 0x%06x, expected 0x1840ef", draw, id);
+      ok = false;
+    }
+
+    // pins up to the end of the READ_ID
+    FlashPins after = b.flash_pins;
+    if (after.cs_falls - at.cs_falls != 1 || after.sck_rises - at.sck_rises != 32 ||
+        after.stray_rises != at.stray_rises) {
+      ERROR("draw %zu: from the reset to the end of the READ_ID CS fell %llu times and SCK rose %llu times with CS "
+            "low and %llu with CS high; expected the READ_ID alone, 1 CS fall and 32 rises with CS low",
+            draw, (unsigned long long)(after.cs_falls - at.cs_falls),
+            (unsigned long long)(after.sck_rises - at.sck_rises),
+            (unsigned long long)(after.stray_rises - at.stray_rises));
+      ok = false;
+    }
+
+    // reboot refused until verified
+    b.write({{FLASH, CMD_REBOOT}});
+    b.run_for(10 * US);
+    uint32_t control = b.read1(FLASH);
+    if (b.dut_programn() || (control & 6) != 4) {
+      ERROR("draw %zu: REBOOT after the core reset gave FLASH_CONTROL 0x%x, PROGRAMN drive %d; expected it refused",
+            draw, control, b.dut_programn());
+      ok = false;
+    }
+    ok = verify("draw " + std::to_string(draw), check_address, check_length) && ok;
+
+    // flash contents
+    b.flash.tick(b.now());
+    bool polled = kind == FlashCut::erase_poll || kind == FlashCut::program_poll;
+    if (polled && !taken) {
+      ERROR("draw %zu: the part had not taken the %s when its status poll was cut", draw,
+            kind == FlashCut::erase_poll ? "erase" : "program");
+      ok = false;
+    }
+    for (uint32_t i = 0; i < b.flash.size(); i++) {
+      uint8_t now = b.flash.mem[i], old = before[i];
+      bool inside = span && i >= target && i < target + span;
+      bool good = now == old;
+      const char* rule = "unchanged";
+      if (inside && span == Flash::SECTOR) {
+        good = now == (taken ? 0xFF : old);
+        rule = taken ? "erased, as the part had taken the erase" : "unchanged, as the part had not taken the erase";
+      } else if (inside) {
+        uint8_t programmed = old & data[i - target];
+        good = polled ? now == programmed : now == old || now == programmed;
+        rule = polled ? "programmed, as the part had taken the program" : "as before or as programmed";
+      }
+      if (!good) {
+        ERROR("draw %zu: flash byte 0x%06x is 0x%02x after the reset, was 0x%02x, expected %s", draw, i, now, old,
+              rule);
+        ok = false;
+        break;
+      }
+    }
+    ok = flash_fallback_intact(b, layout, golden, "draw " + std::to_string(draw)) && ok;
+  }
+
+  // a core reset releases PROGRAMN
+  b.write({{FLASH, CMD_REBOOT}});
+  b.run_for(10 * US);
+  if (!b.dut_programn()) {
+    ERROR("REBOOT after a verified CRC did not drive PROGRAMN");
+    ok = false;
+  }
+  b.pulse_reset(CORE, Time(r.range(20, 3000)) * NS);
+  b.run_for(1 * US);
+  uint32_t control = b.read1(FLASH);
+  if (b.dut_programn() || control != 0) {
+    ERROR("after a core reset PROGRAMN drive %d and FLASH_CONTROL 0x%x, expected released and 0", b.dut_programn(),
+          control);
+    ok = false;
+  }
+  return ok;
+}
+
 const std::vector<Test> kTests = {
     {"id", test_id, "ID, undefined address, RO and RW registers, STATUS counters"},
     {"smoke", test_smoke, "two short bands of every figure kind, exact pixels and counters"},
@@ -2758,6 +3045,7 @@ const std::vector<Test> kTests = {
     {"case", test_case, "every band of a .case file (--case), exact or faulted as the model bins it"},
     {"flash_update", test_flash_update, "flash ID, erase, program, CRC read back, reboot, locked golden region"},
     {"flash_power_cut", test_flash_power_cut, "power cut in every erase and program step of an update"},
+    {"reset_core_in_flash", test_reset_core_in_flash, "core reset inside each kind of flash transfer, a command at the release"},
     {"worst_density", test_worst_density, "worst-density bands back to back at the line rate (--patterns)"},
     {"tritone_refused", test_tritone_refused, "tri-tone enable refused while a band renders, taken while idle"},
     {"reset_link_between", test_reset_link_between, "link reset between two bands, the next band whole"},
