@@ -34,7 +34,7 @@ export CXX            := $(CCACHE) g++
 endif
 endif
 
-.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo unit-link-return faults fault-build fault-smoke io-smoke timing-plan synth pack route pnr pnr-seeds reroute pnr-reroute bit flash-image release model clean
+.PHONY: accuracy release all ci test lint pins model-test model-gate py-test tb-ci unit-skid unit-tx-fifo unit-link-return faults fault-build fault-smoke fault-test io-smoke timing-plan synth pack route pnr pnr-seeds reroute pnr-reroute bit flash-image release model clean
 
 all: ci
 
@@ -75,7 +75,8 @@ unit-tx-fifo:
 unit-link-return:
 	BUILD=$(BUILD) tb/unit/link_return/run.sh
 
-# planted faults: each row of tests/faults/table.tsv must make its check fail
+# planted faults: each row of tests/faults/table.tsv and of
+# tests/faults/reported.tsv must make its check fail
 faults:
 	$(PYTHON) scripts/plant_faults.py run
 
@@ -84,6 +85,11 @@ fault-build: lint
 fault-smoke:
 	$(MAKE) -C tb/top build
 	$(BUILD)/tb/rtl/d2db_tb --test smoke --seed 1
+
+# every CI run of one top-level test, TEST=name
+fault-test:
+	$(MAKE) -C tb/top build
+	$(PYTHON) tb/top/run_tests.py --set ci --only $(TEST) --jobs 4 --sim $(BUILD)/tb/rtl/d2db_tb --logs $(BUILD)/tb/logs
 
 pins:
 	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --top rtl/top/d2db_top.sv

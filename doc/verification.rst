@@ -255,6 +255,19 @@ Tests
        testbench's own classification, which must agree with the model),
        pixels exact, no fault.
      - "Figure record"
+   * - ``sides_cross``
+     - Two short bands with about 180 records each at the crossing bounds
+       of all nine pairs of side types, at heights from 1 q to 16 pixels:
+       the gap at the top 1 q short of what the sides need, exactly that
+       and 1 q more, and at the bottom ``xl = xr + 1`` and ``xl = xr``. Also
+       random gaps up to twice the need for the converging pairs, +1/-1
+       records with gaps of 2h - 1 to 2h + 1 at heights over 2^18 q, and
+       the tallest record the fields hold with its sides crossing half way.
+       The legal records lie 2 pixels apart. FIG_MALFORMED, FIG_DEGENERATE,
+       FIGURES_COUNT and PIECES exact (the testbench's classification must
+       agree with the model), every pixel exact. Fails on a decoder that
+       closes the gap of +1/-1 sides by h instead of 2h.
+     - "Figure record"
    * - ``begin_lost``
      - BAND_BEGIN of band 0 with a bad FCS. Band 0 becomes a faulted
        placeholder, its other messages are strays, band 1 is exact.
@@ -361,6 +374,20 @@ Tests
        interrupted image fails its CRC,
        so the reboot is refused. A full update then passes.
      - R9
+   * - ``reset_core_in_flash``
+     - Six draws, a core reset in each of a CRC read, an erase's write
+       enable or command, an erase's status poll, a program's command or
+       data, a program's status poll and a READ_ID. The reset falls up to
+       24 ns after a drawn SCK rise and lasts 20 ns to 3 us. CS must be
+       high and SCK low 10 ns into it, and neither may move until the next
+       command. A REG_WRITE that starts in the first RXC cycle after the
+       release sets the flash registers and a READ_ID, which must read the
+       part's ID with exactly one CS fall and 32 SCK rises. Verified and
+       reboot refused read clear, a REBOOT is refused, and a CRC then
+       verifies. An erase or program that the part had taken completes, and
+       no other byte changes. Fails on a sequencer whose state the reset
+       does not clear, which clocks SCK with CS high after the release.
+     - "Resets" (core) and "Flash and PROGRAMN" of the interface description
    * - ``tritone_refused``
      - CONTROL bit 1 set while band 0 loads with nothing rendering, set
        again while band 0 renders, and cleared while band 2 renders, each
@@ -666,6 +693,15 @@ limit and its options.
 stands, each with its cause. They stay in their sets and count as failures,
 and the runner exits with an error when a run outside the list fails or a
 listed one passes.
+``make faults`` plants each row of two tables in its own copy of the tree
+and fails unless the row's check fails there. ``tests/faults/table.tsv``
+holds faults drawn by ``scripts/plant_faults.py draw`` from its fixed list
+of operators. ``tests/faults/reported.tsv`` holds faults written by hand
+that once passed every CI check, each with the CI test that now catches it
+(``make fault-test TEST=name`` runs every CI run of that test). A reported
+row also fails when its line is gone, its copy does not build or its test
+did not run and fail.
+
 Tests run from the repository root. ``--inject pixel``, ``--inject counter``
 and ``--inject read`` plant a wrong expectation, and a test run with one of
 them must fail. The results of the runs that decided something are in

@@ -5,7 +5,10 @@
 files and a fault operator from a fixed list that applies to it. Rows are
 only ever added. `run` plants each row's fault in a copy of the tracked tree
 and runs the row's check there, which must fail. A row whose line is gone or
-whose copy does not build is reported and left out of the count.
+whose copy does not build is reported and left out of the count. `run` also
+plants the rows of tests/faults/reported.tsv, faults written by hand that
+once passed every check. There a row fails when its line is gone, its copy
+does not build, or its check fails without a failing test.
 """
 import argparse
 import csv
@@ -19,6 +22,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 TABLE = Path("tests/faults/table.tsv")
+REPORTED = Path("tests/faults/reported.tsv")
 FIELDS = ["id", "file", "line", "operator", "check", "original", "mutated"]
 
 
@@ -101,10 +105,10 @@ RTL_OPERATORS = ["negate-condition", "swap-plus-minus", "swap-equality", "off-by
 LPF_OPERATORS = ["lpf-site-shift", "lpf-io-type", "lpf-frequency"]
 
 
-def read_table():
-    if not TABLE.exists():
+def read_table(table=TABLE):
+    if not table.exists():
         return []
-    with TABLE.open() as handle:
+    with table.open() as handle:
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
@@ -150,14 +154,14 @@ def locate(row, lines):
     return matches[0] if len(matches) == 1 else None
 
 
-def plant(row, tracked):
+def plant(row, tracked, table):
     """Plant one row's fault in its own copy and run its check there."""
     path = Path(row["file"])
     lines = path.read_text().splitlines() if path.exists() else []
     index = locate(row, lines)
     if index is None:
         return "gone", None
-    work = Path("build/faults") / row["id"]
+    work = Path("build/faults") / table.stem / row["id"]
     if work.exists():
         shutil.rmtree(work)
     for name in tracked:
@@ -173,37 +177,66 @@ def plant(row, tracked):
         return "no build", index
     result = subprocess.run(["make", "-C", str(work)] + row["check"].split(), capture_output=True, text=True)
     (work / "check.log").write_text(result.stdout + result.stderr)
-    return ("caught" if result.returncode != 0 else "missed"), index
+    if result.returncode == 0:
+        return "missed", index
+    # A reported fault must be caught by a test that ran and failed, not by
+    # a build that broke or a test that is not in the list.
+    if table == REPORTED and not re.search(r"^FAIL \S", result.stdout, re.M):
+        return "not run", index
+    return "caught", index
+
+
+def report(table, rows, outcomes):
+    """Print one table's outcomes and return its verdict."""
+    caught, missed = [], []
+    dropped = "a failure" if table == REPORTED else "left out"
+    for row, (outcome, index) in zip(rows, outcomes):
+        where = f"{row['file']}:{(index or 0) + 1} {row['operator']}"
+        name = f"{table.stem} {row['id']}"
+        if outcome == "gone":
+            print(f"fault {name}: line gone, {dropped}")
+        elif outcome == "no build":
+            print(f"fault {name}: does not build, {dropped}")
+        elif outcome == "not run":
+            print(f"fault {name}: make {row['check']} failed without a failing test ({where}, "
+                  f"build/faults/{table.stem}/{row['id']}/check.log)")
+        elif outcome == "caught":
+            caught.append(row)
+            print(f"fault {name}: caught by make {row['check']} ({where})")
+        else:
+            missed.append(row)
+            print(f"fault {name}: MISSED by make {row['check']} ({where})")
+
+    # a reported fault is a known line, so it must plant, build and be caught
+    if table == REPORTED:
+        failed = len(rows) - len(caught)
+        print(f"{table}: {len(caught)} passed, {failed} failed")
+        return failed == 0
+    print(f"{table}: {len(caught)} passed, {len(missed)} failed")
+    lpf_live = [r for r in caught + missed if r["file"].endswith(".lpf") or r["file"].startswith("flow/")]
+    if len(caught) < 3 or not lpf_live:
+        print("planted faults: fewer than three live rows, or none in constraints or flow")
+        return False
+    return not missed
 
 
 def run(args):
-    rows = read_table()
-    if args.ids:
-        rows = [r for r in rows if r["id"] in args.ids]
+    tables = {"drawn": [TABLE], "reported": [REPORTED], "both": [TABLE, REPORTED]}[args.table]
+    jobs = []
+    for table in tables:
+        rows = [r for r in read_table(table) if not args.ids or r["id"] in args.ids]
+        if not rows:
+            print(f"planted faults: no rows to run in {table}")
+            return 1
+        jobs += [(table, row) for row in rows]
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     with ThreadPoolExecutor(max_workers=4) as pool:
-        outcomes = list(pool.map(lambda row: plant(row, tracked), rows))
-    caught, missed = [], []
-    for row, (outcome, index) in zip(rows, outcomes):
-        where = f"{row['file']}:{(index or 0) + 1} {row['operator']}"
-        if outcome == "gone":
-            print(f"fault {row['id']}: line gone, left out")
-        elif outcome == "no build":
-            print(f"fault {row['id']}: does not build, left out")
-        elif outcome == "caught":
-            caught.append(row)
-            print(f"fault {row['id']}: caught by make {row['check']} ({where})")
-        else:
-            missed.append(row)
-            print(f"fault {row['id']}: MISSED by make {row['check']} ({where})")
-    lpf_live = [r for r in caught + missed if r["file"].endswith(".lpf") or r["file"].startswith("flow/")]
-    print(f"{len(caught)} passed, {len(missed)} failed")
-    if missed:
-        return 1
-    if len(caught) < 3 or not lpf_live:
-        print("planted faults: fewer than three live rows, or none in constraints or flow")
-        return 1
-    return 0
+        outcomes = list(pool.map(lambda job: plant(job[1], tracked, job[0]), jobs))
+    verdicts = []
+    for table in tables:
+        mine = [(job[1], outcome) for job, outcome in zip(jobs, outcomes) if job[0] == table]
+        verdicts.append(report(table, [m[0] for m in mine], [m[1] for m in mine]))
+    return 0 if all(verdicts) else 1
 
 
 def main():
@@ -217,6 +250,8 @@ def main():
     d.add_argument("files", nargs="+")
     r = sub.add_parser("run")
     r.add_argument("ids", nargs="*")
+    r.add_argument("--table", choices=["drawn", "reported", "both"], default="both",
+                   help=f"drawn: {TABLE}, reported: {REPORTED}")
     args = ap.parse_args()
     if args.cmd == "draw":
         draw(args)

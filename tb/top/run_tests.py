@@ -111,12 +111,15 @@ def main():
     p.add_argument("--coverage-dir", default="")
     p.add_argument("--root", default=os.path.abspath(os.path.join(HERE, "..", "..")))
     p.add_argument("--known", default=os.path.join(HERE, "known_failures.txt"))
+    p.add_argument("--only", default="", help="run only the runs of this test in the set")
     args = p.parse_args()
 
     os.makedirs(args.logs, exist_ok=True)
     tests = read_list(args.list, args.set, args.with_moved)
+    if args.only:
+        tests = [t for t in tests if t[0] == args.only]
     if not tests:
-        print("no tests in set %s" % args.set)
+        print("no tests in set %s%s" % (args.set, " named " + args.only if args.only else ""))
         print("0 passed, 1 failed")
         return 1
     # longest first, so the set finishes as early as it can
