@@ -253,6 +253,27 @@ bool test_stalls(Bench& b) {
          ok;
 }
 
+// Bands 0 and 1 as rendered, both exact, with the dropped records counted
+bool send_good_pair(Bench& b, const std::map<int, uint32_t>& base, int malformed, int degenerate,
+                    const char* what) {
+  b.host.send_band(0, b.bands[0].records);
+  b.host.send_band(1, b.bands[1].records);
+  if (!settle(b)) return false;
+  b.plan_band(0, Expect::good);
+  b.plan_band(1, Expect::good);
+  bool ok = b.run_link(link_timeout(b, 2));
+  ok = check_plan(b) && ok;
+  return b.expect_counters(base,
+                           {{FIG_MALFORMED, malformed},
+                            {FIG_DEGENERATE, degenerate},
+                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures},
+                            {PIECES, sum_pieces(b, {0, 1})},
+                            {BAND_FAULTS, 0},
+                            {BANDS_RENDERED, 2}},
+                           what) &&
+         ok;
+}
+
 bool test_malformed(Bench& b) {
   if (!start(b)) return false;
   std::map<int, uint32_t> base = b.counters();
@@ -277,22 +298,7 @@ bool test_malformed(Bench& b) {
           malformed, d, degenerate, b.bands[0].malformed, b.bands[0].degenerate);
     return false;
   }
-  b.host.send_band(0, recs);
-  b.host.send_band(1, b.bands[1].records);
-  if (!settle(b)) return false;
-  b.plan_band(0, Expect::good);
-  b.plan_band(1, Expect::good);
-  bool ok = b.run_link(link_timeout(b, 2));
-  ok = check_plan(b) && ok;
-  return b.expect_counters(base,
-                           {{FIG_MALFORMED, m},
-                            {FIG_DEGENERATE, d},
-                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures},
-                            {PIECES, sum_pieces(b, {0, 1})},
-                            {BAND_FAULTS, 0},
-                            {BANDS_RENDERED, 2}},
-                           "malformed") &&
-         ok;
+  return send_good_pair(b, base, m, d, "malformed");
 }
 
 // Two short bands, each with records at the crossing bounds of every pair
@@ -329,22 +335,7 @@ bool test_sides_cross(Bench& b) {
     degenerate += d;
   }
 
-  b.host.send_band(0, b.bands[0].records);
-  b.host.send_band(1, b.bands[1].records);
-  if (!settle(b)) return false;
-  b.plan_band(0, Expect::good);
-  b.plan_band(1, Expect::good);
-  bool ok = b.run_link(link_timeout(b, 2));
-  ok = check_plan(b) && ok;
-  return b.expect_counters(base,
-                           {{FIG_MALFORMED, malformed},
-                            {FIG_DEGENERATE, degenerate},
-                            {FIGURES_COUNT, b.bands[0].figures + b.bands[1].figures},
-                            {PIECES, sum_pieces(b, {0, 1})},
-                            {BAND_FAULTS, 0},
-                            {BANDS_RENDERED, 2}},
-                           "sides cross") &&
-         ok;
+  return send_good_pair(b, base, malformed, degenerate, "sides cross");
 }
 
 // A BAND_BEGIN lost to a bad FCS: the band becomes a placeholder and only

@@ -93,7 +93,10 @@ d664568, `make pnr-reroute` on 7afb140) seed 1 routes at 112.13 MHz, 0.3%
 short of the core clock, and seed 4 at 103.99 MHz, each with every other
 clock, transfer, hold and measured crossing within limits, and seeds 2
 and 3 diverge. The committed flow routes seed 4 of the same RTL at
-107.28 MHz and no other (`runs/pnr`, twenty-first run). No release run
+107.28 MHz and no other (`runs/pnr`, twenty-first run). The commits
+after e8d0b67 change no RTL. They add the CI tests `reset_core_in_flash`
+and `sides_cross` and the table of reported faults that `make faults`
+plants (`runs/tb`, last section). No release run
 has been made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 ### Met
@@ -119,6 +122,9 @@ has been made on these commits. Rows below that name ca8d14a are release 1.2's.
 | every port has a pin and I/O standard in the bank plan | `make pins`: 91 ports, 0 errors; bank plan in `doc/pins.rst` | release run of ca8d14a |
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | release run of ca8d14a, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | `make ci` on a clean clone of ca8d14a |
+| faults that once passed CI caught by the tests added for them | 2 of 2 rows of `tests/faults/reported.tsv`: the flash sequencer's state left out of its reset (`reset_core_in_flash`) and the +1/-1 crossing check closing the gap by h (`sides_cross`); both rows fail on a tree without the tests | `make ci` (its `faults` stage, 423 s, 7 of 7 rows) in `.ci/run` on a clean clone of ee6846e, `runs/tb`, last section |
+| a core reset inside any flash transfer cuts it with CS raised, and a command at the release runs | `reset_core_in_flash` passes on seeds 86 and 1 to 20 (six draws each) | ee6846e, `runs/tb` |
+| records at the crossing bounds of every pair of side types counted and rendered as the model | `sides_cross` passes on seeds 87 and 1 to 20 | ee6846e, `runs/tb` |
 | the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
 | SRAM controller and link transmitter with board delays on their pins | `make io-smoke`: 3 unit lints and 13 Icarus cases pass, the five planted ones (bad capture phases, no turnaround, wrong latency, a flipped link bit) failing as they must | `make ci` (its `io-smoke` stage, 13 s) on a clean clone of c696582, `runs/tb` |
 | band control waits for the units before it trusts `rend_idle` | the settle check stops 5 of 6 runs with the settle shortened to 2 | release run of ca8d14a (`settle-fault`), `runs/tb` |
@@ -139,7 +145,7 @@ has been made on these commits. Rows below that name ca8d14a are release 1.2's.
 | the frame FIFO's ring of frame ends is never read near its next write | an assertion in `tx_fifo` holds in every top-level test of the CI set and in the unit bench, frames of one to three bytes included; a planted two-entry ring stops the bench | `make unit-tx-fifo` on 303afd9; the CI set in `.ci/run` on a clean clone of 91ae60e (`runs/tb`) |
 | band control out of context at 150 MHz with the underrun mend | 200.2, 200.0 and 192.6 MHz, seeds 1 to 3 | `flow/ooc/host/ooc.sh band_ctrl` on 4cd7022 (the same script gives 196.8, 204.1 and 208.1 MHz on 406c2ae) |
 | link control out of context with the decoder mend | clk_link 161.7, 154.4 and 163.2 MHz, seeds 1 to 3 | `flow/ooc/io/ooc.sh` on 4b1f8bd (153.9, 166.6 and 159.1 MHz on 406c2ae) |
-| CI within 20 minutes on a clean clone with an empty HOME | 12 minutes 47 seconds for `.ci/run` on a clean clone of 91ae60e, 14 of 14 stages, the CI set 63 of 63, beside four nextpnr runs; 7 minutes 52 seconds on cb5a2cb beside two; 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 13 minutes 14 seconds for `.ci/run` on a clean clone of ee6846e, 14 of 14 stages, the CI set 65 of 65 (623 s), the planted faults 7 of 7 (423 s); 12 minutes 47 seconds for `.ci/run` on a clean clone of 91ae60e, 14 of 14 stages, the CI set 63 of 63, beside four nextpnr runs; 7 minutes 52 seconds on cb5a2cb beside two; 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 
@@ -174,6 +180,22 @@ has been made on these commits. Rows below that name ca8d14a are release 1.2's.
   `tb/unit/host/mutants.py` looks for RTL text that is gone; neither is in
   CI. The band control bench and its `outputs.py` check have no make target
   either.
+- After a core reset during a flash erase or program, the controller has
+  forgotten the operation while the part finishes it and takes no command
+  but READ STATUS, which the registers cannot send. The interface
+  specification does not say how long the host must wait before its next
+  flash command, and a command sent sooner is lost without an error.
+  `reset_core_in_flash` waits for the flash model's busy flag instead.
+- `flash_update` accepts the flash ID in either byte order, though the
+  interface puts the first byte in bits 7:0. `reset_core_in_flash` checks
+  the stated order.
+- No simulation assertion checks that every figure leaving the decoder has
+  sides that do not cross. A decoder fault of that kind shows only through
+  the counters and pixels of a test that sends such a record, and the
+  binning unit bench sends no +1/-1 record with a gap between h and 2h.
+- A drawn planted-fault row whose check is `fault-smoke` counts as caught
+  when the testbench of its copy fails to build, because only the exit code
+  is read. Rows of `tests/faults/reported.tsv` need a failing test.
 - The testbench's host model, after frames it treats as lost, adjusts its
   copy of the last frame number instead of numbering its next frame
   last + 1 as host messages, "Credits", tells a host to do.

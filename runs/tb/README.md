@@ -568,3 +568,54 @@ assertion stops:
 nextpnr runs: 12 minutes 47 seconds, 14 of 14 stages, the CI set 63 of 63,
 the Python tests 116 passed (five of them `make growth`'s), and the frame
 FIFO bench's two new checks passing.
+
+## Two faults that passed CI, and their tests
+
+Two one-line faults passed every CI check on e8d0b67, both seen only at
+the ports of `d2db_chip`. In `flash_ctrl.sv` the reset branch lost
+`state <= IDLE`, so a core reset inside a flash transfer left the SPI
+sequencer in SHIFT or SETUP while its counters, SCK and CS were reset.
+After the release it clocked eight SCK pulses with CS high and dropped CS
+for a few cycles with no clock. No test reset the core during a flash
+command. In `fig_decode.sv` the steep-gap term read
+`slope(ar) + slope(al) == -2`, so a record with +1/-1 sides and a gap of
+h to 2h - 1 at its base, whose sides cross below its top, was rendered
+instead of counted as malformed. The `malformed` test has one crossing
+record, with a gap under h, which either form drops.
+
+`reset_core_in_flash` (seed 86) puts a core reset in each kind of flash
+transfer, six draws, and checks the pins from the reset to the next
+command, a READ_ID written in the first RXC cycle after the release.
+`sides_cross` (seed 87) sends records at the crossing bounds of all nine
+pairs of side types and random gaps of the converging pairs, and checks
+the counters and every pixel against the model. The RTL is unchanged.
+
+| run | unmutated RTL | fault planted |
+|---|---|---|
+| `reset_core_in_flash`, seeds 86 and 1 to 20 | 21 pass, 18 to 29 s | seeds 86 and 1 to 10 fail, every draw caught twice |
+| `sides_cross`, seeds 87 and 1 to 20 | 21 pass, 65 to 157 s | seeds 87 and 1 to 10 fail on FIG_MALFORMED, PIECES and pixels |
+
+The sweeps ran eight or six at a time. The planted seeds are those of
+the commits that added the tests (df8ad32, e1f812d). On the planted
+flash copy:
+
+    ERROR 361.898 us: draw 0: from the reset to the end of the next command's frame (605 ns after the release) CS fell 1 times and SCK rose 0 times with CS low a...
+
+On the planted decoder copy 16 to 23 records a run get through, exactly
+the +1/-1 ones with h <= gap < 2h:
+
+    ERROR 3941.620 us: comparator: band 0 line 0 pixel 0 is 5598, model 2908
+
+A command lost after the release does not show through the host path.
+The stuck sequencer is idle again about 0.8 us after the release, and the
+earliest command reaches the controller about 1.2 us after it. A reset in
+the last cycles of a transfer, after its last bit, shows nothing on the
+pins either, so the test keeps its reset within 24 ns of an SCK rise.
+
+Both faults are rows of `tests/faults/reported.tsv`, which `make faults`
+plants beside the drawn table. Before the tests existed, that run
+reported both rows as "failed without a failing test" and exited 1. With
+them both are caught (24.4 s and 90.7 s). `.ci/run` on a clean clone of
+ee6846e with an empty HOME: 13 minutes 14 seconds, 14 of 14 stages, the
+CI set 65 of 65 in 623 s on 10 jobs, the planted faults 7 of 7 in 423 s
+(five drawn, two reported), synthesis 371 s.
