@@ -655,12 +655,14 @@ code    command         used for
 0x06    WRITE ENABLE    before every erase and program
 0x20    SECTOR ERASE    4 KB erase
 0x02    PAGE PROGRAM    256 bytes from the page buffer
-0x05    READ STATUS     after erase and program, repeated until bit 0 is clear
+0x05    READ STATUS     after erase and program, and before the first command
+                        after a core reset, repeated until bit 0 is clear
 ======  ==============  =====================================================
 
 A CRC read takes 65 core cycles per byte, about 0.61 s per megabyte. The
 controller has no time-out on the status poll. A part that never clears its
-busy bit keeps FLASH_CONTROL busy until a core reset.
+busy bit keeps FLASH_CONTROL busy, and after a core reset the next command
+polls again.
 
 Layout and update
 ~~~~~~~~~~~~~~~~~
@@ -1169,7 +1171,11 @@ after, except where the table says otherwise.
        flow again only after the PHY has started. MDC stops and MDIO is
        released. The flash command in progress is cut with CS raised, an
        erase or program already started in the flash completes there, and
-       the update must be verified again. ``programn_out`` is released. On
+       the update must be verified again. The first flash command after the
+       reset reads the flash status until the part is ready and is then
+       carried out, with FLASH_CONTROL bit 0 set until it has finished, so
+       after a cut erase it can take the part's longest erase time.
+       ``programn_out`` is released. On
        the SRAM the queued requests are flushed and the pins show deselect
        cycles from the next ``clk_sram`` edge. On the link, line syncs
        decoded during the reset are dropped without a report, a frame in

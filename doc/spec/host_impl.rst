@@ -302,6 +302,15 @@ ENABLE (0x06), 4 KB SECTOR ERASE (0x20), PAGE PROGRAM (0x02) and READ STATUS
 (0x05) with 24-bit addresses. Erase and program are each preceded by WRITE
 ENABLE and followed by READ STATUS until the busy bit clears.
 
+A core reset can cut those status reads while the part goes on with the
+erase or program, and until it has finished the part ignores every
+instruction but READ STATUS. The first READ_ID, READ, ERASE, PROGRAM or CRC
+after a reset therefore starts with READ STATUS, repeated until the busy bit
+is clear, and then sends its own instructions. FLASH_CONTROL bit 0 is set
+throughout, so the host's usual poll covers the wait, which can be as long
+as the part's longest sector erase. Later commands start at once, because
+every erase and program waits for the part before it ends.
+
 =======  ===================  ====  ==========================================
 address  name                 kind  content
 =======  ===================  ====  ==========================================

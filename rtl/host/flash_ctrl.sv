@@ -50,6 +50,7 @@ module flash_ctrl #(
   logic        busy;
   logic        crc_done;
   logic        reboot_refused;
+  logic        part_ready;
   logic        verified;
   logic [31:0] page [64];
   logic        start;
@@ -132,6 +133,11 @@ module flash_ctrl #(
   logic [PHASE-1:0] phase;
   logic [4:0]  timer;
 
+  localparam logic [1:0] STEP_WRITE_ENABLE = 2'd0;
+  localparam logic [1:0] STEP_COMMAND      = 2'd1;
+  localparam logic [1:0] STEP_STATUS       = 2'd2;
+  localparam logic [1:0] STEP_WAIT_READY   = 2'd3;
+
   cdc_sync u_miso (.clk(clk), .rst_n(rst_n), .d(flash_miso), .q(miso));
 
   assign received = {shift_in[6:0], miso};
@@ -149,6 +155,30 @@ module flash_ctrl #(
     out_index <= '0;
   endtask
 
+  // first transfer of a command, or its result if it needs no flash access
+  task automatic launch(input logic [2:0] code);
+    step <= STEP_WRITE_ENABLE;
+    case (code)
+      CMD_READ_ID: begin_transfer(OP_RDID, 1'b0, 9'd0, 24'd3);
+      CMD_READ:    begin_transfer(OP_READ, 1'b1, 9'd0, 24'd4);
+      CMD_ERASE, CMD_PROGRAM: begin
+        crc_done <= 1'b0;
+        begin_transfer(OP_WREN, 1'b0, 9'd0, 24'd0);
+      end
+      CMD_CRC: begin
+        crc_done <= 1'b0;
+        crc      <= '1;
+        begin_transfer(OP_READ, 1'b1, 9'd0, length);
+      end
+      CMD_REBOOT: begin
+        busy <= 1'b0;
+        if (verified) programn_drive <= 1'b1;
+        else          reboot_refused <= 1'b1;
+      end
+      default: busy <= 1'b0;
+    endcase
+  endtask
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state          <= IDLE;
@@ -159,6 +189,7 @@ module flash_ctrl #(
       crc            <= '1;
       crc_done       <= 1'b0;
       reboot_refused <= 1'b0;
+      part_ready     <= 1'b0;
       programn_drive <= 1'b0;
       head           <= '0;
       head_left      <= '0;
@@ -179,28 +210,18 @@ module flash_ctrl #(
         IDLE:
           if (start_q) begin
             command        <= start_code;
-            step           <= '0;
             reboot_refused <= 1'b0;
             busy           <= 1'b1;
-            case (start_code)
-              CMD_READ_ID: begin_transfer(OP_RDID, 1'b0, 9'd0, 24'd3);
-              CMD_READ:    begin_transfer(OP_READ, 1'b1, 9'd0, 24'd4);
-              CMD_ERASE, CMD_PROGRAM: begin
-                crc_done <= 1'b0;
-                begin_transfer(OP_WREN, 1'b0, 9'd0, 24'd0);
-              end
-              CMD_CRC: begin
-                crc_done <= 1'b0;
-                crc      <= '1;
-                begin_transfer(OP_READ, 1'b1, 9'd0, length);
-              end
-              CMD_REBOOT: begin
-                busy <= 1'b0;
-                if (verified) programn_drive <= 1'b1;
-                else          reboot_refused <= 1'b1;
-              end
-              default: busy <= 1'b0;
-            endcase
+            // A reset may have cut the status reads of an erase or program
+            // that the part goes on with, and a busy part ignores everything
+            // but READ STATUS. The first flash access after a reset
+            // therefore polls the status until the part is ready.
+            if (!part_ready && start_code >= CMD_READ_ID && start_code <= CMD_CRC) begin
+              step <= STEP_WAIT_READY;
+              begin_transfer(OP_RDSR, 1'b0, 9'd0, 24'd1);
+            end else begin
+              launch(start_code);
+            end
           end
 
         // CS low, then the next byte or the end of the transaction
@@ -273,24 +294,35 @@ module flash_ctrl #(
           if (timer == 5'd16) begin
             state <= IDLE;
             busy  <= 1'b0;
-            case (command)
-              CMD_READ_ID: data <= {8'd0, data[31:8]};
-              CMD_CRC:     crc_done <= 1'b1;
-              CMD_ERASE, CMD_PROGRAM: begin
-                // write enable, the command, then status until not busy
-                if (step == 2'd0) begin
-                  step <= 2'd1;
-                  busy <= 1'b1;
-                  if (command == CMD_ERASE) begin_transfer(OP_ERASE4K, 1'b1, 9'd0, 24'd0);
-                  else                      begin_transfer(OP_PROGRAM, 1'b1, 9'd256, 24'd0);
-                end else if (step == 2'd1 || data[24]) begin
-                  step <= 2'd2;
-                  busy <= 1'b1;
-                  begin_transfer(OP_RDSR, 1'b0, 9'd0, 24'd1);
-                end
+            if (step == STEP_WAIT_READY) begin
+              // status after a reset, until the part is ready
+              busy <= 1'b1;
+              if (data[24]) begin
+                begin_transfer(OP_RDSR, 1'b0, 9'd0, 24'd1);
+              end else begin
+                part_ready <= 1'b1;
+                launch(command);
               end
-              default: ;
-            endcase
+            end else begin
+              case (command)
+                CMD_READ_ID: data <= {8'd0, data[31:8]};
+                CMD_CRC:     crc_done <= 1'b1;
+                CMD_ERASE, CMD_PROGRAM: begin
+                  // write enable, the command, then status until not busy
+                  if (step == STEP_WRITE_ENABLE) begin
+                    step <= STEP_COMMAND;
+                    busy <= 1'b1;
+                    if (command == CMD_ERASE) begin_transfer(OP_ERASE4K, 1'b1, 9'd0, 24'd0);
+                    else                      begin_transfer(OP_PROGRAM, 1'b1, 9'd256, 24'd0);
+                  end else if (step == STEP_COMMAND || data[24]) begin
+                    step <= STEP_STATUS;
+                    busy <= 1'b1;
+                    begin_transfer(OP_RDSR, 1'b0, 9'd0, 24'd1);
+                  end
+                end
+                default: ;
+              endcase
+            end
           end
         end
       endcase
