@@ -137,3 +137,22 @@ post-route, MHz:
 | host_top | rgmii_rxc | 258.6 | 245.9 | 267.7 |
 
 Every clock still passes 167 MHz on all three seeds.
+
+## Status reads after a core reset
+
+Commit 8a8d732 makes the flash controller's first command after a core
+reset read the flash status until the part is ready. It adds one flag and a
+fourth value of the command step, all inside `flash_ctrl`.
+`OUT=<dir> flow/ooc/host/ooc.sh host_top 1 2 3` on the tree before (9ba704b)
+and after (8a8d732), post-route, MHz:
+
+| clock | 9ba704b seed 1 | seed 2 | seed 3 | 8a8d732 seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|
+| clk_core | 175.19 | 170.27 | 176.74 | 169.89 | 171.14 | 175.13 |
+| clk_tx | 193.84 | 195.08 | 198.89 | 193.24 | 197.01 | 196.97 |
+| rgmii_rxc | 238.49 | 228.94 | 245.88 | 203.87 | 231.00 | 223.91 |
+
+Every clock passes 167 MHz on all six runs. The worst `clk_core` path of
+8a8d732 seed 1 runs from the register read offset into the MDIO read data
+in `host_regs`, not through the flash controller. The whole chip was not
+placed for this change.
