@@ -144,7 +144,8 @@ Flash
   power at a random point inside the Nth erase or program, leaving every
   byte of that step between its old and new value, and then ignores the bus
   until power returns. It reports a chip select raised mid-byte, an unknown
-  command and a command other than status while busy.
+  command and a command other than status while busy. It also logs the
+  first byte of every command together with its busy bit at that moment.
 
 PHY management
   A clause 22 slave at PHY address 1 with registers 2 and 3 holding an ID.

@@ -152,7 +152,10 @@ void Flash::sck_fall() {
 void Flash::command_byte() {
   uint8_t op = bytes_[0];
   size_t n = bytes_.size();
-  if (n == 1) commands++;
+  if (n == 1) {
+    commands++;
+    received.push_back({op, busy_});
+  }
   if (mem.empty()) {
     if (n == 1) {
       protocol_errors++;

@@ -60,6 +60,13 @@ class Flash {
 
   std::vector<uint8_t> mem;
   uint64_t commands = 0, protocol_errors = 0, refused_writes = 0;
+
+  // first byte of every command, and whether an erase or program ran then
+  struct Received {
+    uint8_t opcode;
+    bool busy;
+  };
+  std::vector<Received> received;
   bool busy() const { return busy_; }
   bool write_enabled() const { return wel_; }
 
