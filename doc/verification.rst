@@ -382,12 +382,17 @@ Tests
        24 ns after a drawn SCK rise and lasts 20 ns to 3 us. CS must be
        high and SCK low 10 ns into it, and neither may move until the next
        command. A REG_WRITE that starts in the first RXC cycle after the
-       release sets the flash registers and a READ_ID, which must read the
-       part's ID with exactly one CS fall and 32 SCK rises. Verified and
+       release sets the flash registers and a READ_ID, whether or not the
+       part is still busy. Up to the end of that READ_ID the part must
+       receive READ STATUS until it reports ready and then READ ID, with one
+       CS fall per command, 16 SCK rises per READ STATUS, 32 for the READ ID
+       and none with CS high, and the ID must read EF 40 18. Verified and
        reboot refused read clear, a REBOOT is refused, and a CRC then
        verifies. An erase or program that the part had taken completes, and
        no other byte changes. Fails on a sequencer whose state the reset
-       does not clear, which clocks SCK with CS high after the release.
+       does not clear, which clocks SCK with CS high after the release, and
+       on a controller that sends the READ ID without reading the status
+       first.
      - "Resets" (core) and "Flash and PROGRAMN" of the interface description
    * - ``tritone_refused``
      - CONTROL bit 1 set while band 0 loads with nothing rendering, set

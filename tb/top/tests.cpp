@@ -2734,12 +2734,48 @@ const char* flash_cut_name(FlashCut kind) {
   return "?";
 }
 
+constexpr uint8_t OP_READ_STATUS = 0x05, OP_READ_ID = 0x9F;
+
+// What reached the part from a core reset to the end of the first command
+// after it: READ STATUS until the part was ready, then that command alone,
+// with a CS fall per transfer and no SCK rise while CS is high. from and at
+// are the part's command log and the pins taken at the reset.
+bool flash_first_after_reset(Bench& b, const std::string& when, size_t from, const FlashPins& at, uint8_t opcode,
+                             uint64_t rises) {
+  std::vector<Flash::Received> got(b.flash.received.begin() + long(from), b.flash.received.end());
+  size_t polls = 0;
+  while (polls < got.size() && got[polls].opcode == OP_READ_STATUS) polls++;
+  bool ok = polls >= 1 && got.size() == polls + 1 && got[polls].opcode == opcode;
+  for (size_t i = 0; ok && i < polls; i++) ok = got[i].busy == (i + 1 < polls);
+
+  FlashPins now = b.flash_pins;
+  uint64_t falls = now.cs_falls - at.cs_falls, sck = now.sck_rises - at.sck_rises,
+           stray = now.stray_rises - at.stray_rises;
+  ok = ok && falls == polls + 1 && sck == 16 * polls + rises && stray == 0;
+  if (!ok) {
+    std::string seen;
+    for (const Flash::Received& command : got) {
+      char text[16];
+      std::snprintf(text, sizeof text, " %02x%s", command.opcode, command.busy ? " (busy)" : "");
+      seen += text;
+    }
+    ERROR("%s: from the reset to the end of the first command the part received%s%s, with %llu CS falls, %llu "
+          "SCK rises with CS low and %llu with CS high; expected READ STATUS (05) until the part was ready, then "
+          "%02x, one CS fall per command, 16 rises per 05 and %llu for the %02x",
+          when.c_str(), got.empty() ? " nothing" : "", seen.c_str(), (unsigned long long)falls,
+          (unsigned long long)sck, (unsigned long long)stray, opcode, (unsigned long long)rises, opcode);
+  }
+  return ok;
+}
+
 // A core reset inside each kind of flash transfer: a CRC read, the write
 // enable, command and status poll of an erase and of a program, and a
 // READ_ID. The reset falls up to 24 ns after a drawn SCK rise, inside that
 // bit, and lasts 20 ns to 3 us. CS must rise with it, and CS and SCK stay
 // still until the host's next command, a READ_ID written in the first RXC
-// cycle after the release. The registers read their reset values and
+// cycle after the release. That READ_ID reads the status until the part is
+// ready, whether or not an erase or program still runs there, and then
+// sends its own instruction. The registers read their reset values and
 // verified is clear, a reboot is refused, and a CRC then verifies again. An
 // erase or program that the part had taken completes, and nothing else in
 // the flash changes. Six draws per run, then a reboot that a core reset
@@ -2854,6 +2890,7 @@ bool test_reset_core_in_flash(Bench& b) {
     b.run_for(10 * NS);
     b.flash.cut_expected = false;
     FlashPins at = b.flash_pins;
+    size_t received = b.flash.received.size();
     if (!at.cs_n || at.sck) {
       ERROR("draw %zu: CS %s and SCK %s 10 ns into the core reset, expected CS high and SCK low", draw,
             at.cs_n ? "high" : "low", at.sck ? "high" : "low");
@@ -2861,18 +2898,17 @@ bool test_reset_core_in_flash(Bench& b) {
     }
     b.run_for(length - 10 * NS);
 
-    // An erase or program the part has taken runs on, and no other command
-    // may reach it meanwhile, so the first access then starts none.
+    // next command, queued while the reset is held
     b.flash.tick(b.now());
     bool part_busy = b.flash.busy();
     bool taken = b.flash.steps > steps;
     uint32_t check_address = uint32_t(r.range(0, 0x7FF)), check_length = uint32_t(r.range(256, 1024));
     uint32_t expected = Crc32::of(&b.flash.mem[check_address], check_length);
-    std::vector<std::pair<uint16_t, uint32_t>> access = {
-        {FLASH_ADDRESS, check_address}, {FLASH_LENGTH, check_length}, {FLASH_CRC_EXPECTED, expected}};
-    if (!part_busy) access.push_back({FLASH, CMD_READ_ID});
-    access.push_back({STATUS_PERIOD, 0});
-    b.host.reg_write(access);
+    b.host.reg_write({{FLASH_ADDRESS, check_address},
+                      {FLASH_LENGTH, check_length},
+                      {FLASH_CRC_EXPECTED, expected},
+                      {FLASH, CMD_READ_ID},
+                      {STATUS_PERIOD, 0}});
     int ticket = b.host.reg_read({FLASH, FLASH_ADDRESS, FLASH_LENGTH, FLASH_CRC, FLASH_CRC_EXPECTED,
                                   FLASH_BUFFER_INDEX});
 
@@ -2906,45 +2942,24 @@ bool test_reset_core_in_flash(Bench& b) {
     std::vector<uint32_t> v;
     for (auto& entry : b.host.replies[ticket]) v.push_back(entry.second);
     v.resize(6, 0xDEADBEEF);
-    uint32_t control_mask = part_busy ? 7u : 6u;
-    if ((v[0] & control_mask) != 0 || v[1] != check_address || v[2] != check_length || v[3] != 0 ||
-        v[4] != expected || v[5] != 0) {
+    if ((v[0] & 6) != 0 || v[1] != check_address || v[2] != check_length || v[3] != 0 || v[4] != expected ||
+        v[5] != 0) {
       ERROR("draw %zu: after the core reset FLASH_CONTROL 0x%x, ADDRESS 0x%x, LENGTH %u, CRC 0x%08x, CRC_EXPECTED "
-            "0x%08x, BUFFER_INDEX %u; expected verified and reboot refused clear%s, 0x%x, %u, 0, 0x%08x and 0",
-            draw, v[0], v[1], v[2], v[3], v[4], v[5], part_busy ? " and not busy" : "", check_address, check_length,
-            expected);
+            "0x%08x, BUFFER_INDEX %u; expected verified and reboot refused clear, 0x%x, %u, 0, 0x%08x and 0",
+            draw, v[0], v[1], v[2], v[3], v[4], v[5], check_address, check_length, expected);
       ok = false;
     }
 
-    // READ_ID once the part is ready
-    if (part_busy) {
-      if (!b.run_until([&]() { b.flash.tick(b.now()); return !b.flash.busy(); }, 200 * US,
-                       "the part to finish its erase or program"))
-        return false;
-      b.run_for(5 * US);
-      b.write({{FLASH, CMD_READ_ID}});
-      b.run_for(5 * US);
-    }
-    INFO("draw %zu: the REG_WRITE started %.1f ns after the release, %s", draw, double(started - released) / NS,
-         part_busy ? "the READ_ID after the part's erase or program" : "with the READ_ID in it");
+    // READ_ID after the status reads
+    INFO("draw %zu: the REG_WRITE started %.1f ns after the release, the part %s", draw,
+         double(started - released) / NS, part_busy ? "still busy" : "ready");
     ok = flash_idle(b, 200 * US) && ok;
     uint32_t id = b.read1(FLASH_DATA) & 0xFFFFFF;
     if (id != 0x1840EFu) {
       ERROR("draw %zu: READ_ID after the core reset gave 0x%06x, expected 0x1840ef", draw, id);
       ok = false;
     }
-
-    // pins up to the end of the READ_ID
-    FlashPins after = b.flash_pins;
-    if (after.cs_falls - at.cs_falls != 1 || after.sck_rises - at.sck_rises != 32 ||
-        after.stray_rises != at.stray_rises) {
-      ERROR("draw %zu: from the reset to the end of the READ_ID CS fell %llu times and SCK rose %llu times with CS "
-            "low and %llu with CS high; expected the READ_ID alone, 1 CS fall and 32 rises with CS low",
-            draw, (unsigned long long)(after.cs_falls - at.cs_falls),
-            (unsigned long long)(after.sck_rises - at.sck_rises),
-            (unsigned long long)(after.stray_rises - at.stray_rises));
-      ok = false;
-    }
+    ok = flash_first_after_reset(b, "draw " + std::to_string(draw), received, at, OP_READ_ID, 32) && ok;
 
     // reboot refused until verified
     b.write({{FLASH, CMD_REBOOT}});
