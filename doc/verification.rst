@@ -394,6 +394,27 @@ Tests
        on a controller that sends the READ ID without reading the status
        first.
      - "Resets" (core) and "Flash and PROGRAMN" of the interface description
+   * - ``reset_core_flash_busy``
+     - Six draws, three with an ERASE of a sector A and three with a PROGRAM
+       of a page of A, where A and a second sector B are drawn from 0x001000
+       to 0x0BEFFF and hold drawn bytes other than 0xFF. A core reset of 20
+       ns to 3 us falls up to 24 ns after a drawn SCK rise of the first
+       three READ STATUS transfers. Erase and program take 300 and 150 us in
+       this test, so the part is still busy at the release and when the next
+       command reaches it, and a draw that misses this fails. A REG_WRITE
+       that starts in the first RXC cycle after the release writes a READ of
+       a drawn word of B after an erase, or a READ_ID after a program, which
+       a READ of B then follows. The part must receive READ STATUS until it
+       is ready and only then that command, FLASH_CONTROL bit 0 must not
+       clear while the part is busy, and the reads must give EF 40 18 and
+       the bytes of B, the first in bits 7:0. An ERASE of B then leaves A
+       erased or programmed, B erased and every other byte as it was, and
+       the part reports no command while busy. Fails on a controller that
+       starts idle after the reset, whose first command the busy part
+       ignores, so a READ gives 0xFFFFFFFF, a READ_ID 0xFFFFFF and the ERASE
+       of B erases nothing.
+     - "Resets" (core), "Layout and update" and "Requests that meet" of the
+       interface description
    * - ``tritone_refused``
      - CONTROL bit 1 set while band 0 loads with nothing rendering, set
        again while band 0 renders, and cleared while band 2 renders, each

@@ -2520,7 +2520,7 @@ bool test_directed(Bench& b) {
 // flash update through the register bus
 
 constexpr uint16_t FLASH = 0x0300;
-constexpr uint32_t CMD_READ_ID = 1, CMD_ERASE = 3, CMD_PROGRAM = 4, CMD_CRC = 5, CMD_REBOOT = 6;
+constexpr uint32_t CMD_READ_ID = 1, CMD_READ = 2, CMD_ERASE = 3, CMD_PROGRAM = 4, CMD_CRC = 5, CMD_REBOOT = 6;
 
 bool flash_idle(Bench& b, Time timeout) {
   Time end = b.now() + timeout;
@@ -2734,7 +2734,7 @@ const char* flash_cut_name(FlashCut kind) {
   return "?";
 }
 
-constexpr uint8_t OP_READ_STATUS = 0x05, OP_READ_ID = 0x9F;
+constexpr uint8_t OP_READ_STATUS = 0x05, OP_READ = 0x03, OP_READ_ID = 0x9F;
 
 // What reached the part from a core reset to the end of the first command
 // after it: READ STATUS until the part was ready, then that command alone,
@@ -3021,6 +3021,212 @@ bool test_reset_core_in_flash(Bench& b) {
   return ok;
 }
 
+// The first flash command after a core reset that cuts the status reads of
+// an erase or program. Every draw has two sectors below the lock, A and B,
+// filled with drawn bytes other than 0xFF. An ERASE of A, or a PROGRAM of a
+// drawn page of A, is cut by a core reset that falls up to 24 ns after a
+// drawn SCK rise in the first three READ STATUS transfers and lasts 20 ns
+// to 3 us. Erase and program take 300 and 150 us here, so the part is still
+// busy at the release and when the next command reaches it. That command
+// is written in the first RXC cycle after the release: a READ of a drawn
+// word of B after an erase, a READ_ID after a program. It must read the
+// status until the part is ready before sending its own instruction, and
+// FLASH_CONTROL bit 0 stays set until then. A READ of B follows the
+// READ_ID, and every draw ends with an ERASE of B. The reads give the ID
+// and the bytes of B, A is erased or programmed, B is erased, nothing else
+// changes and the part sees no command while busy. Six draws per run,
+// three of each kind.
+bool test_reset_core_flash_busy(Bench& b) {
+  constexpr uint16_t FLASH_ADDRESS = FLASH + 1, FLASH_DATA = FLASH + 3, FLASH_BUFFER_INDEX = FLASH + 6,
+                     FLASH_BUFFER_DATA = FLASH + 7;
+  constexpr size_t DRAWS = 6;
+  FlashLayout layout;
+  std::vector<uint8_t> golden;
+  if (!flash_setup(b, layout, golden)) return false;
+  b.flash.erase_time = 300 * US;
+  b.flash.program_time = 150 * US;
+  Rng r(b.options.seed * 97 + 11);
+
+  // sectors A and B of every draw, none shared
+  std::vector<uint32_t> sectors;
+  for (uint32_t sector = 1; (sector + 1) * Flash::SECTOR <= 0x0BF000; sector++)
+    sectors.push_back(sector * Flash::SECTOR);
+  for (size_t i = 0; i < 2 * DRAWS; i++)
+    std::swap(sectors[i], sectors[size_t(r.range(int64_t(i), int64_t(sectors.size()) - 1))]);
+  sectors.resize(2 * DRAWS);
+  for (uint32_t sector : sectors)
+    for (uint32_t i = 0; i < Flash::SECTOR; i++) b.flash.mem[sector + i] = uint8_t(r.range(0, 0xFE));
+
+  std::vector<int> erases = {1, 1, 1, 0, 0, 0};
+  for (size_t i = erases.size(); i > 1; i--) std::swap(erases[i - 1], erases[size_t(r.range(0, int64_t(i - 1)))]);
+
+  if (!start(b, false)) return false;
+  b.host.credits_enabled = false;
+  b.write({{STATUS_PERIOD, 0}});
+  bool ok = true;
+
+  // Poll FLASH_CONTROL until bit 0 clears. The part cannot have been busy
+  // when the board answered if it is not busy when the answer arrives.
+  auto finish = [&](const std::string& when, const char* what) {
+    Time end = b.now() + 2000 * US;
+    while (!b.timed_out) {
+      uint32_t control = b.read1(FLASH);
+      b.flash.tick(b.now());
+      if (!(control & 1)) {
+        if (!b.flash.busy()) return true;
+        ERROR("%s: %s reported done (FLASH_CONTROL 0x%x) while the part is still busy", when.c_str(), what,
+              control);
+        return false;
+      }
+      if (b.now() >= end) {
+        ERROR("%s: %s still busy after 2000 us", when.c_str(), what);
+        return false;
+      }
+      b.run_for(20 * US);
+    }
+    return false;
+  };
+
+  for (size_t draw = 0; draw < DRAWS && !b.timed_out; draw++) {
+    bool erase = erases[draw] != 0;
+    uint32_t sector = sectors[2 * draw], other = sectors[2 * draw + 1];
+    std::string when = "draw " + std::to_string(draw) + (erase ? " (erase)" : " (program)");
+
+    // command and reset point
+    std::vector<uint8_t> data(Flash::PAGE, 0xFF);
+    uint32_t page = sector + uint32_t(r.range(0, Flash::SECTOR / Flash::PAGE - 1)) * Flash::PAGE;
+    std::vector<std::pair<uint16_t, uint32_t>> command;
+    if (erase) {
+      command = {{FLASH_ADDRESS, sector}, {FLASH, CMD_ERASE}};
+    } else {
+      for (auto& x : data) x = uint8_t(r.next());
+      command = {{FLASH_BUFFER_INDEX, 0}};
+      for (size_t w = 0; w < 64; w++) command.push_back({FLASH_BUFFER_DATA, get32(&data[w * 4])});
+      command.push_back({FLASH_ADDRESS, page});
+      command.push_back({FLASH, CMD_PROGRAM});
+    }
+    int64_t rise = r.range(1, 3 * 16);
+    Time delay = Time(r.range(0, 24)) * NS;
+    Time length = Time(r.range(20, 3000)) * NS;
+    uint32_t address = other + uint32_t(r.range(0, Flash::SECTOR / 4 - 1)) * 4;
+    std::vector<uint8_t> before = b.flash.mem;
+    uint64_t protocol_errors = b.flash.protocol_errors;
+    int steps = b.flash.steps;
+
+    // The rise is counted from the end of the erase or program command,
+    // because the first command after a reset may begin with status reads.
+    b.write(command);
+    std::string wait = when + ": the part to take the " + (erase ? "erase" : "program");
+    if (!b.run_until([&]() { return b.flash.steps > steps; }, 400 * US, wait.c_str())) return false;
+    FlashPins taken = b.flash_pins;
+    wait = when + ": the SCK rise drawn for the reset";
+    if (!b.run_until([&]() { return b.flash_pins.sck_rises >= taken.sck_rises + uint64_t(rise); }, 100 * US,
+                     wait.c_str()))
+      return false;
+    b.run_for(delay);
+    uint64_t transfer = b.flash_pins.cs_falls - taken.cs_falls;
+    INFO("%s: A 0x%06x, B 0x%06x, core reset %.0f ns after SCK rise %lld of the status reads (READ STATUS %llu), "
+         "held %.2f us",
+         when.c_str(), erase ? sector : page, other, double(delay) / NS, (long long)rise,
+         (unsigned long long)transfer, double(length) / US);
+    if (b.flash_pins.cs_n || transfer < 1) {
+      ERROR("test sequence: %s: the reset point is not inside a READ STATUS transfer", when.c_str());
+      return false;
+    }
+
+    // reset
+    b.flash.cut_expected = true;
+    b.host.hold = true;
+    b.hold_reset(CORE, true);
+    b.run_for(10 * NS);
+    b.flash.cut_expected = false;
+    FlashPins at = b.flash_pins;
+    size_t received = b.flash.received.size();
+    b.run_for(length - 10 * NS);
+
+    // The draw reaches its case only if the part is still busy here.
+    b.flash.tick(b.now());
+    if (!b.flash.busy()) {
+      ERROR("%s: the part is no longer busy at the release, so the draw misses its case", when.c_str());
+      ok = false;
+    }
+    if (erase)
+      b.host.reg_write({{FLASH_ADDRESS, address}, {FLASH, CMD_READ}, {STATUS_PERIOD, 0}});
+    else
+      b.host.reg_write({{FLASH, CMD_READ_ID}, {STATUS_PERIOD, 0}});
+
+    // command at the release
+    b.hold_reset(CORE, false);
+    Time released = b.now();
+    b.host.hold = false;
+    b.host.start_now();
+    wait = when + ": the REG_WRITE to start";
+    if (!b.run_until([&]() { return !b.host.wire_idle(); }, 100 * NS, wait.c_str())) return false;
+    INFO("%s: the REG_WRITE with the %s started %.1f ns after the release", when.c_str(),
+         erase ? "READ" : "READ_ID", double(b.now() - released) / NS);
+    const char* what = erase ? "the READ after the reset" : "the READ_ID after the reset";
+    ok = finish(when, what) && ok;
+    if (b.flash.received.size() <= received || !b.flash.received[received].busy) {
+      ERROR("%s: the part was ready when the first command after the release reached it, so the draw misses its "
+            "case",
+            when.c_str());
+      ok = false;
+    }
+    ok = flash_first_after_reset(b, when, received, at, erase ? OP_READ : OP_READ_ID, erase ? 64 : 32) && ok;
+
+    // reads
+    if (!erase) {
+      uint32_t id = b.read1(FLASH_DATA) & 0xFFFFFF;
+      if (id != 0x1840EFu) {
+        ERROR("%s: READ_ID after the reset gave 0x%06x in bits 23:0, expected 0x1840ef", when.c_str(), id);
+        ok = false;
+      }
+      b.write({{FLASH_ADDRESS, address}, {FLASH, CMD_READ}});
+      ok = finish(when, "the READ after the READ_ID") && ok;
+    }
+    uint32_t word = b.read1(FLASH_DATA);
+    if (word != get32(&before[address])) {
+      ERROR("%s: READ of 0x%06x in sector B gave 0x%08x, expected 0x%08x", when.c_str(), address, word,
+            get32(&before[address]));
+      ok = false;
+    }
+
+    // erase of B
+    b.write({{FLASH_ADDRESS, other}, {FLASH, CMD_ERASE}});
+    ok = finish(when, "the ERASE of sector B") && ok;
+
+    // flash contents
+    b.flash.tick(b.now());
+    for (uint32_t i = 0; i < b.flash.size(); i++) {
+      uint8_t now = b.flash.mem[i], old = before[i], expected = old;
+      const char* rule = "unchanged";
+      if (i >= other && i < other + Flash::SECTOR) {
+        expected = 0xFF;
+        rule = "erased, in sector B";
+      } else if (erase && i >= sector && i < sector + Flash::SECTOR) {
+        expected = 0xFF;
+        rule = "erased, in sector A whose erase the reset cut";
+      } else if (!erase && i >= page && i < page + Flash::PAGE) {
+        expected = old & data[i - page];
+        rule = "programmed, in the page of A whose program the reset cut";
+      }
+      if (now != expected) {
+        ERROR("%s: flash byte 0x%06x is 0x%02x, was 0x%02x, expected 0x%02x (%s)", when.c_str(), i, now, old,
+              expected, rule);
+        ok = false;
+        break;
+      }
+    }
+    if (b.flash.protocol_errors != protocol_errors) {
+      ERROR("%s: the part reported %llu protocol errors, expected none", when.c_str(),
+            (unsigned long long)(b.flash.protocol_errors - protocol_errors));
+      ok = false;
+    }
+    ok = flash_fallback_intact(b, layout, golden, when) && ok;
+  }
+  return ok;
+}
+
 const std::vector<Test> kTests = {
     {"id", test_id, "ID, undefined address, RO and RW registers, STATUS counters"},
     {"smoke", test_smoke, "two short bands of every figure kind, exact pixels and counters"},
@@ -3052,6 +3258,7 @@ const std::vector<Test> kTests = {
     {"flash_update", test_flash_update, "flash ID, erase, program, CRC read back, reboot, locked golden region"},
     {"flash_power_cut", test_flash_power_cut, "power cut in every erase and program step of an update"},
     {"reset_core_in_flash", test_reset_core_in_flash, "core reset inside each kind of flash transfer, a command at the release"},
+    {"reset_core_flash_busy", test_reset_core_flash_busy, "core reset in the status reads of an erase or program, a command at the release"},
     {"worst_density", test_worst_density, "worst-density bands back to back at the line rate (--patterns)"},
     {"tritone_refused", test_tritone_refused, "tri-tone enable refused while a band renders, taken while idle"},
     {"reset_link_between", test_reset_link_between, "link reset between two bands, the next band whole"},
