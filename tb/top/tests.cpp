@@ -2736,6 +2736,18 @@ const char* flash_cut_name(FlashCut kind) {
 
 constexpr uint8_t OP_READ_STATUS = 0x05, OP_READ = 0x03, OP_READ_ID = 0x9F;
 
+// Core reset asserted with the host held back, and the pins then. The
+// assertion is asynchronous and reaches the pins in the same evaluation, so
+// they are taken after one core cycle of grace.
+FlashPins assert_core_reset_in_flash(Bench& b) {
+  b.flash.cut_expected = true;
+  b.host.hold = true;
+  b.hold_reset(CORE, true);
+  b.run_for(10 * NS);
+  b.flash.cut_expected = false;
+  return b.flash_pins;
+}
+
 // What reached the part from a core reset to the end of the first command
 // after it: READ STATUS until the part was ready, then that command alone,
 // with a CS fall per transfer and no SCK rise while CS is high. from and at
@@ -2882,14 +2894,7 @@ bool test_reset_core_in_flash(Bench& b) {
       return false;
     }
 
-    // The assertion is asynchronous and reaches the pins in the same
-    // evaluation; one core cycle of grace before the pins are checked.
-    b.flash.cut_expected = true;
-    b.host.hold = true;
-    b.hold_reset(CORE, true);
-    b.run_for(10 * NS);
-    b.flash.cut_expected = false;
-    FlashPins at = b.flash_pins;
+    FlashPins at = assert_core_reset_in_flash(b);
     size_t received = b.flash.received.size();
     if (!at.cs_n || at.sck) {
       ERROR("draw %zu: CS %s and SCK %s 10 ns into the core reset, expected CS high and SCK low", draw,
@@ -3135,12 +3140,7 @@ bool test_reset_core_flash_busy(Bench& b) {
     }
 
     // reset
-    b.flash.cut_expected = true;
-    b.host.hold = true;
-    b.hold_reset(CORE, true);
-    b.run_for(10 * NS);
-    b.flash.cut_expected = false;
-    FlashPins at = b.flash_pins;
+    FlashPins at = assert_core_reset_in_flash(b);
     size_t received = b.flash.received.size();
     b.run_for(length - 10 * NS);
 

@@ -94,10 +94,15 @@ short of the core clock, and seed 4 at 103.99 MHz, each with every other
 clock, transfer, hold and measured crossing within limits, and seeds 2
 and 3 diverge. The committed flow routes seed 4 of the same RTL at
 107.28 MHz and no other (`runs/pnr`, twenty-first run). The commits
-after e8d0b67 change no RTL. They add the CI tests `reset_core_in_flash`
-and `sides_cross` and the table of reported faults that `make faults`
-plants (`runs/tb`, last section). No release run
-has been made on these commits. Rows below that name ca8d14a are release 1.2's.
+from e8d0b67 to 9ba704b change no RTL. They add the CI tests
+`reset_core_in_flash` and `sides_cross` and the table of reported faults
+that `make faults` plants (`runs/tb`, second last section). Commit 8a8d732
+changes the flash controller alone: the first flash command after a core
+reset reads the flash status until the part is ready, so a command written
+while an erase or program cut by the reset still runs in the part is
+carried out instead of lost (`runs/tb`, last section). It was timed only
+out of context (`runs/host`, last section), and the whole chip was not
+placed for it. No release run has been made on these commits. Rows below that name ca8d14a are release 1.2's.
 
 ### Met
 
@@ -123,7 +128,8 @@ has been made on these commits. Rows below that name ca8d14a are release 1.2's.
 | band protocol and fill-counter pipeline model-checked | 15 checks pass, each single-rule variant fails | release run of ca8d14a, `doc/spec/bands.rst` |
 | planted faults caught | 5 of 5 (three RTL, one I/O standard, one crossing bound) | `make ci` on a clean clone of ca8d14a |
 | faults that once passed CI caught by the tests added for them | 2 of 2 rows of `tests/faults/reported.tsv`: the flash sequencer's state left out of its reset (`reset_core_in_flash`) and the +1/-1 crossing check closing the gap by h (`sides_cross`); both rows fail on a tree without the tests | `make ci` (its `faults` stage, 423 s, 7 of 7 rows) in `.ci/run` on a clean clone of ee6846e, `runs/tb`, last section |
-| a core reset inside any flash transfer cuts it with CS raised, and a command at the release runs | `reset_core_in_flash` passes on seeds 86 and 1 to 20 (six draws each) | ee6846e, `runs/tb` |
+| a core reset inside any flash transfer cuts it with CS raised, and a command at the release runs | `reset_core_in_flash` passes on seeds 86 and 1 to 20 (six draws each), the READ_ID at the release after READ STATUS until the part is ready | d407563, `runs/tb` |
+| a flash command written at the release of a core reset that cut an erase or program is carried out once the part is ready | `reset_core_flash_busy` passes on seeds 88 and 1 to 20 (six draws each); on the RTL of 9ba704b it fails on seeds 88 and 1 to 10, every READ giving 0xFFFFFFFF, every READ_ID 0xFFFFFF and no ERASE of the other sector taking place | d407563, `runs/tb` |
 | records at the crossing bounds of every pair of side types counted and rendered as the model | `sides_cross` passes on seeds 87 and 1 to 20 | ee6846e, `runs/tb` |
 | the register slice of bin fetch passes a word a cycle, holds two at most and has no path from an input to an output | unit bench at widths 1 and 36 against a two-word reference, four planted faults caught | `make unit-skid` in `make ci` on a clean clone of ca8d14a, `runs/tb` |
 | SRAM controller and link transmitter with board delays on their pins | `make io-smoke`: 3 unit lints and 13 Icarus cases pass, the five planted ones (bad capture phases, no turnaround, wrong latency, a flipped link bit) failing as they must | `make ci` (its `io-smoke` stage, 13 s) on a clean clone of c696582, `runs/tb` |
@@ -180,12 +186,11 @@ has been made on these commits. Rows below that name ca8d14a are release 1.2's.
   `tb/unit/host/mutants.py` looks for RTL text that is gone; neither is in
   CI. The band control bench and its `outputs.py` check have no make target
   either.
-- After a core reset during a flash erase or program, the controller has
-  forgotten the operation while the part finishes it and takes no command
-  but READ STATUS, which the registers cannot send. The interface
-  specification does not say how long the host must wait before its next
-  flash command, and a command sent sooner is lost without an error.
-  `reset_core_in_flash` waits for the flash model's busy flag instead.
+- The flash status poll has no time-out, and after a core reset it now
+  comes before every kind of flash command. A part that never reports
+  ready, or a data line stuck high, therefore keeps the first command after
+  a core reset busy for good, READ_ID included, where READ_ID used to end
+  with 0xFFFFFF. No test covers a missing or stuck part.
 - `flash_update` accepts the flash ID in either byte order, though the
   interface puts the first byte in bits 7:0. `reset_core_in_flash` checks
   the stated order.

@@ -619,3 +619,49 @@ them both are caught (24.4 s and 90.7 s). `.ci/run` on a clean clone of
 ee6846e with an empty HOME: 13 minutes 14 seconds, 14 of 14 stages, the
 CI set 65 of 65 in 623 s on 10 jobs, the planted faults 7 of 7 in 423 s
 (five drawn, two reported), synthesis 371 s.
+
+## A flash command at the release of a core reset during an erase
+
+On 9ba704b a core reset that fell inside the status reads of an ERASE or
+PROGRAM left the part busy with an operation the controller no longer knew
+of. The controller came out of reset idle, so the next command sent its
+first instruction at once, and the busy part ignored it. A READ gave
+0xFFFFFFFF, a READ_ID 0xFFFFFF, and an ERASE of another sector reported
+done after the status reads saw the earlier erase finish, with nothing
+erased. `reset_core_in_flash` had hidden this by waiting for the flash
+model's busy flag before its READ_ID.
+
+Commit 8a8d732 gives `flash_ctrl` a flag that the reset clears. While it is
+clear, a READ_ID, READ, ERASE, PROGRAM or CRC first sends READ STATUS until
+bit 0 reads clear, with FLASH_CONTROL bit 0 set, and then its own
+instructions. Commands after that start at once as before, because every
+erase and program already waits for the part before it ends. The flash
+model now logs the first byte of every command with its busy bit.
+
+`reset_core_flash_busy` (seed 88) makes six draws, three erases and three
+programs of a sector A, with a core reset inside the first three status
+reads and erase and program times of 300 and 150 us, so the part is still
+busy at the release. The REG_WRITE in the first RXC cycle after it holds a
+READ of another sector B or a READ_ID. The test checks the part's command
+log (READ STATUS until ready, then the command alone), the values read, an
+ERASE of B and every byte of the flash. A draw in which the part is ready
+before the command reaches it fails. `reset_core_in_flash` now writes its
+READ_ID at the release on every draw and checks the same command log.
+
+| run | RTL of 9ba704b | RTL of 8a8d732 |
+|---|---|---|
+| `reset_core_flash_busy`, seeds 88 and 1 to 10 | 11 fail, 57 errors each | pass |
+| `reset_core_flash_busy`, seeds 11 to 20 | not run | pass, 19 to 24 s |
+| `reset_core_in_flash`, seeds 86 and 1 to 10 | 11 fail, 10 to 14 errors | pass |
+| `reset_core_in_flash`, seeds 11 to 20 | not run | pass, 14 to 23 s |
+| `flash_update` (26), `flash_power_cut` (27) | | pass |
+
+The testbench sources are those of d407563 in every run, and the sweeps ran
+six at a time. On the RTL of 9ba704b, seed 88:
+
+    ERROR 188.064 us: flash: command 0x9f while an erase or program is running
+    ERROR 199.677 us: draw 0 (program): the READ_ID after the reset reported done (FLASH_CONTROL 0x0) while the part is still busy
+    ERROR 238.053 us: draw 0 (program): READ of 0x0be6d8 in sector B gave 0xffffffff, expected 0xac3233b2
+
+On the old RTL `reset_core_in_flash` also fails on the draws where the part
+was ready, because the READ ID then comes without a status read before it.
