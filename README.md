@@ -151,7 +151,7 @@ placed for it. No release run has been made on these commits. Rows below that na
 | the frame FIFO's ring of frame ends is never read near its next write | an assertion in `tx_fifo` holds in every top-level test of the CI set and in the unit bench, frames of one to three bytes included; a planted two-entry ring stops the bench | `make unit-tx-fifo` on 303afd9; the CI set in `.ci/run` on a clean clone of 91ae60e (`runs/tb`) |
 | band control out of context at 150 MHz with the underrun mend | 200.2, 200.0 and 192.6 MHz, seeds 1 to 3 | `flow/ooc/host/ooc.sh band_ctrl` on 4cd7022 (the same script gives 196.8, 204.1 and 208.1 MHz on 406c2ae) |
 | link control out of context with the decoder mend | clk_link 161.7, 154.4 and 163.2 MHz, seeds 1 to 3 | `flow/ooc/io/ooc.sh` on 4b1f8bd (153.9, 166.6 and 159.1 MHz on 406c2ae) |
-| CI within 20 minutes on a clean clone with an empty HOME | 14 minutes 44 seconds for `.ci/run` on a clean clone of d407563, 14 of 14 stages, the CI set 66 of 66 (705 s), the planted faults 7 of 7 (463 s), beside testbench builds and runs; 13 minutes 14 seconds for `.ci/run` on a clean clone of ee6846e, 14 of 14 stages, the CI set 65 of 65 (623 s), the planted faults 7 of 7 (423 s); 12 minutes 47 seconds for `.ci/run` on a clean clone of 91ae60e, 14 of 14 stages, the CI set 63 of 63, beside four nextpnr runs; 7 minutes 52 seconds on cb5a2cb beside two; 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
+| CI within 20 minutes on a clean clone with an empty HOME | 14 minutes 44 seconds for `.ci/run` on a clean clone of d407563, 14 of 14 stages, the CI set 66 of 66 (its stage 705 s, the set itself 684 s), the planted faults 7 of 7 (463 s), beside testbench builds and runs; 13 minutes 14 seconds for `.ci/run` on a clean clone of ee6846e, 14 of 14 stages, the CI set 65 of 65 (623 s), the planted faults 7 of 7 (423 s); 12 minutes 47 seconds for `.ci/run` on a clean clone of 91ae60e, 14 of 14 stages, the CI set 63 of 63, beside four nextpnr runs; 7 minutes 52 seconds on cb5a2cb beside two; 8 minutes 24 seconds for `.ci/run` on a clean clone of f7ac83e, 14 of 14 stages, beside two nextpnr runs; 7 minutes 52 seconds for `.ci/run` on a clean clone of c9aa81e, 14 of 14 stages, beside four nextpnr runs; 5 minutes 44 seconds for `.ci/run` on a clean clone of 379afa7 (the RTL of ca8d14a) with nothing else running, 13 of 13 stages; 5 minutes 57 seconds on c696582 beside a chip synthesis; 5 minutes 36 seconds on 407fc56 with nothing else running, 12 of 12 stages; 10 minutes 25 seconds on ca8d14a beside its release run and 13 minutes 57 seconds on c52e401 beside its own; no CI run moved to the long set | `runs/tb` |
 
 ### Open
 

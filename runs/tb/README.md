@@ -667,7 +667,7 @@ On the old RTL `reset_core_in_flash` also fails on the draws where the part
 was ready, because the READ ID then comes without a status read before it.
 
 `.ci/run` on a clean clone of d407563 with an empty HOME: 14 minutes 44
-seconds, 14 of 14 stages, the CI set 66 of 66 in 705 s on 10 jobs, the
+seconds, 14 of 14 stages, the CI set 66 of 66 in 684 s on 10 jobs, the
 planted faults 7 of 7 in 463 s, beside testbench builds and runs of this
 work. Row 1 of the reported faults, the sequencer state left out of the
 reset, is still caught by the changed `reset_core_in_flash`.
